@@ -1,0 +1,189 @@
+Tamarack-SAC design plan
+========================
+
+Tamarack-SAC is the security-association context cache between the packet
+classifier and one inline crypto cluster. It answers every lookup with a
+288-bit context (key, sequence number, salt, direction, policy) so the engine
+can start its AES counter-mode keystream at once. It is one flat block in
+ASAP7 on a metal stack cut to M1-M7, at 900 MHz on the core clock, with
+13 SRAM macros. The ports, registers and the behaviour seen at them are in the
+interface specification (``doc/interface.rst``); this document covers how the
+block is built, its floorplan, clocking and power, and where the sizes and
+margins come from.
+
+Pipeline
+--------
+
+One operation enters the pipeline per core cycle. There is no global stall:
+every stage moves every cycle, and the only places that hold work are the
+lookup skid buffer in front of the arbiter, the miss table, the replay memory,
+the write-back queue and the output queue. Each of those is protected by a
+credit or by a rule of the arbiter.
+
+=====  ======================================================================
+stage  work
+=====  ======================================================================
+P0     lookup register and skid buffer at the south edge; the arbiter picks
+       one operation
+P1     SRAM addresses and enables registered near the macros; pin-table and
+       miss-table compare on ``sa_index``
+P2     SRAM data (about 220 ps after the clock); 4-way tag compare; key half
+       and way select, salt, policy, check bits and sequence numbers
+       registered; compares corrected against the operation in P3
+P3     hit or miss; pin update with bypass (loop 1); sequence update with
+       forward and write (loop 2); miss merge, allocation or list append with
+       bypass (loop 3); victim choice; PLRU update; ECC syndrome
+P4     ECC correction, context assembly
+P5     context register at the south edge (fed from P4 when the output queue
+       is empty, otherwise from the queue)
+=====  ======================================================================
+
+A hit accepted at edge 0 has ``context_valid`` high after edge 5, one cycle
+inside the requirement of 6.
+
+Operations, in arbiter priority order:
+
+============  =====  ========================================================
+operation     slots  source and job
+============  =====  ========================================================
+sweep         128    after core reset: writes every tag word invalid
+install       2      fill data from the fill engine: tag word, sequence
+                     number and the read half of the key row in the first
+                     slot; the merged key row is written in the second slot,
+                     which the arbiter leaves empty
+clear         1      second step of an invalidate that found its SA: writes
+                     the tag word invalid
+invalidate    1      from the INVALIDATE register; retried every 16 cycles
+                     while the SA is pinned or has lookups waiting
+retry         1      a miss entry that found no victim tries again after a
+                     release brought a count to zero, a write response
+                     arrived or a line was freed
+replay        1      the next lookup of a filled miss entry's list; the
+                     entry's replay cursor advances at issue, so one list
+                     replays at up to one a cycle
+overflow      1      the head of the overflow list, when a miss entry has
+                     been freed since it last failed; one in flight at a time
+lookup        1      the oldest lookup in the skid buffer
+============  =====  ========================================================
+
+Loops
+-----
+
+Three single-cycle loops decide the design's speed. Each reads in P3 the state
+that the previous operation wrote in P3 in the cycle before, through a bypass.
+
+Loop 1, the pin table. Each of the ``PIN_DEPTH`` entries is {valid,
+``sa_index``, resident, way, count}, one entry per SA with references. A
+dispatch increments the SA's entry (allocating a free one if needed), a
+release decrements it, and an entry whose count reaches zero is freed. The
+compare result from P2 is corrected in P3 for the entry that the operation
+ahead allocated, and re-checked against the entry's valid bit, since a release
+may have freed it in the meantime. The same table gives, for the set of the
+operation in P3, the mask of pinned ways for victim choice.
+
+Loop 2, the sequence number. P3 selects the stored number S of the hit way,
+forwarded from any write still in flight, and computes S + 1 (outbound) or the
+inbound extension. The extension needs no second adder: its low word is the
+received word, and its high word is S[63:32] - 1, + 0 or + 1, chosen by the
+sign of (received - S[31:0]) and a compare of the two low words. The sum is
+written to the sequence memory and forwarded to a following operation on the
+same line.
+
+Loop 3, the miss table. Each of the 16 entries holds the SA, a state, and the
+head, tail and length of its list of waiting lookups. The list words live in
+the 64-entry replay memory, with the next pointers and the free list in
+flops. A lookup whose SA has an entry joins its tail in P3, and the result is
+bypassed to the operation behind, so two lookups of one SA at any distance
+find the same entry.
+
+Line state
+----------
+
+Beside the tag memories, 512-bit flop vectors hold per-line state that a
+dispatch must change without an SRAM write:
+
+==========  =================================================================
+vector      meaning
+==========  =================================================================
+dirty       S differs from the filled value; set by a dispatch that changes
+            S, cleared by install
+leaving     the line has been chosen as a victim or is being invalidated; its
+            tag compare misses. Set in P3, bypassed like loop 1, cleared by
+            install or clear
+owned       a miss entry owns the line, from victim choice until the entry's
+            last replay; the line can't be chosen again
+draining    the line's set was fully pinned and a miss waits for this way; new
+            lookups of its SA don't pin it but join a miss list
+==========  =================================================================
+
+Miss handling
+-------------
+
+A lookup that misses with no entry for its SA and an empty overflow list
+allocates a miss entry, writes its lookup word to the replay memory as the
+first element of the list, and chooses a victim in P3 from the tags read in
+P2:
+
+1. If the SA is resident in a draining line, the entry waits (state
+   ``wait_drain``) and retries until that line is leaving.
+2. Otherwise the victim is an invalid way, else the PLRU way if it is free,
+   else the lowest free way. Free means not pinned, not owned, not leaving,
+   not draining.
+3. If a dirty victim needs a write-back and the write-back queue is full, or
+   no way is free, the entry waits (``wait_victim``) and retries. If all four
+   ways are pinned and none is draining, the PLRU way is marked draining for
+   this entry, which will take it when its count reaches zero.
+4. A chosen victim is marked leaving and owned, its write-back (SA and S, both
+   read in P2) is queued if it is dirty, and the entry asks the fill engine
+   for the record.
+
+The fill engine holds the read while its write-back queue holds the same SA,
+and issues it otherwise. The read data goes to the arbiter as an install, which
+writes the tag word (with the check bits and any injected error), the
+sequence number and the key, clears leaving and dirty, and starts the entry's
+replays. Each replay dispatches the list head (the line is owned, so it can't
+be evicted in between) and frees the entry after the last one, clearing owned.
+A fill error installs nothing: the replays give ``fill_error`` contexts.
+
+Invalidate
+----------
+
+The invalidate operation checks in P3 whether the SA has a miss entry or a
+pin entry, or the overflow list is not empty; if so it is retried 16 cycles
+later. If the tag misses, the invalidate is done. If it hits, the line is
+marked leaving and owned, a dirty S is queued for write-back, and a clear
+operation writes the tag invalid. The invalidate is done when the clear has
+passed and no write-back of the SA is queued or unanswered.
+
+Credits
+-------
+
+``lookup_ready`` is registered. It is high when the skid buffer has room for
+two words and three credits allow another lookup:
+
+* packets in flight (accepted lookups minus matched releases) below
+  ``PIN_DEPTH``, which also bounds the pin table and the waiting lists;
+* a free replay entry for every lookup in P0 to P3, since each may miss;
+* a free output-queue slot for every operation in P0 to P4 that may produce a
+  context.
+
+The output queue has 8 entries, enough for the 5 operations in flight, the
+registered ready and the context register, so hits run at one per cycle while
+``context_ready`` stays high.
+
+Clock domains and resets
+------------------------
+
+``clk_core`` clocks everything except the AHB-Lite slave and the fabric half
+of the register crossing. The crossing is a four-phase request and
+acknowledge with 2-flop synchronizers; command, address and write data are
+held stable under the request, and read data and the error flag under the
+acknowledge. Each domain's reset is synchronized into the other domain and
+holds that side of the crossing idle.
+
+Every flop but the synchronizers has a synchronous reset, since ASAP7's scan
+flops have no asynchronous reset. The reset synchronizers assert at once and
+release after two clock edges. Every valid and ready output is gated with
+its domain's synchronized reset after its flop, so no port accepts a transfer
+while the logic behind it is in reset. In test mode the synchronizers are
+bypassed and the reset ports drive the resets directly.
