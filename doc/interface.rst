@@ -272,18 +272,20 @@ signal                              dir  value driven by the block
 ``axi_wlast``                       out  1
 ``axi_bvalid``, ``axi_bready``      in, out
 ``axi_bid[3:0]``                    in   0
-``axi_bresp[1:0]``                  in   any; an error response is counted in
-                                         ``WB_ERRORS`` and changes nothing else
+``axi_bresp[1:0]``                  in   OKAY or EXOKAY: done; SLVERR or
+                                         DECERR: counted in ``WB_ERRORS``,
+                                         and the write-back is sent again
 ==================================  ===  ====================================
 
 Reads are issued in any order and their data may return in any order; at most
 one read per ARID is outstanding. A write-back presents AW and W together, and
 each is held until it is taken. Write-backs are issued in the order in which
-lines were evicted, all with AWID 0. ``axi_rready`` and ``axi_bready`` may be
-low for some cycles.
+lines were evicted, all with AWID 0. A write-back answered SLVERR or DECERR is
+sent again, so the order between write-backs of different SAs is free.
+``axi_rready`` and ``axi_bready`` may be low for some cycles.
 
 The block holds the read of an SA record while any write-back of that SA
-waits for its write response, and while any line of the cache still holds
+waits for an OKAY response, and while any line of the cache still holds
 that SA. So a record is never read before the newer number in the cache has
 reached memory.
 
@@ -351,13 +353,17 @@ lookup of an SA in a draining line             joins its SA's miss list; the
                                                line is written back first
 new lookup while the overflow list is not      joins the overflow list
 empty
-release and dispatch of one SA in one cycle    both take effect
+release and dispatch of one SA in one cycle    both take effect; the count
+                                               is unchanged
 release with no reference                      dropped, counted as stray
 fill with SLVERR or DECERR                     every waiting lookup gets
                                                ``fill_error``; the line stays
                                                invalid; the next lookup of the
                                                SA reads again
-write response with an error                   counted in ``WB_ERRORS``
+write response with an error                   counted in ``WB_ERRORS``; the
+                                               write-back is sent again until
+                                               it is answered OKAY, and a read
+                                               of the SA waits until then
 invalidate of a resident, unpinned, clean SA   line dropped, done
 invalidate of a dirty SA                       written back, then dropped;
                                                done after the write response
@@ -365,7 +371,11 @@ invalidate of a pinned SA                      waits until every reference is
                                                released
 invalidate of an SA with a fill pending or     waits until those lookups have
 lookups waiting                                been served
-invalidate of an SA that is not resident       done at once
+invalidate of an SA that is not resident       done at once, once no
+                                               write-back of the SA is
+                                               waiting for its response
+invalidate while a lookup of the SA is still   waits until that lookup has
+between the port and the pipeline              been served
 SA_BASE or AXI_ATTR written while reads are    reads issued after the write use
 outstanding                                    the new value; those already
                                                issued keep theirs
@@ -439,8 +449,9 @@ offset   name                access  reset       fields
 0x050    ``FILLS``           RC      0           AXI reads issued
 0x054    ``FILL_ERRORS``     RC      0           reads answered SLVERR or DECERR
 0x058    ``WRITEBACKS``      RC      0           AXI writes issued
-0x05C    ``WB_ERRORS``       RC      0           writes answered SLVERR or
-                                                 DECERR
+0x05C    ``WB_ERRORS``       RC      0           write responses SLVERR or
+                                                 DECERR (each resend counts
+                                                 again in ``WRITEBACKS``)
 0x060    ``ECC_CORRECTED``   RC      0           contexts sent ``ok_corrected``
 0x064    ``ECC_FAILED``      RC      0           contexts sent
                                                  ``key_uncorrectable``

@@ -187,3 +187,34 @@ release after two clock edges. Every valid and ready output is gated with
 its domain's synchronized reset after its flop, so no port accepts a transfer
 while the logic behind it is in reset. In test mode the synchronizers are
 bypassed and the reset ports drive the resets directly.
+
+Rules settled by the protocol models
+------------------------------------
+
+The two Murphi models (``model/README.rst``) found cases that the first form
+of this plan left open or got wrong. Their fixes are part of the design:
+
+* A victim is never an owned way, even an invalid one, since an earlier miss
+  may already be filling it.
+* A miss that marked a way draining takes exactly that way, once it is not
+  pinned, owned or leaving. A clear removes the mark.
+* Every dispatch from a resident line sets the pin entry's resident bit and
+  way, even when the entry was allocated earlier by a ``fill_error`` or
+  ``malformed`` context.
+* The P1 compares are corrected against the operation in P3 as well as the
+  one in P2, and a match on an entry that P3 frees in the same cycle is
+  dropped, so the operation is then handled as a fresh lookup.
+* A write-back slot is held until its write response is OKAY, and a failed
+  write-back is sent again. A fill read waits for that OKAY.
+* A fill error writes the tag word invalid and clears leaving and dirty; the
+  line stays owned until the entry's last replay.
+* An invalidate retries while the lookup skid buffer, P1 or P2 holds a lookup
+  of its SA, while a write-back of its SA is open, and while the write-back
+  queue is full and its line is dirty.
+* A replay frees its entry only when it carries the last word of the list.
+  Only a failed overflow head waits for a miss entry to be freed.
+* An install makes its entry ready to replay when the arbiter picks it, so the
+  first replay follows the empty slot directly.
+* A release and a dispatch of one SA in the same cycle leave the count and the
+  entry unchanged. The pseudo-LRU state is updated on dispatches, not on
+  installs.
