@@ -416,7 +416,8 @@ The AHB-Lite slave decodes ``ahb_haddr[11:0]``. Only 32-bit accesses
 (``ahb_hsize`` = 2) to the offsets below are allowed. ID and CONFIG are answered
 in the fabric domain with no wait state. Every other register lives in the
 core domain and is reached through the clock crossing, which adds wait states
-(about 8 fabric cycles at the functional clocks).
+(4 to 6 fabric cycles for a read and 5 to 6 for a write at the functional
+clocks, depending on the phase of the two clocks).
 
 =======  ==================  ======  ==========  ===============================
 offset   name                access  reset       fields

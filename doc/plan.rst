@@ -181,6 +181,19 @@ held stable under the request, and read data and the error flag under the
 acknowledge. Each domain's reset is synchronized into the other domain and
 holds that side of the crossing idle.
 
+A register access goes through the crossing in five steps. The fabric side
+loads the command into held registers and raises the request. The core side
+sees the synchronized request, captures the command through a clock gate,
+performs the access in the next cycle, loads the response and raises the
+acknowledge. The fabric side sees the synchronized acknowledge, completes the
+AHB-Lite transfer and drops the request, and the core side then drops the
+acknowledge. A fabric reset before the capture drops the access; after it, the
+core performs the access and the response is lost. A core reset in any phase
+ends the transfer with ERROR unless the response had already arrived. The
+fabric side's synchronizers of the acknowledge and of the core reset are not
+cleared by the fabric reset, so the first access after a fabric reset sees the
+true state of the core.
+
 Every flop but the synchronizers has a synchronous reset, since ASAP7's scan
 flops have no asynchronous reset. The reset synchronizers assert at once and
 release after two clock edges. Every valid and ready output is gated with
