@@ -281,7 +281,8 @@ Reads are issued in any order and their data may return in any order; at most
 one read per ARID is outstanding. A write-back presents AW and W together, and
 each is held until it is taken. Write-backs are issued in the order in which
 lines were evicted, all with AWID 0. A write-back answered SLVERR or DECERR is
-sent again, so the order between write-backs of different SAs is free.
+sent again with the ``SA_BASE`` in force when it is resent, so the order
+between write-backs of different SAs is free.
 ``axi_rready`` and ``axi_bready`` may be low for some cycles.
 
 The block holds the read of an SA record while any write-back of that SA
