@@ -21,7 +21,7 @@ Parameters
 ========================  =======  ==========================================
 name                      value    meaning
 ========================  =======  ==========================================
-``PIN_DEPTH``             64       packets in flight (accepted lookups not yet
+``PIN_DEPTH``             48       packets in flight (accepted lookups not yet
                                    released), and pin-table entries
 ways x sets               4 x 128  cache organisation, 512 lines
 miss entries              16       distinct SAs being fetched at once

@@ -2,7 +2,7 @@
 package sac_pkg;
 
   // Packets in flight and pin-table entries, 32 to 96
-  parameter int PIN_DEPTH = 32;
+  parameter int PIN_DEPTH = 48;
 
   localparam int WAYS            = 4;
   localparam int SETS            = 128;
