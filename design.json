@@ -28,25 +28,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "clk_fabric", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk_core",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "clk_fabric",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_fabric_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fabric_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tamarack_sac_tb",
-    "files": ["tb/tamarack_sac_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/tamarack_sac_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=smoke"]
+    "plusargs": [
+      "+test=smoke",
+      "+test=order",
+      "+test=random +seed=1",
+      "+test=overflow",
+      "+test=victim",
+      "+test=errors",
+      "+test=invalidate",
+      "+test=core_reset",
+      "+test=reset_min",
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/sac_model.py",
-  "macros": ["fakeram7_64x256", "fakeram7_128x64", "fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_128x64",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_hit_lookups_per_kcycle", "claimed": 1000},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_hit_lookups_per_kcycle",
+    "claimed": 1000
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

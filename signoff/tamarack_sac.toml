@@ -39,5 +39,47 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after floorplan and global placement"
 
+# Port budgets the locked limits leave open: the scan pins in functional mode, every port in
+# scan shift, and the drivers and loads of the plan
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# Clock-domain crossings of the register block
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fabric_n"]
+modes = ["func"]
+reason = "each reset enters a synchronizer in its own domain and one in the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.u_cdc.request*", "u_ahb_regs.u_cdc.acknowledge*", "u_reset_sync_core_in_fabric.*", "u_reset_sync_fabric_in_core.*"]
+reason = "four-phase request and acknowledge, and each domain's reset seen in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.u_cdc.held_*", "u_ahb_regs.u_cdc.response_*"]
+reason = "command and response are held stable under the request and the acknowledge"
+
 [power]
 workload = "test=workload"
