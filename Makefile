@@ -3,22 +3,22 @@
 SHELL := /bin/bash
 PYTHON_EXE ?= /opt/eda/bin/python3
 SIGNOFF_CONFIG = signoff/tamarack_sac.toml
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 4
 
-.PHONY: help lint bench mutants coverage function early check signoff model
+.PHONY: help lint bench mutants coverage function early check check-floorplan-selftest signoff
 
 help:
-	@echo "make lint | bench | mutants | model | synth | floorplan | place | cts | route | final | check | signoff | views"
+	@echo "make lint | bench | mutants | coverage | model | synth | floorplan | place | cts | route | check | signoff"
 
 include flow/flow.mk
--include model/model.mk
+include model/model.mk
 
 # RTL
 RTL_FILES = $(shell $(PYTHON_EXE) flow/design_json.py design.json files)
 
 lint:
-	verilator --lint-only -Wall -Wno-MULTITOP --top-module tamarack_sac \
-		$(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/*ICG*) macros/*.sv $(RTL_FILES)
+	verilator --lint-only -Wall --top-module tamarack_sac \
+		$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v macros/*.sv $(RTL_FILES)
 
 # Function checks of the sign-off command, each in a folder of its own
 bench:
@@ -32,3 +32,22 @@ coverage:
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
+
+# Constraints and taps on the globally placed database
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/$(FLOW_CI_DATABASE) --out build/signoff/early -j $(SIGNOFF_CORES)
+
+# The floorplan check must fail on a chain list with one flop moved to another chain
+check-floorplan-selftest:
+	$(PYTHON_EXE) scripts/corrupt_chains.py $(FLOW_RESULTS)/scan_chains.txt build/selftest/scan_chains.txt
+	! $(PYTHON_EXE) scripts/check_floorplan.py --results $(FLOW_RESULTS) --placed $(FLOW_CI_DATABASE) \
+		--chains build/selftest/scan_chains.txt > build/selftest/check_floorplan.log 2>&1
+	grep -q "FAIL" build/selftest/check_floorplan.log
+	@echo "check_floorplan.py failed on the corrupted chain list, as it must"
+
+# Continuous integration: the function checks, then the flow through global placement with its checks
+check: function flow-ci early check-floorplan-selftest
+
+# Full sign-off from a clean checkout
+signoff: route
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)

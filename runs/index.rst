@@ -1,0 +1,88 @@
+Runs
+====
+
+Every run of the flow or of the sign-off command that decided something.
+Slack is at the slow corner (SS, 0.63 V, 100 C) in ps; before the clock tree
+the clocks are ideal and the parasitics are placement estimates. Hold before
+the tree is not repaired yet and is only listed. Area is the standard-cell
+area without the 9,026.7 um2 of macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - record
+   * - synth-64
+     - core RTL before commit ea31924, ``PIN_DEPTH`` 64
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 88,454
+     - 11,247
+     - ``pin_depth.rst``
+   * - synth-32
+     - same, ``PIN_DEPTH`` 32
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 69,371
+     - 9,144
+     - ``pin_depth.rst``
+   * - place-1
+     - core RTL before commit ea31924, ``PIN_DEPTH`` 64
+     - placement
+     - -104
+     - -145,095
+     - -7.8
+     - 
+     - 
+     - 80,000
+     - 11,593
+     - ``first_placement.rst``
+   * - place-2
+     - a71eb63 (``PIN_DEPTH`` 48)
+     - placement
+     - +45.2
+     - 0
+     - -9.8
+     - about 3% of tiles (estimate)
+     - 
+     - 67,128
+     - 10,301
+     - ``first_placement.rst``
+   * - cts-1
+     - a71eb63
+     - clock tree (trial)
+     - -53.5
+     - 
+     - -71.7
+     - 
+     - 
+     - 
+     - 
+     - ``first_placement.rst``
+
+The bench's workload run decided ``PIN_DEPTH`` (``pin_depth.rst``):
+
+=============  =====================================
+``PIN_DEPTH``  ``hit_lookups_per_kcycle`` (goal 1000)
+=============  =====================================
+32             976
+48             999
+64             999
+=============  =====================================
