@@ -231,3 +231,78 @@ of this plan left open or got wrong. Their fixes are part of the design:
 * A release and a dispatch of one SA in the same cycle leave the count and the
   entry unchanged. The pseudo-LRU state is updated on dispatches, not on
   installs.
+
+Size
+----
+
+The plan first counted about 37,000 synthesized cells with 9,500 flops. The
+first synthesis of the whole RTL gave 88,454 cells at ``PIN_DEPTH`` 64, and
+the RTL as built gives 66,397 cells with 14,032 flops at 48 (``runs/``,
+place-2). The flops the plan left out are mainly the four 512-bit line-state
+vectors with the PLRU bits (about 2,700), the 8-entry output queue and the
+context register (about 2,600) and the 16-slot write-back queue (about
+1,400). ``PIN_DEPTH`` is 48, the smallest depth at which the packet credits
+don't limit the hit rate with 16 misses outstanding (``runs/pin_depth.rst``).
+The placed design holds about 67,000 cells before the clock tree, against the
+50,000 instances planned.
+
+Floorplan
+---------
+
+The core is sized from the netlist after the scan swap, so the 52% starting
+utilization counts the larger scan flops: 10,182 um2 of cells and 9,027 um2
+of macros need 37,120 um2, which is a core of 271.62 x 135.81 um (rounded to
+whole rows, exactly 2:1). The die adds 4 rows above and below and 2.16 um on
+each side, and is 2:1 as well.
+
+Every macro has its pins on its west edge on M4, so its orientation decides
+which channel it serves. The key and tag memories form four way columns along
+the north edge, paired so that both columns of a pair face one 14 um channel:
+the west column of each pair is mirrored (MY). A column is 46.8 um of key
+memory, 2 um of halo, 21.6 um of tag memory and 2 um of halo, so 72.4 um
+deep. A pair with its inner halos is 33.25 + 14 + 33.25 + 2 = 82.5 um wide,
+and the pairs sit flush with the west and east core edges, which leaves a
+centre of 271.62 - 2 x 82.5 = 106.6 um. The sequence memories sit in the
+centre in two facing pairs with 10 um channels, and the replay memory beside
+them faces west. Their tops stay 16 um below the north edge, which is left
+for the AHB-Lite slave and the crossing under the AHB pins. The south band
+under the columns is 135.81 - 72.4 = 63.4 um deep and holds the port
+registers and the AXI engine. Soft blockages 5 um either side keep the placer
+out of the mouths of the six narrow channels.
+
+The 1,088 engine-side pins are on M5 across the whole south edge, west to east
+in the cluster's order (AR, R, lookup, context, release, AW, W, B), on the M5
+tracks that the power straps leave free. The 124 north pins are centred on
+the north edge.
+
+Power grid
+----------
+
+The rails are M1 and M2 follow-pins. Straps run on M5 (north-south, over rows
+and macros, crossing the macros' M4 supply stripes), M6 (east-west) and M7
+(north-south). The track caps count blocked tracks, a strap's width plus the
+spacing a signal wire must keep from it:
+
+=====  ========  ================  ===============  ============  ======
+layer  width um  pitch a net (um)  tracks a strap   track share   cap
+=====  ========  ================  ===============  ============  ======
+M5     0.504     5.088             13.5             about 26%     none
+M6     0.288     8.064             7                11.2%         12%
+M7     0.544     7.62              11               18.6%         20%
+=====  ========  ================  ===============  ============  ======
+
+M5 carries about 10% metal a net and M7 7.1%, so the two north-south layers
+together give about the 2.45 ohm a square that the plan's IR budget assumed.
+Power enters only on M7: the block pins are stubs at both ends of every M7
+strap and the outermost strap of each net along the east and west edges. The
+M6-M7 vias use a cut pitch of 0.34 by 0.08 um, since the rule deck wants
+45 nm between cuts.
+
+Derived technology
+------------------
+
+``flow/derive_tech.py`` writes the platform copy that the flow uses: the
+technology LEF, the extraction rules, the RC settings, the track file and
+the KLayout layer map lose M8, M9 and the vias V7 and V8 (and V9 and Pad,
+which would otherwise sit on M7). It only removes layers, and it fails if a
+layer that it must remove is not found.

@@ -44,7 +44,7 @@ The Murphi models need Debian's `rumur`.
 
 | command | what it does |
 |---|---|
-| `make check` | the tests of continuous integration: design, bench and mutants of the sign-off command, the flow through global placement with its constraint, macro and supply checks, the floorplan and scan check, the early sign-off run, and the floorplan check's self-test |
+| `make check` | the tests of continuous integration: design and bench of the sign-off command (mutants join once every bench run passes), the flow through global placement with its constraint, macro and supply checks, the floorplan and scan check, the early sign-off run, and the floorplan check's self-test |
 | `make lint` | Verilator lint of the RTL |
 | `make bench` | the top-level testbench on the RTL |
 | `make model` | the Murphi models (outside CI) |
