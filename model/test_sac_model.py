@@ -1,0 +1,119 @@
+#!/usr/bin/env python3
+"""Worked examples of the interface specification, run on the reference model."""
+
+import os
+import sys
+import tempfile
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import sac_model as m  # noqa: E402
+
+
+class InitialCounterBlock(unittest.TestCase):
+    def setUp(self):
+        self.model = m.SacModel(seed=1)
+        self.model.set_record(0x000345, m.Record.build(key=0x1234, sequence=0x0000_0001_FFFF_FFFE,
+                                                        salt=0xCAFEF00D, policy=0x5, direction=1))
+
+    def test_outbound_numbers_and_t1(self):
+        first = m.split_context(self.model.lookup(m.lookup_word(0x000345, 0x1234, 1)))
+        second = m.split_context(self.model.lookup(m.lookup_word(0x000345, 0x1235, 1)))
+        self.assertEqual(first["sequence"], 0x0000_0001_FFFF_FFFF)
+        self.assertEqual(second["sequence"], 0x0000_0002_0000_0000)
+        t1 = m.initial_counter_block(second["salt"], second["sequence"], second["direction"])
+        self.assertEqual(t1, 0xCAFEF00D_00000002_00000000_80000000)
+        self.assertEqual(first["packet_tag"], 0x1234)
+        self.assertEqual(first["policy"], 0x5)
+
+    def test_receiver_forms_the_same_t1(self):
+        receiver = m.SacModel(seed=1)
+        receiver.set_record(0x000345, m.Record.build(key=0x1234, sequence=0x0000_0001_FFFF_FFF0,
+                                                      salt=0xCAFEF00D, policy=0x5, direction=1))
+        context = m.split_context(receiver.lookup(m.lookup_word(0x000345, 0x0000_0000, 0)))
+        self.assertEqual(context["sequence"], 0x0000_0002_0000_0000)
+        t1 = m.initial_counter_block(context["salt"], context["sequence"], context["direction"])
+        self.assertEqual(t1, 0xCAFEF00D_00000002_00000000_80000000)
+
+
+class InboundWindow(unittest.TestCase):
+    def test_example_of_the_sequence_rules(self):
+        self.assertEqual(m.extend_inbound(0x0000_0001_0000_0010, 0xFFFF_FFF0),
+                         (0x0000_0000_FFFF_FFF0, 0x0000_0001_0000_0010))
+        self.assertEqual(m.extend_inbound(0x0000_0001_0000_0010, 0x0000_0020),
+                         (0x0000_0001_0000_0020, 0x0000_0001_0000_0020))
+
+    def test_window_edges(self):
+        stored = 0x0000_0005_8000_0000
+        # d = 2^31 - 1 is ahead, d = 2^31 wraps to -2^31 and is behind
+        self.assertEqual(m.extend_inbound(stored, 0xFFFF_FFFF), (0x0000_0005_FFFF_FFFF, 0x0000_0005_FFFF_FFFF))
+        self.assertEqual(m.extend_inbound(stored, 0x0000_0000), (0x0000_0005_0000_0000, stored))
+        self.assertEqual(m.extend_inbound(stored, 0x8000_0000), (stored, stored))
+
+    def test_low_word_always_received(self):
+        for received in (0, 1, 0x7FFF_FFFF, 0x8000_0000, 0xFFFF_FFFF):
+            extended, _ = m.extend_inbound(0x1234_5678_9ABC_DEF0, received)
+            self.assertEqual(extended & m.MASK32, received)
+
+
+class Statuses(unittest.TestCase):
+    def test_malformed_and_fill_error_carry_zeros_and_keep_the_number(self):
+        model = m.SacModel(seed=7, error_sas=[0x000100])
+        sa_index = 0x000101
+        stored = model.state(sa_index).stored
+        malformed = m.split_context(model.lookup(m.lookup_word(sa_index, 0xABCD, 1, reserved=0x40)))
+        self.assertEqual(malformed["status"], m.STATUS_MALFORMED)
+        self.assertEqual((malformed["key"], malformed["sequence"], malformed["salt"], malformed["policy"],
+                          malformed["direction"]), (0, 0, 0, 0, 0))
+        self.assertEqual(malformed["packet_tag"], 0xABCD)
+        self.assertEqual(model.state(sa_index).stored, stored)
+        failed = m.split_context(model.lookup(m.lookup_word(0x000100, 7, 1)))
+        self.assertEqual(failed["status"], m.STATUS_FILL_ERROR)
+        self.assertEqual(failed["sequence"], 0)
+        ok = m.split_context(model.lookup(m.lookup_word(sa_index, 8, 1)))
+        self.assertEqual(ok["sequence"], (stored + 1) & m.MASK64)
+
+    def test_key_errors(self):
+        model = m.SacModel(seed=3)
+        key = model.state(0x000200).record.key
+        model.inject_key_error(0x000200, 17)
+        corrected = m.split_context(model.lookup(m.lookup_word(0x000200, 1, 1)))
+        self.assertEqual((corrected["status"], corrected["key"]), (m.STATUS_CORRECTED, key))
+        model.inject_key_error(0x000200, 0, 127)
+        failed = m.split_context(model.lookup(m.lookup_word(0x000200, 2, 1)))
+        self.assertEqual(failed["status"], m.STATUS_UNCORRECTABLE)
+        self.assertEqual(failed["key"], key ^ 1 ^ (1 << 127))
+        self.assertEqual(failed["sequence"], corrected["sequence"] + 1)
+
+
+class RecordLayout(unittest.TestCase):
+    def test_fields_and_reserved_bits(self):
+        value = (0x0F << 232) | (0xAB << 224) | (0xCAFEF00D << 192) | (0x1122334455667788 << 128) | 0x99
+        record = m.Record(value | (0xFE << 236))
+        self.assertEqual((record.key, record.sequence, record.salt, record.policy, record.direction),
+                         (0x99, 0x1122334455667788, 0xCAFEF00D, 0xB, 1))
+
+    def test_record_words_match_the_bench(self):
+        # first words of SA 0 with seed 0 follow splitmix64 from state 0
+        self.assertEqual(m.base_record(0, 0) & m.MASK64, 0xE220A8397B1DCDAF)
+
+
+class CaseFiles(unittest.TestCase):
+    def test_generated_case_replays(self):
+        with tempfile.TemporaryDirectory() as folder:
+            prefix = os.path.join(folder, "case")
+            m.write_case(prefix, seed=5, count=200, command="test")
+            with open(prefix + "_params.hex") as params:
+                values = [int(line, 16) for line in params if not line.startswith("//")]
+            with open(prefix + "_lookups.hex") as table:
+                rows = [int(line, 16) for line in table if not line.startswith("//")]
+        self.assertEqual(values[1], 200)
+        self.assertEqual(len(rows), 200)
+        model = m.SacModel(values[0], values[3:3 + values[2]])
+        for row in rows:
+            self.assertEqual(model.lookup(row & m.MASK64), row >> 64)
+
+
+if __name__ == "__main__":
+    unittest.main()
