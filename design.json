@@ -74,7 +74,8 @@
       "+test=invalidate",
       "+test=core_reset",
       "+test=reset_min",
-      "+test=workload"
+      "+test=workload",
+      "+test=soak +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

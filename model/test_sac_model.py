@@ -50,6 +50,8 @@ class InboundWindow(unittest.TestCase):
         self.assertEqual(m.extend_inbound(stored, 0xFFFF_FFFF), (0x0000_0005_FFFF_FFFF, 0x0000_0005_FFFF_FFFF))
         self.assertEqual(m.extend_inbound(stored, 0x0000_0000), (0x0000_0005_0000_0000, stored))
         self.assertEqual(m.extend_inbound(stored, 0x8000_0000), (stored, stored))
+        self.assertEqual(m.extend_inbound(stored, 0x8000_0001), (stored + 1, stored + 1))
+        self.assertEqual(m.extend_inbound(stored, 0x7FFF_FFFF), (stored - 1, stored))
 
     def test_low_word_always_received(self):
         for received in (0, 1, 0x7FFF_FFFF, 0x8000_0000, 0xFFFF_FFFF):

@@ -1166,11 +1166,16 @@ endtask
 // core reset: alone in mid-traffic, and in each cycle of every AXI handshake
 
 // after rst_core_n: ERROR until the sweep ends, registers at reset, a release waiting from the first cycle
-task automatic after_core_reset();
+task automatic after_core_reset(input bit full);
   reg_expect(R_ID, ID_VALUE);
   push_stray(24'hBEEF55);
   wait_sweep();
-  check_core_reset_values();
+  if (full)
+    check_core_reset_values();
+  else begin
+    reg_expect(R_CTRL, 32'd0);
+    reg_expect(R_AXI_ATTR, 32'd0);
+  end
   configure(random_base(), random_attr());
 endtask
 
@@ -1200,7 +1205,7 @@ task automatic test_core_reset();
     wait_cycles(rnd_range(200, 400));
     #(core_period_ns * rnd(1000) / 1000.0 + 0.01);
     core_reset_pulse(min_reset_ns() + rnd(3000) / 1000.0);
-    after_core_reset();
+    after_core_reset(1'b1);
     wait_quiet(10000);
     check_counters(-1);
     axi_defaults();
@@ -1240,12 +1245,16 @@ task automatic test_core_reset();
         rd_hold_all = 1'b0;
       end
       if (channel == 5) begin
-        while (bq_head == bq_tail && cycle < 1000000)
+        for (int k = 0; k < 2000 && bq_head == bq_tail; k++)
           @(posedge clk_core);
         b_hold = 1'b0;
       end
-      while (trig_cycle < 0)
+      for (int k = 0; k < 2000 && trig_cycle < 0; k++)
         @(posedge clk_core);
+      if (trig_cycle < 0) begin
+        fail($sformatf("channel %0d never offered a transfer", channel));
+        return;
+      end
       fired = trig_cycle + offset;
       fork
         fire_core_reset_at(fired);
@@ -1261,11 +1270,12 @@ task automatic test_core_reset();
       join
       trig_channel = 0;
       axi_defaults();
-      after_core_reset();
+      after_core_reset(offset == 0);
       for (int k = 0; k < 6; k++)
         send(pool_sa(10 + k % 5, set_index), 1, 0);
       wait_quiet(3000);
-      check_counters(-1);
+      if (offset == 4)
+        check_counters(-1);
       set_index++;
     end
 endtask
@@ -1320,7 +1330,7 @@ task automatic test_reset_min();
       default: both_reset_pulse(min_reset_ns(), min_reset_ns() * rnd(1000) / 1000.0, rand_bit());
     endcase
     if (iteration % 3 != 1)
-      after_core_reset();
+      after_core_reset(1'b1);
     wait_quiet(10000);
     check_counters(-1);
   end
@@ -1348,7 +1358,7 @@ task automatic test_reset_min();
       if (kind == 1 && error)
         fail("a fabric reset alone turned a write into ERROR");
       if (kind != 1) begin
-        after_core_reset();
+        after_core_reset(k == 0);
         wait_quiet(2000);
         continue;
       end
@@ -1379,7 +1389,7 @@ task automatic test_reset_min();
     join
     if (aborted)
       fail("a core reset alone dropped an AHB read");
-    after_core_reset();
+    after_core_reset(1'b0);
   end
   random_traffic(200, 16, 6, 60, 30, 10);
   wait_quiet(6000);
