@@ -75,7 +75,8 @@
       "+test=core_reset",
       "+test=reset_min",
       "+test=workload",
-      "+test=soak +seed=2"
+      "+test=soak +seed=2",
+      "+test=model"
     ]
   },
   "spec": "doc/interface.rst",

@@ -377,6 +377,8 @@ invalidate of an SA that is not resident       done at once, once no
                                                waiting for its response
 invalidate while a lookup of the SA is still   waits until that lookup has
 between the port and the pipeline              been served
+lookup of the SA sent after ``INVALIDATE`` is  served from the old copy or
+written (software must not send one)           read again; the order is free
 SA_BASE or AXI_ATTR written while reads are    reads issued after the write use
 outstanding                                    the new value; those already
                                                issued keep theirs

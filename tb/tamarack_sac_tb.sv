@@ -184,6 +184,7 @@ module tamarack_sac_tb;
   `include "sac_tb_core.svh"
   `include "sac_tb_ahb.svh"
   `include "sac_tb_tests.svh"
+  `include "sac_tb_model.svh"
 
   // reset assertions: no ready or valid output is high while its domain is in reset
 
@@ -237,8 +238,8 @@ module tamarack_sac_tb;
 
   // Test selection. Each test runs in a process of its own, which keeps every C++ function that Verilator
   // writes for the bench small enough to compile quickly.
-  string known_tests [11] = '{"smoke", "random", "order", "overflow", "victim", "errors", "invalidate", "core_reset",
-                              "reset_min", "workload", "soak"};
+  string known_tests [12] = '{"smoke", "random", "order", "overflow", "victim", "errors", "invalidate", "core_reset",
+                              "reset_min", "workload", "soak", "model"};
 
   initial begin
     bit known;
@@ -246,7 +247,7 @@ module tamarack_sac_tb;
     $display("Tamarack-SAC bench: test %s seed %0d core %0.3f ns fabric %0.3f ns", test_name, seed, core_period_ns,
              fabric_period_ns);
     known = 1'b0;
-    for (int i = 0; i < 11; i++)
+    for (int i = 0; i < 12; i++)
       if (known_tests[i] == test_name)
         known = 1'b1;
     if (!known) begin
@@ -339,6 +340,14 @@ module tamarack_sac_tb;
     wait (bench_ready);
     if (test_name == "soak") begin
       test_soak();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "model") begin
+      test_model();
       finish_run();
     end
   end
