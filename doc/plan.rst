@@ -306,3 +306,23 @@ technology LEF, the extraction rules, the RC settings, the track file and
 the KLayout layer map lose M8, M9 and the vias V7 and V8 (and V9 and Pad,
 which would otherwise sit on M7). It only removes layers, and it fails if a
 layer that it must remove is not found.
+
+Clock tree
+----------
+
+Sign-off holds every port register to within 5% of the period or 30 ps of the
+mean register arrival, whichever is more, which is 55.5 ps at 1,111 ps. We aim
+for every register clock pin within 50 ps of the mean at the slow corner with
+placement parasitics, a spread of 100 ps that leaves about 5 ps for routing.
+Clock-pin slew is held to 60 ps at the typical corner, and the slow corner's
+slew is larger for the same tree, so the flow aims for 80 ps at SS (about 1.35
+times the typical limit). The clock is estimated and routed on M5 and above.
+
+The tree builder puts the 324 clock gates on a tree of their own and pads the
+free registers until gated and free registers line up, so the gates lead their
+registers by the gate delay and the gated sub-tree (80 to 120 ps). The SRAM
+clock pins are taken off the net before the tree is built and each gets a
+buffer of its own, fed from the net above its nearest register leaf, since a
+25 fF clock pin hung straight on a leaf arrived up to 200 ps late. The
+insertion delay comes out near 420 ps at SS; the mean itself does not load
+the port budgets, which count from it.

@@ -71,6 +71,8 @@ export POST_CTS_TCL = $(DESIGN_DIR)/cts_post.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
 # Routing
+# Clock nets stay on M5 and above, the layer that parasitics.tcl estimates them on.
 export MIN_ROUTING_LAYER = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/grt_post.tcl

@@ -76,6 +76,39 @@ area without the 9,026.7 um2 of macros.
      - 
      - 
      - ``first_placement.rst``
+   * - cts-2
+     - a71eb63
+     - clock tree and repair
+     - +1.2
+     - 0
+     - -20.1 (SS), -17.9 (FF)
+     - 
+     - 
+     - 82,503
+     - 11,795
+     - ``clock_tree.rst``
+   * - grt-1
+     - a71eb63
+     - global route
+     - +1.0
+     - 0
+     - -17.6 (SS), -1.2 (FF)
+     - 0
+     - 
+     - 83,782
+     - 11,897
+     - ``clock_tree.rst``
+   * - route-1
+     - a71eb63
+     - detailed route (not finished)
+     - 
+     - 
+     - 
+     - 
+     - 6,347 after the second iteration
+     - 83,782
+     - 
+     - ``clock_tree.rst``
 
 The bench's workload run decided ``PIN_DEPTH`` (``pin_depth.rst``):
 

@@ -39,6 +39,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after floorplan and global placement"
 
+# Inputs that the protocol defines but the block has no use for
+[[allow]]
+what = "unread_input"
+names = ["axi_rdata[228]", "axi_rdata[229]", "axi_rdata[230]", "axi_rdata[231]", "axi_rdata[233]", "axi_rdata[234]",
+         "axi_rdata[235]", "axi_rdata[236]", "axi_rdata[237]", "axi_rdata[238]", "axi_rdata[239]", "axi_rdata[240]",
+         "axi_rdata[241]", "axi_rdata[242]", "axi_rdata[243]", "axi_rdata[244]", "axi_rdata[245]", "axi_rdata[246]",
+         "axi_rdata[247]", "axi_rdata[248]", "axi_rdata[249]", "axi_rdata[250]", "axi_rdata[251]", "axi_rdata[252]",
+         "axi_rdata[253]", "axi_rdata[254]", "axi_rdata[255]"]
+reason = "reserved bytes of the SA record (policy bits 7:4, byte 29 bits 7:1, bytes 30 and 31)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bid", "axi_rlast", "axi_rresp[0]", "axi_bresp[0]", "ahb_htrans[0]"]
+reason = "write-backs use one ID, every read is one beat, OKAY and EXOKAY are both success, and only NONSEQ and SEQ against IDLE and BUSY matter to the slave"
+
 # Port budgets the locked limits leave open: the scan pins in functional mode, every port in
 # scan shift, and the drivers and loads of the plan
 [[timing.port]]

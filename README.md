@@ -23,8 +23,8 @@ Figures name their run (`runs/index.rst`) and the commit of the RTL.
 | core clock | 900 MHz, setup uncertainty 30 ps, at SS with OCV | +45.2 ps setup slack after placement, ideal clocks | place-2, a71eb63 |
 | fabric clock | 400 MHz, setup uncertainty 75 ps | met after placement | place-2, a71eb63 |
 | hold, SS and FF | no violation | not repaired before the clock tree (-9.8 ps at SS) | place-2 |
-| hit throughput | 1 lookup per cycle with 16 misses outstanding (1000 per 1,000 cycles) | 1000 | sign-off bench check, `workload` run, ee112ae |
-| hit latency | at most 6 core cycles | 5 | sign-off bench check, `workload` run, ee112ae |
+| hit throughput | 1 lookup per cycle with 16 misses outstanding (1000 per 1,000 cycles) | 1000 | sign-off bench check, `workload` run, f9b3e80 |
+| hit latency | at most 6 core cycles | 5 | sign-off bench check, `workload` run, f9b3e80 |
 | starting utilization | 52% | 52.07% | place-2 |
 | outline | 2:1 rectangle | core 271.62 x 135.81 um, die 275.94 x 137.97 um | place-2 |
 | SLVT share | at most 32% of cells | 5.3% | place-2 |
@@ -33,9 +33,9 @@ Figures name their run (`runs/index.rst`) and the commit of the RTL.
 | static IR drop | at most 3% per rail | not run | |
 | M8, M9 and their vias in the GDS | none | no GDS yet | |
 | placed instances | about 50,000 | 67,128 before the clock tree | place-2 |
-| testbench | every run passes | 11 of 11 runs, 15 of 15 items | sign-off bench check, ee112ae |
-| coverage | 90% of lines and branches | 99.1% of lines, 98.6% of branches | sign-off coverage check, ee112ae |
-| mutants | 85% of 30, 70% of 20 in control logic | 24 of 30, 13 of 20 | sign-off mutant check, ee112ae |
+| testbench | every run passes | 12 of 12 runs, 16 of 16 items | sign-off bench check, f9b3e80 |
+| coverage | 90% of lines and branches | 99.07% of lines, 98.81% of branches | sign-off coverage check, f9b3e80 |
+| mutants | 85% of 30, 70% of 20 in control logic | 24 of 30, 13 of 20 | sign-off mutant check, f9b3e80 |
 | sign-off | SIGNOFF PASS | not run in full | |
 
 ## Using it
