@@ -8,10 +8,11 @@ SIGNOFF_CORES ?= 4
 .PHONY: help lint bench mutants coverage function early check check-floorplan-selftest signoff
 
 help:
-	@echo "make lint | bench | mutants | coverage | model | synth | floorplan | place | cts | route | check | signoff"
+	@echo "make lint | bench | mutants | coverage | model | synth | floorplan | place | cts | grt | route | eco | final | views | check | signoff"
 
 include flow/flow.mk
 include model/model.mk
+include scripts/checks.mk
 
 # RTL
 RTL_FILES = $(shell $(PYTHON_EXE) flow/design_json.py design.json files)
@@ -49,6 +50,8 @@ check-floorplan-selftest:
 # Mutants join once every bench run passes on the RTL.
 check: bench flow-ci early check-floorplan-selftest
 
-# Full sign-off from a clean checkout
-signoff: route
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+# Full sign-off from a clean checkout: every stage to GDS, the whole sign-off run, then the
+# project's own checks of what the sign-off command does not measure
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --out build/signoff/full -j $(SIGNOFF_CORES); \
+	verdict=$$?; $(MAKE) own-checks && exit $$verdict

@@ -20,7 +20,11 @@ if {![info exists ::flow_scan_free]} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing model is written without the driver, which it would otherwise add into
+# every input arc.
+if {![info exists ::timing_model_view]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Derates

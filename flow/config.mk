@@ -32,6 +32,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -70,7 +71,7 @@ export PRE_CTS_TCL = $(DESIGN_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(DESIGN_DIR)/cts_post.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
-# Routing
+# Global route
 # Clock nets stay on M5 and above, the layer that parasitics.tcl estimates them on.
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M5

@@ -16,30 +16,24 @@ FLOW_MAKE = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
 	DESIGN_JSON=$(DESIGN_JSON) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: flow-platform synth floorplan place cts route flow-check flow-ci flow-clean
+.PHONY: flow-platform synth floorplan place cts grt route eco final views flow-check flow-ci flow-clean
 
-flow-platform: $(FLOW_PLATFORM)/.derived
+# The platform copy is derived again only when the script changes.
+flow-platform:
+	@digest=$$(sha256sum flow/derive_tech.py | cut -c1-64); \
+	if [ "$$(cat $(FLOW_PLATFORM)/.derived 2>/dev/null)" != "$$digest" ]; then \
+		$(PYTHON_EXE) flow/derive_tech.py --out $(FLOW_PLATFORM) && echo $$digest > $(FLOW_PLATFORM)/.derived; \
+	fi
 
-$(FLOW_PLATFORM)/.derived: flow/derive_tech.py
-	$(PYTHON_EXE) flow/derive_tech.py --out $(FLOW_PLATFORM)
-	touch $@
+# Stages in order; each is redone only when the content of its inputs changed (flow/stages.py)
+FLOW_ECO = $(FLOW_MAKE) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+FLOW_STAGES = $(PYTHON_EXE) flow/stages.py --results $(FLOW_RESULTS) --make '$(FLOW_MAKE)' --eco '$(FLOW_ECO)' \
+	--settings '$(FLOW_DONT_USE)'
 
-synth: flow-platform
-	$(FLOW_MAKE) synth
+synth floorplan place cts grt route eco final: flow-platform
+	$(FLOW_STAGES) $@
 
-floorplan: flow-platform
-	$(FLOW_MAKE) floorplan
-
-place: flow-platform
-	$(FLOW_MAKE) place
-
-cts: flow-platform
-	$(FLOW_MAKE) cts
-
-route: flow-platform
-	$(FLOW_MAKE) route
-
-# Single stages, rerun from the saved database of the stage before
+# Single ORFS steps, rerun from the saved database of the step before
 flow-do-%: flow-platform
 	$(FLOW_MAKE) do-$*
 
@@ -62,3 +56,14 @@ flow-ci: flow-platform
 	$(FLOW_CI_CHECK) RUN_LOG_NAME_STEM=ci_func CI_SDC=constraints/func.sdc CI_SETUP_CHECK=1 CI_PHYSICAL=1
 	$(FLOW_CI_CHECK) RUN_LOG_NAME_STEM=ci_shift CI_SDC=constraints/shift.sdc CI_SETUP_CHECK=0 CI_PHYSICAL=0
 	$(PYTHON_EXE) scripts/check_floorplan.py --results $(FLOW_RESULTS) --placed $(FLOW_CI_DATABASE)
+
+# Hand-off views: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and SDC
+VIEWS_DIR ?= build/views
+FLOW_VIEW = $(FLOW_MAKE) run RUN_SCRIPT=flow/views.tcl VIEWS_DIR=$(abspath $(VIEWS_DIR))
+
+views: final
+	$(FLOW_VIEW) CORNERS=slow RUN_LOG_NAME_STEM=views_slow
+	$(FLOW_VIEW) CORNERS=fast RUN_LOG_NAME_STEM=views_fast
+	$(FLOW_VIEW) CORNERS=typical RUN_LOG_NAME_STEM=views_typical
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/

@@ -3,10 +3,13 @@ include = "signoff/tamarack_sac.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/tamarack_sac/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/tamarack_sac/base/6_final.odb"
-gds = "build/flow/results/asap7/tamarack_sac/base/6_final.gds"
+synth = "build/flow/results/asap7/tamarack_sac/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/tamarack_sac/$variant/6_final.odb"
+gds = "build/flow/results/asap7/tamarack_sac/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,57 @@
+# Own sign-off checks of Tamarack-SAC, included by the top Makefile after flow/flow.mk
+
+OWN_CHECKS_WORK ?= build/own-checks
+OWN_CHECKS_CPU ?= 3
+OWN_RUN = taskset -c $(OWN_CHECKS_CPU) $(PYTHON_EXE)
+
+FINAL_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+FINAL_DATABASE ?= 6_final.odb
+FINAL_GDS ?= $(FLOW_RESULTS)/6_final.gds
+SCAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
+
+.PHONY: scan-flush xcheck gds-layers own-checks own-checks-selftest
+
+scan-flush:
+	$(OWN_RUN) scripts/scan_flush.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) \
+		--work $(OWN_CHECKS_WORK)/scan_flush
+
+xcheck:
+	$(OWN_RUN) scripts/xcheck.py --design $(DESIGN_JSON) --work $(OWN_CHECKS_WORK)/xcheck
+
+gds-layers:
+	$(OWN_RUN) scripts/check_gds_layers.py $(FINAL_GDS)
+
+# On the final database the floorplan check judges again what routing and the repairs can change,
+# such as the SLVT share, cells in macro halos and the chain stitching. Its stitching check passes
+# through buffers and inverters alike, so the inversion of each link is left to the scan flush.
+own-checks: scan-flush xcheck gds-layers
+	$(OWN_RUN) scripts/check_floorplan.py --results $(FLOW_RESULTS) --placed $(FINAL_DATABASE)
+
+# Each check must fail on a bad copy of its input
+SELFTEST_WORK = $(OWN_CHECKS_WORK)/selftest
+
+own-checks-selftest:
+	mkdir -p $(SELFTEST_WORK)
+
+	$(OWN_RUN) scripts/scan_flush_corrupt.py $(FINAL_NETLIST) $(SCAN_CHAINS) $(SELFTEST_WORK)/swapped.v --chain 3 --mode swap
+	! $(OWN_RUN) scripts/scan_flush.py --netlist $(SELFTEST_WORK)/swapped.v --chains $(SCAN_CHAINS) \
+		--work $(SELFTEST_WORK)/flush_swapped > $(SELFTEST_WORK)/scan_flush_swapped.log 2>&1
+	grep -q "^FAIL  chain 3 " $(SELFTEST_WORK)/scan_flush_swapped.log
+	grep -q "^SCAN FLUSH FAILED: 1 of 16 chains" $(SELFTEST_WORK)/scan_flush_swapped.log
+
+	$(OWN_RUN) scripts/scan_flush_corrupt.py $(FINAL_NETLIST) $(SCAN_CHAINS) $(SELFTEST_WORK)/moved.v --chain 15 --mode move
+	! $(OWN_RUN) scripts/scan_flush.py --netlist $(SELFTEST_WORK)/moved.v --chains $(SCAN_CHAINS) \
+		--work $(SELFTEST_WORK)/flush_moved > $(SELFTEST_WORK)/scan_flush_moved.log 2>&1
+	grep -q "^FAIL  chain 15 " $(SELFTEST_WORK)/scan_flush_moved.log
+	grep -q "^SCAN FLUSH FAILED: 1 of 16 chains" $(SELFTEST_WORK)/scan_flush_moved.log
+
+	! $(OWN_RUN) scripts/xcheck.py --design $(DESIGN_JSON) --work $(SELFTEST_WORK)/xcheck \
+		--without-reset rtl/sac_context_out.sv:ctx_valid_q > $(SELFTEST_WORK)/xcheck.log 2>&1
+	grep -q "^XCHECK FAIL: context_valid X or Z" $(SELFTEST_WORK)/xcheck.log
+
+	$(OWN_RUN) scripts/check_gds_layers.py $(SELFTEST_WORK)/layer80.gds --write-sample
+	! $(OWN_RUN) scripts/check_gds_layers.py $(SELFTEST_WORK)/layer80.gds > $(SELFTEST_WORK)/gds_layers.log 2>&1
+	grep -q "^FAIL  M8 80/" $(SELFTEST_WORK)/gds_layers.log
+	grep -q "^PASS  M7 70/" $(SELFTEST_WORK)/gds_layers.log
+
+	@echo "scan_flush.py, xcheck.py and check_gds_layers.py failed on their bad inputs, as they must"
