@@ -46,9 +46,9 @@ check-floorplan-selftest:
 	grep -q "FAIL" build/selftest/check_floorplan.log
 	@echo "check_floorplan.py failed on the corrupted chain list, as it must"
 
-# Continuous integration: design and bench, then the flow through global placement with its checks.
-# Mutants join once every bench run passes on the RTL.
-check: bench flow-ci early check-floorplan-selftest
+# Continuous integration: design, bench and mutants, then the flow through global placement with its
+# checks
+check: function flow-ci early check-floorplan-selftest
 
 # Full sign-off from a clean checkout: every stage to GDS, the whole sign-off run, then the
 # project's own checks of what the sign-off command does not measure

@@ -99,5 +99,31 @@ scheme = "qualified"
 from = ["u_ahb_regs.u_cdc.held_*", "u_ahb_regs.u_cdc.response_*"]
 reason = "command and response are held stable under the request and the acknowledge"
 
+# Branches that no input can reach, from the RTL as built
+[[coverage.exclude]]
+module = "sac_pipeline"
+text = ["default: begin"]
+reason = "the invalidate state machine has seven states in a 3-bit code, and no transition writes the eighth"
+
+[[coverage.exclude]]
+module = "sac_lookup_in"
+text = ["if (lookup_stays) begin"]
+reason = "lookup_ready leaves room for one word in the skid buffer, so the buffer holds two words only while the lookup register is empty, and a grant from a full buffer never has a word to shift in behind it (the text also matches three other lines, which the runs cover)"
+
+[[coverage.exclude]]
+module = "sac_miss_table"
+text = ["end else if (rd_load) begin"]
+reason = "the fill engine is ready from the first cycle after reset and stays ready, and no miss can ask for a read during the sweep, so a read request is always taken in the cycle it is offered"
+
+[[coverage.exclude]]
+module = "sac_miss_table"
+text = ["if (cmd.state == MISS_REPLAY) begin"]
+reason = "a retry ends in wait_victim, wait_drain or fill_req, and only an install puts an entry into replay"
+
+[[coverage.exclude]]
+module = "sac_miss_table"
+text = ["if (cmd.free_node && (new_slot || !slot_free[slot_pick])) begin"]
+reason = "a lookup and a replay never share P3, and the replay memory holds 64 words while at most PIN_DEPTH (48) lookups wait, so the word picked for the next lookup is always free"
+
 [power]
 workload = "test=workload"

@@ -423,6 +423,8 @@ task automatic bench_init();
     latency_hist[i] = 0;
   ctx_ready_pct = 100;
   ctx_hold = 1'b0;
+  ctx_period = 0;
+  ctx_phase = 0;
   rel_delay_min = 1;
   rel_delay_max = 8;
   rel_hold_all = 1'b0;

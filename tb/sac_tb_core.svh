@@ -110,6 +110,8 @@ int        eng_count;
 int        eng_current;
 int        ctx_ready_pct;
 bit        ctx_hold;
+int        ctx_period;
+longint    ctx_phase;
 int        rel_delay_min;
 int        rel_delay_max;
 bit        rel_hold_all;
@@ -994,7 +996,10 @@ task automatic drive_core();
   lookup_data <= lq_loaded ? lq_word[lq_head] : rand64();
 
   // engine
-  context_ready <= !ctx_hold && eng_count < ENG - 8 && chance(ctx_ready_pct);
+  if (ctx_period > 0)
+    context_ready <= !ctx_hold && eng_count < ENG - 8 && (cycle - ctx_phase) % longint'(ctx_period) == 0;
+  else
+    context_ready <= !ctx_hold && eng_count < ENG - 8 && chance(ctx_ready_pct);
   if (eng_current < 0 && eng_count > 0) begin
     start = int'(rnd(ENG));
     for (int k = 0; k < ENG; k++) begin

@@ -238,17 +238,21 @@ task automatic model_pinned_victim(input int set_index, input bit malformed, inp
   clear_set(5);
 endtask
 
-// A malformed context of a resident SA, then a hit: the hit must pin the line once the malformed one is released
-task automatic model_malformed_resident(input int set_index);
+// A malformed context of a resident SA pins the line like any other context. With a hit behind it, the hit
+// must keep the line pinned once the malformed one is released.
+task automatic model_malformed_resident(input int set_index, input bit hit_follows);
   bit [23:0] a;
   pick_set(set_index);
   a = ways[0];
   fill_ways(1);
-  hold_next[sa_slot(a)] = 2;
+  hold_next[sa_slot(a)] = hit_follows ? 2 : 1;
   send_malformed(a, 7'h02, 0);
-  send(a, 1, 0);
-  wait_held(2, 600);
-  release_one(a);
+  if (hit_follows) begin
+    send(a, 1, 0);
+    wait_held(2, 600);
+    release_one(a);
+  end else
+    wait_held(1, 600);
   wait_cycles(40);
   touch(1, 2, 3, 3, 0);
   wait_cycles(60);
@@ -332,27 +336,53 @@ task automatic model_refused_writeback(input int set_index);
   clear_set(5);
 endtask
 
-// T7, CX7 and CX8: the miss that marked a draining way takes that way and no other
-task automatic model_drain(input int set_index);
+// T7, CX7 and CX8: the miss that marked a draining way takes that way and no other. Reads held in other sets
+// keep the lowest miss entries busy, so that the waiting miss can sit in any entry.
+task automatic model_drain(input int set_index, input int busy_entries);
   bit [23:0] b;
+  bit [23:0] other;
   int e_fills;
   int f_fills;
+  int b_fills;
 
   pick_set(set_index);
   b = ways[1];
+  other = pool_sa(7, set_index + 40);
+  for (int i = 0; i < 4; i++)
+    send(pool_sa(i, set_index + 64), 1, 0);
   fill_ways(1);
   touch(1, 0, 2, 3, 1);
   wait_held(4, 600);
+  if (busy_entries > 0) begin
+    rd_hold_all = 1'b1;
+    for (int i = 0; i < busy_entries; i++)
+      send(pool_sa(9, set_index + 80 + i), 1, 0);
+    wait_reads(busy_entries, 400);
+    rd_hold_all = 1'b0;
+  end
   e_fills = fills_of[sa_slot(ways[4])];
   send(ways[4], 1, 0);
   wait_cycles(60);
+  release_reads();
+  wait_cycles(100);
+
+  // the miss waits for its marked way without taking slots from hits of other sets
+  hit_burst(set_index);
 
   release_one(ways[0]);
   wait_cycles(150);
   expect_no_fill(ways[4], e_fills, "T7 draining way still pinned");
+  b_fills = fills_of[sa_slot(b)];
   send(b, 1, 0);
   send(b, 1, 0);
   wait_cycles(60);
+
+  // A fill in another set wakes every waiting miss. B's own miss must keep waiting for its line, although
+  // way 0 is free by now.
+  send(other, 1, 0);
+  wait_cycles(80);
+  expect_no_fill(b, b_fills, "T7 lookups of the draining SA");
+  expect_no_fill(ways[4], e_fills, "T7 draining way still pinned after a wake-up");
   release_one(b);
   release_held(-1);
   wait_quiet(3000);
@@ -371,6 +401,50 @@ task automatic model_drain(input int set_index);
   wait_quiet(3000);
   expect_fills(ways[5], f_fills + 1);
   clear_set(6);
+  invalidate(other, 2000);
+  for (int i = 0; i < 4; i++)
+    invalidate(pool_sa(i, set_index + 64), 2000);
+  for (int i = 0; i < busy_entries; i++)
+    invalidate(pool_sa(9, set_index + 80 + i), 2000);
+endtask
+
+// Two ways pinned and two owned by misses whose reads are held: the next miss finds no victim and no fully
+// pinned set, and must take the first way that is released. It is the third miss in flight.
+task automatic model_wait_victim(input int set_index);
+  bit [23:0] e;
+  int e_fills;
+  longint freed;
+
+  pick_set(set_index);
+  e = pool_sa(4, set_index);
+  fill_ways(1);
+  invalidate(ways[2], 2000);
+  invalidate(ways[3], 2000);
+  hold_next[sa_slot(ways[0])] = 1;
+  hold_next[sa_slot(ways[1])] = 1;
+  send(ways[0], 1, 0);
+  send(ways[1], 1, 0);
+  wait_held(2, 600);
+  rd_hold_all = 1'b1;
+  send(ways[4], 1, 0);
+  send(ways[5], 1, 0);
+  wait_reads(2, 400);
+  e_fills = fills_of[sa_slot(e)];
+  send(e, 1, 0);
+  wait_cycles(100);
+  expect_no_fill(e, e_fills, "every way pinned or owned");
+
+  freed = cycle;
+  release_one(ways[1]);
+  while (fills_of[sa_slot(e)] == e_fills && cycle - freed < 120)
+    @(posedge clk_core);
+  expect_fills(e, e_fills + 1);
+  release_reads();
+  rd_hold_all = 1'b0;
+  release_held(-1);
+  wait_quiet(3000);
+  clear_set(6);
+  invalidate(e, 2000);
 endtask
 
 // T8, CX9: invalidate of the SA in the draining line
@@ -518,10 +592,38 @@ task automatic model_pin_count(input int set_index);
   clear_set(5);
 endtask
 
+// References on 42 SAs at once, six of them on one SA, use the pin table far beyond its first entries. Every
+// release must find its reference, and every SA must be free to invalidate afterwards.
+task automatic model_pin_spread(input int first_set);
+  bit [23:0] many;
+  int count;
+  many = pool_sa(8, first_set + 37);
+  for (int i = 0; i < 42; i++)
+    send(pool_sa(8, first_set + i), 1, 0);
+  wait_quiet(3000);
+  for (int i = 0; i < 42; i++) begin
+    count = (i == 37) ? 6 : 1;
+    hold_next[sa_slot(pool_sa(8, first_set + i))] = count;
+    for (int k = 0; k < count; k++)
+      send(pool_sa(8, first_set + i), 1, 0);
+  end
+  wait_held(47, 1000);
+  for (int k = 0; k < 5; k++) begin
+    release_one(many);
+    wait_cycles(10);
+  end
+  release_held(-1);
+  wait_quiet(3000);
+  check_counters(-1);
+  for (int i = 0; i < 42; i++)
+    invalidate(pool_sa(8, first_set + i), 2000);
+endtask
+
 // Hits of one set in consecutive cycles must each update the pseudo-LRU tree. Touching ways 1, 0, 2 and 3
 // back to back leaves the tree on way 1, so the next miss evicts B and A still hits.
 task automatic model_plru_burst(input int set_index);
   int a_fills;
+  int c_fills;
 
   pick_set(set_index);
   fill_ways(1);
@@ -544,6 +646,22 @@ task automatic model_plru_burst(input int set_index);
     end
   end
   clear_set(6);
+
+  // two hits in consecutive cycles, ways 0 and 2, and neither may be the next victim
+  fill_ways(1);
+  send(ways[0], 1, 0);
+  send(ways[2], 1, 0);
+  wait_quiet(2000);
+  a_fills = fills_of[sa_slot(ways[0])];
+  c_fills = fills_of[sa_slot(ways[2])];
+  send(ways[4], 1, 0);
+  wait_quiet(2000);
+  send(ways[0], 1, 0);
+  send(ways[2], 1, 0);
+  wait_quiet(2000);
+  expect_no_fill(ways[0], a_fills, "pseudo-LRU after hits of ways 0 and 2");
+  expect_no_fill(ways[2], c_fills, "pseudo-LRU after hits of ways 0 and 2");
+  clear_set(5);
 endtask
 
 // dirty victims of several sets queue their write-backs behind a held AW channel
@@ -598,7 +716,8 @@ task automatic test_model();
   note("T3 fill_error or malformed context, then a refetch");
   for (int variant = 0; variant < 4; variant++)
     model_pinned_victim(10 + variant, variant[0], variant[1]);
-  model_malformed_resident(34);
+  model_malformed_resident(34, 1'b1);
+  model_malformed_resident(36, 1'b0);
   note("T4 T5 invalidate of a leaving line");
   model_invalidate_leaving(14, 1'b1, 1'b0);
   model_invalidate_leaving(15, 1'b1, 1'b1);
@@ -606,7 +725,9 @@ task automatic test_model();
   note("T6 refused write-backs");
   model_refused_writeback(17);
   note("T7 fully pinned set and its draining way");
-  model_drain(18);
+  model_drain(18, 0);
+  note("miss waiting for a way that is pinned or owned");
+  model_wait_victim(38);
   note("T8 invalidate of the draining line");
   model_drain_invalidate(19, 0);
   model_drain_invalidate(20, 4);
@@ -618,6 +739,7 @@ task automatic test_model();
   model_key_row(26);
   note("pin counts");
   model_pin_count(28);
+  model_pin_spread(40);
   note("pseudo-LRU after back-to-back hits, queued write-backs");
   model_plru_burst(30);
   model_writeback_queue(32);
@@ -625,6 +747,6 @@ task automatic test_model();
   note("core reset in mid-traffic, then T1 and T7 again");
   model_after_reset();
   model_owned_victim(5);
-  model_drain(18);
+  model_drain(18, 13);
   check_counters(-1);
 endtask

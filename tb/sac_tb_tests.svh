@@ -58,6 +58,9 @@ task automatic wait_invalidate(input bit [23:0] sa, input int limit);
       fail($sformatf("invalidate of SA %06h done before its write response", sa));
     if (sa_unreleased[slot] != 0 || sa_waiting[slot] != 0)
       fail($sformatf("invalidate of SA %06h done with lookups or references left", sa));
+    if (mem_seq(slot) != sb_seq[slot])
+      fail($sformatf("invalidate of SA %06h done with %016h in memory, the cache had reached %016h", sa, mem_seq(slot),
+                     sb_seq[slot]));
     sb_filled[slot] = 1'b0;
   end
   reg_read(R_STATUS, data);
@@ -101,6 +104,7 @@ task automatic axi_defaults();
   b_lat_max = 12;
   ctx_ready_pct = 100;
   ctx_hold = 1'b0;
+  ctx_period = 0;
   rel_delay_min = 1;
   rel_delay_max = 8;
   rel_hold_all = 1'b0;
@@ -375,6 +379,7 @@ task automatic test_order();
   bit [23:0] a;
   bit [23:0] b;
   bit [23:0] filler [3];
+  bit [23:0] hot [8];
   int set_index;
   int pair;
   int direction;
@@ -539,6 +544,34 @@ task automatic test_order();
     for (int k = 0; k < 6; k++)
       send(a, 2, k == 0 ? offset : int'(rnd(2)));
     wait_quiet(2000);
+    expect_fills(a, 1);
+  end
+
+  // One more lookup of an SA while its list replays into a full output queue. context_ready is low until the
+  // read returns and then high in one cycle of three, so replays and the new lookup share the slots.
+  for (int i = 0; i < 8; i++) begin
+    hot[i] = pool_sa(0, 100 + i);
+    send(hot[i], 1, 0);
+  end
+  wait_quiet(2000);
+  for (int variant = 0; variant < 24; variant++) begin
+    a = pool_sa(1 + variant % 4, 122 + variant / 4);
+    rd_hold_all = 1'b1;
+    for (int k = 0; k < (variant < 12 ? 3 : 5); k++)
+      send(a, 1, 0);
+    wait_reads(1, 400);
+    ctx_hold = 1'b1;
+    for (int k = 0; k < (variant % 12 < 6 ? 7 : 6); k++)
+      send(hot[k], 1, 0);
+    wait_cycles(30);
+    ctx_period = 3;
+    ctx_phase = cycle;
+    ctx_hold = 1'b0;
+    release_reads();
+    rd_hold_all = 1'b0;
+    send(a, 1, variant % 6);
+    wait_quiet(2000);
+    ctx_period = 0;
     expect_fills(a, 1);
   end
   check_counters(-1);
@@ -1160,6 +1193,21 @@ task automatic test_invalidate();
   wait_quiet(2000);
   if (last_context[sa_slot(x)][127:0] != record[127:0])
     fail("context after the invalidate does not carry the rewritten key");
+
+  // A dirty line in every set keeps its state while the block idles, so each invalidate writes it back. Set 0
+  // stays empty, because an idle pipeline addresses set 0 and a row of line state that loads out of turn then
+  // takes its clean state.
+  for (int set_index = 1; set_index < SETS; set_index++)
+    send(pool_sa(10, set_index), 1, 0);
+  wait_quiet(4000);
+  wait_cycles(100);
+  for (int set_index = 1; set_index < SETS; set_index++) begin
+    writes_before = aw_total;
+    invalidate(pool_sa(10, set_index), 400);
+    if (aw_total != writes_before + 1)
+      fail($sformatf("invalidate of dirty SA %06h wrote it back %0d times", pool_sa(10, set_index),
+                     aw_total - writes_before));
+  end
   check_counters(-1);
 endtask
 
