@@ -296,7 +296,12 @@ together give about the 2.45 ohm a square that the plan's IR budget assumed.
 Power enters only on M7: the block pins are stubs at both ends of every M7
 strap and the outermost strap of each net along the east and west edges. The
 M6-M7 vias use a cut pitch of 0.34 by 0.08 um, since the rule deck wants
-45 nm between cuts.
+45 nm between cuts. The via stacks from the M2 rails up to M5 have four cuts
+a crossing, not one under the whole strap. With 14 cuts their M3 landings
+were 0.504 um wide at every rail crossing, which closed the M3 tracks under
+each strap, about a fifth of all M3 tracks, and detailed routing (run
+route-2) ended with 47 M3 spacing errors against them that it could not
+clear.
 
 Derived technology
 ------------------

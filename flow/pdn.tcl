@@ -41,7 +41,10 @@ for {set strap 0} {$strap < 2 * $pairs} {incr strap} {
 }
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# Four cuts a crossing keep the M3 and M4 landings narrow. With a cut under the whole 0.504 um
+# strap, the landings closed about a fifth of the M3 tracks, and detailed routing was left with
+# M3 spacing errors against them that it could not clear.
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 4
 add_pdn_connect -grid core -layers {M5 M6}
 # pdngen spaces its M6 to M7 cuts 34 nm apart, and the rule deck wants 45 nm.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
