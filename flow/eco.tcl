@@ -19,7 +19,7 @@ proc read_parasitics {} {
             read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
         }
     } else {
-        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+        extract_parasitics -ext_model_file $::env(RCX_RULES)
     }
 }
 
@@ -86,5 +86,5 @@ write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
 
 # The SPEF from before the edits no longer fits, so the result is judged on our own extraction.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_slack after
