@@ -46,12 +46,12 @@ check-floorplan-selftest:
 	grep -q "FAIL" build/selftest/check_floorplan.log
 	@echo "check_floorplan.py failed on the corrupted chain list, as it must"
 
-# Continuous integration: design, bench and mutants, then the flow through global placement with its
-# checks
-check: function flow-ci early check-floorplan-selftest
+# Continuous integration: design, bench and mutants, the four-state run, then the flow through global
+# placement with its checks, and the self-tests of the quick own checks
+check: function xcheck flow-ci early check-floorplan-selftest selftest-xcheck selftest-gds
 
 # Full sign-off from a clean checkout: every stage to GDS, the whole sign-off run, then the
 # project's own checks of what the sign-off command does not measure
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --out build/signoff/full -j $(SIGNOFF_CORES); \
-	verdict=$$?; $(MAKE) own-checks && exit $$verdict
+	verdict=$$?; $(MAKE) own-checks own-checks-selftest && exit $$verdict

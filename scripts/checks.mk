@@ -9,7 +9,7 @@ FINAL_DATABASE ?= 6_final.odb
 FINAL_GDS ?= $(FLOW_RESULTS)/6_final.gds
 SCAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
 
-.PHONY: scan-flush xcheck gds-layers own-checks own-checks-selftest
+.PHONY: scan-flush xcheck gds-layers own-checks own-checks-selftest selftest-scan-flush selftest-xcheck selftest-gds
 
 scan-flush:
 	$(OWN_RUN) scripts/scan_flush.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) \
@@ -30,9 +30,11 @@ own-checks: scan-flush xcheck gds-layers
 # Each check must fail on a bad copy of its input
 SELFTEST_WORK = $(OWN_CHECKS_WORK)/selftest
 
-own-checks-selftest:
-	mkdir -p $(SELFTEST_WORK)
+own-checks-selftest: selftest-scan-flush selftest-xcheck selftest-gds
+	@echo "scan_flush.py, xcheck.py and check_gds_layers.py failed on their bad inputs, as they must"
 
+selftest-scan-flush:
+	mkdir -p $(SELFTEST_WORK)
 	$(OWN_RUN) scripts/scan_flush_corrupt.py $(FINAL_NETLIST) $(SCAN_CHAINS) $(SELFTEST_WORK)/swapped.v --chain 3 --mode swap
 	! $(OWN_RUN) scripts/scan_flush.py --netlist $(SELFTEST_WORK)/swapped.v --chains $(SCAN_CHAINS) \
 		--work $(SELFTEST_WORK)/flush_swapped > $(SELFTEST_WORK)/scan_flush_swapped.log 2>&1
@@ -45,13 +47,15 @@ own-checks-selftest:
 	grep -q "^FAIL  chain 15 " $(SELFTEST_WORK)/scan_flush_moved.log
 	grep -q "^SCAN FLUSH FAILED: 1 of 16 chains" $(SELFTEST_WORK)/scan_flush_moved.log
 
+selftest-xcheck:
+	mkdir -p $(SELFTEST_WORK)
 	! $(OWN_RUN) scripts/xcheck.py --design $(DESIGN_JSON) --work $(SELFTEST_WORK)/xcheck \
 		--without-reset rtl/sac_context_out.sv:ctx_valid_q > $(SELFTEST_WORK)/xcheck.log 2>&1
 	grep -q "^XCHECK FAIL: context_valid X or Z" $(SELFTEST_WORK)/xcheck.log
 
+selftest-gds:
+	mkdir -p $(SELFTEST_WORK)
 	$(OWN_RUN) scripts/check_gds_layers.py $(SELFTEST_WORK)/layer80.gds --write-sample
 	! $(OWN_RUN) scripts/check_gds_layers.py $(SELFTEST_WORK)/layer80.gds > $(SELFTEST_WORK)/gds_layers.log 2>&1
 	grep -q "^FAIL  M8 80/" $(SELFTEST_WORK)/gds_layers.log
 	grep -q "^PASS  M7 70/" $(SELFTEST_WORK)/gds_layers.log
-
-	@echo "scan_flush.py, xcheck.py and check_gds_layers.py failed on their bad inputs, as they must"
