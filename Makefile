@@ -32,7 +32,7 @@ coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage -j $(SIGNOFF_CORES)
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
 
 # Constraints and taps on the globally placed database
 early:
@@ -46,7 +46,7 @@ check-floorplan-selftest:
 	grep -q "FAIL" build/selftest/check_floorplan.log
 	@echo "check_floorplan.py failed on the corrupted chain list, as it must"
 
-# Continuous integration: design, bench and mutants, the four-state run, then the flow through global
+# Continuous integration: design, bench, coverage and mutants, the four-state run, then the flow through global
 # placement with its checks, and the self-tests of the quick own checks
 check: function xcheck flow-ci early check-floorplan-selftest selftest-xcheck selftest-gds
 

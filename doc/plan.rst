@@ -246,6 +246,16 @@ don't limit the hit rate with 16 misses outstanding (``runs/pin_depth.rst``).
 The placed design holds about 67,000 cells before the clock tree, against the
 50,000 instances planned.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit a71eb63, the last change to ``rtl/`` and
+``macros/``. Synthesis gives 66,384 cells (run size-1), of which 14,032 are
+flops, with ``PIN_DEPTH`` 48. The placement of run place-3 holds 67,155
+cells in a core of 271.62 x 135.81 um, on a die of 275.94 x 137.97 um. Any
+later change to the RTL needs a reason from a report, a review finding or a
+failing test, given in its commit.
+
 Floorplan
 ---------
 

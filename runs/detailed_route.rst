@@ -49,3 +49,23 @@ peak memory                 44.7 GB, stopped
 The change comes before placement, so the design was placed again (variant
 ``passb``). The effect on IR drop is measured by the sign-off run of the
 routed design.
+
+The first global route of the new placement (grt-2) stopped in the flow's
+own repair:
+
+::
+
+    [INFO RSZ-0038] Inserted 358 buffers in 196 nets.
+    [INFO DPL-0034] Detailed placement failed on the following 1 instances:
+    [INFO DPL-0035]  wire17048
+    [ERROR DPL-0036] Detailed placement failed.
+
+The reordered scan chains cross the macro columns, and ``repair_design``
+places its buffers along the route, so one landed over a macro stack, farther
+from a row than the 27 um that the stage lets the legalizer move a cell. The
+stage's own repair is now skipped (``SKIP_INCREMENTAL_REPAIR``), and
+``flow/grt_post.tcl`` runs the same repairs with a 60 um limit, after reading
+the SDC again. In grt-3 the same 358 buffers were legalized; setup repair
+went from -138.0 ps (a key memory's read data into ``u_key_array.p3_key_q``)
+to +0.5 ps, and hold repair added 134 buffers and ended at +10.0 ps at SS,
+with no overflow (usage 30.1%, M3 44.6%).

@@ -109,6 +109,61 @@ area without the 9,026.7 um2 of macros.
      - 83,782
      - 
      - ``clock_tree.rst``
+   * - route-2
+     - a71eb63
+     - detailed route, stopped at 44.7 GB
+     - 
+     - 
+     - 
+     - 
+     - 47 (M3 spacing to VSS)
+     - 83,866
+     - 
+     - ``detailed_route.rst``
+   * - cts5
+     - a71eb63, placement of place-2
+     - clock tree with scan reorder, global route
+     - +1.2
+     - 0
+     - +8.6 (SS), +4.8 (FF)
+     - 0
+     - 
+     - 71,710
+     - 11,020
+     - ``scan_reorder.rst``
+   * - place-3
+     - a71eb63, four-cut rail vias
+     - placement
+     - no violation
+     - 0
+     - 
+     - 
+     - 
+     - 67,155
+     - 
+     - ``detailed_route.rst``
+   * - grt-2
+     - a71eb63
+     - global route (stopped by DPL-0036)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``detailed_route.rst``
+   * - grt-3
+     - a71eb63
+     - clock tree and global route, repair in ``grt_post.tcl``
+     - +0.5
+     - 0
+     - +10.0 (SS)
+     - 0
+     - 
+     - 
+     - 
+     - ``detailed_route.rst``
 
 The bench's workload run decided ``PIN_DEPTH`` (``pin_depth.rst``):
 

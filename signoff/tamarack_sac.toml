@@ -91,8 +91,8 @@ reason = "each reset enters a synchronizer in its own domain and one in the othe
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_regs.u_cdc.request*", "u_ahb_regs.u_cdc.acknowledge*", "u_reset_sync_core_in_fabric.*", "u_reset_sync_fabric_in_core.*"]
-reason = "four-phase request and acknowledge, and each domain's reset seen in the other domain"
+from = ["u_ahb_regs.u_cdc.request*", "u_ahb_regs.u_cdc.acknowledge*"]
+reason = "four-phase request and acknowledge"
 
 [[crossing]]
 scheme = "qualified"
