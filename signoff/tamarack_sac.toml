@@ -57,6 +57,57 @@ what = "unread_input"
 names = ["axi_bid", "axi_rlast", "axi_rresp[0]", "axi_bresp[0]", "ahb_htrans[0]"]
 reason = "write-backs use one ID, every read is one beat, OKAY and EXOKAY are both success, and only NONSEQ and SEQ against IDLE and BUSY matter to the slave"
 
+# AXI fields that the interface fixes (Tamarack-SAC interface specification, AXI4 master)
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]",
+         "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]",
+         "axi_arlen*", "axi_arsize*", "axi_arburst*", "axi_arlock",
+         "axi_awlen*", "axi_awsize*", "axi_awburst*", "axi_awlock", "axi_awid*", "axi_wlast", "axi_wstrb*"]
+reason = "SA records are 32-byte aligned and moved in single 32-byte INCR beats, every write-back uses AWID 0, and a write-back writes only the sequence number in bytes 16 to 23"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_wdata[0]", "axi_wdata[1]", "axi_wdata[2]", "axi_wdata[3]", "axi_wdata[4]", "axi_wdata[5]",
+         "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]",
+         "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]",
+         "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]",
+         "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]",
+         "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]",
+         "axi_wdata[32]", "axi_wdata[33]", "axi_wdata[34]", "axi_wdata[35]", "axi_wdata[36]",
+         "axi_wdata[37]", "axi_wdata[38]", "axi_wdata[39]", "axi_wdata[40]", "axi_wdata[41]",
+         "axi_wdata[42]", "axi_wdata[43]", "axi_wdata[44]", "axi_wdata[45]", "axi_wdata[46]",
+         "axi_wdata[47]", "axi_wdata[48]", "axi_wdata[49]", "axi_wdata[50]", "axi_wdata[51]",
+         "axi_wdata[52]", "axi_wdata[53]", "axi_wdata[54]", "axi_wdata[55]", "axi_wdata[56]",
+         "axi_wdata[57]", "axi_wdata[58]", "axi_wdata[59]", "axi_wdata[60]", "axi_wdata[61]",
+         "axi_wdata[62]", "axi_wdata[63]", "axi_wdata[64]", "axi_wdata[65]", "axi_wdata[66]",
+         "axi_wdata[67]", "axi_wdata[68]", "axi_wdata[69]", "axi_wdata[70]", "axi_wdata[71]",
+         "axi_wdata[72]", "axi_wdata[73]", "axi_wdata[74]", "axi_wdata[75]", "axi_wdata[76]",
+         "axi_wdata[77]", "axi_wdata[78]", "axi_wdata[79]", "axi_wdata[80]", "axi_wdata[81]",
+         "axi_wdata[82]", "axi_wdata[83]", "axi_wdata[84]", "axi_wdata[85]", "axi_wdata[86]",
+         "axi_wdata[87]", "axi_wdata[88]", "axi_wdata[89]", "axi_wdata[90]", "axi_wdata[91]",
+         "axi_wdata[92]", "axi_wdata[93]", "axi_wdata[94]", "axi_wdata[95]", "axi_wdata[96]",
+         "axi_wdata[97]", "axi_wdata[98]", "axi_wdata[99]", "axi_wdata[100]", "axi_wdata[101]",
+         "axi_wdata[102]", "axi_wdata[103]", "axi_wdata[104]", "axi_wdata[105]", "axi_wdata[106]",
+         "axi_wdata[107]", "axi_wdata[108]", "axi_wdata[109]", "axi_wdata[110]", "axi_wdata[111]",
+         "axi_wdata[112]", "axi_wdata[113]", "axi_wdata[114]", "axi_wdata[115]", "axi_wdata[116]",
+         "axi_wdata[117]", "axi_wdata[118]", "axi_wdata[119]", "axi_wdata[120]", "axi_wdata[121]",
+         "axi_wdata[122]", "axi_wdata[123]", "axi_wdata[124]", "axi_wdata[125]", "axi_wdata[126]",
+         "axi_wdata[127]", "axi_wdata[192]", "axi_wdata[193]", "axi_wdata[194]", "axi_wdata[195]",
+         "axi_wdata[196]", "axi_wdata[197]", "axi_wdata[198]", "axi_wdata[199]", "axi_wdata[200]",
+         "axi_wdata[201]", "axi_wdata[202]", "axi_wdata[203]", "axi_wdata[204]", "axi_wdata[205]",
+         "axi_wdata[206]", "axi_wdata[207]", "axi_wdata[208]", "axi_wdata[209]", "axi_wdata[210]",
+         "axi_wdata[211]", "axi_wdata[212]", "axi_wdata[213]", "axi_wdata[214]", "axi_wdata[215]",
+         "axi_wdata[216]", "axi_wdata[217]", "axi_wdata[218]", "axi_wdata[219]", "axi_wdata[220]",
+         "axi_wdata[221]", "axi_wdata[222]", "axi_wdata[223]", "axi_wdata[224]", "axi_wdata[225]",
+         "axi_wdata[226]", "axi_wdata[227]", "axi_wdata[228]", "axi_wdata[229]", "axi_wdata[230]",
+         "axi_wdata[231]", "axi_wdata[232]", "axi_wdata[233]", "axi_wdata[234]", "axi_wdata[235]",
+         "axi_wdata[236]", "axi_wdata[237]", "axi_wdata[238]", "axi_wdata[239]", "axi_wdata[240]",
+         "axi_wdata[241]", "axi_wdata[242]", "axi_wdata[243]", "axi_wdata[244]", "axi_wdata[245]",
+         "axi_wdata[246]", "axi_wdata[247]", "axi_wdata[248]", "axi_wdata[249]", "axi_wdata[250]",
+         "axi_wdata[251]", "axi_wdata[252]", "axi_wdata[253]", "axi_wdata[254]", "axi_wdata[255]"]
+reason = "a write-back carries only the 64-bit sequence number in bytes 16 to 23, and the other lanes are driven low under a zero strobe"
+
 # Port budgets the locked limits leave open: the scan pins in functional mode, every port in
 # scan shift, and the drivers and loads of the plan
 [[timing.port]]
