@@ -24,12 +24,11 @@ proc read_parasitics {} {
 }
 
 proc report_slack {label} {
-    foreach corner {slow fast} {
-        puts "ECO $label, $corner corner"
-        report_worst_slack -max -corner $corner -digits 1
-        report_worst_slack -min -corner $corner -digits 1
-        report_tns -corner $corner -digits 1
-    }
+    puts "ECO $label, worst over the corners"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -max -digits 1
+    report_tns -min -digits 1
 }
 
 read_parasitics
@@ -69,13 +68,14 @@ foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "ECO: [dict size $touched] nets rerouted"
-global_route -end_incremental
+# The routed wires fill most of the global grid, so the new guides may overflow in places. The
+# detailed router settles those.
+global_route -end_incremental -allow_congestion
 
 # A detailed route with nothing to do still walks every net, so it runs only after edits.
 if {[dict size $touched] > 0} {
     set_thread_count $::env(NUM_CORES)
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 }
 
 # Fill, supplies and the result

@@ -26,12 +26,15 @@ flow-platform:
 	fi
 
 # Stages in order; each is redone only when the content of its inputs changed (flow/stages.py)
-FLOW_ECO = $(FLOW_MAKE) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-FLOW_STAGES = $(PYTHON_EXE) flow/stages.py --results $(FLOW_RESULTS) --make '$(FLOW_MAKE)' --eco '$(FLOW_ECO)' \
+FLOW_STAGES = $(PYTHON_EXE) flow/stages.py --results $(FLOW_RESULTS) --make '$(FLOW_MAKE)' \
 	--settings '$(FLOW_DONT_USE)'
 
-synth floorplan place cts grt route eco final: flow-platform
+synth floorplan place cts grt route final: flow-platform
 	$(FLOW_STAGES) $@
+
+# Timing ECO on the routed database, outside the chain of stages until its routing step works
+eco: flow-platform
+	$(FLOW_MAKE) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # Single ORFS steps, rerun from the saved database of the step before
 flow-do-%: flow-platform

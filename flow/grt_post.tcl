@@ -10,15 +10,19 @@ source $::env(FLOW_SDC)
 estimate_parasitics -global_routing
 
 # Slew and capacitance
+# The margins cover the step from global-route estimates to extracted wires. Without them the
+# sign-off run of passbr found 26 pins over the 320 ps slew limit, on long scan wires.
 global_route -start_incremental
-repair_design_helper
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 detailed_placement -max_displacement {60 60}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 estimate_parasitics -global_routing
 
 # Setup, then hold
+# On passbr the extracted wires left setup 11 ps and hold 4 ps short of the global-route figures,
+# so the margins here are larger than in the earlier stages.
 global_route -start_incremental
-repair_timing_helper
+repair_timing -setup_margin 15 -hold_margin 20 -repair_tns 100 -verbose
 detailed_placement -max_displacement {60 60}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 estimate_parasitics -global_routing

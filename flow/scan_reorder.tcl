@@ -242,6 +242,22 @@ foreach chain $chains end $ends {
     }
     $out_pin disconnect
     $out_pin connect $previous
+
+    # A chain end that drives its port straight gets a port buffer, as every other output has.
+    if {$out_pin eq [$block findBTerm "scan_out\[$index\]"]} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$index"]
+        set net [odb::dbNet_create $block "scan_out_buffer_net_$index"]
+        set box [$out_pin getBBox]
+        set core [$block getCoreArea]
+        set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+        set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $previous
+        $out_pin disconnect
+        $out_pin connect $net
+        [$buffer findITerm Y] connect $net
+    }
 }
 set removed 0
 while {1} {

@@ -31,17 +31,14 @@ STAGES = [
     ("grt", ["do-5_1_grt"],
      ["flow/grt_post.tcl"],
      "Global route", ["5_1_grt.odb", "5_1_grt.sdc"]),
-    ("route", ["do-5_2_route", "do-5_3_fillcell"],
+    ("route", ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"],
      [],
-     "Detailed route", ["5_3_fillcell.odb"]),
-    ("eco", ["eco"],
-     ["flow/eco.tcl"],
-     "ECO", ["5_route.odb", "5_route.sdc"]),
+     "Detailed route", ["5_route.odb", "5_route.sdc"]),
     ("final", ["do-finish", "do-gds"],
      [],
      "Finishing", ["6_final.odb", "6_final.gds", "6_final.v", "6_final.sdc"]),
 ]
-COMMON_INPUTS = ["flow/derive_tech.py", "flow/stages.py"]
+COMMON_INPUTS = ["flow/derive_tech.py"]
 
 
 def config_sections(path):
@@ -104,7 +101,6 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--results", required=True, type=Path)
     parser.add_argument("--make", required=True, help="the ORFS make command line")
-    parser.add_argument("--eco", required=True, help="the command line of the ECO stage")
     parser.add_argument("--settings", default="", help="make settings that change results")
     parser.add_argument("--dry-run", action="store_true")
     parser.add_argument("--adopt", action="store_true",
@@ -132,8 +128,7 @@ def main():
             if not args.dry_run:
                 start = time.time()
                 for target in targets:
-                    command = args.eco if target == "eco" else f"{args.make} {target}"
-                    if subprocess.run(shlex.split(command), cwd=ROOT).returncode != 0:
+                    if subprocess.run(shlex.split(f"{args.make} {target}"), cwd=ROOT).returncode != 0:
                         done.pop(name, None)
                         stamp_path.write_text(json.dumps(done, indent=1) + "\n")
                         sys.exit(f"stage {name}: {target} failed")
