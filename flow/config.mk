@@ -42,6 +42,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 export SYNTH_INSBUF = 0
 # The pin table and the output queue are flop arrays of several thousand bits by design.
 export SYNTH_MEMORY_MAX_BITS = 32768
+export SYNTH_CANONICALIZE_TCL = $(DESIGN_DIR)/synth_canonicalize.tcl
 
 # Floorplan
 # The core is sized in floorplan.tcl from the netlist after the scan swap.

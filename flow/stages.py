@@ -16,7 +16,7 @@ ROOT = Path(__file__).resolve().parent.parent
 # Stage, ORFS targets, committed inputs, config.mk section, outputs
 STAGES = [
     ("synth", ["do-yosys-canonicalize", "do-yosys", "do-1_synth"],
-     ["flow/design_json.py", "flow/flow.sdc", "constraints/func.sdc"],
+     ["flow/design_json.py", "flow/flow.sdc", "constraints/func.sdc", "flow/synth_canonicalize.tcl"],
      "Synthesis", ["1_2_yosys.v", "1_synth.odb", "1_synth.sdc"]),
     ("floorplan", ["do-floorplan"],
      ["flow/floorplan.tcl", "flow/scan_swap.tcl", "flow/pins.tcl", "flow/grid.tcl", "flow/macros.tcl",
