@@ -281,7 +281,7 @@ proc clock_branch {net} {
     return NULL
 }
 
-proc centre_port_registers {limit target} {
+proc centre_port_registers {limit target reach} {
     set block [ord::get_db_block]
     set registers [port_registers]
 
@@ -326,13 +326,14 @@ proc centre_port_registers {limit target} {
             lassign $candidate leaf arrival leaf_x leaf_y
             if {abs($arrival - [dict get $means $clock]) > $target} continue
             set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$distance > $reach * [$block getDbUnitsPerMicron]} continue
             if {$best eq "NULL" || $distance < $best_distance} {
                 set best $leaf
                 set best_distance $distance
             }
         }
         if {$best eq "NULL"} {
-            utl::warn FLW 951 [format "port register %s is %+.1f ps from the mean and its branch has no leaf within %.0f ps" [$inst getName] $offset $target]
+            utl::warn FLW 951 [format "port register %s is %+.1f ps from the mean and its branch has no leaf within %.0f ps and %.0f um" [$inst getName] $offset $target $reach]
             incr stuck
             continue
         }

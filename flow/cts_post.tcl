@@ -7,7 +7,9 @@ restore_sram_clocks
 centre_leaf_buffers
 detailed_placement
 estimate_parasitics -placement
-centre_port_registers 45.0 25.0
+# A register moves only to a nearby leaf. Moves of up to 68 um gave clock pins of 142 ps slew
+# at TT on the routed design (run passbr).
+centre_port_registers 45.0 25.0 20.0
 
 # Scan chains by clock arrival
 estimate_parasitics -placement
