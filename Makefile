@@ -5,7 +5,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 SIGNOFF_CONFIG = signoff/tamarack_sac.toml
 SIGNOFF_CORES ?= 4
 
-.PHONY: help lint bench mutants coverage function early check check-floorplan-selftest signoff
+.PHONY: help lint macro-liberty bench mutants coverage function early check check-floorplan-selftest signoff
 
 help:
 	@echo "make lint | bench | mutants | coverage | model | synth | floorplan | place | cts | grt | route | eco | final | views | check | signoff"
@@ -21,21 +21,25 @@ lint:
 	verilator --lint-only -Wall --top-module tamarack_sac \
 		$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v macros/*.sv $(RTL_FILES)
 
+# The SRAM macros' Liberty views without power, which the sign-off configuration names
+macro-liberty:
+	$(PYTHON_EXE) scripts/macro_liberty.py --kit $(FLOW_HOME)/platforms/asap7/lib/NLDM --out build/macro_liberty
+
 # Function checks of the sign-off command, each in a folder of its own
-bench:
+bench: macro-liberty
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_CORES)
 
-mutants:
+mutants: macro-liberty
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants -j $(SIGNOFF_CORES)
 
-coverage:
+coverage: macro-liberty
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage -j $(SIGNOFF_CORES)
 
-function:
+function: macro-liberty
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
 
 # Constraints and taps on the globally placed database
-early:
+early: macro-liberty
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/$(FLOW_CI_DATABASE) --out build/signoff/early -j $(SIGNOFF_CORES)
 
 # The floorplan check must fail on a chain list with one flop moved to another chain
@@ -52,6 +56,6 @@ check: function xcheck flow-ci early check-floorplan-selftest selftest-xcheck se
 
 # Full sign-off from a clean checkout: every stage to GDS, the whole sign-off run, then the
 # project's own checks of what the sign-off command does not measure
-signoff: final
+signoff: final macro-liberty
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --out build/signoff/full -j $(SIGNOFF_CORES); \
 	verdict=$$?; $(MAKE) own-checks own-checks-selftest && exit $$verdict

@@ -313,6 +313,17 @@ each strap, about a fifth of all M3 tracks, and detailed routing (run
 route-2) ended with 47 M3 spacing errors against them that it could not
 clear.
 
+The SRAMs have no characterized power, so the analysis takes the
+specification's figure for each (3 mW for a 64x256, 1.5 mW for a 128x64 and
+1 mW for the 64x64) and nothing from the kit's Liberty views, whose made-up
+clock-pin energies would add another 45 mW; ``scripts/macro_liberty.py``
+writes the views without them for sign-off. On the first routed design the
+block then draws 43.7 mW at SS with the workload's activity, and the static
+drop is 2.47% on VDD and 2.43% on VSS (run ir-record), worst in the middle of
+the core under the north macros, 68 um from the nearest edge pin. With the
+kit's views it read 6.30% (run full-passbr), so the margin depends on the
+SRAMs' real power.
+
 Derived technology
 ------------------
 

@@ -164,6 +164,61 @@ area without the 9,026.7 um2 of macros.
      - 
      - 
      - ``detailed_route.rst``
+   * - route-3
+     - a71eb63, flow of 1842dd9
+     - detailed route and fill (variant passb)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``signoff_passbr.rst``
+   * - eco-1
+     - a71eb63, flow of 1842dd9
+     - ECO on route-3, stopped in its detailed route
+     - +104.8 (own extraction, worst corner)
+     - 0
+     - -47.9 (own extraction, worst corner)
+     - congestion (GRT-0116)
+     - 2,062,969 at 60% of the first iteration
+     - 
+     - 
+     - ``signoff_passbr.rst``
+   * - full-passbr
+     - a71eb63, flow of 1842dd9
+     - GDS and the whole sign-off run (SIGNOFF FAIL)
+     - -11.4
+     - -0.073 ns over 8 endpoints
+     - -4.0 (FF)
+     - 
+     - none in 79 of 392 windows (drc); router check clean
+     - 71,456
+     - 
+     - ``signoff_passbr.rst``
+   * - ir-record
+     - a71eb63, flow of 1842dd9
+     - power and IR on the database of full-passbr, SRAM views without power
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``signoff_passbr.rst``
+   * - rtlfix-1
+     - a71eb63, synthesis with arrays mapped first
+     - synthesis and the RTL comparison
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 66,242
+     - 
+     - ``rtl_check.rst``
 
 The bench's workload run decided ``PIN_DEPTH`` (``pin_depth.rst``):
 

@@ -19,22 +19,28 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Kit macros with our own behavioural models, since the kit ships stubs or models with other ports
+# Kit macros with our own behavioural models, since the kit ships stubs or models with other ports.
+# Their Liberty views lose the power groups (scripts/macro_liberty.py), because the macros have no
+# characterized power and the specification's figure is added for each.
 [[macro]]
 name = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.sv"]
+lib = "build/macro_liberty/fakeram7_64x256.lib"
 
 [[macro]]
 name = "fakeram7_128x64"
 model = ["macros/fakeram7_128x64.sv"]
+lib = "build/macro_liberty/fakeram7_128x64.lib"
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
+lib = "build/macro_liberty/fakeregfile_128x64.lib"
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
+lib = "build/macro_liberty/fakeregfile_64x64.lib"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
