@@ -10,7 +10,7 @@ tamarack_sac,exceptions,16
 tamarack_sac,hold_slack_ns,-0.004049
 tamarack_sac,max_delays_ns,1.111
 tamarack_sac,period_ns,1.111
-tamarack_sac,power_mw,88.9627
+tamarack_sac,power_mw,43.6739
 tamarack_sac,setup_slack_ns,-0.011362
 tamarack_sac,synth_cells,66384
 tamarack_sac,timed_endpoints,61237

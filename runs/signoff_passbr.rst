@@ -111,3 +111,13 @@ detailed router re-routed every net and counted 2,062,969 violations at 60%
 of its first iteration, so the run was stopped. Sign-off's own extraction
 saw far smaller misses (hold -4.0 ps on 7 endpoints), so the ECO's
 extraction and the sign-off run differ as well, which is still open.
+
+Hand-off views
+--------------
+
+``flow/views.tcl`` wrote the abstract LEF and one Liberty view a corner from
+the database of passbr, each corner in a session of its own, into
+``build/views``. The clock-to-output of ``context_valid`` reads 706 ps at
+SS, 537 ps at TT and 442 ps at FF, so the fast view does not carry the slow
+delays. The views were not compared with anything, and none is committed
+yet.
