@@ -54,8 +54,8 @@ check-floorplan-selftest:
 # placement with its checks, and the self-tests of the quick own checks
 check: function xcheck flow-ci early check-floorplan-selftest selftest-xcheck selftest-gds
 
-# Full sign-off from a clean checkout: every stage to GDS, the whole sign-off run, then the
-# project's own checks of what the sign-off command does not measure
-signoff: final macro-liberty
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --out build/signoff/full -j $(SIGNOFF_CORES); \
-	verdict=$$?; $(MAKE) own-checks own-checks-selftest && exit $$verdict
+# Full sign-off from a clean checkout: every stage to GDS, the timing ECO, the whole sign-off run
+# on the ECO's result, then the project's own checks of what the sign-off command does not measure
+signoff: eco macro-liberty
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(ECO_VARIANT) --out build/signoff/full -j $(SIGNOFF_CORES); \
+	verdict=$$?; $(MAKE) own-checks own-checks-selftest FLOW_VARIANT=$(ECO_VARIANT) && exit $$verdict

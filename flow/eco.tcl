@@ -4,6 +4,13 @@
 # ECO_SPEF_DIR where given, else our own extraction), repairs the remaining hold and setup misses
 # with buffers and resizing, and routes only the nets that the edits touched. The result is
 # 5_route.odb, which the finishing stage takes from there.
+#
+# The resizer builds the trees of the nets it changes from a global route, and the guides kept in
+# the routed database date from before the last placement repair (RSZ-0074 on a stale net, and a
+# crash in GlobalRouter::addDirtyNet without any). So every signal wire is detached, a fresh global
+# route is made, and the wires are attached again before the edits. The detailed router routes
+# every net that has guides, so the guides of the nets that the edits left alone are cleared before
+# it runs; those nets keep their wires as they are.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -12,11 +19,13 @@ source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set block [ord::get_db_block]
+set_thread_count $::env(NUM_CORES)
 
 proc read_parasitics {} {
     if {[env_var_exists_and_non_empty ECO_SPEF_DIR]} {
-        foreach corner {slow fast} {
-            read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+        # Sign-off writes one SPEF per corner, named SS, TT and FF.
+        foreach {corner name} {slow SS fast FF} {
+            read_spef -corner $corner $::env(ECO_SPEF_DIR)/$name.spef
         }
     } else {
         extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -31,6 +40,26 @@ proc report_slack {label} {
     report_tns -min -digits 1
 }
 
+# A fresh global route of every signal net, with the routed wires set aside meanwhile
+remove_fillers
+set held [dict create]
+foreach net [$block getNets] {
+    $net clearGuides
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        $wire detach
+        dict set held [$net getName] [list $net $wire]
+    }
+}
+global_route -allow_congestion
+foreach {name pair} $held {
+    lassign $pair net wire
+    $wire attach $net
+}
+puts "ECO: [dict size $held] routed nets set aside during the global route"
+
+# Parasitics after the global route, so that the extracted ones stand on every unchanged net
 read_parasitics
 report_slack before
 
@@ -41,7 +70,6 @@ foreach inst [$block getInsts] {
 }
 
 # Repair with unchanged cells held in place
-remove_fillers
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
@@ -68,14 +96,70 @@ foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "ECO: [dict size $touched] nets rerouted"
-# The routed wires fill most of the global grid, so the new guides may overflow in places. The
-# detailed router settles those.
 global_route -end_incremental -allow_congestion
 
-# A detailed route with nothing to do still walks every net, so it runs only after edits.
-if {[dict size $touched] > 0} {
-    set_thread_count $::env(NUM_CORES)
+set cleared 0
+foreach net [$block getNets] {
+    if {[dict exists $touched [$net getName]]} continue
+    if {[llength [$net getGuides]] > 0} {
+        $net clearGuides
+        incr cleared
+    }
+}
+set guided 0
+foreach net [$block getNets] {
+    if {[llength [$net getGuides]] > 0} { incr guided }
+}
+puts "ECO: guides cleared on $cleared untouched nets, $guided nets left to route"
+
+# A detailed route with nothing to do still walks every net, so it runs only after edits. It can
+# stop with DRT-1231 on a pin of an untouched net next to the edits, which the router ripped up
+# but has no access point for. On passbr each round that rerouted such a net met another one
+# (three scan pins in three rounds of 12 minutes, run eco-5), so after the first such stop every
+# signal wire is destroyed and the whole design is routed again on fresh guides.
+proc clear_guides_of_routed {block} {
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL" && [llength [$net getGuides]] > 0} { $net clearGuides }
+    }
+}
+proc route_touched {block} {
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} return
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
+        error "ECO: detailed route failed: $message"
+    }
+    puts "ECO: $pin has no access point; every signal net is routed again"
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -allow_congestion
     detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+}
+if {$guided > 0} {
+    route_touched $block
+    # Rerouted nets can break the antenna rules again.
+    # The diodes' nets lose their wires and get fresh guides.
+    if {[check_antennas] > 0} {
+        set cells [dict create]
+        foreach inst [$block getInsts] { dict set cells [$inst getName] 1 }
+        repair_antennas
+        foreach inst [$block getInsts] {
+            if {[dict exists $cells [$inst getName]]} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+        }
+        global_route -allow_congestion
+        clear_guides_of_routed $block
+        route_touched $block
+    }
 }
 
 # Fill, supplies and the result

@@ -32,9 +32,33 @@ FLOW_STAGES = $(PYTHON_EXE) flow/stages.py --results $(FLOW_RESULTS) --make '$(F
 synth floorplan place cts grt route final: flow-platform
 	$(FLOW_STAGES) $@
 
-# Timing ECO on the routed database, outside the chain of stages until its routing step works
-eco: flow-platform
-	$(FLOW_MAKE) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+# Timing ECO on the routed database, as a variant of its own (FLOW_VARIANT-eco): sign-off
+# extracts the routed result, flow/eco.tcl repairs on those parasitics and routes the touched nets,
+# and the finishing stage runs again. The pre-ECO results stay as they are. Like the stages, the
+# ECO is redone only when the content of its inputs changed: the stamps of the stages before it and
+# its scripts.
+ECO_VARIANT = $(FLOW_VARIANT)-eco
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/tamarack_sac/$(ECO_VARIANT)
+ECO_SPEF_RUN = build/signoff/eco-spef-$(FLOW_VARIANT)
+ECO_MAKE = $(subst FLOW_VARIANT=$(FLOW_VARIANT) ,FLOW_VARIANT=$(ECO_VARIANT) ,$(FLOW_MAKE))
+ECO_COPIED = 1_2_yosys.v 1_synth.sdc 2_floorplan.odb scan_chains.txt 5_3_fillcell.odb
+ECO_INPUTS = $(FLOW_RESULTS)/stages.json flow/eco.tcl flow/connect_supplies.tcl
+
+eco: final macro-liberty
+	@stamp=$$(cat $(ECO_INPUTS) | sha256sum | cut -c1-64); \
+	if [ "$$(cat $(ECO_RESULTS)/eco.stamp 2>/dev/null)" = "$$stamp" ] && [ -f $(ECO_RESULTS)/6_final.gds ]; then \
+		echo "stage eco: unchanged, kept"; exit 0; \
+	fi; \
+	echo "stage eco: running"; start=$$(date +%s); \
+	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(FLOW_VARIANT) --out $(ECO_SPEF_RUN) \
+		-j $(SIGNOFF_CORES) && \
+	for file in $(ECO_COPIED); do cp $(FLOW_RESULTS)/$$file $(ECO_RESULTS)/ || exit 1; done && \
+	$(ECO_MAKE) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		ECO_SPEF_DIR=$(abspath $(ECO_SPEF_RUN))/parasitics && \
+	$(ECO_MAKE) do-finish && $(ECO_MAKE) do-gds && \
+	echo $$stamp > $(ECO_RESULTS)/eco.stamp && \
+	echo "stage eco: done in $$(( ($$(date +%s) - start) / 60 )) min"
 
 # Single ORFS steps, rerun from the saved database of the step before
 flow-do-%: flow-platform
@@ -60,13 +84,14 @@ flow-ci: flow-platform
 	$(FLOW_CI_CHECK) RUN_LOG_NAME_STEM=ci_shift CI_SDC=constraints/shift.sdc CI_SETUP_CHECK=0 CI_PHYSICAL=0
 	$(PYTHON_EXE) scripts/check_floorplan.py --results $(FLOW_RESULTS) --placed $(FLOW_CI_DATABASE)
 
-# Hand-off views: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and SDC
+# Hand-off views of the ECO's result: GDS, abstract LEF, Liberty at each corner, netlist, SPEF
+# and SDC
 VIEWS_DIR ?= build/views
-FLOW_VIEW = $(FLOW_MAKE) run RUN_SCRIPT=flow/views.tcl VIEWS_DIR=$(abspath $(VIEWS_DIR))
+FLOW_VIEW = $(ECO_MAKE) run RUN_SCRIPT=flow/views.tcl VIEWS_DIR=$(abspath $(VIEWS_DIR))
 
-views: final
+views: eco
 	$(FLOW_VIEW) CORNERS=slow RUN_LOG_NAME_STEM=views_slow
 	$(FLOW_VIEW) CORNERS=fast RUN_LOG_NAME_STEM=views_fast
 	$(FLOW_VIEW) CORNERS=typical RUN_LOG_NAME_STEM=views_typical
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(VIEWS_DIR)/
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/

@@ -20,9 +20,12 @@ estimate_parasitics -global_routing
 
 # Setup, then hold
 # On passbr the extracted wires left setup 11 ps and hold 4 ps short of the global-route figures,
-# so the margins here are larger than in the earlier stages.
+# so the setup margin here is larger than in the earlier stages. A hold margin of 20 ps put 8,808
+# endpoints under repair, and after 1,000 buffers the worst stood still at 12.6 ps (run base,
+# stopped); at 10 ps the few endpoints left short on extracted wires go to the ECO stage, which
+# repairs on sign-off's own parasitics.
 global_route -start_incremental
-repair_timing -setup_margin 15 -hold_margin 20 -repair_tns 100 -verbose
+repair_timing -setup_margin 15 -hold_margin 10 -repair_tns 100 -verbose
 detailed_placement -max_displacement {60 60}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 estimate_parasitics -global_routing
