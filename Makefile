@@ -4,6 +4,8 @@ SHELL := /bin/bash
 PYTHON_EXE ?= /opt/eda/bin/python3
 SIGNOFF_CONFIG = signoff/tamarack_sac.toml
 SIGNOFF_CORES ?= 4
+# Extra options of the whole sign-off run, such as --record
+SIGNOFF_FLAGS ?=
 
 .PHONY: help lint macro-liberty bench mutants coverage function early check check-floorplan-selftest signoff
 
@@ -57,5 +59,6 @@ check: function xcheck flow-ci early check-floorplan-selftest selftest-xcheck se
 # Full sign-off from a clean checkout: every stage to GDS, the timing ECO, the whole sign-off run
 # on the ECO's result, then the project's own checks of what the sign-off command does not measure
 signoff: eco macro-liberty
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(ECO_VARIANT) --out build/signoff/full -j $(SIGNOFF_CORES); \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(ECO_VARIANT) --out build/signoff/full -j $(SIGNOFF_CORES) \
+		$(SIGNOFF_FLAGS); \
 	verdict=$$?; $(MAKE) own-checks own-checks-selftest FLOW_VARIANT=$(ECO_VARIANT) && exit $$verdict

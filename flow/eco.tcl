@@ -113,31 +113,42 @@ foreach net [$block getNets] {
 puts "ECO: guides cleared on $cleared untouched nets, $guided nets left to route"
 
 # A detailed route with nothing to do still walks every net, so it runs only after edits. It can
-# stop with DRT-1231 on a pin of an untouched net next to the edits, which the router ripped up
-# but has no access point for. On passbr each round that rerouted such a net met another one
-# (three scan pins in three rounds of 12 minutes, run eco-5), so after the first such stop every
-# signal wire is destroyed and the whole design is routed again on fresh guides.
+# stop with DRT-1231 on pins of untouched nets next to the edits, which the router ripped up but
+# has no access point for. Those nets then lose their wires too and get guides, and the route runs
+# again, up to four times. On passbr each round met other such pins (three scan pins in three
+# rounds of 12 minutes, run eco-5). Routing the whole design again on fresh guides instead left
+# long nets two to five times longer and setup at -187 ps (run full-base), so it is not done; if
+# the rounds run out the ECO fails, and make eco goes on with the routed database unchanged.
 proc clear_guides_of_routed {block} {
     foreach net [$block getNets] {
         if {[$net getWire] ne "NULL" && [llength [$net getGuides]] > 0} { $net clearGuides }
     }
 }
 proc route_touched {block} {
-    utl::teeStringBegin
-    set failed [catch {
-        detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-    } message]
-    set log [utl::teeStringEnd]
-    if {!$failed} return
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
-        error "ECO: detailed route failed: $message"
+    for {set round 1} {$round <= 4} {incr round} {
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+        } message]
+        set log [utl::teeStringEnd]
+        if {!$failed} return
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+        if {[llength $pins] == 0} {
+            error "ECO: detailed route failed: $message"
+        }
+        foreach {- pin} $pins {
+            # The log names the pin as the database does, brackets escaped.
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} { error "ECO: no instance for $pin" }
+            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+            puts "ECO: round $round, $pin has no access point; net [$net getName] is routed afresh"
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        global_route -allow_congestion
+        clear_guides_of_routed $block
     }
-    puts "ECO: $pin has no access point; every signal net is routed again"
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    global_route -allow_congestion
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+    error "ECO: the detailed route still stopped on pins without access after four rounds"
 }
 if {$guided > 0} {
     route_touched $block

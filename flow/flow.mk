@@ -34,7 +34,8 @@ synth floorplan place cts grt route final: flow-platform
 
 # Timing ECO on the routed database, as a variant of its own (FLOW_VARIANT-eco): sign-off
 # extracts the routed result, flow/eco.tcl repairs on those parasitics and routes the touched nets,
-# and the finishing stage runs again. The pre-ECO results stay as they are. Like the stages, the
+# and the finishing stage runs again. The pre-ECO results stay as they are. Where the ECO fails,
+# eco_failed.txt in its results says so and the routed database goes on unchanged. Like the stages, the
 # ECO is redone only when the content of its inputs changed: the stamps of the stages before it and
 # its scripts.
 ECO_VARIANT = $(FLOW_VARIANT)-eco
@@ -54,8 +55,11 @@ eco: final macro-liberty
 	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(FLOW_VARIANT) --out $(ECO_SPEF_RUN) \
 		-j $(SIGNOFF_CORES) && \
 	for file in $(ECO_COPIED); do cp $(FLOW_RESULTS)/$$file $(ECO_RESULTS)/ || exit 1; done && \
-	$(ECO_MAKE) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		ECO_SPEF_DIR=$(abspath $(ECO_SPEF_RUN))/parasitics && \
+	{ $(ECO_MAKE) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		ECO_SPEF_DIR=$(abspath $(ECO_SPEF_RUN))/parasitics || { \
+		echo "stage eco: FAILED, see 5_4_eco.log; its edits are dropped and the routed database goes on unchanged"; \
+		echo "the ECO failed; this is the routed database of $(FLOW_VARIANT) unchanged" > $(ECO_RESULTS)/eco_failed.txt; \
+		cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/; }; } && \
 	$(ECO_MAKE) do-finish && $(ECO_MAKE) do-gds && \
 	echo $$stamp > $(ECO_RESULTS)/eco.stamp && \
 	echo "stage eco: done in $$(( ($$(date +%s) - start) / 60 )) min"

@@ -219,6 +219,72 @@ area without the 9,026.7 um2 of macros.
      - 66,242
      - 
      - ``rtl_check.rst``
+   * - grt-base20
+     - a71eb63, flow of 014fb03 to e3d468a (variant base)
+     - global route, hold repair at a 20 ps margin, stopped
+     - +15.0 (global route)
+     - 0
+     - +12.6 (SS), still at 1,163 buffers of 8,808 endpoints
+     - 0
+     -
+     -
+     -
+     - ``eco.rst``
+   * - eco-2 to eco-5
+     - a71eb63, flow of 1842dd9 (database of passbr)
+     - ECO trials, see the record; eco-5 repaired and stopped in its detailed route
+     - +12.2 on sign-off SPEF (eco-5)
+     - 0
+     - +10.1 on sign-off SPEF (eco-5)
+     -
+     - DRT-1231 in three rounds
+     -
+     -
+     - ``eco.rst``
+   * - base
+     - a71eb63, flow of 4a1c928
+     - synthesis to GDS in 1 h 50 min (grt 22.1, route 62.4, finish 4.7 min)
+     - +15.0 at global route; +8.7 on sign-off SPEF
+     - 0
+     - +10.0 at global route; -5.1 on sign-off SPEF (worst corner)
+     - 0
+     - 0 after 8 iterations
+     -
+     -
+     - ``eco.rst``
+   * - eco-base
+     - a71eb63, flow of 4a1c928
+     - ECO on base: 5 hold buffers, 1 resize; DRT-1231, whole design routed again; finish (73 min)
+     -
+     -
+     -
+     -
+     - 0 after 11 iterations
+     -
+     -
+     - ``eco.rst``
+   * - full-base
+     - a71eb63, flow of 4a1c928
+     - the whole sign-off run on eco-base (SIGNOFF FAIL), 25 min on 8 cores
+     - -187.1 (15 endpoints)
+     - -0.732 ns over 15 endpoints
+     - -4.0 (FF, 4 endpoints)
+     -
+     - 0 judged in 79 of 392 windows (drc); router check clean
+     - 71,977
+     - 11,165 (sign-off cell area)
+     - ``signoff_base.rst``
+   * - pre-eco-base
+     - a71eb63, flow of 4a1c928
+     - slack, electrical and clocks on base before the ECO
+     - +8.7
+     - 0
+     - -3.9 (FF, 12 endpoints)
+     -
+     -
+     -
+     -
+     - ``signoff_base.rst``
 
 The bench's workload run decided ``PIN_DEPTH`` (``pin_depth.rst``):
 

@@ -9,41 +9,45 @@ one per cycle, protects keys with SEC-DED, and is configured over AHB-Lite.
 The block is taken flat to layout in ASAP7 on a metal stack cut to M1-M7, at
 900 MHz, with 13 SRAM macros.
 
-![Routed layout of run passbr](runs/routed_layout.png)
+![Routed layout of run base-eco](runs/routed_layout.png)
 
-The design is **not signed off**. It has been routed to GDS and run through
-the whole sign-off command once (run full-passbr, SIGNOFF FAIL). Setup and
-hold miss by a few picoseconds on 15 endpoints, a few clock and scan pins are
-over their slew limits, and the comparison with the RTL cannot pair four
-register arrays of that netlist. `signoff/pending` lists every miss with its
-figure.
+The design is **not signed off**. It has been built from synthesis to GDS
+with the committed flow (run base), and run through the whole sign-off
+command on the result of the ECO stage (run full-base, SIGNOFF FAIL). Before
+the ECO, setup was met at every corner and hold missed by 3.9 ps at FF on 12
+endpoints (run pre-eco-base); the ECO of that run routed the whole design
+again and lost setup (-187 ps at SS), so the ECO no longer does that (see
+`runs/eco.rst`). `signoff/pending` lists every miss with its figure.
 
 ## Targets
 
 Figures name their run (`runs/index.rst`). The layout runs are on the RTL of
-commit a71eb63, where the RTL is frozen (`doc/plan.rst`, RTL freeze); the
-routed design passbr was built with the flow of commit 1842dd9.
+commit a71eb63, where the RTL is frozen (`doc/plan.rst`, RTL freeze); run
+base was built with the flow of commit 4a1c928.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup | 900 MHz at SS with OCV and 30 ps uncertainty | -11.4 ps on 8 of 30,111 endpoints (reset synchronizer to PLRU state) | full-passbr |
-| hold, SS and FF | no violation, 8 ps uncertainty | -4.0 ps at FF on 7 endpoints (key memory write data), met at SS | full-passbr |
-| fabric clock | 400 MHz, 75 ps setup uncertainty | met | full-passbr |
-| port budgets | lookup and release in 500 ps, context out 500 ps, AXI 445 ps, AHB-Lite 1,250 ps | met in the slack check | full-passbr |
-| hit throughput | 1 lookup per cycle with 16 misses outstanding (1000 per 1,000 cycles) | 1000 | full-passbr, bench |
-| hit latency | at most 6 core cycles | 5 | full-passbr, bench |
-| starting utilization | 52% | 52.15% | passbr (`scripts/check_floorplan.py`) |
-| outline | 2:1 rectangle | core 271.62 x 135.81 um, die 275.94 x 137.97 um | passbr (`scripts/check_floorplan.py`) |
-| SLVT share | at most 32% of cells | 5.4% (3,860 of 71,456 cells) | passbr (`scripts/check_floorplan.py`) |
-| M7 strap tracks | at most 20% in the core | 18.6% | passbr (`scripts/check_floorplan.py`) |
-| M6 strap tracks | at most 12% in the core | 11.2% | passbr (`scripts/check_floorplan.py`) |
-| static IR drop | at most 3% per rail | VDD 2.47%, VSS 2.43% at 43.7 mW, an estimate with the specified SRAM power | ir-record |
-| M8, M9 and their vias in the GDS | none | none (`scripts/check_gds_layers.py`) | passbr |
-| placed instances | about 50,000 | 71,456 after routing | passbr (`scripts/check_floorplan.py`) |
-| testbench | every run passes | 12 of 12 runs, 16 of 16 items | full-passbr |
+| core clock, setup | 900 MHz at SS with OCV and 30 ps uncertainty | +8.7 ps at SS before the ECO; -187.1 ps on 15 endpoints after its whole re-route | pre-eco-base; full-base |
+| hold, SS and FF | no violation, 8 ps uncertainty | -3.9 ps at FF on 12 of 30,070 endpoints (key memory enable and write data) before the ECO, +15.5 ps at SS; -4.0 ps at FF on 4 endpoints after it | pre-eco-base; full-base |
+| fabric clock | 400 MHz, 75 ps setup uncertainty | met | full-base |
+| port budgets | lookup and release in 500 ps, context out 500 ps, AXI 445 ps, AHB-Lite 1,250 ps | met in the slack check | full-base |
+| port register skew | sign-off's clock check, 55.6 ps from the mean arrival in mode func | 46.1 ps at SS, 33.2 ps at TT, 26.8 ps at FF (clk_core); 3.9 ps (clk_fabric) | full-base |
+| clock-pin slew | at most 60 ps at TT (sign-off's clock check) | 65.5 ps on 4 of 14,032 pins before the ECO, 98.2 ps on 6 after it | pre-eco-base; full-base |
+| hit throughput | 1 lookup per cycle with 16 misses outstanding (1000 per 1,000 cycles) | 1000 | full-base, bench |
+| hit latency | at most 6 core cycles | 5 | full-base, bench |
+| starting utilization | 52% | 52.07% | full-base (`scripts/check_floorplan.py`) |
+| outline | 2:1 rectangle | core 271.62 x 135.81 um, die 275.94 x 137.97 um | full-base (`scripts/check_floorplan.py`) |
+| SLVT share | at most 32% of cells | 4.9% (3,525 of 71,977 cells) | full-base (`scripts/check_floorplan.py`) |
+| M7 strap tracks | at most 20% in the core | 18.6% | full-base (`scripts/check_floorplan.py`) |
+| M6 strap tracks | at most 12% in the core | 11.2% | full-base (`scripts/check_floorplan.py`) |
+| static IR drop | at most 3% per rail | VDD 2.61%, VSS 2.36% at 44.0 mW, an estimate with the specified SRAM power | full-base |
+| M8, M9 and their vias in the GDS | none | none (`scripts/check_gds_layers.py`) | full-base |
+| placed instances | about 50,000 | 71,977 after routing | full-base (`scripts/check_floorplan.py`) |
+| DRC and LVS | clean | drc: 0 judged markers in 79 of 392 windows; lvs: metal traced, 0 opens and shorts (no ASAP7 LVS deck) | full-base |
+| testbench | every run passes | 16 of 16 items | full-base |
 | coverage | 90% of lines and branches | 100% of 1,273 lines and 489 branches | mut-coverage-2 |
 | mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | mut-mutants-1 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL, every miss listed | full-passbr |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL, every miss listed | full-base |
 
 ## Using it
 
@@ -59,9 +63,9 @@ contain. The Murphi models need Debian's `rumur`.
 | `make bench` | the top-level testbench on the RTL |
 | `make model` | the Murphi models (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow stages into `build/flow`; a stage is redone only when the content of its inputs changed (`flow/stages.py`) |
-| `make eco` | the timing ECO on the routed database (not yet in the chain of stages, see below) |
-| `make views` | the hand-off views in `build/views`: GDS, abstract LEF, Liberty at the slow, fast and typical corners (one session each), netlist, SPEF and SDC |
-| `make signoff` | every stage to GDS, the whole sign-off run, then the own checks and their self-tests |
+| `make eco` | the timing ECO on the routed database into the variant `NAME-eco`: sign-off's parasitics of the routed result, repair on them, and a route of the touched nets (`flow/eco.tcl`); where its route does not settle it fails, and the routed database goes on unchanged with `eco_failed.txt` saying so |
+| `make views` | the hand-off views of the ECO's result in `build/views`: GDS, abstract LEF, Liberty at the slow, fast and typical corners (one session each), netlist, SPEF and SDC |
+| `make signoff` | every stage to GDS, the ECO, the whole sign-off run on the ECO's result (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`), then the own checks and their self-tests |
 | `make own-checks` | scan flush simulation, four-state simulation, GDS layer check and the floorplan check on the final database |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from
@@ -86,15 +90,22 @@ so timing across levels of a hierarchy does not apply.
 
 ## Open items
 
+- Hold at FF misses by 3.9 ps on 12 endpoints of the SRAM inputs before the
+  ECO (pre-eco-base). The ECO repairs them on sign-off's parasitics, but its
+  detailed route of the touched nets stops on pins of untouched nets that
+  have no access point (DRT-1231): on base it needed four rounds
+  (`runs/eco.rst`).
+- 48 pins are over the 320 ps slew limit at SS (worst 376 ps, long
+  wires) and the scan input `scan_in[10]` meets its first flop without a
+  buffer (pre-eco-base); the scan reorder buffers scan outputs only.
+- Clock-pin slew is 65.5 ps on 4 pins at TT against 60 ps (pre-eco-base).
 - Static IR drop meets 3% only with the specified SRAM power; the SRAMs'
   real power decides the margin (`doc/plan.rst`, Power grid).
-- The ECO script (`flow/eco.tcl`) repairs timing on extracted parasitics, but
-  its detailed route re-routed every net, so it is not yet a stage of the
-  flow.
-- The flow now buffers the scan outputs, repairs with larger margins at
-  global route, keeps port-register moves within 20 um and maps register
-  arrays to flip-flops before synthesis. No routed design has been built with
-  all of these yet.
+- The run time of `make signoff` from a clean checkout was not measured in
+  one piece; the stages of run base took 1 h 50 min (synthesis to the clock
+  tree 21 min, global route 22.1, detailed route 62.4, finishing 4.7) on 8
+  threads, and a whole sign-off run takes about 25 minutes of checks on 8
+  cores plus the ECO.
 
 ## Layout of the repository
 
