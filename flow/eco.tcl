@@ -119,6 +119,10 @@ puts "ECO: guides cleared on $cleared untouched nets, $guided nets left to route
 # rounds of 12 minutes, run eco-5). Routing the whole design again on fresh guides instead left
 # long nets two to five times longer and setup at -187 ps (run full-base), so it is not done; if
 # the rounds run out the ECO fails, and make eco goes on with the routed database unchanged.
+# The route of the touched nets on base (run eco2-base) stood at 3,399, 3,361 and 3,356
+# violations in its iterations 2 to 4, mostly M2 spacing, so it stops after ten iterations and
+# fails if any violation is left.
+set ::eco_route_iterations 10
 proc clear_guides_of_routed {block} {
     foreach net [$block getNets] {
         if {[$net getWire] ne "NULL" && [llength [$net getGuides]] > 0} { $net clearGuides }
@@ -128,10 +132,17 @@ proc route_touched {block} {
     for {set round 1} {$round <= 4} {incr round} {
         utl::teeStringBegin
         set failed [catch {
-            detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+            detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
+                -droute_end_iter $::eco_route_iterations
         } message]
         set log [utl::teeStringEnd]
-        if {!$failed} return
+        if {!$failed} {
+            set left [detailed_route_num_drvs]
+            if {$left > 0} {
+                error "ECO: $left routing violations left after $::eco_route_iterations iterations"
+            }
+            return
+        }
         set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
         if {[llength $pins] == 0} {
             error "ECO: detailed route failed: $message"

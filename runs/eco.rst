@@ -113,3 +113,41 @@ and buffered; the second followed a global route that no repair had seen.
 routes the whole design: it reroutes the nets of pins without access for up
 to four rounds, and if that does not settle, it fails and ``make eco`` goes
 on with the routed database unchanged, saying so in ``eco_failed.txt``.
+
+Rounds on base
+--------------
+
+Run eco2-base ran that script on base: the same repair (five hold buffers,
+one resized cell, 629 touched nets), then four rounds of the detailed route.
+The first three stopped on pins without access, a new one each time
+(``slot_sa[8]/SE`` and ``entry_q[273]/D``, then ``entry_sa[22]/SE``, then
+``write_word_q[23]/SE``), 6 to 8 minutes a round on 8 threads. The fourth
+passed the first iteration, but then settled instead of converging:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 4555.
+    [INFO DRT-0199]   Number of violations = 3422.
+    [INFO DRT-0199]   Number of violations = 3399.
+    [INFO DRT-0199]   Number of violations = 3361.
+    [INFO DRT-0199]   Number of violations = 3356.
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    Metal Spacing      401   1826      0     34      0      4      0      2      0      0
+    Short                0     92      9    320      2     39      6    116      0      4
+
+Most are metal spacing on M2 (1,826) and M1 (401); where they lie was not
+read. A likely cause, not checked, is that the untouched nets keep wires that
+the router cannot move, since they have no guides. The run was stopped in its
+fifth iteration; ``make eco`` then went on
+with the routed database of base unchanged (``eco_failed.txt``), and the
+whole sign-off run full-base2 judged that. The script now limits the route to
+ten iterations and fails if any violation is left, so that an ECO never
+hands on a database with routing violations.
+
+What is open: the ECO's repair is right on sign-off's parasitics, but no way
+of routing its edits has worked on this design yet. The next things to try
+are to keep the detailed placement from moving the 316 unchanged cells (the
+placement status was LOCKED, yet they moved), which would leave far fewer
+touched nets next to existing wires, and to give the nets around each edit
+guides too, so that the router may move them.

@@ -285,6 +285,28 @@ area without the 9,026.7 um2 of macros.
      -
      -
      - ``signoff_base.rst``
+   * - eco2-base
+     - a71eb63, flow of 3005496
+     - ECO on base: same repair; four rounds of routing the touched nets, the last stopped at 3,356 violations; edits dropped (62 min)
+     -
+     -
+     -
+     -
+     - 3,356 when stopped
+     -
+     -
+     - ``eco.rst``
+   * - full-base2
+     - a71eb63, flow of 3005496
+     - the whole sign-off run on base-eco2, that is base unchanged (SIGNOFF OPEN), 22 min on 8 cores
+     - +8.7
+     - 0
+     - -3.9 (FF, 12 endpoints)
+     -
+     - 0 judged in 79 of 392 windows (drc); router check clean
+     - 71,661
+     - 11,132 (sign-off cell area)
+     - ``signoff_base.rst``
 
 The bench's workload run decided ``PIN_DEPTH`` (``pin_depth.rst``):
 

@@ -47,9 +47,7 @@ clock-pin slew, TT  65.5 ps on 4 of 14,032 pins (limit 60)      98.2 ps on 6 pin
 port skew, core     49.0 ps at SS (limit 55.6)                  46.1 ps at SS
 ==================  ==========================================  ==========================================
 
-The worst paths at SS and FF before the ECO are in
-``excerpts/pre-eco-base_worst_paths.txt``, written by
-``scripts/worst_paths.py`` from that run's reports. The hold misses before
+The hold misses before
 the ECO are SRAM inputs of the key memory, driven by registers of the same
 clock whose leaf comes 51 ps before the SRAM's own clock buffer pair at FF:
 
@@ -57,4 +55,22 @@ clock whose leaf comes 51 ps before the SRAM's own clock buffer pair at FF:
 
     u_key_array.key_read_q[1]$_SDFF_PN0_/QN to u_key_array.gen_way[1].u_sram.u_macro/ce_in   -3.9 ps
 
-The figures of full-base (16 of them) are in ``signoff.csv``.
+The whole run on the database before the ECO
+---------------------------------------------
+
+The next ECO (eco2-base, ``eco.rst``) could not route its edits, so the
+variant base-eco2 holds the routed database of base unchanged. The whole
+sign-off run on it (full-base2, 22 minutes with 8 jobs) ended SIGNOFF OPEN:
+25 checks passed, and slack, clocks and electrical failed only on the items
+of ``signoff/pending``, with the figures of pre-eco-base above to the last
+digit. The RTL comparison passed in full (7 of 7 items); power was 43.9 mW on
+the workload at SS, static IR drop 2.61% on VDD and 2.35% on VSS; routing,
+lvs and drc as in full-base (63,351 unjudged markers in 17 rules that stock
+blocks break too). The own checks passed on it: scan flush of 16 chains and
+14,016 flops, four-state run, GDS layers, and the floorplan check (starting
+utilization 52.07%, SLVT 4.9% of 71,661 cells, M6 11.2% and M7 18.6% of the
+tracks), and each failed on its bad input.
+
+The worst paths at SS and FF are in ``excerpts/full-base2_worst_paths.txt``,
+written by ``scripts/worst_paths.py`` from that run's reports. The figures of
+full-base2 (16 of them) are in ``signoff.csv``.

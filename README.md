@@ -9,45 +9,48 @@ one per cycle, protects keys with SEC-DED, and is configured over AHB-Lite.
 The block is taken flat to layout in ASAP7 on a metal stack cut to M1-M7, at
 900 MHz, with 13 SRAM macros.
 
-![Routed layout of run base-eco](runs/routed_layout.png)
+![Routed layout of run base](runs/routed_layout.png)
 
 The design is **not signed off**. It has been built from synthesis to GDS
-with the committed flow (run base), and run through the whole sign-off
-command on the result of the ECO stage (run full-base, SIGNOFF FAIL). Before
-the ECO, setup was met at every corner and hold missed by 3.9 ps at FF on 12
-endpoints (run pre-eco-base); the ECO of that run routed the whole design
-again and lost setup (-187 ps at SS), so the ECO no longer does that (see
-`runs/eco.rst`). `signoff/pending` lists every miss with its figure.
+with the committed flow (run base) and run through the whole sign-off
+command (run full-base2, SIGNOFF OPEN: 25 checks pass, and slack, clocks
+and electrical fail only on items that `signoff/pending` lists). Setup is met at every corner; hold misses by 3.9 ps
+at FF on 12 SRAM inputs, 48 pins are over the slew limit and 4 clock pins
+over the clock slew limit. The ECO stage repairs the hold misses on
+sign-off's parasitics but cannot yet route its edits on this design
+(`runs/eco.rst`), so it hands the routed database on unchanged.
+`signoff/pending` lists every miss with its figure.
 
 ## Targets
 
 Figures name their run (`runs/index.rst`). The layout runs are on the RTL of
 commit a71eb63, where the RTL is frozen (`doc/plan.rst`, RTL freeze); run
-base was built with the flow of commit 4a1c928.
+base was built with the flow of commit 4a1c928, and its ECO (eco2-base) with
+that of 3005496.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup | 900 MHz at SS with OCV and 30 ps uncertainty | +8.7 ps at SS before the ECO; -187.1 ps on 15 endpoints after its whole re-route | pre-eco-base; full-base |
-| hold, SS and FF | no violation, 8 ps uncertainty | -3.9 ps at FF on 12 of 30,070 endpoints (key memory enable and write data) before the ECO, +15.5 ps at SS; -4.0 ps at FF on 4 endpoints after it | pre-eco-base; full-base |
-| fabric clock | 400 MHz, 75 ps setup uncertainty | met | full-base |
-| port budgets | lookup and release in 500 ps, context out 500 ps, AXI 445 ps, AHB-Lite 1,250 ps | met in the slack check | full-base |
-| port register skew | sign-off's clock check, 55.6 ps from the mean arrival in mode func | 46.1 ps at SS, 33.2 ps at TT, 26.8 ps at FF (clk_core); 3.9 ps (clk_fabric) | full-base |
-| clock-pin slew | at most 60 ps at TT (sign-off's clock check) | 65.5 ps on 4 of 14,032 pins before the ECO, 98.2 ps on 6 after it | pre-eco-base; full-base |
-| hit throughput | 1 lookup per cycle with 16 misses outstanding (1000 per 1,000 cycles) | 1000 | full-base, bench |
-| hit latency | at most 6 core cycles | 5 | full-base, bench |
-| starting utilization | 52% | 52.07% | full-base (`scripts/check_floorplan.py`) |
-| outline | 2:1 rectangle | core 271.62 x 135.81 um, die 275.94 x 137.97 um | full-base (`scripts/check_floorplan.py`) |
-| SLVT share | at most 32% of cells | 4.9% (3,525 of 71,977 cells) | full-base (`scripts/check_floorplan.py`) |
-| M7 strap tracks | at most 20% in the core | 18.6% | full-base (`scripts/check_floorplan.py`) |
-| M6 strap tracks | at most 12% in the core | 11.2% | full-base (`scripts/check_floorplan.py`) |
-| static IR drop | at most 3% per rail | VDD 2.61%, VSS 2.36% at 44.0 mW, an estimate with the specified SRAM power | full-base |
-| M8, M9 and their vias in the GDS | none | none (`scripts/check_gds_layers.py`) | full-base |
-| placed instances | about 50,000 | 71,977 after routing | full-base (`scripts/check_floorplan.py`) |
-| DRC and LVS | clean | drc: 0 judged markers in 79 of 392 windows; lvs: metal traced, 0 opens and shorts (no ASAP7 LVS deck) | full-base |
-| testbench | every run passes | 16 of 16 items | full-base |
+| core clock, setup | 900 MHz at SS with OCV and 30 ps uncertainty | +8.7 ps at SS, +180.3 at TT, +261.5 at FF | full-base2 |
+| hold, SS and FF | no violation, 8 ps uncertainty | -3.9 ps at FF on 12 of 30,070 endpoints (key memory enable and write data), +15.5 ps at SS, +6.4 ps at TT | full-base2 |
+| fabric clock | 400 MHz, 75 ps setup uncertainty | met | full-base2 |
+| port budgets | lookup and release in 500 ps, context out 500 ps, AXI 445 ps, AHB-Lite 1,250 ps | met in the slack check | full-base2 |
+| port register skew | sign-off's clock check, 55.6 ps from the mean arrival in mode func | 49.0 ps at SS, 35.6 ps at TT, 28.3 ps at FF (clk_core); 4.0 ps (clk_fabric) | full-base2 |
+| clock-pin slew | at most 60 ps at TT (sign-off's clock check) | 65.5 ps on 4 of 14,032 pins | full-base2 |
+| hit throughput | 1 lookup per cycle with 16 misses outstanding (1000 per 1,000 cycles) | 1000 | full-base2, bench |
+| hit latency | at most 6 core cycles | 5 | full-base2, bench |
+| starting utilization | 52% | 52.07% | full-base2 (`scripts/check_floorplan.py`) |
+| outline | 2:1 rectangle | core 271.62 x 135.81 um, die 275.94 x 137.97 um | full-base2 (`scripts/check_floorplan.py`) |
+| SLVT share | at most 32% of cells | 4.9% (3,525 of 71,661 cells) | full-base2 (`scripts/check_floorplan.py`) |
+| M7 strap tracks | at most 20% in the core | 18.6% | full-base2 (`scripts/check_floorplan.py`) |
+| M6 strap tracks | at most 12% in the core | 11.2% | full-base2 (`scripts/check_floorplan.py`) |
+| static IR drop | at most 3% per rail | VDD 2.61%, VSS 2.35% at 43.9 mW, an estimate with the specified SRAM power | full-base2 |
+| M8, M9 and their vias in the GDS | none | none (`scripts/check_gds_layers.py`) | full-base2 |
+| placed instances | about 50,000 | 71,661 after routing | full-base2 (`scripts/check_floorplan.py`) |
+| DRC and LVS | clean | drc: no judged marker in 79 of the 392 windows (63,351 markers in 17 rules that stock blocks break too are not judged); lvs: metal and vias traced, 0 opens, 0 shorts (ASAP7 has no LVS deck); router: 0 violations | full-base2 |
+| testbench | every run passes | 16 of 16 items | full-base2 |
 | coverage | 90% of lines and branches | 100% of 1,273 lines and 489 branches | mut-coverage-2 |
 | mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | mut-mutants-1 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL, every miss listed | full-base |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN (25 checks pass; slack, clocks and electrical open), every miss listed | full-base2 |
 
 ## Using it
 
@@ -90,22 +93,25 @@ so timing across levels of a hierarchy does not apply.
 
 ## Open items
 
-- Hold at FF misses by 3.9 ps on 12 endpoints of the SRAM inputs before the
-  ECO (pre-eco-base). The ECO repairs them on sign-off's parasitics, but its
-  detailed route of the touched nets stops on pins of untouched nets that
-  have no access point (DRT-1231): on base it needed four rounds
-  (`runs/eco.rst`).
+- Hold at FF misses by 3.9 ps on 12 SRAM inputs of the key memory
+  (full-base2). The ECO repairs them on sign-off's parasitics with five
+  buffers, but its route of the 629 touched nets first stopped on pins
+  without access (DRT-1231) and then settled at 3,356 violations (eco2-base),
+  and routing the whole design again lost 187 ps of setup (full-base). The
+  ECO therefore hands the routed database on unchanged (`runs/eco.rst`).
 - 48 pins are over the 320 ps slew limit at SS (worst 376 ps, long
   wires) and the scan input `scan_in[10]` meets its first flop without a
-  buffer (pre-eco-base); the scan reorder buffers scan outputs only.
-- Clock-pin slew is 65.5 ps on 4 pins at TT against 60 ps (pre-eco-base).
+  buffer (full-base2); the scan reorder buffers scan outputs only.
+- Clock-pin slew is 65.5 ps on 4 pins at TT against 60 ps (full-base2).
 - Static IR drop meets 3% only with the specified SRAM power; the SRAMs'
   real power decides the margin (`doc/plan.rst`, Power grid).
 - The run time of `make signoff` from a clean checkout was not measured in
   one piece; the stages of run base took 1 h 50 min (synthesis to the clock
   tree 21 min, global route 22.1, detailed route 62.4, finishing 4.7) on 8
-  threads, and a whole sign-off run takes about 25 minutes of checks on 8
-  cores plus the ECO.
+  threads, the ECO 62 min (eco2-base, stopped by hand in its last round; the
+  limit of ten router iterations now ends such a round), and the whole
+  sign-off run 22 minutes on 8 cores (full-base2), followed by the own
+  checks.
 
 ## Layout of the repository
 
