@@ -74,3 +74,9 @@ min = 1000
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 6
+
+# Outline at RTL freeze: the 2:1 die that gives 52% starting utilization for the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+min = 37300
+max = 38075
