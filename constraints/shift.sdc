@@ -73,9 +73,26 @@ set_output_delay {*}$fabric_outside -max 1250 $ahb_outputs
 set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 
 # Clock-domain crossings
-# No chain mixes the clocks, and the functional crossing is a request and acknowledge through
-# 2-flop synchronizers with held data. The same bound as in functional mode applies, without hold.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+# No chain mixes the clocks. The register block's crossing paths are still timed in this mode, because
+# the scan flops keep their D checks with scan enable high, so they take the same bound as in functional
+# mode, on the same registers and without hold. Any other path between the clocks is timed.
+set request [get_cells {u_ahb_regs.u_cdc.request*}]
+set request_sync [get_cells {u_ahb_regs.u_cdc.u_sync_request.first_stage*}]
+set acknowledge [get_cells {u_ahb_regs.u_cdc.acknowledge*}]
+set acknowledge_sync [get_cells {u_ahb_regs.u_cdc.u_sync_acknowledge.first_stage*}]
+set held_command [get_cells {u_ahb_regs.u_cdc.held_*}]
+set command [get_cells {u_ahb_regs.u_cdc.command_write* u_ahb_regs.u_cdc.command_index* u_ahb_regs.u_cdc.command_wdata*}]
+set response [get_cells {u_ahb_regs.u_cdc.response_*}]
+set ahb_response [get_cells {u_ahb_regs.ahb_hrdata* u_ahb_regs.ahb_hresp* u_ahb_regs.ahb_state* u_ahb_regs.hreadyout_q*}]
+
+# A synchronizer's first stage may go metastable, so its input gets a bound and no hold check.
+set_max_delay 1111 -ignore_clock_latency -from $request -to $request_sync
+set_false_path -hold -from $request -to $request_sync
+set_max_delay 1111 -ignore_clock_latency -from $acknowledge -to $acknowledge_sync
+set_false_path -hold -from $acknowledge -to $acknowledge_sync
+
+# Held command and response are stable when sampled, so they take the same bound without hold.
+set_max_delay 1111 -ignore_clock_latency -from $held_command -to $command
+set_false_path -hold -from $held_command -to $command
+set_max_delay 1111 -ignore_clock_latency -from $response -to $ahb_response
+set_false_path -hold -from $response -to $ahb_response

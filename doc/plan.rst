@@ -235,16 +235,40 @@ of this plan left open or got wrong. Their fixes are part of the design:
 Size
 ----
 
-The plan first counted about 37,000 synthesized cells with 9,500 flops. The
-first synthesis of the whole RTL gave 88,454 cells at ``PIN_DEPTH`` 64, and
-the RTL as built gives 66,397 cells with 14,032 flops at 48 (``runs/``,
-place-2). The flops the plan left out are mainly the four 512-bit line-state
-vectors with the PLRU bits (about 2,700), the 8-entry output queue and the
-context register (about 2,600) and the 16-slot write-back queue (about
-1,400). ``PIN_DEPTH`` is 48, the smallest depth at which the packet credits
-don't limit the hit rate with 16 misses outstanding (``runs/pin_depth.rst``).
-The placed design holds about 67,000 cells before the clock tree, against the
-50,000 instances planned.
+The plan first counted about 37,000 synthesized cells with 9,500 flops, and
+the requirements estimate about 50,000 placed instances. The first synthesis
+of the whole RTL gave 88,454 cells at ``PIN_DEPTH`` 64, and the RTL as built
+gives 66,397 cells with 14,032 flops at 48 (``runs/``, place-2). The flops the
+plan left out are mainly the four 512-bit line-state vectors with the PLRU
+bits (about 2,700), the 8-entry output queue and the context register (about
+2,600) and the 16-slot write-back queue (about 1,400). ``PIN_DEPTH`` is 48,
+the smallest depth at which the packet credits don't limit the hit rate with
+16 misses outstanding (``runs/pin_depth.rst``).
+
+The corrected plan therefore starts from the frozen RTL and adds what the
+flow inserts. We count the standard cells of the routed database, without well
+taps, tie cells, fillers and macros. In the routed database of run base they
+make up the following, grouped by the instance names that each step gives.
+
+==============================================  ======
+part                                             cells
+==============================================  ======
+logic from synthesis, buffers and ties aside    61,359
+buffers of placement and at the ports            5,205
+clock tree buffers and clock load cells          2,490
+hold repair                                      1,826
+setup, slew and wire repair after the tree         781
+total after routing                             71,661
+==============================================  ======
+
+The logic is fixed by the RTL freeze, so only the 10,302 cells that the flow
+inserts can change from one layout run to the next. We allow about a third of
+them (3,600 cells, 5% of the total).
+The planned size is 72,000 placed instances, within 5% (68,400 to 75,600).
+``scripts/check_floorplan.py`` reads that sentence and holds the routed
+database to it. Sign-off's own size check counts the synthesized cells
+against its locked limit, and its placement figure (72,266 in run
+full-base2) includes the 605 tie cells.
 
 RTL freeze
 ----------
@@ -327,11 +351,57 @@ SRAMs' real power.
 Derived technology
 ------------------
 
-``flow/derive_tech.py`` writes the platform copy that the flow uses: the
-technology LEF, the extraction rules, the RC settings, the track file and
-the KLayout layer map lose M8, M9 and the vias V7 and V8 (and V9 and Pad,
-which would otherwise sit on M7). It only removes layers, and it fails if a
-layer that it must remove is not found.
+The product has no M8 or M9, so the flow never sees them. ``flow/derive_tech.py``
+writes a copy of the ASAP7 platform in which the files that describe the
+metal stack lose every layer above M7, and links every other file of the
+kit unchanged. It only removes, and it stops with an error if a layer that
+it must remove is not where it expects it, so a new kit release cannot slip
+through half derived.
+
+==========================  ===============================================
+file                        what goes
+==========================  ===============================================
+technology LEF              the layers M8, M9 and Pad, the cuts V7, V8 and
+                            V9, and every via and via rule that uses one
+                            of them
+extraction rules            metals 8 to 10 and every pattern with a
+                            neighbour above M7; the layer count drops from
+                            10 to 7, and the tables of M7 under another
+                            layer are left empty
+RC settings                 the via resistances of V7 and V8
+track file                  the tracks of M8, M9 and Pad
+KLayout layer map           the map entries (drawing, label and pin) of
+                            M8, M9, V7, V8 and V9 and their connections,
+                            and their display properties (GDS layers 75,
+                            80, 85, 90 and 95)
+==========================  ===============================================
+
+Everything else stays as the kit has it: M1 to M7 and V0 to V6 with their
+rules, the site, the cell LEFs, Liberty and GDS, and the DRC deck, which
+still checks the removed layers and so finds nothing on them. V9 and Pad go
+too, since they would otherwise land straight on M7. A GDS streamed through
+the derived layer map can carry nothing on the removed layers, and
+``scripts/check_gds_layers.py`` confirms it on every final GDS. Note that
+sign-off extracts with the kit's own rules, not the derived ones. Both
+see the same layout, which has nothing above M7.
+
+The script runs on its own as::
+
+    python3 flow/derive_tech.py --out build/flow/platform/asap7
+
+It reads the kit from ``$FLOW_HOME/platforms/asap7`` unless ``--kit`` names
+another folder, and it deletes and rewrites the output folder. ``make``
+calls it through the target ``flow-platform`` whenever the script's SHA-256
+differs from the one in the folder's ``.derived`` stamp. The same digest is
+an input of every flow stage, so any change to the script rebuilds the
+design from synthesis.
+
+``scripts/check_derived_tech.py`` holds the derived files to the stack. It
+fails on a file that still names M8, M9, V7, V8 or V9 (or, in the layer
+properties, shows their GDS layers), on one that lost any of M1 to M7, and
+on a technology LEF, Tcl file or layer property file with a line that the
+kit's file does not have in the same order. Its self-test runs it on the
+kit's own platform, which must fail.
 
 Clock tree
 ----------

@@ -459,6 +459,28 @@ def check_scan(report, placed, chains):
     report.check("scan/stitching", not wrong, f"{len(wrong)} faults {wrong[:3]}")
 
 
+def read_planned_size(path):
+    text = Path(path).read_text()
+    section = re.search(r"^Size\n-{4,}\n(.*?)(?=^[^\n]+\n-{4,}\n|\Z)", text, re.M | re.S)
+    if not section:
+        raise CheckFailed(f"{path} has no section Size")
+    found = re.findall(r"planned size is ([\d,]+) placed instances, within ([\d.]+)%", " ".join(section.group(1).split()))
+    if len(found) != 1:
+        raise CheckFailed(f"the section Size of {path} gives the planned size {len(found)} times instead of once")
+    count, tolerance = int(found[0][0].replace(",", "")), float(found[0][1])
+    if count <= 0:
+        raise CheckFailed(f"the section Size of {path} gives a planned size of {count}")
+    return count, tolerance
+
+
+def check_size(report, placed, plan):
+    planned, tolerance = read_planned_size(plan)
+    instances = sum(kind == "CORE" for kind, _ in placed["master"])
+    deviation = 100 * (instances - planned) / planned
+    report.check("size/placed_instances", abs(deviation) <= tolerance,
+                 f"{instances} standard cells, {deviation:+.1f}% from the planned {planned} (tolerance {tolerance:g}%, {plan})")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--results", required=True, help="the flow's results folder")
@@ -466,23 +488,31 @@ def main():
     parser.add_argument("--floorplan", default="2_floorplan.odb", help="floorplan database in the results folder")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--chains", default=None, help="scan chain list (default: scan_chains.txt in the results folder)")
+    parser.add_argument("--plan", default=None, help="document whose section Size gives the planned size (routed database)")
+    parser.add_argument("--size-only", action="store_true", help="hold only the size, to the document of --plan")
     arguments = parser.parse_args()
+    if arguments.size_only and not arguments.plan:
+        parser.error("--size-only needs --plan")
 
     results = Path(arguments.results)
     report = Report()
     try:
-        check_settings(report, read_config(arguments.config))
-        chains = read_chains(arguments.chains or results / "scan_chains.txt")
-        floorplan = dump(results / arguments.floorplan)
+        if not arguments.size_only:
+            check_settings(report, read_config(arguments.config))
+            chains = read_chains(arguments.chains or results / "scan_chains.txt")
+            floorplan = dump(results / arguments.floorplan)
         placed = dump(results / arguments.placed)
-        check_outline(report, floorplan)
-        check_layers(report, placed)
-        check_threshold_voltages(report, placed)
-        check_macros(report, placed)
-        check_keepouts(report, placed, not arguments.placed.startswith(("3_1", "3_2", "3_3", "3_4")))
-        check_pins(report, placed)
-        check_grid(report, placed)
-        check_scan(report, placed, chains)
+        if not arguments.size_only:
+            check_outline(report, floorplan)
+            check_layers(report, placed)
+            check_threshold_voltages(report, placed)
+            check_macros(report, placed)
+            check_keepouts(report, placed, not arguments.placed.startswith(("3_1", "3_2", "3_3", "3_4")))
+            check_pins(report, placed)
+            check_grid(report, placed)
+            check_scan(report, placed, chains)
+        if arguments.plan:
+            check_size(report, placed, arguments.plan)
     except (CheckFailed, OSError, ValueError, IndexError, KeyError) as error:
         print(f"FAIL  {type(error).__name__}: {error}")
         return 1

@@ -8,8 +8,10 @@ FINAL_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 FINAL_DATABASE ?= 6_final.odb
 FINAL_GDS ?= $(FLOW_RESULTS)/6_final.gds
 SCAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
+PLAN_DOCUMENT ?= doc/plan.rst
 
-.PHONY: scan-flush xcheck gds-layers own-checks own-checks-selftest selftest-scan-flush selftest-xcheck selftest-gds
+.PHONY: scan-flush xcheck gds-layers size own-checks own-checks-selftest selftest-scan-flush selftest-xcheck selftest-gds \
+	selftest-size
 
 scan-flush:
 	$(OWN_RUN) scripts/scan_flush.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) \
@@ -21,17 +23,21 @@ xcheck:
 gds-layers:
 	$(OWN_RUN) scripts/check_gds_layers.py $(FINAL_GDS)
 
+size:
+	$(OWN_RUN) scripts/check_floorplan.py --results $(FLOW_RESULTS) --placed $(FINAL_DATABASE) \
+		--plan $(PLAN_DOCUMENT) --size-only
+
 # On the final database the floorplan check judges again what routing and the repairs can change,
 # such as the SLVT share, cells in macro halos and the chain stitching. Its stitching check passes
 # through buffers and inverters alike, so the inversion of each link is left to the scan flush.
 own-checks: scan-flush xcheck gds-layers
-	$(OWN_RUN) scripts/check_floorplan.py --results $(FLOW_RESULTS) --placed $(FINAL_DATABASE)
+	$(OWN_RUN) scripts/check_floorplan.py --results $(FLOW_RESULTS) --placed $(FINAL_DATABASE) --plan $(PLAN_DOCUMENT)
 
 # Each check must fail on a bad copy of its input
 SELFTEST_WORK = $(OWN_CHECKS_WORK)/selftest
 
-own-checks-selftest: selftest-scan-flush selftest-xcheck selftest-gds
-	@echo "scan_flush.py, xcheck.py and check_gds_layers.py failed on their bad inputs, as they must"
+own-checks-selftest: selftest-scan-flush selftest-xcheck selftest-gds selftest-size
+	@echo "scan_flush.py, xcheck.py, check_gds_layers.py and the size check failed on their bad inputs, as they must"
 
 selftest-scan-flush:
 	mkdir -p $(SELFTEST_WORK)
@@ -59,3 +65,17 @@ selftest-gds:
 	! $(OWN_RUN) scripts/check_gds_layers.py $(SELFTEST_WORK)/layer80.gds > $(SELFTEST_WORK)/gds_layers.log 2>&1
 	grep -q "^FAIL  M8 80/" $(SELFTEST_WORK)/gds_layers.log
 	grep -q "^PASS  M7 70/" $(SELFTEST_WORK)/gds_layers.log
+
+# The requirements' estimate of 50,000 as the planned size, and a plan without the figure
+selftest-size:
+	mkdir -p $(SELFTEST_WORK)
+	sed -E 's/(planned size is )[0-9,]+ /\150,000 /' $(PLAN_DOCUMENT) > $(SELFTEST_WORK)/plan_50000.rst
+	grep -q "planned size is 50,000 placed instances" $(SELFTEST_WORK)/plan_50000.rst
+	! $(OWN_RUN) scripts/check_floorplan.py --results $(FLOW_RESULTS) --placed $(FINAL_DATABASE) \
+		--plan $(SELFTEST_WORK)/plan_50000.rst --size-only > $(SELFTEST_WORK)/size_50000.log 2>&1
+	grep -q "^FAIL  size/placed_instances: " $(SELFTEST_WORK)/size_50000.log
+
+	sed '/planned size is [0-9]/d' $(PLAN_DOCUMENT) > $(SELFTEST_WORK)/plan_unsized.rst
+	! $(OWN_RUN) scripts/check_floorplan.py --results $(FLOW_RESULTS) --placed $(FINAL_DATABASE) \
+		--plan $(SELFTEST_WORK)/plan_unsized.rst --size-only > $(SELFTEST_WORK)/size_unsized.log 2>&1
+	grep -q "^FAIL  CheckFailed: the section Size .* 0 times" $(SELFTEST_WORK)/size_unsized.log
