@@ -196,6 +196,75 @@ proc restore_sram_clocks {} {
     }
 }
 
+# Far sinks
+# Flops of the slot registers sit beside their data in the pipeline, up to 94 um from the other
+# flops of their gated leaf, and those pins saw 65 ps of clock slew at TT against the 60 ps limit
+# (run full-base2). Sinks further than the limit from the median of their leaf move to a copy of the
+# leaf buffer, fed from the same net and placed at their centre.
+proc split_far_sinks {limit_um} {
+    set block [ord::get_db_block]
+    set limit [expr {$limit_um * [$block getDbUnitsPerMicron]}]
+    set leaves 0
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![is_clock_buffer $inst] || [string match clkbuf_sram_* [$inst getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        set sinks {}
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set sink [$iterm getInst]
+            if {[string match clkload* [$sink getName]]} continue
+            if {[is_clock_buffer $sink] || [is_clock_gate $sink] || [[$sink getMaster] isBlock]} { set leaf 0; break }
+            lappend sinks [list $iterm {*}[$sink getLocation]]
+        }
+        if {!$leaf || [llength $sinks] < 2} continue
+        set xs [lsort -integer [lmap sink $sinks { lindex $sink 1 }]]
+        set ys [lsort -integer [lmap sink $sinks { lindex $sink 2 }]]
+        set middle [expr {[llength $sinks] / 2}]
+        set median_x [lindex $xs $middle]
+        set median_y [lindex $ys $middle]
+        set far {}
+        foreach sink $sinks {
+            lassign $sink iterm x y
+            if {abs($x - $median_x) + abs($y - $median_y) > $limit} { lappend far $sink }
+        }
+
+        # Groups of far sinks within the limit of their first member
+        while {[llength $far]} {
+            set group [list [lindex $far 0]]
+            set rest {}
+            lassign [lindex $far 0] first first_x first_y
+            foreach sink [lrange $far 1 end] {
+                lassign $sink iterm x y
+                if {abs($x - $first_x) + abs($y - $first_y) <= $limit} { lappend group $sink } else { lappend rest $sink }
+            }
+            set far $rest
+            set copy [odb::dbInst_create $block [$inst getMaster] "clkbuf_far_${leaves}"]
+            set copy_net [odb::dbNet_create $block "clknet_far_${leaves}"]
+            $copy setSourceType TIMING
+            $copy_net setSigType CLOCK
+            [$copy findITerm A] connect [[$inst findITerm A] getNet]
+            [$copy findITerm Y] connect $copy_net
+            set sum_x 0
+            set sum_y 0
+            foreach sink $group {
+                lassign $sink iterm x y
+                $iterm disconnect
+                $iterm connect $copy_net
+                incr sum_x $x
+                incr sum_y $y
+                incr moved
+            }
+            $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            $copy setPlacementStatus PLACED
+            incr leaves
+        }
+    }
+    puts "Clock tree: $moved far sinks moved to $leaves leaf buffers of their own"
+}
+
 # Leaf buffers
 # Some leaf buffers of the gated trees end up 35 to 45 um from their registers, which gave clock
 # pin slews above the 60 ps limit. Each leaf buffer that stands more than 15 um from the centre of

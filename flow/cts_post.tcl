@@ -4,6 +4,7 @@ source $::env(DESIGN_DIR)/clock_tree.tcl
 
 # Tree edits
 restore_sram_clocks
+split_far_sinks 30.0
 centre_leaf_buffers
 detailed_placement
 estimate_parasitics -placement

@@ -10,24 +10,40 @@ source $::env(FLOW_SDC)
 estimate_parasitics -global_routing
 
 # Slew and capacitance
-# The margins cover the step from global-route estimates to extracted wires. Without them the
-# sign-off run of passbr found 26 pins over the 320 ps slew limit, on long scan wires.
+# With the layer RC fitted to sign-off's extraction, the far pins of large nets still read about
+# three quarters of their extracted slew (record "Wire parasitics of the estimates against
+# sign-off's extraction"), so the repair works to 30% under the limits.
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_design -slew_margin 30 -cap_margin 20 -verbose
 detailed_placement -max_displacement {60 60}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 estimate_parasitics -global_routing
 
 # Setup, then hold
-# On passbr the extracted wires left setup 11 ps and hold 4 ps short of the global-route figures,
-# so the setup margin here is larger than in the earlier stages. A hold margin of 20 ps put 8,808
-# endpoints under repair, and after 1,000 buffers the worst stood still at 12.6 ps (run base,
-# stopped); at 10 ps the few endpoints left short on extracted wires go to the ECO stage, which
-# repairs on sign-off's own parasitics.
+# A blanket hold margin of 20 ps put 8,808 endpoints under repair and stalled at 12.6 ps after
+# 1,163 buffers (run grt-base20), so the margin is 10 ps, which covers the estimate's error on
+# ordinary endpoints. The SRAM inputs read more hold here than on the extracted wires, 25.7 ps at
+# the 99th percentile and 38 ps at worst, with their typical-only model under twice the cells'
+# derate. For this repair their clock pins carry 32 ps of hold uncertainty in place of the
+# constraints' 8 ps, which with the margin covers that percentile, and the ECO stage takes the tail.
+# At 20 ps, and with a fanout limit of 40, the repair took 325 buffers, against 150 without either
+# (runs exp1 and base).
+set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] -filter "is_clock==1"]
+set_clock_uncertainty -hold 32 $sram_clock_pins
 global_route -start_incremental
 repair_timing -setup_margin 15 -hold_margin 10 -repair_tns 100 -verbose
 detailed_placement -max_displacement {60 60}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+set_clock_uncertainty -hold 8 $sram_clock_pins
+estimate_parasitics -global_routing
+
+# Slew again
+# Timing repair does not look at slew, and in run base it left net11644, which the first pass had
+# mended, 56 ps over the limit on the extracted wires.
+global_route -start_incremental
+repair_design -slew_margin 30 -cap_margin 20 -verbose
+detailed_placement -max_displacement {60 60}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_slew.rpt
 estimate_parasitics -global_routing
 check_placement -verbose
 source $::env(DESIGN_DIR)/connect_supplies.tcl

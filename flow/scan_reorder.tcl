@@ -234,6 +234,21 @@ foreach chain $chains {
 foreach chain $chains end $ends {
     lassign $chain index clock flops
     lassign $end previous out_pin
+
+    # A chain head fed straight from its port gets a port buffer, as every other input has.
+    if {[llength [$previous getBTerms]]} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_in_buffer_$index"]
+        set net [odb::dbNet_create $block "scan_in_buffer_net_$index"]
+        set box [[lindex [$previous getBTerms] 0] getBBox]
+        set core [$block getCoreArea]
+        set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+        set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $net
+        set previous $net
+    }
     foreach inst $flops {
         set si [$inst findITerm SI]
         $si disconnect

@@ -59,3 +59,38 @@ its mean-arrival reference pins on placement parasitics;
 ``flow/grt_post.tcl`` now re-reads the SDC and repairs hold again in the
 global-route stage. Detailed routing of grt-1 reached 6,347 violations after
 its second iteration and did not finish in this session.
+
+Delay buffers at the root
+-------------------------
+
+The tree builder reports 324 clock gates as the "macro" sinks of
+``clk_core`` and 3,637 free registers on ``clk_core_regs``, and then balances
+the two (``CTS-0033``), inserting 77 delay buffers for ``clk_core`` and 3 for
+``clk_fabric`` in run base. Seven of them stand in series at the root of the
+free register tree (``delaybuf_70_clk_core`` to ``delaybuf_76_clk_core``).
+They balance the free registers against the gated ones. A gated register is
+clocked through a gate and the gate's own tree of three levels below it, and
+a free register has no such stage, so without the chain the free registers
+would arrive about 110 ps ahead of the gated ones. In full-base2 at SS a free
+register (``u_fill_engine.wb_issue[1]``) is clocked at 441.5 ps, of which the
+chain gives 112 ps, and a gated register on the same pipeline
+(``u_fill_engine.wb_next_sa[4]``) at 442.4 ps. The chain therefore stays.
+A shallower gated tree would shorten the insertion delay of both branches,
+and was not tried.
+
+Far sinks
+---------
+
+In full-base2 four clock pins saw 65.5 ps of slew at TT against the 60 ps
+limit, the worst ``u_fill_engine.gen_slot[5].slot_sa[15]``. The slot
+registers of the fill engine sit beside their data in the pipeline, and that
+flop stood 94 um from the leaf buffer of its gated tree. On the routed base
+database 44 flops stood more than 50 um from their leaf driver, all but two
+in the gated trees of the slots and the write-back stage, and 83 more than
+35 um.
+``split_far_sinks`` in ``flow/clock_tree.tcl`` now moves every sink further
+than 30 um from the median of its leaf onto a copy of the leaf buffer, fed
+from the same net and placed at the moved sinks' centre. In run exp1 it moved
+80 sinks to 41 new leaf buffers, and the worst clock-pin slew at global route
+read 49.1 ps at SS (``u_fill_engine.wseq_q[43]``). The routed figures per
+corner are in the release build's record.
