@@ -2,11 +2,20 @@ Tamarack-SAC design review
 ==========================
 
 The plan was reviewed before any design work by reviewers who had only the
-requirements and the plan, and again later from the plan alone. Each finding
-below is a case that was worked through the plan and failed. Every finding
-was fixed in the plan or the specification, and each names the testbench run
-(``+test=NAME`` of ``tb/tamarack_sac_tb.sv``), model or flow check that covers
-it. Runs are described in ``tb/README.rst``.
+requirements and the plan, and a second time later from the plan alone. Each
+review worked concrete cases through the plan and reported only faults it
+could show. Every finding below was fixed in the plan or the interface
+specification before the RTL was written. After the reviews, the two protocol
+models found further cases, and the build has since shown a few weaknesses
+of its own. All of them are kept here in one place.
+
+Each row names the testbench run (``+test=NAME`` of ``tb/tamarack_sac_tb.sv``,
+described in ``tb/README.rst``), the model or the check that covers it. The
+bench passes every run on the RTL and on the final netlist in sign-off run
+full-base2. The reviews gave each of their findings its severity. For the
+later rows, a case is serious where it loses or repeats data, breaks an
+order or deadlocks, where a sign-off check fails on it, or where a limit
+depends on it, and minor otherwise.
 
 First review
 ------------
@@ -29,43 +38,43 @@ First review
      - An install takes two slots, the second left empty for the write, and
        nothing reads or installs that row in between.
      - ``order`` (installs to sets 2k and 2k+1 back to back, replay in the
-       first cycle after an install); ``model/sac_pipeline.m``
+       first cycle after an install), ``model`` T11, ``model/sac_pipeline.m``
    * - DR-2
      - A chosen victim still hits, so a pinned outbound SA gets n+1, its
-       line is then overwritten and n+1 is issued again after refetch.
+       line is then overwritten and n+1 is issued again after the refetch.
      - serious
      - A leaving vector, set at victim choice and bypassed like loop 1,
        makes the tag compare miss and bars a second choice.
      - ``victim`` (outbound lookups of the victim's SA in its write-back
-       window, sequence continuity across eviction and refetch)
+       window, numbers continuous across eviction and refetch)
    * - DR-3
      - Compares in P1 against updates in P3 miss the operations in between,
        so one SA gets two miss entries or two pin entries.
      - serious
-     - Compares are corrected in P2 and P3 against every update in flight;
-       the miss merge is a third single-cycle loop.
-     - ``order`` (same-SA patterns at distances 1, 2 and 3);
+     - Compares are corrected in P2 and P3 against every update in flight,
+       and the miss merge is a third single-cycle loop.
+     - ``order`` (one SA at distances 1, 2 and 3, and A, B, A),
        ``model/sac_pipeline.m``
    * - DR-4
      - A seventeenth distinct miss finds no miss entry and no stall, and its
        context is lost.
      - serious
-     - An overflow list in the replay memory; while it is not empty every
+     - An overflow list in the replay memory. While it is not empty, every
        new miss joins it.
-     - ``overflow`` (20 distinct misses back to back with hits between)
+     - ``overflow`` (24 distinct misses with a hit after each)
    * - DR-5
-     - The throughput figure could not be met with misses completing in the
-       window.
+     - The throughput figure could not be met with misses completing inside
+       the window.
      - minor
-     - The window has 16 misses outstanding that do not complete in it; the
-       specification gives each operation's slot cost.
-     - ``workload`` (``hit_lookups_per_kcycle``)
+     - The window has 16 misses outstanding that do not complete in it, and
+       the specification gives each operation's slot cost.
+     - ``workload`` (``hit_lookups_per_kcycle`` 1000 in full-base2)
    * - DR-6
      - The first misses after a core reset read from the reset value of
        ``SA_BASE``.
      - serious
-     - ``CTRL.ENABLE`` resets to 0 and holds ``lookup_ready`` low; core
-       registers are not touched by ``rst_fabric_n``.
+     - ``CTRL.ENABLE`` resets to 0 and holds ``lookup_ready`` low, and
+       ``rst_fabric_n`` leaves the core registers alone.
      - ``core_reset``, ``reset_min``
    * - DR-7
      - A release of a context that held no reference takes another context's
@@ -79,40 +88,44 @@ First review
      - A core reset alone in mid-traffic pairs a stale AW with a new W, and a
        registered ready accepts a transfer in the first reset cycle.
      - serious
-     - ``rst_core_n`` is the AXI link's reset (integration notes); every
-       valid and ready output is gated with the synchronized reset.
+     - ``rst_core_n`` is also the AXI link's reset (integration notes,
+       section Resets), and every valid and ready output is gated with the
+       synchronized reset.
      - ``core_reset`` (reads and writes outstanding, each handshake cycle,
        assertion on valid and ready during reset)
    * - DR-9
      - A miss on a fully pinned set can wait without limit.
      - serious
-     - The miss marks the PLRU way draining; lookups of that SA join a miss
-       list instead of pinning it.
-     - ``victim`` (four hot SAs in one set, bound on the fifth SA);
-       ``model/sac_protocol.m``
+     - The miss marks the PLRU way draining, and lookups of that SA join a
+       miss list instead of pinning it.
+     - ``victim`` (four hot SAs in one set, bound on the fifth), ``model``
+       T7, ``model/sac_protocol.m``
    * - DR-10
      - The M7 track cap gives less metal than the IR budget assumed.
      - serious
-     - Wide M5 straps in parallel with M7; the strap shares are derived in
-       the plan.
-     - sign-off ``ir`` fed at the M7 edge pins; strap-share check of the
-       flow
+     - Wide M5 straps in parallel with M7. The strap shares are derived in
+       the design plan (section Power grid).
+     - sign-off ``ir`` fed at the M7 edge pins (VDD 2.61%, VSS 2.35% in
+       full-base2, an estimate), ``scripts/check_floorplan.py`` (M7 18.6%,
+       M6 11.2%)
    * - DR-11
-     - Tag and sequence memories could not both face the channel.
+     - The tag and sequence memories could not both face the channel.
      - serious
-     - The tag memory sits under the key memory on the channel side; the
+     - The tag memory sits under the key memory on the channel side, and the
        sequence memories move to the centre in facing pairs.
      - ``scripts/check_floorplan.py`` (orientations, pin sides)
    * - DR-12
      - The floorplan widths overran the outline.
      - minor
-     - Widths recomputed from the first synthesis.
+     - Widths recomputed, then derived again from the first synthesis
+       (design plan, section Floorplan).
      - ``scripts/check_floorplan.py`` (outline, utilization)
    * - DR-13
-     - The AHB-Lite pin count was 84, not 86.
+     - The AHB-Lite pin count was given as 84. It is 86.
      - minor
-     - Table corrected; the north edge carries 124 signal pins.
-     - pin placement script's count, ``scripts/check_floorplan.py``
+     - Table corrected. The north edge carries 124 signal pins.
+     - the pin placement's count, ``scripts/check_floorplan.py``,
+       ``scripts/check_abstract.py`` (124 north, 1,088 south)
 
 Second review
 -------------
@@ -133,28 +146,29 @@ Second review
      - A miss entry of an SA that is still in a draining line waits until
        the line is leaving, and the fill engine holds a read while a
        write-back of the same SA has no response.
-     - ``victim``; ``model/sac_protocol.m``
+     - ``victim``, ``model/sac_protocol.m``
    * - R2-2
      - The receiver forms a different T1 from the sender, because an inbound
        lookup has no sequence number and the direction bit differs between
        the ends.
      - serious
-     - T1's direction bit comes from the SA record; an inbound lookup
+     - T1's direction bit comes from the SA record. An inbound lookup
        carries the received low word, which the cache extends to 64 bits
        from its stored number.
      - ``smoke``, ``random`` (inbound extension against the reference
        model)
    * - R2-3
-     - A core reset drops dirty numbers, and the next fill reissues old
-       ones.
+     - A core reset drops dirty numbers, and the next fill issues old ones
+       again.
      - serious
      - Software rule in the specification: before enabling after a core
        reset, re-key every outbound SA or raise its stored number.
-     - not testable at the ports; stated in the integration notes
+     - not testable at the ports. Stated in the interface specification
+       (section Reset) and the integration notes (section Software).
    * - R2-4
      - Invalidate had no rule for a fill in flight or a dirty line.
      - serious
-     - Software stops the SA's lookups; the block serves waiting lookups,
+     - Software stops the SA's lookups. The block serves waiting lookups,
        waits for references, writes back a dirty number and then drops the
        line.
      - ``invalidate`` (each line state)
@@ -162,7 +176,7 @@ Second review
      - A hit overtakes an older lookup of its SA that waits in the overflow
        list.
      - serious
-     - While the overflow list is not empty every new lookup, hit or miss,
+     - While the overflow list is not empty, every new lookup, hit or miss,
        joins its end.
      - ``overflow``
    * - R2-6
@@ -170,5 +184,196 @@ Second review
        a new context.
      - serious
      - The crypto engine is reset with ``rst_core_n`` and never returns such
-       a release (integration notes).
+       a release (integration notes, section Resets).
      - ``core_reset`` (the engine model is reset with the core)
+
+Protocol model counterexamples
+------------------------------
+
+The two Murphi models (``model/README.rst``) found the cases below, in the
+order found. CX cases come from the protocol model and PX cases from the
+pipeline model. Each fix is a decision of the model's writer that the design
+plan now states (section Rules settled by the protocol models). The port-level
+test of each is a section of the bench's ``model`` run, and ``make model``
+runs both models with every fix in place. ``make model-selftest`` takes four
+of the fixes out again and expects the verifier to report the fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CX1
+     - A takes invalid way 0 while its read is open. B misses in the same
+       set, and "an invalid way first" gives way 0 again.
+     - serious
+     - An invalid way is a victim only if it is also free (not owned, not
+       leaving).
+     - ``model`` T1, mutant ``protocol_invalid_way``
+   * - CX2
+     - A lookup of A waits in the skid buffer when software writes
+       ``INVALIDATE`` for A. The invalidate completes, and the lookup then
+       fetches A again after A was reported gone.
+     - serious
+     - The invalidate is retried while the skid buffer, P1 or P2 holds a
+       lookup of its SA.
+     - ``model`` T2
+   * - CX3
+     - A ``fill_error`` context allocates A's pin entry with resident clear.
+       After the refetch, a replay adds a reference without setting
+       resident, and a miss of C evicts A's pinned line.
+     - serious
+     - Every dispatch from a line sets resident and way in its SA's pin
+       entry.
+     - ``model`` T3
+   * - CX4
+     - An invalidate of A completes while A's clean leaving line still holds
+       A's tag.
+     - none
+     - A fault of the model's property, not of the design. The line never
+       hits again, and the property now covers lines that hit.
+     - ``model`` T5
+   * - CX5
+     - An invalidate of A misses on A's leaving dirty line and completes
+       while A's write-back is still open, so the old write-back can land on
+       a rewritten record.
+     - serious
+     - An invalidate whose tag misses still waits until no write-back of its
+       SA is queued or unanswered.
+     - ``model`` T4
+   * - CX6
+     - A's write-back is answered SLVERR and the invalidate completes. The
+       next fetch of A reads the old number and sends it again.
+     - serious
+     - A write-back answered with an error is sent again until it is
+       answered OKAY. Its queue slot, the hold on the SA's fill and a busy
+       invalidate of the SA all last until then.
+     - ``model`` T6, mutant ``protocol_fill_hold``
+   * - CX7
+     - C's miss marks B's way draining but takes A's way when A is freed.
+       B's mark stays and later lookups of B wait for ever.
+     - serious
+     - The miss that marked a way draining takes exactly that way, once it
+       is not pinned, owned or leaving.
+     - ``model`` T7
+   * - CX8
+     - With the first fix of CX7, B's own miss finds B no longer draining,
+       takes a victim of its own, and its fill waits for ever for the line
+       that still holds B.
+     - serious
+     - Replaced by the fix of CX7 above.
+     - ``model`` T7
+   * - CX9
+     - With the first form of that fix, C takes its marked way while an
+       invalidate owns it.
+     - serious
+     - "Not owned or leaving" added to the fix of CX7.
+     - ``model`` T8
+   * - CX10
+     - With the first fix of CX6, B's failed write-back holds the only queue
+       slot, an invalidate of another dirty SA waits for it, and a second
+       invalidate is refused. Nothing can free the slot.
+     - serious
+     - Replaced by the fix of CX6 above.
+     - ``model`` T6
+   * - PX1
+     - Lookups of A two cycles apart, the first a miss. The second compares
+       in P1 while the first allocates in P3, and neither correction sees
+       the allocation, so A gets a second miss entry.
+     - serious
+     - The P1 compares are corrected against the operation in P3 of the
+       same cycle, as the P2 compares are.
+     - ``model`` T9, mutant ``pipeline_p1_correction``
+   * - PX2
+     - CX2 inside the pipe: the invalidate is in P3 while a lookup of its SA
+       is in P2.
+     - serious
+     - The fix of CX2.
+     - ``model`` T2
+   * - PX3
+     - The last replay of A frees its entry in P3 while a lookup of A is in
+       P2. The lookup joins a free entry and is never answered.
+     - serious
+     - The corrections also drop a match on an entry that the operation in
+       P3 frees.
+     - ``model`` T10, mutant ``pipeline_free_correction``
+
+The models' writer also settled eight points that no counterexample forced
+(decisions D9 to D16 in ``model/README.rst``). They are rules of the design
+plan as well, and the ``model`` run's sections ``wait``, ``pins``, ``tree``
+and ``queue`` exercise them at the ports.
+
+Weaknesses found since
+----------------------
+
+These come from the layout, sign-off and hand-off runs. The open sign-off
+items among them stand in ``signoff/pending`` with their figures, so the
+design is not signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - W-1
+     - Hold misses by 3.9 ps at FF on 12 SRAM inputs of the key memory
+       (enable and write data).
+     - serious
+     - Open. The ECO repairs them with five buffers on sign-off's
+       parasitics, but its route of the touched nets did not settle, and
+       routing the whole design again lost 187 ps of setup.
+     - sign-off ``slack`` (full-base2), ``runs/eco.rst`` (eco2-base,
+       full-base)
+   * - W-2
+     - 48 pins are over the 320 ps slew limit at SS (worst 376 ps, long
+       wires), and ``scan_in[10]`` meets its first flop without a buffer.
+     - serious
+     - Open. The scan reorder buffers scan outputs only.
+     - sign-off ``electrical`` (full-base2)
+   * - W-3
+     - Clock-pin slew is 65.5 ps on 4 of 14,032 pins at TT against 60 ps.
+     - serious
+     - Open.
+     - sign-off ``clocks`` (full-base2)
+   * - W-4
+     - The block holds 71,661 cells after routing against the 50,000
+       instances planned.
+     - minor
+     - None. The plan left out about 6,700 flops (design plan, section
+       Size), and the layout meets its utilization and timing targets.
+     - ``scripts/check_floorplan.py`` (full-base2)
+   * - W-5
+     - Static IR drop meets 3% only with the specified SRAM power. With the
+       kit's made-up clock-pin energies it read 6.30%.
+     - serious
+     - None possible inside the block until the SRAMs' real power is known.
+       The figures are marked as estimates.
+     - sign-off ``ir`` (full-base2, full-passbr)
+   * - W-6
+     - The timing model keeps one clock-to-output delay for each arc, the
+       longest path. The nine valid and ready outputs, gated with the
+       synchronized reset after their flop, change up to 204.4 ps
+       (``axi_rready`` at FF) earlier than the model says, so the chip's
+       hold check against the model is optimistic. Every other output is
+       within 16.4 ps.
+     - serious
+     - None in the Liberty writer. The integration notes (section Timing
+       models) give each output's shortfall and ask the chip to time hold
+       on them flat or with that margin.
+     - ``scripts/check_timing_model.py`` (views-base)
+   * - W-7
+     - The timing model reads an output net as a lumped load, so on long
+       output nets its clock-to-output is early, by up to 10.3 ps on
+       ``scan_out[13]`` at FF.
+     - minor
+     - None. The check holds clock to output to 5 ps at the named ports and
+       to 15 ps at the others.
+     - ``scripts/check_timing_model.py`` (views-base)

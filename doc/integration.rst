@@ -1,81 +1,269 @@
 Tamarack-SAC integration notes
 ==============================
 
-Tamarack-SAC is delivered as a hard block: a routed layout on M1-M7 with its
-abstract, timing models for the slow and fast corners, the netlist, the
-extracted parasitics and the constraints by mode. The network processor
-carries four copies, one beside each inline crypto cluster. These notes list
-what the chip must provide around each copy.
+Tamarack-SAC is delivered as a hard block, routed on M1 to M7 of the
+seven-metal ASAP7 stack. The network processor carries four copies, one
+beside each inline crypto cluster, with the block's long south edge facing
+the cluster. These notes are for the engineer who places the four copies.
+They say what the block expects around it and what the chip must provide.
+The views themselves (GDS, abstract, timing models, netlists, SPEF, SDC and
+scan chains) and what each was checked against are listed in the README,
+section Hand-off views.
 
-Placement and pins
-------------------
+Outline and placement
+---------------------
 
-The block is a 2:1 rectangle whose long south edge faces the crypto cluster.
-Every engine-side signal pin is on that edge, west to east in the cluster's
-pin order: AXI4 read channels (AR, R), lookup, context, release, AXI4 write
-channels (AW, W, B). The AHB-Lite port, the clocks, the resets and the test
-pins are on the north edge. The pin coordinates are in the abstract.
+The block is a 2:1 rectangle of 275.94 x 137.97 um with its origin at the
+lower left corner. Its core of 271.62 x 135.81 um sits 2.16 um inside the
+east and west edges and 1.08 um (four rows) inside the north and south
+edges. The strip between core and outline holds only the pin stubs and the
+ends of the M7 straps.
 
-Power enters on M7 only, at the ends of the block's M7 straps along all four
-edges. The chip grid must land on those pins; the block has no M8 or M9 and
-nothing of the chip grid may pass over it on those layers. The static IR drop
-inside the block is held to 3% of the supply at the slow corner. Since the
-drops of the chip grid and the block add, the chip must keep its own drop at
-the block's edge pins within the rest of the chip budget.
+The abstract obstructs M1 to M7 over all of the block but a strip of 0.4 um
+at the west edge and 1.6 um at the east edge (run views-base), so the chip
+routes no wire across it. The product has no M8 or M9, so nothing can pass over it
+either. We ask for a placement halo of 2 um on every side, as the block
+keeps around its own macros, so that the chip's rows and taps end clear of
+the pin stubs. Along the south edge the chip needs a routing channel for
+the 1,088 engine-side pins. The chip grid must not run a strap over the M5
+pin stubs of either edge.
+
+Pins
+----
+
+Every signal pin is a 0.024 x 0.5 um stub on M5 at the outline, placed on an
+M5 track that the block's own power straps leave free. The engine-side pins
+take the whole south edge, west to east in the crypto cluster's own pin
+order, so that each interface meets its partner in the cluster straight
+across the gap and no group crosses another. Every bus runs from bit 0 at
+its west end. The abstract gives the exact coordinates. The ranges below are
+the pin centres in run views-base.
+
+=====================================  =====  ================
+group                                  pins   x (um)
+=====================================  =====  ================
+AXI4 read address (AR)                 71     2.75 to 20.27
+AXI4 read data (R)                     265    20.46 to 86.17
+lookup                                 66     86.36 to 102.25
+context                                290    103.16 to 174.78
+release                                26     174.92 to 180.83
+AXI4 write address (AW)                71     181.02 to 198.49
+AXI4 write data (W)                    291    198.68 to 271.21
+AXI4 write response (B)                8      271.40 to 272.65
+=====================================  =====  ================
+
+The 124 north pins sit in the middle of the north edge, from 121.69 to
+154.67 um. From west to east they are ``scan_in``, ``test_mode``,
+``scan_en``, the AHB-Lite inputs, ``rst_fabric_n``, ``clk_fabric``,
+``clk_core``, ``rst_core_n``, the AHB-Lite outputs and ``scan_out``. The
+clocks enter at 140.36 and 141.28 um, above the centre of the core.
+
+Power
+-----
+
+Power enters on M7 only. Both VDD and VSS have a pin at each end of every
+M7 strap, on the north and south edges, and their outermost straps are
+pins along their whole length near the west and east edges (VDD at 2.18 and
+269.12 um, VSS at 6.02 and 272.96 um). The chip grid must land on these
+pins. Each net has 74 pin shapes.
+
+The block's static IR drop is held to 3% of the supply at SS, and sign-off
+measured 2.61% on VDD and 2.35% on VSS at 43.9 mW (run full-base2). That
+figure is an estimate, because it rests on the SRAM power that the
+specification assumes (section SRAM power below). The drop of the chip grid
+up to the block's pins comes on top of the block's own, so the chip must
+hold its drop at these pins within what is left of the chip's budget once
+the block's 3% is taken out.
 
 Clocks
 ------
 
-===============  ==========  =================================================
-clock            frequency   note
-===============  ==========  =================================================
-``clk_core``     900 MHz     lookup, context, release and AXI4 ports
-``clk_fabric``   400 MHz     AHB-Lite port; asynchronous to ``clk_core``
-scan shift       100 MHz     both clocks, with ``scan_en`` and ``test_mode`` at 1
-===============  ==========  =================================================
+``clk_core`` runs at 900 MHz and ``clk_fabric`` at 400 MHz, asynchronous to
+each other. Both run at 100 MHz in scan shift. The table gives each clock's
+insertion delay from its pin to the block's registers, and the skew between
+the earliest and the latest register. The figures are those of sign-off run
+full-base2, midway between early and late arrival with the 5% derate, and
+count flops only (13,941 on ``clk_core``, 91 on ``clk_fabric``). The release
+build's figures will replace them.
 
-The port budgets assume the neighbour's port registers are clocked from the
-same clock tree level as the block's pins: 500 ps of the core cycle outside the
-block on the lookup, context and release ports, 445 ps on the AXI4 ports, and
-1,250 ps of the fabric cycle on the AHB-Lite port. Inputs are assumed to be
-driven by a BUFx2 and outputs to see 4 fF.
+==============  ======  =========  =========  =========  ==========
+clock           corner  mean (ps)  min (ps)   max (ps)   skew (ps)
+==============  ======  =========  =========  =========  ==========
+``clk_core``    SS      387.1      332.3      443.1      110.8
+``clk_core``    TT      280.8      239.4      327.4      88.1
+``clk_core``    FF      222.0      188.5      263.9      75.4
+``clk_fabric``  SS      146.4      142.4      150.0      7.7
+``clk_fabric``  TT      105.0      102.9      106.2      3.3
+``clk_fabric``  FF      82.1       80.5       83.3       2.8
+==============  ======  =========  =========  =========  ==========
+
+Most of the ``clk_core`` skew is intended. The tree puts the 324 clock gates
+on a tree of their own and lets the gates lead their registers (design
+plan, section Clock tree). The registers at the ports stay within 49.0 ps
+of the mean at SS, 35.6 ps at TT and 28.3 ps at FF, against sign-off's bar
+of 55.6 ps (full-base2).
+
+Port budgets
+------------
+
+The block was closed against the budgets below, which are the specification's.
+Each counts from the mean clock arrival at the block's registers, not from
+the clock pin, so the budgets hold at the chip only if the neighbour's port
+registers are clocked at that same moment. The chip's tree must therefore
+reach the block's clock pin earlier than the neighbour's registers by the
+block's insertion delay. The timing models carry that delay as the clock
+pins' clock-tree-path values, which the chip's tree builder can balance to.
+
+=================  ==============  ==================
+interface          clock           outside the block
+=================  ==============  ==================
+lookup, release    ``clk_core``    500 ps
+context            ``clk_core``    500 ps
+AXI4               ``clk_core``    445 ps
+AHB-Lite           ``clk_fabric``  1,250 ps
+=================  ==============  ==================
+
+Inputs are taken to be driven by a BUFx2_ASAP7_75t_R and outputs to see
+4 fF. The minimum delay outside is 0 ps on every port. The scan pins get half a
+period on each side in functional mode (555 ps on ``clk_core``, 1,250 ps on
+``clk_fabric`` for chain 15), and 4 ns on each side in scan shift.
+
+Timing models
+-------------
+
+There is one Liberty file for each corner (SS, TT and FF), each written in a
+session of its own from the functional SDC and sign-off's own SPEF of that
+corner. With several corners in one session the fast view got the slow
+corner's clock-to-output. The models leave out what the chip adds itself:
+they carry no port driver, no output load, no OCV derate and no clock
+uncertainty. Every arc already includes the clock insertion delay. At SS,
+for example, the setup of ``lookup_data[0]`` is -179.4 ps, so its data may
+arrive up to 179.4 ps after the clock edge at ``clk_core``'s pin, because
+the registers see that edge some 400 ps later. ``context_data[287]`` changes
+454.1 ps after the edge at a 4 fF load (run views-base).
+
+Three limits of the models need the chip's attention:
+
+* A clock-to-output arc holds one delay, the longest path. The nine valid
+  and ready outputs are gated with the synchronized reset after their flop,
+  and their own flop's path is much faster than the reset's, so the chip's
+  hold check sees them too late. At FF the shortfall is 204.4 ps on
+  ``axi_rready``, 196.2 on ``axi_awvalid``, 162.9 on ``axi_arvalid``,
+  149.5 on ``context_valid``, 147.6 on ``axi_wvalid``, 109.6 on
+  ``lookup_ready``, 86.6 on ``release_ready``, 70.8 on ``axi_bready`` and
+  36.8 on ``ahb_hreadyout``. Every other output is at most 16.4 ps earlier
+  than the model says (run views-base). Time hold on these outputs with the
+  block's netlist and SPEF, or give each its margin.
+* An output net is read as a lumped load, so a long output net changes
+  later than the model says, by up to 10.3 ps on ``scan_out[13]`` at FF
+  and by at most 2.3 ps on the functional outputs that the check names.
+* The models describe functional mode only. ``test_mode`` and ``scan_en``
+  are held at 0 there and have no arcs, and neither do the 267 AXI4 outputs
+  that the interface fixes or the 35 AXI4 and AHB-Lite inputs that the
+  block does not read. ``VDD`` and ``VSS`` appear as pins without arcs.
+  Scan shift is timed with the shift SDC on the netlist and SPEF.
+
+The worst path of every port starts or ends at a flop, never at an SRAM,
+so the models' figures do not rest on the SRAMs' typical-only timing. The
+block's internal slack does, and so do the hold misses on the key memory's
+inputs (design review record, section Weaknesses found since). Those
+figures are estimates.
 
 Resets
 ------
 
-Both resets are asynchronous and active low, and each must be held for at
-least 4 cycles of the slower clock. Three rules bind the neighbours:
+Both resets are active low, assert asynchronously and release through
+synchronizers, so a release takes effect 2 to 3 cycles of the domain's own
+clock later. Each must be held low for at least 4 cycles of the slower clock
+of the mode, which is 10 ns in functional operation and 40 ns in scan
+shift. Either domain may be reset alone, and both together act as both
+alone. No port accepts a transfer while the logic behind it is in reset.
+Three rules bind the neighbours:
 
 * The memory fabric's AXI4 port for this block must be reset with
-  ``rst_core_n``. It is the link's ARESETn, and the block forgets every
+  ``rst_core_n``, which is the link's ARESETn. The block forgets every
   outstanding transaction.
-* The crypto engine must be reset with ``rst_core_n`` and must never return a
-  release for a context received before that reset. A release carries only
-  the SA number, so an old one would take a reference of a newer context.
+* The crypto engine must be reset with ``rst_core_n`` and must never return
+  a release for a context that it received before that reset. A release
+  carries only the SA number, so an old one would take a reference of a
+  newer context.
 * The AHB-Lite master sees ``ahb_hreadyout`` low while ``rst_fabric_n`` is
-  applied, and should be reset with it.
+  low, and should be reset with it.
 
 Software
 --------
 
 After ``rst_core_n`` the block sweeps its tags for 128 core cycles and then
-sets ``STATUS.SWEEP_DONE``. Software then writes ``SA_BASE_LO``,
-``SA_BASE_HI`` and ``AXI_ATTR``, and sets ``CTRL.ENABLE``. A core reset drops
-the sequence numbers that the cache held, so before enabling, software must
-give every outbound SA that may have been cached a new key, or a stored number
-in memory above any that was issued.
+sets ``STATUS.SWEEP_DONE``. A core reset clears ``CTRL.ENABLE``,
+``SA_BASE``, ``AXI_ATTR`` and every counter, and it drops the sequence
+numbers that the cache held. Before it sets ``CTRL.ENABLE`` again, software
+must:
 
-To change an SA record, software stops the classifier's lookups of that SA,
-writes its index to ``INVALIDATE`` and waits for ``INVALIDATE_BUSY`` to clear.
-The block then holds no copy of the SA, and its newest sequence number is in
+1. wait for ``STATUS.SWEEP_DONE``;
+2. write ``SA_BASE_LO``, ``SA_BASE_HI`` and ``AXI_ATTR``;
+3. give every outbound SA that may have been cached a new key, or write its
+   record's stored number above any number already issued.
+
+Without step 3 two packets could share a keystream. To change an SA record
+at any time, software stops the classifier's lookups of that SA, writes its
+index to ``INVALIDATE`` and waits for ``INVALIDATE_BUSY`` to clear. The
+block then holds no copy of the SA, and its newest sequence number is in
 memory.
 
 Test
 ----
 
-The block has 16 scan chains: 15 on ``clk_core`` and one on ``clk_fabric``,
-each with its own ``scan_in`` and ``scan_out`` pin. The scan flops have only
-an inverting output, so a chain inverts data between each pair of flops; the
-chain lists in the hand-off give the order and the polarity. The clock gates
-are transparent while ``scan_en`` is 1, and ``test_mode`` makes the reset pins
-drive the block's resets directly.
+The block has full scan in 16 chains, each with its own ``scan_in`` and
+``scan_out`` pin. Shift runs at 100 MHz on both clocks with ``scan_en`` and
+``test_mode`` at 1, and with both resets held released, since ``test_mode``
+takes each domain's reset straight from its pin.
+
+========  ===============  ===============================
+chains    clock            flops in each
+========  ===============  ===============================
+0 to 14   ``clk_core``     929 (928 in chains 0 and 7)
+15        ``clk_fabric``   83
+========  ===============  ===============================
+
+A full load of the longest chain takes 929 shift cycles, 9.29 us. ASAP7's
+scan flops have only an inverting output, so data inverts between each pair
+of flops. The chain list of the hand-off gives the order of every chain
+from ``scan_in`` to ``scan_out``, and ``scripts/scan_flush.py`` shifts a
+pattern through all 16 on the final netlist with the inversion of every
+stage. The clock gates are transparent while ``scan_en`` is 1.
+
+SRAM power
+----------
+
+The SRAMs have no characterized power. The power and IR analysis takes the
+specification's figure for each at full rate and nothing from the kit's
+views.
+
+======================  =====  ================  ===============
+macro                   count  use               assumed power
+======================  =====  ================  ===============
+``fakeram7_64x256``     4      key               3 mW each
+``fakeram7_128x64``     4      tag               1.5 mW each
+``fakeregfile_128x64``  4      sequence number   1.5 mW each
+``fakeregfile_64x64``   1      replay            1 mW
+======================  =====  ================  ===============
+
+That is 25 mW of the block's 43.9 mW at SS on the workload (full-base2).
+The IR margin depends on the SRAMs' real power. With the kit's views, whose
+made-up clock-pin energies add about 45 mW, the drop read 6.30% (run
+full-passbr).
+
+What was not checked
+--------------------
+
+* ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias against
+  the database (0 opens, 0 shorts), which is not a device-level LVS.
+* The SRAMs are black boxes. Their GDS cells are empty, so nothing inside
+  them was checked by DRC or traced, and their timing is the kit's typical
+  view at every corner, with twice the cells' derate.
+* The design is not signed off. Hold at FF, slew and clock-pin slew are
+  open, and ``signoff/pending`` lists each with its figure.
+* The views were built and checked on run base (views-base), with the SPEF
+  of sign-off run full-base2. The release build's views will replace them.
+* Four copies were never timed together, and the chip grid's drop up to the
+  block's pins was not analysed.
