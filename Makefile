@@ -15,6 +15,7 @@ help:
 include flow/flow.mk
 include model/model.mk
 include scripts/checks.mk
+include scripts/views.mk
 
 # RTL
 RTL_FILES = $(shell $(PYTHON_EXE) flow/design_json.py design.json files)
@@ -54,7 +55,7 @@ check-floorplan-selftest:
 
 # Continuous integration: design, bench, coverage and mutants, the four-state run, then the flow through global
 # placement with its checks, and the self-tests of the quick own checks
-check: function xcheck flow-ci early check-floorplan-selftest selftest-xcheck selftest-gds
+check: function xcheck flow-ci early check-floorplan-selftest selftest-xcheck selftest-gds selftest-derived-tech
 
 # Full sign-off from a clean checkout: every stage to GDS, the timing ECO, the whole sign-off run
 # on the ECO's result, then the project's own checks of what the sign-off command does not measure

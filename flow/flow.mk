@@ -88,14 +88,40 @@ flow-ci: flow-platform
 	$(FLOW_CI_CHECK) RUN_LOG_NAME_STEM=ci_shift CI_SDC=constraints/shift.sdc CI_SETUP_CHECK=0 CI_PHYSICAL=0
 	$(PYTHON_EXE) scripts/check_floorplan.py --results $(FLOW_RESULTS) --placed $(FLOW_CI_DATABASE)
 
-# Hand-off views of the ECO's result: GDS, abstract LEF, Liberty at each corner, netlist, SPEF
-# and SDC
+# Hand-off views of the ECO's result, or of the variant that VIEWS_VARIANT names. Every model
+# and every mode's SDC is written in a session of its own, from sign-off's SPEF of that corner,
+# and the checks in scripts/views.mk then read what was written.
+VIEWS_VARIANT ?= $(ECO_VARIANT)
+VIEWS_RESULTS = $(FLOW_WORK)/results/asap7/tamarack_sac/$(VIEWS_VARIANT)
 VIEWS_DIR ?= build/views
-FLOW_VIEW = $(ECO_MAKE) run RUN_SCRIPT=flow/views.tcl VIEWS_DIR=$(abspath $(VIEWS_DIR))
+VIEWS_SPEF_RUN ?= build/signoff/views-$(VIEWS_VARIANT)
+VIEWS_CPUS ?= $(FLOW_CPUS)
+VIEWS_THREADS ?= 2
+VIEWS_SESSION = taskset -c $(VIEWS_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VIEWS_VARIANT) \
+	DESIGN_JSON=$(DESIGN_JSON) NUM_CORES=$(VIEWS_THREADS) LOG_DIR=$(abspath $(VIEWS_DIR))/logs \
+	run RUN_SCRIPT=flow/views.tcl VIEWS_DIR=$(abspath $(VIEWS_DIR))
+VIEWS_SPEF = $(abspath $(VIEWS_SPEF_RUN))/parasitics
 
-views: eco
-	$(FLOW_VIEW) CORNERS=slow RUN_LOG_NAME_STEM=views_slow
-	$(FLOW_VIEW) CORNERS=fast RUN_LOG_NAME_STEM=views_fast
-	$(FLOW_VIEW) CORNERS=typical RUN_LOG_NAME_STEM=views_typical
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(VIEWS_DIR)/
-	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
+.PHONY: view-parasitics view-files
+
+views: eco macro-liberty
+	$(MAKE) --no-print-directory view-parasitics
+	$(MAKE) --no-print-directory view-files
+	$(MAKE) --no-print-directory view-checks
+
+# Sign-off's own extraction of the final database, one SPEF a corner
+view-parasitics:
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(VIEWS_VARIANT) --out $(VIEWS_SPEF_RUN) \
+		-j $(SIGNOFF_CORES)
+
+view-files: flow-platform
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/logs
+	$(VIEWS_SESSION) CORNERS=slow VIEWS_CORNER=SS VIEWS_SPEF=$(VIEWS_SPEF)/SS.spef RUN_LOG_NAME_STEM=views_SS
+	$(VIEWS_SESSION) CORNERS=typical VIEWS_CORNER=TT VIEWS_SPEF=$(VIEWS_SPEF)/TT.spef RUN_LOG_NAME_STEM=views_TT
+	$(VIEWS_SESSION) CORNERS=fast VIEWS_CORNER=FF VIEWS_SPEF=$(VIEWS_SPEF)/FF.spef RUN_LOG_NAME_STEM=views_FF
+	$(VIEWS_SESSION) CORNERS=slow VIEWS_MODE=func VIEWS_SPEF=$(VIEWS_SPEF)/SS.spef RUN_LOG_NAME_STEM=views_func
+	$(VIEWS_SESSION) CORNERS=slow VIEWS_MODE=shift VIEWS_SPEF=$(VIEWS_SPEF)/SS.spef RUN_LOG_NAME_STEM=views_shift
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/tamarack_sac.gds
+	cp $(VIEWS_RESULTS)/scan_chains.txt $(VIEWS_DIR)/tamarack_sac_scan_chains.txt
+	for corner in SS TT FF; do cp $(VIEWS_SPEF)/$$corner.spef $(VIEWS_DIR)/tamarack_sac_$$corner.spef || exit 1; done

@@ -1,0 +1,350 @@
+#!/usr/bin/env python3
+"""Hold a Tamarack-SAC timing model to the flat timing of the routed block at the same corner."""
+
+import argparse
+import hashlib
+import json
+import re
+import sys
+from pathlib import Path
+
+# Setup, hold and the insertion delay are held to 2 ps. The model reads an output net as a lumped
+# load and misses its resistance, so clock to output gets 5 ps at the named ports and 15 ps at the
+# others, where long nets such as the scan outputs come out about 10 ps early.
+CHECK_TOLERANCE_PS = 2.0
+NAMED_OUTPUT_TOLERANCE_PS = 5.0
+OUTPUT_TOLERANCE_PS = 15.0
+# The asynchronous resets get their arcs from the SDC's delay bound, which the flat run does not carry.
+RESETS = ("rst_core_n", "rst_fabric_n")
+SUPPLIES = ("VDD", "VSS")
+SETUP = {"setup_rising", "setup_falling"}
+HOLD = {"hold_rising", "hold_falling"}
+CLOCK_TO_OUTPUT = {"rising_edge", "falling_edge"}
+
+
+class CheckFailed(Exception):
+    pass
+
+
+def tokens(text):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = text.replace("\\\n", " ")
+    words = []
+    position = 0
+    pattern = re.compile(r'\s+|"[^"]*"|[{}();:,]|[^\s{}();:,"]+')
+    while position < len(text):
+        match = pattern.match(text, position)
+        if not match:
+            raise CheckFailed(f"cannot read the Liberty text at offset {position}")
+        position = match.end()
+        if not match.group().isspace():
+            words.append(match.group().strip('"'))
+    return words
+
+
+class Reader:
+    def __init__(self, words):
+        self.words = words
+        self.at = 0
+
+    def next(self):
+        if self.at >= len(self.words):
+            raise CheckFailed("the Liberty text ends inside a group")
+        self.at += 1
+        return self.words[self.at - 1]
+
+    def peek(self):
+        return self.words[self.at] if self.at < len(self.words) else None
+
+
+def parse_group(reader, head):
+    """A group as (kind, arguments, attributes, groups); reader sits after the group's '{'."""
+    kind, arguments = head
+    attributes, groups = {}, []
+    while True:
+        word = reader.next()
+        if word == "}":
+            return kind, arguments, attributes, groups
+        following = reader.next()
+        if following == ":":
+            # The writer leaves the ';' off some simple attributes, such as the cell's area.
+            attributes[word] = reader.next()
+            if reader.peek() == ";":
+                reader.next()
+        elif following == "(":
+            values = []
+            while (item := reader.next()) != ")":
+                if item != ",":
+                    values.append(item)
+            after = reader.next()
+            if after == "{":
+                groups.append(parse_group(reader, (word, values)))
+            elif after == ";":
+                attributes[word] = values
+            else:
+                raise CheckFailed(f"unexpected '{after}' after {word}(...)")
+        else:
+            raise CheckFailed(f"unexpected '{following}' after {word}")
+
+
+def read_model(path):
+    """Each pin of the model's one cell: its capacitance and its timing groups."""
+    if not Path(path).is_file():
+        raise CheckFailed(f"{path} not found")
+    reader = Reader(tokens(Path(path).read_text()))
+    if reader.next() != "library" or reader.next() != "(":
+        raise CheckFailed(f"{path} does not start with a library group")
+    name = reader.next()
+    if reader.next() != ")" or reader.next() != "{":
+        raise CheckFailed(f"{path} has no library body")
+    library = parse_group(reader, ("library", [name]))
+    if reader.peek() is not None:
+        raise CheckFailed(f"{path} goes on after its library group")
+    cells = [group for group in library[3] if group[0] == "cell"]
+    if len(cells) != 1:
+        raise CheckFailed(f"{path} holds {len(cells)} cells, not one")
+    pins = {}
+
+    def collect(groups):
+        for kind, arguments, attributes, children in groups:
+            if kind == "bus":
+                collect(children)
+            elif kind == "pin":
+                timings = [(child[2], {grand[0]: grand for grand in child[3]}) for child in children
+                           if child[0] == "timing"]
+                pins[arguments[0]] = {"capacitance": float(attributes.get("capacitance", "nan")),
+                                      "direction": attributes.get("direction"), "timings": timings}
+
+    collect(cells[0][3])
+    if not pins:
+        raise CheckFailed(f"{path} has no pins")
+    return pins
+
+
+def numbers(attribute):
+    return [float(word) for value in attribute for word in value.split(",") if word.strip()]
+
+
+def table_value(group, load):
+    """A scalar, or a table over total output capacitance read at load, straight between points."""
+    attributes = group[2]
+    values = numbers(attributes["values"])
+    if "index_1" not in attributes:
+        if len(values) != 1:
+            raise CheckFailed(f"{group[0]} has {len(values)} values and no index")
+        return values[0]
+    index = numbers(attributes["index_1"])
+    if len(index) != len(values) or len(index) < 2:
+        raise CheckFailed(f"{group[0]} has {len(index)} index points for {len(values)} values")
+    low = 0 if load <= index[0] else min(len(index) - 2, sum(point < load for point in index) - 1)
+    share = (load - index[low]) / (index[low + 1] - index[low])
+    return values[low] + share * (values[low + 1] - values[low])
+
+
+def model_figure(pin, word, edge, load):
+    """What the model says for one row of the flat table, or None where it has no such arc."""
+    kinds = {"setup": SETUP, "hold": HOLD, "late": CLOCK_TO_OUTPUT, "early": CLOCK_TO_OUTPUT}[word]
+    names = {"setup": "constraint", "hold": "constraint", "late": "cell", "early": "cell"}[word]
+    edges = ["rise", "fall"] if edge == "either" else [edge]
+    figures = []
+    for attributes, groups in pin["timings"]:
+        if attributes.get("timing_type") not in kinds:
+            continue
+        for direction in edges:
+            name = f"{direction}_{names}" if names == "constraint" else f"cell_{direction}"
+            if name in groups:
+                figures.append(table_value(groups[name], pin["capacitance"] + load))
+    if not figures:
+        return None
+    return min(figures) if word == "early" else max(figures)
+
+
+def read_table(path):
+    if not Path(path).is_file():
+        raise CheckFailed(f"{path} not found")
+    rows, load = [], None
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if fields[0] == "load" and len(fields) == 2:
+            load = float(fields[1])
+        elif fields[0] in ("setup", "hold", "late", "early") and len(fields) in (4, 8):
+            figure = None if fields[3] == "none" else float(fields[3])
+            if figure is not None and len(fields) == 8 and fields[4] != fields[5] and fields[1] not in RESETS:
+                raise CheckFailed(f"{path}:{number}: {fields[1]} runs from {fields[4]} to {fields[5]}")
+            rows.append((fields[0], fields[1], fields[2], figure))
+        else:
+            raise CheckFailed(f"{path}:{number}: cannot read '{line}'")
+    if load is None or not rows:
+        raise CheckFailed(f"{path} has no load line or no rows")
+    return load, rows
+
+
+def read_latency(path):
+    """{(clock, edge): (earliest, latest)} from report_clock_latency."""
+    if not Path(path).is_file():
+        raise CheckFailed(f"{path} not found")
+    found, clock, edge = {}, None, None
+    for line in Path(path).read_text().splitlines():
+        if match := re.match(r"^Clock (\S+)$", line):
+            clock = match.group(1)
+        elif match := re.match(r"^(rise|fall) -> (rise|fall)$", line):
+            edge = match.group(1) if match.group(1) == match.group(2) else None
+        elif match := re.match(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+latency$", line):
+            if clock and edge:
+                found[(clock, edge)] = (float(match.group(1)), float(match.group(2)))
+    if not found:
+        raise CheckFailed(f"{path} holds no clock latency")
+    return found
+
+
+def check_parasitics(run, database):
+    """The SPEF must come from sign-off's extraction of this very database."""
+    report = Path(run) / "report.json"
+    if not report.is_file():
+        raise CheckFailed(f"{report} not found")
+    inputs = json.loads(report.read_text()).get("inputs", {})
+    listed = [digest for name, digest in inputs.items() if name.endswith("/6_final.odb")]
+    if len(listed) != 1:
+        raise CheckFailed(f"{report} names {len(listed)} final databases")
+    digest = hashlib.sha256(Path(database).read_bytes()).hexdigest()
+    if listed[0] != digest:
+        raise CheckFailed(f"{report} extracted another database than {database}")
+    status = json.loads(report.read_text()).get("checks", {}).get("parasitics", {}).get("status")
+    if status != "pass":
+        raise CheckFailed(f"sign-off's parasitics check in {run} reads '{status}'")
+
+
+def corrupt(source, target, port, shift):
+    """A copy of the model with the rise setup of one port moved, for the self-test."""
+    text = Path(source).read_text()
+    pin = re.search(r'pin\("' + re.escape(port) + r'"\)\s*\{.*?timing_type : setup_rising;\s*rise_constraint\(scalar\)\s*\{\s*values\("([-\d.]+)"\)',
+                    text, re.S)
+    if not pin:
+        raise CheckFailed(f"{source} has no rise setup at {port}")
+    value = f"{float(pin.group(1)) + shift:.5f}"
+    text = text[:pin.start(1)] + value + text[pin.end(1):]
+    Path(target).parent.mkdir(parents=True, exist_ok=True)
+    Path(target).write_text(text)
+    print(f"wrote {target}: rise setup of {port} moved from {pin.group(1)} to {value} ps")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--lib", required=True, help="the model")
+    parser.add_argument("--table", required=True, help="flat timing from scripts/check_timing_model.tcl")
+    parser.add_argument("--parasitics-run", help="sign-off run whose SPEF both sides read")
+    parser.add_argument("--database", help="final database that the SPEF must come from")
+    parser.add_argument("--named", default="", help="ports whose rise and fall are compared apart")
+    parser.add_argument("--corrupt", metavar="PORT", help="write the model with PORT's rise setup moved to --out and stop")
+    parser.add_argument("--out")
+    arguments = parser.parse_args()
+    if arguments.parasitics_run and not arguments.database:
+        parser.error("--parasitics-run needs --database")
+
+    if arguments.corrupt:
+        try:
+            corrupt(arguments.lib, arguments.out, arguments.corrupt, 20.0)
+        except (CheckFailed, OSError) as error:
+            print(f"FAIL  {error}")
+            return 1
+        return 0
+
+    failures, waived, noted = [], [], []
+    try:
+        if arguments.parasitics_run:
+            check_parasitics(arguments.parasitics_run, arguments.database)
+        pins = read_model(arguments.lib)
+        load, rows = read_table(arguments.table)
+        latency = read_latency(arguments.table + ".latency")
+    except (CheckFailed, OSError, ValueError, KeyError) as error:
+        print(f"FAIL  {type(error).__name__}: {error}")
+        print("TIMING MODEL CHECK FAILED")
+        return 1
+
+    # Ports on both sides
+    flat_ports = {name for _, name, _, _ in rows}
+    clocks = {name for name, pin in pins.items()
+              if any(attributes.get("timing_type", "").endswith("clock_tree_path") for attributes, _ in pin["timings"])}
+    for name in sorted(set(pins) - flat_ports - clocks - set(SUPPLIES)):
+        failures.append(f"{name}: in the model, not in the flat run")
+    for name in sorted(flat_ports - set(pins)):
+        failures.append(f"{name}: in the flat run, not in the model")
+
+    named = set(arguments.named.split())
+    missing = named - flat_ports
+    if missing:
+        failures.append(f"named ports not in the flat run: {' '.join(sorted(missing))}")
+    compared = 0
+    worst = {}
+    for word, name, edge, flat in rows:
+        if name not in pins:
+            continue
+        model = model_figure(pins[name], word, edge, load)
+        if (flat is None) != (model is None) and (name not in RESETS or word == "setup"):
+            failures.append(f"{name} {word} {edge}: flat {flat}, model {model}")
+        if flat is None or model is None or name in RESETS:
+            continue
+        compared += 1
+        difference = model - flat
+        if word == "early":
+            if difference > CHECK_TOLERANCE_PS:
+                waived.append((difference, name, edge, flat, model))
+            continue
+        if abs(difference) > abs(worst.get(word, (0,))[0]):
+            worst[word] = (difference, name, edge)
+        if word != "late":
+            limit = CHECK_TOLERANCE_PS
+        else:
+            limit = NAMED_OUTPUT_TOLERANCE_PS if name in named else OUTPUT_TOLERANCE_PS
+        if abs(difference) > limit:
+            failures.append(f"{name} {word} {edge}: model {model:.1f} ps, flat {flat:.1f} ps, over {limit} ps")
+        elif name in named:
+            print(f"PASS  {name} {word} {edge}: model {model:.1f} ps, flat {flat:.1f} ps")
+        elif abs(difference) > CHECK_TOLERANCE_PS:
+            noted.append((abs(difference), name, difference))
+
+    for word in ("setup", "hold", "late"):
+        if word not in worst:
+            failures.append(f"no {word} figure was compared")
+            continue
+        difference, name, edge = worst[word]
+        print(f"INFO  {word}: largest difference {difference:+.2f} ps at {name} {edge}")
+    if noted:
+        noted.sort(reverse=True)
+        print(f"NOTE  clock to output of {len(noted)} outputs differs by more than {CHECK_TOLERANCE_PS} ps, "
+              f"worst {noted[0][1]} by {noted[0][2]:+.1f} ps: the model reads an output net as a lumped load")
+
+    # Insertion delay
+    for clock in sorted(clocks):
+        if not any(key[0] == clock for key in latency):
+            failures.append(f"{clock}: no insertion delay in the flat run")
+    for (clock, edge), (earliest, latest) in sorted(latency.items()):
+        for kind, flat in (("min_clock_tree_path", earliest), ("max_clock_tree_path", latest)):
+            model = None
+            for attributes, groups in pins.get(clock, {"timings": []})["timings"]:
+                if attributes.get("timing_type") == kind and f"cell_{edge}" in groups:
+                    model = table_value(groups[f"cell_{edge}"], 0)
+            if model is None or abs(model - flat) > CHECK_TOLERANCE_PS:
+                failures.append(f"{clock} {kind} {edge}: model {model}, flat {flat}")
+            else:
+                print(f"PASS  {clock} {kind} {edge}: model {model:.1f} ps, flat {flat:.1f} ps")
+
+    if waived:
+        waived.sort(reverse=True)
+        difference, name, edge, flat, model = waived[0]
+        outputs = len({entry[1] for entry in waived})
+        print(f"WAIVED  shortest clock to output: the model keeps the longest path of each arc, so "
+              f"{outputs} outputs can change earlier than it says, worst {name} {edge} by {difference:.1f} ps "
+              f"(flat {flat:.1f}, model {model:.1f})")
+
+    for failure in failures:
+        print(f"FAIL  {failure}")
+    if failures:
+        print(f"TIMING MODEL CHECK FAILED: {len(failures)} of {compared} figures and port checks")
+        return 1
+    print(f"TIMING MODEL CHECK PASSED: {compared} figures")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

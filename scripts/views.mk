@@ -1,0 +1,85 @@
+# Checks of the hand-off views and of the derived platform, included by the top Makefile
+
+VIEWS_CHECKS = $(VIEWS_DIR)/checks
+# Bad copies stay out of the hand-off folder
+VIEWS_SELFTEST = $(SELFTEST_WORK)/views
+VIEWS_INPUTS = lookup_valid lookup_data[0] lookup_data[63] context_ready release_valid release_data[23] \
+	axi_arready axi_rvalid axi_rdata[0] axi_rdata[227] axi_bvalid ahb_hsel ahb_hwdata[31]
+VIEWS_OUTPUTS = lookup_ready context_valid context_data[0] context_data[287] release_ready axi_arvalid \
+	axi_araddr[39] axi_awvalid axi_wdata[128] axi_bready ahb_hrdata[0] ahb_hreadyout
+FLAT_SESSION = taskset -c $(VIEWS_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VIEWS_VARIANT) \
+	DESIGN_JSON=$(DESIGN_JSON) NUM_CORES=$(VIEWS_THREADS) LOG_DIR=$(abspath $(VIEWS_CHECKS)) \
+	run RUN_SCRIPT=scripts/check_timing_model.tcl CHECK_INPUTS="$(VIEWS_INPUTS)" CHECK_OUTPUTS="$(VIEWS_OUTPUTS)"
+
+.PHONY: view-checks views-selftest selftest-abstract selftest-timing-model selftest-derived-tech \
+	check-abstract check-timing-model check-derived-tech
+
+view-checks: check-derived-tech check-abstract check-timing-model
+	$(OWN_RUN) scripts/check_gds_layers.py $(VIEWS_DIR)/tamarack_sac.gds
+	cmp $(VIEWS_DIR)/tamarack_sac.v $(VIEWS_RESULTS)/6_final.v
+	@echo "the views in $(VIEWS_DIR) passed their checks"
+
+check-derived-tech:
+	$(OWN_RUN) scripts/check_derived_tech.py $(FLOW_PLATFORM)
+
+check-abstract:
+	$(OWN_RUN) scripts/check_abstract.py $(VIEWS_DIR)/tamarack_sac.lef --netlist $(VIEWS_DIR)/tamarack_sac.v
+
+# Flat timing at each corner from the same SPEF as the model, then the comparison
+check-timing-model:
+	mkdir -p $(VIEWS_CHECKS)
+	$(FLAT_SESSION) CORNERS=slow CHECK_SPEF=$(VIEWS_SPEF)/SS.spef CHECK_TABLE=$(abspath $(VIEWS_CHECKS))/flat_SS.tsv \
+		RUN_LOG_NAME_STEM=flat_SS
+	$(FLAT_SESSION) CORNERS=typical CHECK_SPEF=$(VIEWS_SPEF)/TT.spef CHECK_TABLE=$(abspath $(VIEWS_CHECKS))/flat_TT.tsv \
+		RUN_LOG_NAME_STEM=flat_TT
+	$(FLAT_SESSION) CORNERS=fast CHECK_SPEF=$(VIEWS_SPEF)/FF.spef CHECK_TABLE=$(abspath $(VIEWS_CHECKS))/flat_FF.tsv \
+		RUN_LOG_NAME_STEM=flat_FF
+	for corner in SS TT FF; do \
+		$(OWN_RUN) scripts/check_timing_model.py --lib $(VIEWS_DIR)/tamarack_sac_$$corner.lib \
+			--table $(VIEWS_CHECKS)/flat_$$corner.tsv --parasitics-run $(VIEWS_SPEF_RUN) \
+			--database $(VIEWS_RESULTS)/6_final.odb --named "$(VIEWS_INPUTS) $(VIEWS_OUTPUTS)" \
+			> $(VIEWS_CHECKS)/model_$$corner.log; \
+		status=$$?; cat $(VIEWS_CHECKS)/model_$$corner.log; test $$status -eq 0 || exit 1; \
+	done
+
+# Each check must fail on a bad copy of its input, and on a missing one
+views-selftest: selftest-derived-tech selftest-abstract selftest-timing-model selftest-gds
+	@echo "check_derived_tech.py, check_abstract.py, check_timing_model.py and check_gds_layers.py failed on their bad inputs, as they must"
+
+selftest-derived-tech:
+	mkdir -p $(SELFTEST_WORK)
+	! $(OWN_RUN) scripts/check_derived_tech.py $(FLOW_HOME)/platforms/asap7 > $(SELFTEST_WORK)/derived_kit.log 2>&1
+	grep -q "^FAIL  lef/asap7_tech_1x_201209.lef: still holds M8" $(SELFTEST_WORK)/derived_kit.log
+	grep -q "^FAIL  rcx_patterns.rules: still holds M8" $(SELFTEST_WORK)/derived_kit.log
+	! $(OWN_RUN) scripts/check_derived_tech.py $(SELFTEST_WORK)/no_platform > $(SELFTEST_WORK)/derived_missing.log 2>&1
+	grep -q "^DERIVED TECHNOLOGY CHECK FAILED" $(SELFTEST_WORK)/derived_missing.log
+
+selftest-abstract:
+	mkdir -p $(VIEWS_SELFTEST)
+	for fault in order power layer; do \
+		$(OWN_RUN) scripts/check_abstract.py $(VIEWS_DIR)/tamarack_sac.lef --netlist $(VIEWS_DIR)/tamarack_sac.v \
+			--corrupt $$fault --out $(VIEWS_SELFTEST)/$$fault.lef || exit 1; \
+		! $(OWN_RUN) scripts/check_abstract.py $(VIEWS_SELFTEST)/$$fault.lef --netlist $(VIEWS_DIR)/tamarack_sac.v \
+			> $(VIEWS_SELFTEST)/abstract_$$fault.log 2>&1 || exit 1; \
+	done
+	grep -q "^FAIL  pin lookup_valid .* against the cluster's order" $(VIEWS_SELFTEST)/abstract_order.log
+	grep -q "^FAIL  no VSS pin on M7 at the north edge" $(VIEWS_SELFTEST)/abstract_power.log
+	grep -q "^FAIL  obstruction on M8" $(VIEWS_SELFTEST)/abstract_layer.log
+	! $(OWN_RUN) scripts/check_abstract.py $(VIEWS_SELFTEST)/none.lef --netlist $(VIEWS_DIR)/tamarack_sac.v \
+		> $(VIEWS_SELFTEST)/abstract_missing.log 2>&1
+	grep -q "^ABSTRACT CHECK FAILED" $(VIEWS_SELFTEST)/abstract_missing.log
+
+selftest-timing-model:
+	mkdir -p $(VIEWS_SELFTEST)
+	$(OWN_RUN) scripts/check_timing_model.py --lib $(VIEWS_DIR)/tamarack_sac_SS.lib --table none \
+		--corrupt "lookup_data[0]" --out $(VIEWS_SELFTEST)/setup_moved.lib
+	! $(OWN_RUN) scripts/check_timing_model.py --lib $(VIEWS_SELFTEST)/setup_moved.lib \
+		--table $(VIEWS_CHECKS)/flat_SS.tsv --named "$(VIEWS_INPUTS)" > $(VIEWS_SELFTEST)/model_moved.log 2>&1
+	grep -q "^FAIL  lookup_data\[0\] setup rise" $(VIEWS_SELFTEST)/model_moved.log
+	! $(OWN_RUN) scripts/check_timing_model.py --lib $(VIEWS_DIR)/tamarack_sac_FF.lib \
+		--table $(VIEWS_CHECKS)/flat_SS.tsv > $(VIEWS_SELFTEST)/model_corner.log 2>&1
+	grep -q "^TIMING MODEL CHECK FAILED" $(VIEWS_SELFTEST)/model_corner.log
+	! $(OWN_RUN) scripts/check_timing_model.py --lib $(VIEWS_SELFTEST)/none.lib \
+		--table $(VIEWS_CHECKS)/flat_SS.tsv > $(VIEWS_SELFTEST)/model_missing.log 2>&1
+	grep -q "^TIMING MODEL CHECK FAILED" $(VIEWS_SELFTEST)/model_missing.log
