@@ -307,6 +307,50 @@ area without the 9,026.7 um2 of macros.
      - 71,661
      - 11,132 (sign-off cell area)
      - ``signoff_base.rst``
+   * - rc-before, rc-after2
+     - a71eb63, flow of dc28828 (database of base)
+     - global-route parasitics of base against sign-off's SPEF, before and after the fitted layer RC
+     -
+     -
+     - ce_in of key way 1 at FF: +23.2 and +22.8 estimated, -9.7 extracted
+     -
+     -
+     - 73,549 nets compared
+     -
+     - ``parasitics.rst``
+   * - cons-1
+     - a71eb63, constraints of b672f1c (routed database of base)
+     - sign-off's sdc, constrained, exceptions, crossings and slack with the narrowed crossing exceptions
+     - +8.7
+     - 0
+     - -3.9 (FF, 12 endpoints, as full-base2)
+     -
+     -
+     -
+     -
+     - ``constraints.rst``
+   * - exp1
+     - a71eb63, flow of 280525e without the fitted RC, with a fanout limit of 40 and 20 ps of SRAM hold uncertainty
+     - clock tree and global route from base's placement
+     - +15.2 (global route)
+     - 0
+     - -0.3 (global route, after 325 hold buffers)
+     - 0
+     -
+     - 73,315 (legalizer count)
+     -
+     - ``clock_tree.rst``
+   * - exp2
+     - a71eb63, flow of 280525e
+     - placement, clock tree and global route from base's floorplan
+     - +13.8 (global route)
+     - 0
+     - +3.4 (global route, after 136 hold buffers)
+     - 0
+     -
+     - 73,244 (legalizer count)
+     -
+     - ``parasitics.rst``
 
 The bench's workload run decided ``PIN_DEPTH`` (``pin_depth.rst``):
 
