@@ -1,16 +1,15 @@
 Tamarack-SAC design review
 ==========================
 
-The plan was reviewed before any design work by reviewers who had only the
-requirements and the plan, and a second time later from the plan alone. Each
-review worked concrete cases through the plan and reported only faults it
-could show. Every finding below was fixed in the plan or the interface
+The plan was reviewed twice before the RTL was written, first against the
+requirements and later on its own. Each review worked concrete cases through
+the plan and reported only faults it could show. Every finding below was fixed in the plan or the interface
 specification before the RTL was written. After the reviews, the two protocol
 models found further cases, and the build has since shown a few weaknesses
 of its own. All of them are kept here in one place.
 
-Each row names the testbench run (``+test=NAME`` of ``tb/tamarack_sac_tb.sv``,
-described in ``tb/README.rst``), the model or the check that covers it. The
+Each row names the testbench run (``+test=NAME``, described in
+Tamarack-SAC testbench), the model or the check that covers it. The
 bench passes every run on the RTL and on the final netlist in sign-off run
 full-base2. The reviews gave each of their findings its severity. For the
 later rows, a case is serious where it loses or repeats data, breaks an
@@ -190,10 +189,11 @@ Second review
 Protocol model counterexamples
 ------------------------------
 
-The two Murphi models (``model/README.rst``) found the cases below, in the
-order found. CX cases come from the protocol model and PX cases from the
-pipeline model. Each fix is a decision of the model's writer that the design
-plan now states (section Rules settled by the protocol models). The port-level
+The two Murphi models (Protocol models, sections Decisions and
+Counterexamples) found the cases below, in the order found. CX cases come from
+the protocol model and PX cases from the pipeline model. Each fix is a
+decision recorded with the models, and the design plan now states it (section
+Rules settled by the protocol models). The port-level
 test of each is a section of the bench's ``model`` run, and ``make model``
 runs both models with every fix in place. ``make model-selftest`` takes four
 of the fixes out again and expects the verifier to report the fault.
@@ -302,8 +302,8 @@ of the fixes out again and expects the verifier to report the fault.
        P3 frees.
      - ``model`` T10, mutant ``pipeline_free_correction``
 
-The models' writer also settled eight points that no counterexample forced
-(decisions D9 to D16 in ``model/README.rst``). They are rules of the design
+Eight more points were settled with the models although no counterexample
+forced them (decisions D9 to D16). They are rules of the design
 plan as well, and the ``model`` run's sections ``wait``, ``pins``, ``tree``
 and ``queue`` exercise them at the ports.
 
@@ -330,8 +330,8 @@ design is not signed off.
      - Open. The ECO repairs them with five buffers on sign-off's
        parasitics, but its route of the touched nets did not settle, and
        routing the whole design again lost 187 ps of setup.
-     - sign-off ``slack`` (full-base2), ``runs/eco.rst`` (eco2-base,
-       full-base)
+     - sign-off ``slack`` (full-base2), record Timing ECO on the routed
+       database (eco2-base, full-base)
    * - W-2
      - 48 pins are over the 320 ps slew limit at SS (worst 376 ps, long
        wires), and ``scan_in[10]`` meets its first flop without a buffer.

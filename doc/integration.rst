@@ -107,6 +107,8 @@ Port budgets
 ------------
 
 The block was closed against the budgets below, which are the specification's.
+The design plan (section Timing margins) shows what they leave inside the
+block.
 Each counts from the mean clock arrival at the block's registers, not from
 the clock pin, so the budgets hold at the chip only if the neighbour's port
 registers are clocked at that same moment. The chip's tree must therefore

@@ -13,7 +13,7 @@ evicted. Software configures the block over AHB-Lite on the fabric clock.
 This document gives everything that is visible at the ports and registers. It
 is the reference for the testbench and for the reference model in
 ``model/sac_model.py``. The microarchitecture, floorplan and clocking are in
-the plan (``doc/plan.rst``).
+the Tamarack-SAC design plan.
 
 Parameters
 ----------
@@ -36,20 +36,20 @@ The value above is the one that is built.
 Clocks and resets
 -----------------
 
-================  ======  =====================================================
-port              dir     description
-================  ======  =====================================================
-``clk_core``      in      core clock, 900 MHz (1.111 ns); 100 MHz in scan shift
-``clk_fabric``    in      fabric clock, 400 MHz (2.5 ns), asynchronous to the
-                          core clock; 100 MHz in scan shift
-``rst_core_n``    in      core reset, active low, asynchronous assertion; also
-                          the reset of the AXI4 link (ARESETn)
-``rst_fabric_n``  in      fabric reset, active low, asynchronous assertion
-``test_mode``     in      0 in functional operation
-``scan_en``       in      0 in functional operation
-``scan_in[15:0]`` in      scan chain inputs
-``scan_out[15:0]`` out    scan chain outputs
-================  ======  =====================================================
+==================  ===  ======================================================
+port                dir  description
+==================  ===  ======================================================
+``clk_core``        in   core clock, 900 MHz (1.111 ns), 100 MHz in scan shift
+``clk_fabric``      in   fabric clock, 400 MHz (2.5 ns), asynchronous to the
+                         core clock, 100 MHz in scan shift
+``rst_core_n``      in   core reset, active low, asynchronous assertion, and
+                         also the reset of the AXI4 link (ARESETn)
+``rst_fabric_n``    in   fabric reset, active low, asynchronous assertion
+``test_mode``       in   0 in functional operation
+``scan_en``         in   0 in functional operation
+``scan_in[15:0]``   in   scan chain inputs
+``scan_out[15:0]``  out  scan chain outputs
+==================  ===  ======================================================
 
 Every port except the AHB-Lite port belongs to the core clock. The AHB-Lite
 port belongs to the fabric clock.
@@ -89,13 +89,13 @@ still counts as a packet in flight and still needs a release.
 Context port
 ------------
 
-======================  ===  ==================================================
-signal                  dir  description
-======================  ===  ==================================================
-``context_valid``       out  a context is offered
-``context_ready``       in   the engine takes it at this rising edge
-``context_data[287:0]`` out  context word
-======================  ===  ==================================================
+=======================  ===  ==================================================
+signal                   dir  description
+=======================  ===  ==================================================
+``context_valid``        out  a context is offered
+``context_ready``        in   the engine takes it at this rising edge
+``context_data[287:0]``  out  context word
+=======================  ===  ==================================================
 
 ``context_valid`` and ``context_data`` come from flops. Once raised,
 ``context_valid`` stays high and ``context_data`` stays unchanged until the
@@ -146,7 +146,7 @@ Every context, whatever its status, holds one reference on its ``sa_index``
 and one packet-in-flight credit. The engine returns exactly one release for
 each context it has taken, in any order. ``release_ready`` is high whenever the
 core is out of reset and its sweep has ended, so releases are taken one per
-cycle. A release whose ``sa_index`` holds no reference is a stray release: it
+cycle. A release whose ``sa_index`` holds no reference is a stray release. It
 is counted in ``STRAY_RELEASES`` and has no other effect.
 
 The crypto engine must be reset with ``rst_core_n`` and must never return a
@@ -200,8 +200,8 @@ fill.
   SA leave in lookup order, so outbound numbers are consecutive per SA.
 * Inbound lookup: let d = (``packet_tag`` - S[31:0]) mod 2^32, taken as a
   signed 32-bit number. The context gets E = S + d (mod 2^64). Note that
-  E[31:0] always equals ``packet_tag``. If d > 0, S becomes E; otherwise S is
-  unchanged. This places the received number in the window of 2^31 on either
+  E[31:0] always equals ``packet_tag``. If d > 0, S becomes E, and otherwise
+  S is unchanged. This places the received number in the window of 2^31 on either
   side of the highest number seen.
 * ``malformed`` and ``fill_error`` contexts carry sequence zero and leave S
   unchanged. A ``key_uncorrectable`` context gets its number as an ``ok``
@@ -238,46 +238,46 @@ The record is read as one 256-bit beat and the sequence number is written back
 as one beat with 8 byte strobes. On the 256-bit data bus, record byte k is
 data bits 8k+7:8k.
 
-AXI4 signals (all on ``clk_core``; ``rst_core_n`` is ARESETn):
+The AXI4 signals are all on ``clk_core``, and ``rst_core_n`` is ARESETn.
 
-==================================  ===  ====================================
-signal                              dir  value driven by the block
-==================================  ===  ====================================
+==================================  =======  ====================================
+signal                              dir      value driven by the block
+==================================  =======  ====================================
 ``axi_arvalid``, ``axi_arready``    out, in
-``axi_arid[3:0]``                   out  the miss entry, 0 to 15
-``axi_araddr[39:0]``                out  ``SA_BASE + 32 * sa_index``
-``axi_arlen[7:0]``                  out  0 (one beat)
-``axi_arsize[2:0]``                 out  5 (32 bytes)
-``axi_arburst[1:0]``                out  1 (INCR)
-``axi_arlock``                      out  0
-``axi_arcache[3:0]``                out  ``AXI_ATTR.ARCACHE``
-``axi_arprot[2:0]``                 out  ``AXI_ATTR.ARPROT``
-``axi_arqos[3:0]``                  out  ``AXI_ATTR.ARQOS``
+``axi_arid[3:0]``                   out      the miss entry, 0 to 15
+``axi_araddr[39:0]``                out      ``SA_BASE + 32 * sa_index``
+``axi_arlen[7:0]``                  out      0 (one beat)
+``axi_arsize[2:0]``                 out      5 (32 bytes)
+``axi_arburst[1:0]``                out      1 (INCR)
+``axi_arlock``                      out      0
+``axi_arcache[3:0]``                out      ``AXI_ATTR.ARCACHE``
+``axi_arprot[2:0]``                 out      ``AXI_ATTR.ARPROT``
+``axi_arqos[3:0]``                  out      ``AXI_ATTR.ARQOS``
 ``axi_rvalid``, ``axi_rready``      in, out
-``axi_rid[3:0]``                    in   the ARID of the read
-``axi_rdata[255:0]``                in   the record
-``axi_rresp[1:0]``                  in   OKAY or EXOKAY: success; SLVERR or
-                                         DECERR: fill error
-``axi_rlast``                       in   1
+``axi_rid[3:0]``                    in       the ARID of the read
+``axi_rdata[255:0]``                in       the record
+``axi_rresp[1:0]``                  in       OKAY or EXOKAY: success; SLVERR or
+                                             DECERR: fill error
+``axi_rlast``                       in       1
 ``axi_awvalid``, ``axi_awready``    out, in
-``axi_awid[3:0]``                   out  0
-``axi_awaddr[39:0]``                out  ``SA_BASE + 32 * sa_index``
-``axi_awlen``, ``axi_awsize``,      out  0, 5, 1, 0
+``axi_awid[3:0]``                   out      0
+``axi_awaddr[39:0]``                out      ``SA_BASE + 32 * sa_index``
+``axi_awlen``, ``axi_awsize``,      out      0, 5, 1, 0
 ``axi_awburst``, ``axi_awlock``
-``axi_awcache``, ``axi_awprot``,    out  ``AXI_ATTR`` fields
+``axi_awcache``, ``axi_awprot``,    out      ``AXI_ATTR`` fields
 ``axi_awqos``
 ``axi_wvalid``, ``axi_wready``      out, in
-``axi_wdata[255:0]``                out  S in bits 191:128, zero elsewhere
-``axi_wstrb[31:0]``                 out  0x00FF_0000 (bytes 16-23)
-``axi_wlast``                       out  1
+``axi_wdata[255:0]``                out      S in bits 191:128, zero elsewhere
+``axi_wstrb[31:0]``                 out      0x00FF_0000 (bytes 16-23)
+``axi_wlast``                       out      1
 ``axi_bvalid``, ``axi_bready``      in, out
-``axi_bid[3:0]``                    in   0
-``axi_bresp[1:0]``                  in   OKAY or EXOKAY: done; SLVERR or
-                                         DECERR: counted in ``WB_ERRORS``,
-                                         and the write-back is sent again
-==================================  ===  ====================================
+``axi_bid[3:0]``                    in       0
+``axi_bresp[1:0]``                  in       OKAY or EXOKAY: done; SLVERR or
+                                             DECERR: counted in ``WB_ERRORS``,
+                                             and the write-back is sent again
+==================================  =======  ====================================
 
-Reads are issued in any order and their data may return in any order; at most
+Reads are issued in any order and their data may return in any order. At most
 one read per ARID is outstanding. A write-back presents AW and W together, and
 each is held until it is taken. Write-backs are issued in the order in which
 lines were evicted, all with AWID 0. A write-back answered SLVERR or DECERR is
@@ -392,7 +392,7 @@ reset, the sweep has ended, ``CTRL.ENABLE`` is 1, fewer than ``PIN_DEPTH``
 packets are in flight, and the output queue and replay memory have room for
 every operation in the pipeline. A packet is in flight from the acceptance of
 its lookup to the acceptance of its release. When ``context_ready`` is held low
-the output queue fills and ``lookup_ready`` falls; no lookup is ever lost.
+the output queue fills and ``lookup_ready`` falls, and no lookup is lost.
 
 Slot cost. The pipeline takes one operation per cycle. A lookup and a replay
 take one slot each, and the replays of a filled miss entry can follow each
@@ -408,7 +408,7 @@ Key protection
 The key is stored with a SEC-DED code (137,128): 8 Hamming check bits and an
 overall parity bit, computed when the fill installs the key and checked on
 every read. A single-bit error is corrected in the context (status
-``ok_corrected``); a double-bit error gives ``key_uncorrectable``. The stored
+``ok_corrected``), and a double-bit error gives ``key_uncorrectable``. The stored
 copy is not repaired, so every read of that line reports the same status until
 the line is refilled.
 
@@ -422,49 +422,49 @@ core domain and is reached through the clock crossing, which adds wait states
 (4 to 6 fabric cycles for a read and 5 to 6 for a write at the functional
 clocks, depending on the phase of the two clocks).
 
-=======  ==================  ======  ==========  ===============================
-offset   name                access  reset       fields
-=======  ==================  ======  ==========  ===============================
-0x000    ``ID``              RO      0x5AC0_0001 block identifier and version
-0x004    ``CONFIG``          RO      see fields  7:0 ``PIN_DEPTH``; 15:8 miss
-                                                 entries (16); 19:16 ways (4)
-0x008    ``CTRL``            RW      0           0 ``ENABLE``
-0x00C    ``STATUS``          RO      0           0 ``SWEEP_DONE``; 1
-                                                 ``INVALIDATE_BUSY``; 15:8
-                                                 miss entries in use; 31:24
-                                                 packets in flight (saturates
-                                                 at 255)
-0x010    ``SA_BASE_LO``      RW      0           31:5 base address bits 31:5;
-                                                 4:0 read as 0
-0x014    ``SA_BASE_HI``      RW      0           7:0 base address bits 39:32
-0x018    ``AXI_ATTR``        RW      0           3:0 ARCACHE; 6:4 ARPROT;
-                                                 11:8 AWCACHE; 14:12 AWPROT;
-                                                 19:16 ARQOS; 23:20 AWQOS
-0x020    ``INVALIDATE``      RW      0           23:0 SA index; 31 busy (read
-                                                 only). A write starts an
-                                                 invalidate of that SA.
-0x024    ``ERR_INJECT``      RW      0           6:0 bit A; 14:8 bit B; 16
-                                                 ``SINGLE``; 17 ``DOUBLE``
-0x040    ``LOOKUPS``         RC      0           lookups accepted
-0x044    ``CONTEXTS``        RC      0           contexts taken by the engine
-0x048    ``RELEASES``        RC      0           releases accepted, stray ones
-                                                 included
-0x04C    ``STRAY_RELEASES``  RC      0           releases with no reference
-0x050    ``FILLS``           RC      0           AXI reads issued
-0x054    ``FILL_ERRORS``     RC      0           reads answered SLVERR or DECERR
-0x058    ``WRITEBACKS``      RC      0           AXI writes issued
-0x05C    ``WB_ERRORS``       RC      0           write responses SLVERR or
-                                                 DECERR (each resend counts
-                                                 again in ``WRITEBACKS``)
-0x060    ``ECC_CORRECTED``   RC      0           contexts sent ``ok_corrected``
-0x064    ``ECC_FAILED``      RC      0           contexts sent
-                                                 ``key_uncorrectable``
-0x068    ``MALFORMED``       RC      0           contexts sent ``malformed``
-0x06C    ``MERGES``          RC      0           lookups that joined a waiting
-                                                 list (miss entry or overflow)
-=======  ==================  ======  ==========  ===============================
+========  ==================  ======  ===========  ===============================
+offset    name                access  reset        fields
+========  ==================  ======  ===========  ===============================
+0x000     ``ID``              RO      0x5AC0_0001  block identifier and version
+0x004     ``CONFIG``          RO      see fields   7:0 ``PIN_DEPTH``; 15:8 miss
+                                                   entries (16); 19:16 ways (4)
+0x008     ``CTRL``            RW      0            0 ``ENABLE``
+0x00C     ``STATUS``          RO      0            0 ``SWEEP_DONE``; 1
+                                                   ``INVALIDATE_BUSY``; 15:8
+                                                   miss entries in use; 31:24
+                                                   packets in flight (saturates
+                                                   at 255)
+0x010     ``SA_BASE_LO``      RW      0            31:5 base address bits 31:5;
+                                                   4:0 read as 0
+0x014     ``SA_BASE_HI``      RW      0            7:0 base address bits 39:32
+0x018     ``AXI_ATTR``        RW      0            3:0 ARCACHE; 6:4 ARPROT;
+                                                   11:8 AWCACHE; 14:12 AWPROT;
+                                                   19:16 ARQOS; 23:20 AWQOS
+0x020     ``INVALIDATE``      RW      0            23:0 SA index; 31 busy (read
+                                                   only). A write starts an
+                                                   invalidate of that SA.
+0x024     ``ERR_INJECT``      RW      0            6:0 bit A; 14:8 bit B; 16
+                                                   ``SINGLE``; 17 ``DOUBLE``
+0x040     ``LOOKUPS``         RC      0            lookups accepted
+0x044     ``CONTEXTS``        RC      0            contexts taken by the engine
+0x048     ``RELEASES``        RC      0            releases accepted, stray ones
+                                                   included
+0x04C     ``STRAY_RELEASES``  RC      0            releases with no reference
+0x050     ``FILLS``           RC      0            AXI reads issued
+0x054     ``FILL_ERRORS``     RC      0            reads answered SLVERR or DECERR
+0x058     ``WRITEBACKS``      RC      0            AXI writes issued
+0x05C     ``WB_ERRORS``       RC      0            write responses SLVERR or
+                                                   DECERR (each resend counts
+                                                   again in ``WRITEBACKS``)
+0x060     ``ECC_CORRECTED``   RC      0            contexts sent ``ok_corrected``
+0x064     ``ECC_FAILED``      RC      0            contexts sent
+                                                   ``key_uncorrectable``
+0x068     ``MALFORMED``       RC      0            contexts sent ``malformed``
+0x06C     ``MERGES``          RC      0            lookups that joined a waiting
+                                                   list (miss entry or overflow)
+========  ==================  ======  ===========  ===============================
 
-RC: read-only counter, 32 bits, wrapping; any write clears it. A counter that
+RC is a read-only counter of 32 bits that wraps, and any write clears it. A counter that
 counts and is cleared in one cycle reads 0 afterwards.
 
 ERR_INJECT. When a fill installs a key while ``SINGLE`` or ``DOUBLE`` is set,
@@ -481,10 +481,10 @@ and is ignored.
 
 An access gets an ERROR response (the two-cycle AHB-Lite response) when:
 
-* the offset is not in the table, or ``ahb_hsize`` is not 2;
-* it writes a read-only register other than a counter;
-* it writes ``INVALIDATE`` while an invalidate is busy;
-* it reaches a core-domain register while the core is in reset or sweeping.
+* the offset is not in the table, or ``ahb_hsize`` is not 2
+* it writes a read-only register other than a counter
+* it writes ``INVALIDATE`` while an invalidate is busy
+* it reaches a core-domain register while the core is in reset or sweeping
 
 A read of a core register during its own write-clear or count update returns
 either the old or the new value. Read data of an ERROR response is zero.
@@ -510,8 +510,8 @@ once software has written ``SA_BASE`` and set ``CTRL.ENABLE``.
 
 A core reset drops dirty sequence numbers. Before setting ``CTRL.ENABLE`` after
 a core reset, software must give each outbound SA that may have been cached
-either a new key or a stored number in memory above any number already issued;
-otherwise two packets would share a keystream.
+either a new key or a stored number in memory above any number already issued.
+Otherwise two packets would share a keystream.
 
 ``rst_fabric_n`` alone resets the AHB-Lite slave and its side of the clock
 crossing. The core registers and all core traffic are not touched. While it is

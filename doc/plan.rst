@@ -6,10 +6,8 @@ classifier and one inline crypto cluster. It answers every lookup with a
 288-bit context (key, sequence number, salt, direction, policy) so the engine
 can start its AES counter-mode keystream at once. It is one flat block in
 ASAP7 on a metal stack cut to M1-M7, at 900 MHz on the core clock, with
-13 SRAM macros. The ports, registers and the behaviour seen at them are in the
-interface specification (``doc/interface.rst``); this document covers how the
-block is built, its floorplan, clocking and power, and where the sizes and
-margins come from.
+13 SRAM macros. The ports, registers and the behaviour seen at them are given
+in the Tamarack-SAC interface specification.
 
 Pipeline
 --------
@@ -149,7 +147,7 @@ Invalidate
 ----------
 
 The invalidate operation checks in P3 whether the SA has a miss entry or a
-pin entry, or the overflow list is not empty; if so it is retried 16 cycles
+pin entry, or the overflow list is not empty. If so, it is retried 16 cycles
 later. If the tag misses, the invalidate is done. If it hits, the line is
 marked leaving and owned, a dirty S is queued for write-back, and a clear
 operation writes the tag invalid. The invalidate is done when the clear has
@@ -162,8 +160,8 @@ Credits
 two words and three credits allow another lookup:
 
 * packets in flight (accepted lookups minus matched releases) below
-  ``PIN_DEPTH``, which also bounds the pin table and the waiting lists;
-* a free replay entry for every lookup in P0 to P3, since each may miss;
+  ``PIN_DEPTH``, which also bounds the pin table and the waiting lists
+* a free replay entry for every lookup in P0 to P3, since each may miss
 * a free output-queue slot for every operation in P0 to P4 that may produce a
   context.
 
@@ -171,12 +169,70 @@ The output queue has 8 entries, enough for the 5 operations in flight, the
 registered ready and the context register, so hits run at one per cycle while
 ``context_ready`` stays high.
 
+Memories and queues
+-------------------
+
+Each way has its own key, tag and sequence memory, all kit macros, and the
+miss lists share one replay memory. The per-line state that P3 must change in
+the same cycle stays in flops (section Line state).
+
+===============  =====  ======================  ================================
+memory           count  macro                   contents
+===============  =====  ======================  ================================
+key              4      ``fakeram7_64x256``     the 128-bit keys of sets 2k and
+                                                2k+1 in one 256-bit row
+tag              4      ``fakeram7_128x64``     one 64-bit tag word a set
+sequence number  4      ``fakeregfile_128x64``  one 64-bit S a set
+replay           1      ``fakeregfile_64x64``   64 lookup words of the miss and
+                                                overflow lists
+===============  =====  ======================  ================================
+
+A key row holds two keys, so the 9 check bits of a key travel in the tag
+word, which is then exactly full. It holds the 17 bits of ``sa_index`` above
+the 7 set bits, a valid bit, 4 policy bits, the 32-bit salt, the check bits
+and the direction bit. Because two sets share a key row, an install reads the
+other half of the row in its first slot and writes the merged row in its
+second. The sequence and replay memories are register files with separate
+read and write ports, so a write in P3 does not block the read of a later
+operation in P1.
+
+A replay word holds the 58 bits of a lookup (``sa_index``, ``packet_tag``,
+``outbound`` and the malformed flag). Every waiting lookup is a packet in
+flight, so at most ``PIN_DEPTH`` (48) wait at once. The smallest register file
+of the kit that holds 48 words of 58 bits is the 64 x 64, which leaves 16
+words spare.
+
+The tables and queues are sized from the throughput target, one hit lookup a
+cycle while 16 misses stay outstanding:
+
+================  =====  ======================================================
+unit              depth  reason
+================  =====  ======================================================
+miss table        16     one entry for each outstanding miss, numbered by
+                         ``axi_arid``
+write-back queue  16     one slot for each miss entry
+output queue      8      the operations in flight ahead of the context
+                         register (section Credits)
+pin table         48     ``PIN_DEPTH``, derived below
+================  =====  ======================================================
+
+``PIN_DEPTH`` bounds the packets in flight. The 16 misses of the throughput
+window hold 16 of these credits, and each hit holds one for its whole round
+trip, which is 5 cycles to the context, 2 to 6 cycles in the bench's engine
+model and the release path. At a depth of 32 the 16 credits left fell short,
+and the bench's workload run measured 976 hit lookups per 1,000 cycles. At 48
+and at 64 it measured 999, so 48 is the smallest depth tried at which the
+credits no longer limit the rate (record PIN_DEPTH). The pin table is the
+largest unit, with three 24-bit compares an entry, so the depth is kept at
+that minimum. With the later testbench, sign-off run full-base2 measures 1000
+on the frozen RTL.
+
 Clock domains and resets
 ------------------------
 
 ``clk_core`` clocks everything except the AHB-Lite slave and the fabric half
 of the register crossing. The crossing is a four-phase request and
-acknowledge with 2-flop synchronizers; command, address and write data are
+acknowledge with 2-flop synchronizers. Command, address and write data are
 held stable under the request, and read data and the error flag under the
 acknowledge. Each domain's reset is synchronized into the other domain and
 holds that side of the crossing idle.
@@ -187,9 +243,10 @@ sees the synchronized request, captures the command through a clock gate,
 performs the access in the next cycle, loads the response and raises the
 acknowledge. The fabric side sees the synchronized acknowledge, completes the
 AHB-Lite transfer and drops the request, and the core side then drops the
-acknowledge. A fabric reset before the capture drops the access; after it, the
-core performs the access and the response is lost. A core reset in any phase
-ends the transfer with ERROR unless the response had already arrived. The
+acknowledge. A fabric reset before the capture drops the access. After the
+capture, the core performs the access and the response is lost. A core reset
+in any phase ends the transfer with ERROR unless the response had already
+arrived. The
 fabric side's synchronizers of the acknowledge and of the core reset are not
 cleared by the fabric reset, so the first access after a fabric reset sees the
 true state of the core.
@@ -204,8 +261,9 @@ bypassed and the reset ports drive the resets directly.
 Rules settled by the protocol models
 ------------------------------------
 
-The two Murphi models (``model/README.rst``) found cases that the first form
-of this plan left open or got wrong. Their fixes are part of the design:
+The two Murphi models (described under Protocol models with the models
+themselves) found cases that the first form of this plan left open or got
+wrong. Their fixes are part of the design:
 
 * A victim is never an owned way, even an invalid one, since an earlier miss
   may already be filling it.
@@ -219,7 +277,7 @@ of this plan left open or got wrong. Their fixes are part of the design:
   dropped, so the operation is then handled as a fresh lookup.
 * A write-back slot is held until its write response is OKAY, and a failed
   write-back is sent again. A fill read waits for that OKAY.
-* A fill error writes the tag word invalid and clears leaving and dirty; the
+* A fill error writes the tag word invalid and clears leaving and dirty. The
   line stays owned until the entry's last replay.
 * An invalidate retries while the lookup skid buffer, P1 or P2 holds a lookup
   of its SA, while a write-back of its SA is open, and while the write-back
@@ -237,13 +295,11 @@ Size
 
 The plan first counted about 37,000 synthesized cells with 9,500 flops, and
 the requirements estimate about 50,000 placed instances. The first synthesis
-of the whole RTL gave 88,454 cells at ``PIN_DEPTH`` 64, and the RTL as built
-gives 66,397 cells with 14,032 flops at 48 (``runs/``, place-2). The flops the
-plan left out are mainly the four 512-bit line-state vectors with the PLRU
-bits (about 2,700), the 8-entry output queue and the context register (about
-2,600) and the 16-slot write-back queue (about 1,400). ``PIN_DEPTH`` is 48,
-the smallest depth at which the packet credits don't limit the hit rate with
-16 misses outstanding (``runs/pin_depth.rst``).
+of the whole RTL gave 88,454 cells at ``PIN_DEPTH`` 64 (run synth-64), and
+the RTL as built gives 66,397 cells with 14,032 flops at 48 (run place-2).
+The flops the plan left out are mainly the four 512-bit line-state vectors
+with the PLRU bits (about 2,700), the 8-entry output queue and the context
+register (about 2,600) and the 16-slot write-back queue (about 1,400).
 
 The corrected plan therefore starts from the frozen RTL and adds what the
 flow inserts. We count the standard cells of the routed database, without well
@@ -275,7 +331,9 @@ RTL freeze
 
 The RTL is frozen at commit a71eb63, the last change to ``rtl/`` and
 ``macros/``. Synthesis gives 66,384 cells (run size-1), of which 14,032 are
-flops, with ``PIN_DEPTH`` 48. The placement of run place-3 holds 67,155
+flops, with ``PIN_DEPTH`` 48. With the array hook of synthesis (record RTL
+comparison and register arrays), the netlist of run base has 66,229 cells and
+the same 14,032 flops (full-base2). The placement of run place-3 holds 67,155
 cells in a core of 271.62 x 135.81 um, on a die of 275.94 x 137.97 um. Any
 later change to the RTL needs a reason from a report, a review finding or a
 failing test, given in its commit.
@@ -284,10 +342,11 @@ Floorplan
 ---------
 
 The core is sized from the netlist after the scan swap, so the 52% starting
-utilization counts the larger scan flops: 10,182 um2 of cells and 9,027 um2
-of macros need 37,120 um2, which is a core of 271.62 x 135.81 um (rounded to
-whole rows, exactly 2:1). The die adds 4 rows above and below and 2.16 um on
-each side, and is 2:1 as well.
+utilization counts the larger scan flops. In run base, 10,181 um2 of cells
+and 9,027 um2 of macros need 36,940 um2 at 52%. At 2:1 that is 503 rows of
+0.27 um, a core of 271.62 x 135.81 um (36,889 um2), which starts at 52.07%
+(floorplan check, run cons-floorplan). The die adds 4 rows above and below
+and 2.16 um on each side, and is 2:1 as well.
 
 Every macro has its pins on its west edge on M4, so its orientation decides
 which channel it serves. The key and tag memories form four way columns along
@@ -325,6 +384,15 @@ M6     0.288     8.064             7                11.2%         12%
 M7     0.544     7.62              11               18.6%         20%
 =====  ========  ================  ===============  ============  ======
 
+A strap blocks its width plus the 0.072 um that a signal wire keeps from a
+wide strap on either side, rounded up to whole tracks (0.048 um on M5,
+0.064 um on M6 and M7). The share is the two straps of a pitch over the
+tracks in it. On M7, for example, 0.544 + 2 x 0.072 = 0.688 um is 11 tracks,
+and a pitch of 7.62 um holds 119, so the pair blocks 22 of 119 tracks, or
+18.5%. The M7 pitch is stretched from 7.424 um until the straps reach both
+core edges. The floorplan check measures the shares over the whole core
+(18.6% on M7 and 11.2% on M6 in full-base2).
+
 M5 carries about 10% metal a net and M7 7.1%, so the two north-south layers
 together give about the 2.45 ohm a square that the plan's IR budget assumed.
 Power enters only on M7: the block pins are stubs at both ends of every M7
@@ -340,13 +408,14 @@ clear.
 The SRAMs have no characterized power, so the analysis takes the
 specification's figure for each (3 mW for a 64x256, 1.5 mW for a 128x64 and
 1 mW for the 64x64) and nothing from the kit's Liberty views, whose made-up
-clock-pin energies would add another 45 mW; ``scripts/macro_liberty.py``
+clock-pin energies would add another 45 mW. ``scripts/macro_liberty.py``
 writes the views without them for sign-off. On the first routed design the
 block then draws 43.7 mW at SS with the workload's activity, and the static
 drop is 2.47% on VDD and 2.43% on VSS (run ir-record), worst in the middle of
 the core under the north macros, 68 um from the nearest edge pin. With the
 kit's views it read 6.30% (run full-passbr), so the margin depends on the
-SRAMs' real power.
+SRAMs' real power. On run base sign-off read 43.9 mW, with 2.61% on VDD and
+2.35% on VSS (full-base2).
 
 Derived technology
 ------------------
@@ -406,19 +475,98 @@ kit's own platform, which must fail.
 Clock tree
 ----------
 
-Sign-off holds every port register to within 5% of the period or 30 ps of the
-mean register arrival, whichever is more, which is 55.5 ps at 1,111 ps. We aim
-for every register clock pin within 50 ps of the mean at the slow corner with
-placement parasitics, a spread of 100 ps that leaves about 5 ps for routing.
-Clock-pin slew is held to 60 ps at the typical corner, and the slow corner's
-slew is larger for the same tree, so the flow aims for 80 ps at SS (about 1.35
-times the typical limit). The clock is estimated and routed on M5 and above.
-
 The tree builder puts the 324 clock gates on a tree of their own and pads the
 free registers until gated and free registers line up, so the gates lead their
 registers by the gate delay and the gated sub-tree (80 to 120 ps). The SRAM
-clock pins are taken off the net before the tree is built and each gets a
-buffer of its own, fed from the net above its nearest register leaf, since a
-25 fF clock pin hung straight on a leaf arrived up to 200 ps late. The
-insertion delay comes out near 420 ps at SS; the mean itself does not load
-the port budgets, which count from it.
+clock pins are taken off the net before the tree is built. Each then gets a
+BUFx12f beside the driver of its feed net and a BUFx8 beside the macro, fed
+from the net above its nearest register leaf, since a 25 fF clock pin hung
+straight on a leaf arrived up to 200 ps late. The trunks are routed on M5 and
+above, while the leaf nets run 85% of their length on M2 and M3 (global route
+of run base), and the clock wire estimate of placement is weighted to match.
+The mean insertion delay is 387 ps at SS (full-base2). It does not load the
+port budgets, which count from it.
+
+Sign-off holds every port register within 5% of the period or 30 ps of the
+mean register arrival, whichever is more, which is 55.55 ps on ``clk_core``
+and 125 ps on ``clk_fabric``. After the tree is built, the flow moves each
+port register that is more than 45 ps from the mean at the slow corner, on
+placement parasitics, to the nearest leaf of its own branch whose registers
+sit within 25 ps of the mean and no more than 20 um away. That leaves about
+10 ps for routing and extraction. Longer moves of up to 68 um gave 142 ps of
+clock-pin slew at TT (run full-passbr). In full-base2 the worst port register
+was 49.0 ps from the mean at SS.
+
+Clock-pin slew is held to 60 ps at TT by sign-off's clock check. The flow
+moves every leaf buffer that stands more than 15 um from the centre of its
+registers onto that centre, and splits every sink more than 30 um from the
+median of its leaf onto a copy of the leaf buffer. The split came after run
+base, whose 4 pins at 65.5 ps stand open (record Clock tree and global route,
+section Far sinks).
+
+Timing margins
+--------------
+
+The requirements fix the clocks, their uncertainty and the budgets outside
+each port, and sign-off holds the block to them at SS, TT and FF in both
+modes. The clocks are propagated once the tree is built, so the uncertainty
+carries no skew. It is 30 ps for setup on ``clk_core`` (2.7% of the period),
+75 ps on ``clk_fabric`` and in scan shift, and 8 ps for hold on every clock.
+
+A port budget counts from the mean clock arrival at the block's registers.
+What the block keeps is the period less the budget and the setup
+uncertainty, and it has to cover the port register's offset from the mean,
+its clock-to-output or setup time and the wire to the pin:
+
+=================  ==============  =======  ===========  ======
+interface          clock           outside  uncertainty  inside
+=================  ==============  =======  ===========  ======
+lookup, release    ``clk_core``    500      30           581
+context            ``clk_core``    500      30           581
+AXI4               ``clk_core``    445      30           636
+AHB-Lite           ``clk_fabric``  1,250    75           1,175
+=================  ==============  =======  ===========  ======
+
+The figures are in ps. The port registers are placed near their pins
+(section Floorplan), so the inside share is mostly slack. The closest output
+path of full-base2 at SS had +99.0 ps (``axi_rready``, through its reset
+gate). The minimum delay outside is 0 ps on every port. The scan pins are
+idle in functional mode and get half a period on each side (555 ps on
+``clk_core``, 1,250 ps on ``clk_fabric``), and 4 ns in scan shift.
+
+Every cell and wire is derated by 5% early and late. The SRAM macros have a
+typical view only, which is used at every corner, so they get twice that,
+10%.
+
+The flow repairs with margins of its own on top of the constraints, because
+the wire estimates before routing drift from sign-off's extraction (record
+Wire parasitics of the estimates against sign-off's extraction):
+
+=====================  ========================================  ===================================
+repair                 margin                                    reason
+=====================  ========================================  ===================================
+hold, every stage      10 ps                                     drift on ordinary endpoints at
+                                                                 global route, 8.0 ps at the 99th
+                                                                 percentile and 13.7 ps at most
+hold, SRAM inputs      32 ps of uncertainty in place of 8 at     drift on SRAM inputs, 25.7 ps at
+                       global route                              the 99th percentile and 38.4 ps at
+                                                                 most
+setup at global route  15 ps (0 ps before)                       drift of 6.3 ps in run base
+                                                                 (+15.0 ps at global route, +8.7 ps
+                                                                 in full-base2)
+slew at global route   30% under the 320 ps limit (224 ps), and  the estimate reads 0.716 of the
+                       20% under the capacitance limit           extracted slew at the 1st
+                                                                 percentile of the loads of large
+                                                                 nets
+=====================  ========================================  ===================================
+
+On the SRAM inputs, 24 ps of added uncertainty and the 10 ps margin make
+34 ps, which covers the 99th percentile. The tail is left to the ECO. A
+blanket hold margin of 20 ps put 8,808 endpoints under repair and stalled at
++12.6 ps after 1,163 buffers (run grt-base20), so only the SRAM inputs get
+the larger margin. The SRAM hold uncertainty, the 30% slew margin and the
+fitted wire values came after run base, whose key memory inputs miss hold by
+3.9 ps at FF and whose 48 pins over the slew limit stand open (full-base2).
+They have been tried at global route only (run exp2, setup +13.8 ps and hold
++3.4 ps in the estimate), and no routed design has been extracted with them
+yet.

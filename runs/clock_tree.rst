@@ -55,7 +55,7 @@ memories' read data, and were gone by the ninth. Usage was 37% on M2, 43% on
 M3 and 5.8% on M7 (``runs/grt_congestion.png``). A fresh session that re-read
 the SDC on the global routes still found hold misses at ports (-17.6 ps at
 SS, ``scan_in[12]`` straight to a scan input), because the stage's SDC chose
-its mean-arrival reference pins on placement parasitics;
+its mean-arrival reference pins on placement parasitics.
 ``flow/grt_post.tcl`` now re-reads the SDC and repairs hold again in the
 global-route stage. Detailed routing of grt-1 reached 6,347 violations after
 its second iteration and did not finish in this session.

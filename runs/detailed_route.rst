@@ -65,7 +65,7 @@ places its buffers along the route, so one landed over a macro stack, farther
 from a row than the 27 um that the stage lets the legalizer move a cell. The
 stage's own repair is now skipped (``SKIP_INCREMENTAL_REPAIR``), and
 ``flow/grt_post.tcl`` runs the same repairs with a 60 um limit, after reading
-the SDC again. In grt-3 the same 358 buffers were legalized; setup repair
+the SDC again. In grt-3 the same 358 buffers were legalized. Setup repair
 went from -138.0 ps (a key memory's read data into ``u_key_array.p3_key_q``)
 to +0.5 ps, and hold repair added 134 buffers and ended at +10.0 ps at SS,
 with no overflow (usage 30.1%, M3 44.6%).

@@ -39,5 +39,5 @@ utilization            52.0%       52.07%
 cts-1 was a trial of the clock tree on place-2. The tree builder took the 341
 clock gates as macro sinks and built them a tree of their own, which gave
 289 ps of skew, -53.5 ps of setup on the key memories' data inputs and
--71.7 ps of hold on scan inputs. The tree structure is the next fix; hold
+-71.7 ps of hold on scan inputs. The tree structure was the next fix. Hold
 before the tree is not repaired and was not judged.

@@ -221,8 +221,9 @@ so the margins must now carry what per-layer values cannot express.
 Slew. At the loads of large nets the estimate reads 0.716 of the extracted
 slew at the 1st percentile and 0.745 at the 48 pins of base. To keep the
 extracted slew under 320 ps there, the slew repair at global route needs
-``-slew_margin 30`` (224 ps in the estimate) with these values. The present
-margin of 20 (256 ps) would leave those pins at up to 256 / 0.745 = 344 ps.
+``-slew_margin 30`` (224 ps in the estimate) with these values. The margin of
+20 (256 ps) that base used would leave those pins at up to 256 / 0.745 =
+344 ps.
 With the platform's values the same pins read 0.905 at the lowest, since
 their higher M2 and M3 values made up for part of the missing path
 resistance.
@@ -243,11 +244,13 @@ not the SRAM inputs. For these, the repair must reach a slack of the gap
 itself, which means 16 ps over the margin for 99% of them and 28.4 ps for
 the worst. A hold uncertainty of 40 ps on the SRAM clock pins during the
 repair at global route (8 ps of the constraints and 32 ps) covers all of
-them with a few ps to spare. Note that rc-signoff reads 5.8 ps less slack
+them with a few ps to spare. The flow took 32 ps in place of the constraints'
+8 ps (``flow/grt_post.tcl``), which covers the 99th percentile and leaves the
+tail to the ECO. Note that rc-signoff reads 5.8 ps less slack
 than sign-off itself at ``gen_way[1]`` ``ce_in``, so these gaps are on the
 safe side. A hold margin of 25 ps for every endpoint instead would reach
 13,072 endpoints in rc-after2, against 269 under the present 10 ps and 9,171
-under 20 ps, the margin at which repair stalled in base.
+under 20 ps, the margin at which repair stalled (run grt-base20).
 
 The two repair runs redo the slew repair step of global route on 5_1_grt
 (``global_route -start_incremental``, ``repair_design``, ``global_route

@@ -32,10 +32,12 @@ passed on the same database.
 
 ``flow/synth_canonicalize.tcl`` now maps every memory to flip-flops before
 the coarse synthesis passes, so the arrays keep their words. Synthesis alone
-with the hook (variant rtlfix, ``1_synth.odb``) then passed the comparison:
+with the hook (variant rtlfix, ``1_synth.odb``) then passed the comparison.
+Its only failing item was the pending row of the check, which had become
+stale and was removed later.
 
 =================================  ======================  ======================
-item                               without the hook        with the hook
+item                               without (rtlfix-2)      with (rtlfix-1)
 =================================  ======================  ======================
 registers                          5,451 of 13,165 differ  14,148 of 14,157 proved,
                                                            9 by 64 random runs of
@@ -47,5 +49,5 @@ run time of the check              2,808 s                 652 s
 =================================  ======================  ======================
 
 The hook came after the layout runs of this record (passb, passbr, passc),
-so their netlists were synthesized without it, and no layout has yet been
-built from the new synthesis.
+so their netlists were synthesized without it. Run base was the first layout
+built with it (record Sign-off of run base).

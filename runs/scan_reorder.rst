@@ -37,7 +37,7 @@ the 62.7 ps clock-pin slew at TT.
 
 Figures are from fresh sessions with one corner loaded and the flow SDC read
 again. Latencies are the midway of early and late, as ``at_mean_arrival``
-counts them; the port-register limit is 55.5 ps and the clock-pin slew limit
+counts them. The port-register limit is 55.5 ps and the clock-pin slew limit
 60 ps at TT.
 
 ==========================  ============  ============  ==================
@@ -61,7 +61,7 @@ cells. A rerun of the tree stage with the same scripts gave a byte-identical
 database. ``scripts/check_floorplan.py`` and the scan flush simulation passed
 on the netlists of both the tree and the global route.
 
-Still open after this run: nothing was extracted yet, so the worst port
-register has 12 ps to its limit and the slew 16 ps; the clock-gate enable
-paths are the setup limit (+1.2 ps at SS after repair); and the longer chain
-wires had not been through detailed routing.
+Three points stayed open after this run. Nothing was extracted yet, so the
+worst port register has 12 ps to its limit and the slew 16 ps. The clock-gate
+enable paths are the setup limit (+1.2 ps at SS after repair). The longer
+chain wires had not been through detailed routing.

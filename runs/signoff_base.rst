@@ -5,10 +5,11 @@ Run base built the frozen RTL (a71eb63) from synthesis to GDS with the flow
 of commit 4a1c928 on 8 threads: synthesis to the clock tree in 21 minutes,
 global route with its repairs in 22.1 (41 setup and 150 hold buffers, no
 overflow), detailed route in 62.4 (no violation after 8 iterations) and the
-finishing steps in 4.7. The array hook of synthesis (``rtl_check.rst``) is
-in this netlist.
+finishing steps in 4.7. The array hook of synthesis (record RTL comparison
+and register arrays) is in this netlist.
 
-``make signoff`` then ran the ECO of that commit (eco-base, ``eco.rst``),
+``make signoff`` then ran the ECO of that commit (eco-base, record Timing
+ECO on the routed database),
 which routed the whole design again, and the whole sign-off run on its result
 (full-base, 25 minutes with 8 jobs). To tell the two apart, slack, electrical
 and clocks were also run on the routed database before the ECO
@@ -22,10 +23,10 @@ crossings, lvs, coverage, equiv, bench (16 of 16 items, 1000 hit lookups per
 1,000 cycles, hit latency 5), power (44.0 mW on the workload at SS), sdc,
 constrained, exceptions, macros, ir (VDD 2.61%, VSS 2.36%), routing (0 opens,
 0 shorts, 0 rule violations in 73,900 nets), gatesim, drc (the deck on 79 of
-the 392 windows; 63,230 markers in 16 rules that stock blocks break too, not
-judged), mutants and goals. The RTL comparison now pairs every register of
+the 392 windows, with 63,230 markers in 16 rules that stock blocks break too
+left unjudged), mutants and goals. The RTL comparison now pairs every register of
 the netlist, so ``rtl`` failed only on its pending row, which was removed.
-DRC and LVS treat the SRAMs as black boxes; ASAP7 has no LVS deck, so lvs
+DRC and LVS treat the SRAMs as black boxes. ASAP7 has no LVS deck, so lvs
 traced metal and vias to the cells' pins.
 
 Slack, electrical and clocks
@@ -58,15 +59,15 @@ clock whose leaf comes 51 ps before the SRAM's own clock buffer pair at FF:
 The whole run on the database before the ECO
 ---------------------------------------------
 
-The next ECO (eco2-base, ``eco.rst``) could not route its edits, so the
+The next ECO (eco2-base, in the same record) could not route its edits, so the
 variant base-eco2 holds the routed database of base unchanged. The whole
 sign-off run on it (full-base2, 22 minutes with 8 jobs) ended SIGNOFF OPEN:
 25 checks passed, and slack, clocks and electrical failed only on the items
 of ``signoff/pending``, with the figures of pre-eco-base above to the last
-digit. The RTL comparison passed in full (7 of 7 items); power was 43.9 mW on
-the workload at SS, static IR drop 2.61% on VDD and 2.35% on VSS; routing,
-lvs and drc as in full-base (63,351 unjudged markers in 17 rules that stock
-blocks break too). The own checks passed on it: scan flush of 16 chains and
+digit. The RTL comparison passed in full (7 of 7 items). Power was 43.9 mW on
+the workload at SS, and the static IR drop 2.61% on VDD and 2.35% on VSS.
+Routing, lvs and drc read as in full-base (63,351 unjudged markers in 17 rules
+that stock blocks break too). The own checks passed on it: scan flush of 16 chains and
 14,016 flops, four-state run, GDS layers, and the floorplan check (starting
 utilization 52.07%, SLVT 4.9% of 71,661 cells, M6 11.2% and M7 18.6% of the
 tracks), and each failed on its bad input.

@@ -49,7 +49,7 @@ ir              static drop 6.30% on VDD and 5.45% on VSS (limit 3%), with the
                 kit's SRAM power; met with the specified SRAM power (ir-record)
 rtl             5,456 of 13,170 next states differ through unpaired registers of
                 four arrays that synthesis had merged into wide rows
-                (``rtl_check.rst``)
+                (record RTL comparison and register arrays)
 ==============  ==================================================================
 
 The worst setup path runs from the core reset synchronizer through the
