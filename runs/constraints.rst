@@ -90,9 +90,18 @@ pairs and the 8 crossings from the reset ports.
 
 The flow's SDC leaves scan enable live and times it on ``clk_core``, so in the
 flow 84 more pairs reach ``clk_fabric``: ``scan_en`` to the scan enable of
-every fabric scan flop and of the launch clock gate. These get the same
-bound in the flow only, since scan enable is held by case analysis in both
-sign-off modes.
+every fabric scan flop and of the launch clock gate.
+
+The flow keeps the clock-pair bounds. Its scan swap rebuilds every register
+of the lists except the synchronizer stages under its own name, and the
+exceptions read before the swap keep empty register lists. The first release
+run (rel1) stopped at macro placement, because the floorplan stage had
+written those empty lists into its SDC and the next step could not read it.
+The functional SDC therefore bounds the two clock pairs when the flow reads
+it (``::flow_scan_free`` set) and names the registers otherwise. The clock
+pairs in the flow also cover the ``scan_en`` paths above. Since the flow's
+repair sees no more of the crossing than before, a new unsynchronized path
+is caught by sign-off, not by the flow.
 
 Exceptions
 ----------
@@ -112,7 +121,7 @@ Exceptions
      - the same (8)
    * - flow
      - those of func (4)
-     - those of func (8), and ``scan_en`` to ``clk_fabric`` (2)
+     - the clock pairs, as before (4)
 
 The bound stays at 1,111 ps with ``-ignore_clock_latency``, and hold stays
 cut. Every register list comes from ``get_cells`` on the flat names, which
@@ -169,10 +178,9 @@ full-base2.
 Not checked
 -----------
 
-The flow was not run again with the new SDC. Its exception on ``scan_en`` was
-seen only in a session on the routed database of run base (84 pairs, bounded
-as before), and the CI check of the placed database was not run, although the
-register lists match the same cells after global placement. The slack
+The CI check of the placed database was not run on the register lists at the
+time of cons-1, although they match the same cells after global placement;
+the release build runs it again. The slack
 figures of cons-query and cons-demo are without parasitics. Sign-off's
 crossing check does not search the shift mode, and it leaves the stability of
 the held data to the testbench, as before. The comment above the held-data
