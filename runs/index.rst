@@ -351,6 +351,39 @@ area without the 9,026.7 um2 of macros.
      - 73,244 (legalizer count)
      -
      - ``parasitics.rst``
+   * - cons-query, cons-demo, cons-size
+     - a71eb63, constraints of b672f1c (routed database of base)
+     - the crossing paths listed by query (108 register pairs), a made-up unsynchronized path timed (-389.1 ps), and the size check (71,661 cells, -0.5% from the planned 72,000)
+     -
+     -
+     -
+     -
+     -
+     - 71,661
+     -
+     - ``constraints.rst``
+   * - views-base
+     - a71eb63, flow of d56f923 (routed database of base, SPEF of full-base2)
+     - hand-off views and their checks, all passing
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - README, Hand-off views
+   * - rel1
+     - a71eb63, flow of fe24e8a, clean checkout
+     - stopped at macro placement: the floorplan stage wrote empty register lists of the crossing exceptions after the scan swap
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``constraints.rst``
 
 The bench's workload run decided ``PIN_DEPTH`` (``pin_depth.rst``):
 
