@@ -73,8 +73,8 @@ export POST_CTS_TCL = $(DESIGN_DIR)/cts_post.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
 # Global route
-# Clock trunks are routed on M5 and above. Leaf nets still run mostly on M2 and M3, which the
-# clock wire estimate of parasitics.tcl allows for.
+# Clock trunks are routed on M5 and above, as parasitics.tcl estimates them. Leaf nets still run
+# mostly on M2 and M3.
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER = M7

@@ -10,9 +10,9 @@ source $::env(FLOW_SDC)
 estimate_parasitics -global_routing
 
 # Slew and capacitance
-# With the layer RC fitted to sign-off's extraction, the far pins of large nets still read about
-# three quarters of their extracted slew (record "Wire parasitics of the estimates against
-# sign-off's extraction"), so the repair works to 30% under the limits.
+# The far pins of large nets read as little as three quarters of their extracted slew (record
+# "Wire parasitics of the estimates against sign-off's extraction"), so the repair works to 30%
+# under the limits.
 global_route -start_incremental
 repair_design -slew_margin 30 -cap_margin 20 -verbose
 detailed_placement -max_displacement {60 60}
