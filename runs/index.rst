@@ -384,6 +384,39 @@ area without the 9,026.7 um2 of macros.
      -
      -
      - ``constraints.rst``
+   * - base-eco-1 to base-eco-5
+     - a71eb63, ECO scripts of this session (routed database of base)
+     - ECO trials: delay cells, then BUFx2 on filler sites, untouched nets held; each stopped on pin access (DRT-1231) or on router violations (68 and 41 after the last iteration of base-eco-3 and base-eco-4)
+     - +8.7 (as read by the ECO)
+     - 0
+     - +4.1 after repair, as read by the ECO
+     - 
+     - not routed clean
+     - 97 cells added
+     - 
+     - ``eco.rst``
+   * - base-eco-6, base-eco-7
+     - a71eb63, ECO script of this session (routed database of base)
+     - ECO with 540 nearby nets routed again (727 touched nets): 23 violations after 5 iterations, 21 after 10
+     - +8.7 (as read by the ECO)
+     - 0
+     - +4.1 after repair, as read by the ECO
+     - 
+     - 21 router violations left
+     - 97 cells added
+     - 
+     - ``eco.rst``
+   * - ecotest-base
+     - a71eb63 (routed database of base)
+     - self-test of the untouched-net check: a wire shifted by one M2 pitch on net13204 stops the ECO, which names that net alone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``eco.rst``
 
 The bench's workload run decided ``PIN_DEPTH`` (``pin_depth.rst``):
 

@@ -1,0 +1,94 @@
+Release builds
+==============
+
+A release build is ``make signoff`` from a clean clone of a commit with an
+empty ``build/`` folder, pinned to eight threads on CPUs 0 to 7
+(``FLOW_CPUS=0-7 FLOW_THREADS=8 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record``).
+It runs every stage, the ECO, the whole sign-off run and the own checks.
+The clone has no lock folder beside it, so sign-off's lock check reads
+N/A there, and ``signoff run --only lock`` in the working checkout stands in.
+
+rel1: the SDC after the scan swap
+---------------------------------
+
+Commit fe24e8a stopped after 3 minutes, in the macro placement step:
+
+::
+
+    [ERROR STA-0562] get_clocks -to is not a known keyword or flag.
+    Error: 2_1_floorplan.sdc, 2433 STA-0562
+
+The crossing exceptions had just been narrowed to the crossing's own
+registers. The scan swap at the floorplan rebuilds those registers under
+their own names, the exceptions read before the swap lost their register
+lists, and ``write_sdc`` then wrote ``-from`` with nothing after it. The
+flow now keeps the clock-pair bounds and sign-off alone reads the register
+lists (record Clock-domain crossing constraints).
+
+rel2: the fitted layer RC
+-------------------------
+
+Commit cb3a633 ran every stage in 114 minutes (synthesis 2.9, floorplan
+1.5, placement 11.1, clock tree 8.4, global route 26.1, detailed route 59.0,
+finishing 5.4). Global route ended without overflow, and its repairs
+inserted exactly the buffers of the trial exp2 on the same flow, where global
+route read setup +13.8 ps and hold +3.4 ps. The detailed
+route ended at 0 violations after eight iterations (36,972, 7,577, 6,598,
+302, 46, 12, 8, 8, 0).
+
+The ECO stage's extraction of the finished design (sign-off's parasitics
+check) then showed a setup miss that no estimate had shown. We read its SS
+SPEF in a session set up as sign-off's timing check:
+
+::
+
+    worst slack max -62.0
+    tns max -1589.0
+    u_key_array.gen_way[2].u_sram.u_macro/wd_in[202] (fakeram7_64x256) 1422.12 1484.17  -62.04 (VIOLATED)
+
+The failing paths start at ``u_pipeline.p2_op[47]`` and fan out through a
+buffer tree of five levels (fanouts 42, 40, 34, 37 and 79) to the write data
+of all four key ways. On the global-route database the fitted RC read that
+endpoint at +25.1 ps, and the platform's values at -16.7 ps (worst -54.4 ps,
+TNS -582.1 ps). The fit matches each layer's total R and C (record Wire
+parasitics of the estimates against sign-off's extraction), but the delay of
+a large net depends on the resistance between its driver and its far pins,
+which the global route's trees put low. The platform's values carry about
+20% more capacitance on nets of 32 loads and more, which made up for that in run base
+(setup +8.7 ps at sign-off). We stopped the run in its ECO stage and went
+back to the platform's values (commit 4fa9596).
+
+The same design was then judged by sign-off on the checks that the other
+changes of this build aim at (run rel2-check, ``--only
+slack,clocks,electrical``):
+
+=================================  ======================  ======================
+sign-off item                      full-base2 (base)       rel2-check (rel2)
+=================================  ======================  ======================
+setup, func, SS                    +8.7 ps                 -62.0 ps, 88 endpoints
+setup, func, TT and FF             +180.3, +261.5 ps       +165.0, +234.0 ps
+hold, func, SS, TT and FF          +15.5, +6.4, -3.9 ps    +11.1, +11.3, +2.1 ps
+pins over the slew limit (SS)      48, worst 376 ps        0, worst 302 ps
+scan inputs without a port buffer  1 (``scan_in[10]``)     0
+clock-pin slew at TT               65.5 ps, 4 pins over    40.5 ps, 0 over
+port-register skew, SS, clk_core   49.0 ps                 64.1 ps, 284 of 880
+                                                           over 55.6 ps
+port-register skew, TT and FF      35.6, 28.3 ps           48.9, 41.6 ps
+=================================  ======================  ======================
+
+So the changes aimed at hold, slew, scan inputs and clock-pin slew did what
+they were meant to, with the hold of the SRAM inputs at FF going from -3.9 to
++2.1 ps (the worst hold is now on a pin-table flop, not an SRAM). The port
+registers of ``clk_core`` moved late at SS, the worst ``u_lookup_in.out_used[1]``
+at 453 ps against a mean of 389 ps. This was not traced. The tree edits
+place port registers on leaves by their estimated arrival, and with the
+fitted RC the clock wires were estimated at 26 ohm/um in place of M5's 19,
+which is the likeliest cause. rel3 goes back to the M5 estimate that base
+passed with (49.0 ps). The ``electrical`` check failed only because its
+pending row now matched nothing, which is what the row's removal is for.
+
+rel3
+----
+
+Commit 4fa9596, started at 15:48 with the platform's RC and every other
+change of rel2. Its figures follow in this record when the run ends.

@@ -11,53 +11,81 @@ The block is taken flat to layout in ASAP7 on a metal stack cut to M1-M7, at
 
 ![Routed layout of run base](runs/routed_layout.png)
 
-The design is **not signed off**. It has been built from synthesis to GDS
-with the committed flow (run base) and run through the whole sign-off
-command (run full-base2, SIGNOFF OPEN: 25 checks pass, and slack, clocks
-and electrical fail only on items that `signoff/pending` lists). Setup is met at every corner; hold misses by 3.9 ps
-at FF on 12 SRAM inputs, 48 pins are over the slew limit and 4 clock pins
-over the clock slew limit. The ECO stage repairs the hold misses on
-sign-off's parasitics but cannot yet route its edits on this design
-(`runs/eco.rst`), so it hands the routed database on unchanged.
-`signoff/pending` lists every miss with its figure.
+The design is **not signed off**, and release 1.0 has not been made. The
+last whole sign-off run is full-base2, on run base (SIGNOFF OPEN: 25 checks
+pass, and slack, clocks and electrical fail only on items that
+`signoff/pending` lists). The release build rel2 (commit cb3a633) fixed
+what full-base2 left open in hold, slew, scan input buffers and clock-pin
+slew, but lost setup and port-register skew at SS with the layer RC fitted
+to sign-off's extraction (record Release builds). Commit 4fa9596 goes back to
+the platform's RC and keeps every other change, and its release build rel3
+was still running when this was written.
 
 ## Targets
 
-Figures name their run (`runs/index.rst`). The layout runs are on the RTL of
-commit a71eb63, where the RTL is frozen (`doc/plan.rst`, RTL freeze); run
-base was built with the flow of commit 4a1c928, and its ECO (eco2-base) with
-that of 3005496.
+Figures name their run (the table of runs, Runs). The layout runs are on the RTL of
+commit a71eb63, where the RTL is frozen (Tamarack-SAC design plan, RTL
+freeze). Run base was built with the flow of commit 4a1c928 and judged
+whole by sign-off in full-base2. Run rel2 was built from a clean clone of
+commit cb3a633 and judged by sign-off's slack, clocks and electrical checks
+alone (rel2-check).
 
-| target | requirement | measured | run |
+| target | requirement | full-base2 | rel2-check |
 |---|---|---|---|
-| core clock, setup | 900 MHz at SS with OCV and 30 ps uncertainty | +8.7 ps at SS, +180.3 at TT, +261.5 at FF | full-base2 |
-| hold, SS and FF | no violation, 8 ps uncertainty | -3.9 ps at FF on 12 of 30,070 endpoints (key memory enable and write data), +15.5 ps at SS, +6.4 ps at TT | full-base2 |
-| fabric clock | 400 MHz, 75 ps setup uncertainty | met | full-base2 |
-| port budgets | lookup and release in 500 ps, context out 500 ps, AXI 445 ps, AHB-Lite 1,250 ps | met in the slack check | full-base2 |
-| port register skew | sign-off's clock check, 55.6 ps from the mean arrival in mode func | 49.0 ps at SS, 35.6 ps at TT, 28.3 ps at FF (clk_core); 4.0 ps (clk_fabric) | full-base2 |
-| clock-pin slew | at most 60 ps at TT (sign-off's clock check) | 65.5 ps on 4 of 14,032 pins | full-base2 |
-| hit throughput | 1 lookup per cycle with 16 misses outstanding (1000 per 1,000 cycles) | 1000 | full-base2, bench |
-| hit latency | at most 6 core cycles | 5 | full-base2, bench |
-| starting utilization | 52% | 52.07% | full-base2 (`scripts/check_floorplan.py`) |
-| outline | 2:1 rectangle | core 271.62 x 135.81 um, die 275.94 x 137.97 um | full-base2 (`scripts/check_floorplan.py`) |
-| SLVT share | at most 32% of cells | 4.9% (3,525 of 71,661 cells) | full-base2 (`scripts/check_floorplan.py`) |
-| M7 strap tracks | at most 20% in the core | 18.6% | full-base2 (`scripts/check_floorplan.py`) |
-| M6 strap tracks | at most 12% in the core | 11.2% | full-base2 (`scripts/check_floorplan.py`) |
-| static IR drop | at most 3% per rail | VDD 2.61%, VSS 2.35% at 43.9 mW, an estimate with the specified SRAM power | full-base2 |
-| M8, M9 and their vias in the GDS | none | none (`scripts/check_gds_layers.py`) | full-base2 |
-| placed instances | about 50,000 | 71,661 after routing | full-base2 (`scripts/check_floorplan.py`) |
-| DRC and LVS | clean | drc: no judged marker in 79 of the 392 windows (63,351 markers in 17 rules that stock blocks break too are not judged); lvs: metal and vias traced, 0 opens, 0 shorts (ASAP7 has no LVS deck); router: 0 violations | full-base2 |
-| testbench | every run passes | 16 of 16 items | full-base2 |
-| coverage | 90% of lines and branches | 100% of 1,273 lines and 489 branches | mut-coverage-2 |
-| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | mut-mutants-1 |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN (25 checks pass; slack, clocks and electrical open), every miss listed | full-base2 |
+| core clock, setup | 900 MHz at SS with OCV and 30 ps uncertainty | +8.7 ps at SS, +180.3 at TT, +261.5 at FF | **-62.0 ps at SS** (88 endpoints, TNS -1,589 ps, key memory write data), +165.0 at TT, +234.0 at FF |
+| hold | no violation at SS, TT and FF, 8 ps uncertainty | **-3.9 ps at FF** on 12 of 30,070 endpoints (key memory enable and write data), +15.5 ps at SS, +6.4 ps at TT | +11.1 ps at SS, +11.3 at TT, +2.1 at FF |
+| shift mode | setup and hold at 100 MHz | setup +758.8 ps at SS, hold as func | setup +744.1 ps at SS, hold as func |
+| fabric clock | 400 MHz, 75 ps setup uncertainty | met | met |
+| port budgets | lookup and release in 500 ps, context out 500 ps, AXI 445 ps, AHB-Lite 1,250 ps | met in the slack check | met in the slack check |
+| port register skew | sign-off's clock check, 55.6 ps from the mean arrival in mode func | 49.0 ps at SS, 35.6 at TT, 28.3 at FF (clk_core); 4.0 ps (clk_fabric) | **64.1 ps at SS** (284 of 880 registers over), 48.9 at TT, 41.6 at FF (clk_core); 4.0 ps (clk_fabric) |
+| clock-pin slew | at most 60 ps at TT (sign-off's clock check) | **65.5 ps** on 4 of 14,032 pins | 40.5 ps |
+| slew and capacitance | 320 ps and the Liberty limits | **48 pins over** at SS (worst 376 ps), `scan_in[10]` without a port buffer | 0 pins over (worst 302 ps at SS), every port buffered |
+| hit throughput | 1 lookup per cycle with 16 misses outstanding (1000 per 1,000 cycles) | 1000 (bench) | not run |
+| hit latency | at most 6 core cycles | 5 (bench) | not run |
+| starting utilization | 52% | 52.07% (`scripts/check_floorplan.py`) | same floorplan |
+| outline | 2:1 rectangle, die 37,300 to 38,075 um2 | core 271.62 x 135.81 um, die 275.94 x 137.97 um (38,071 um2) | same floorplan |
+| SLVT share | at most 32% of cells | 4.9% (3,525 of 71,661 cells) | not run |
+| M7 and M6 strap tracks | at most 20% and 12% in the core | 18.6% and 11.2% | same grid |
+| static IR drop | at most 3% per rail | VDD 2.61%, VSS 2.35% at 43.9 mW, an estimate with the specified SRAM power | not run |
+| M8, M9 and their vias in the GDS | none | none (`scripts/check_gds_layers.py`) | not run |
+| placed instances | about 50,000 (corrected plan 72,000 within 5%) | 71,661 after routing, -0.5% from the corrected plan (`make size`) | not run |
+| DRC and LVS | clean | drc: no judged marker in 79 of the 392 windows (63,351 markers in 17 rules that stock blocks break too are not judged); lvs: metal and vias traced, 0 opens, 0 shorts (ASAP7 has no LVS deck); router: 0 violations | router: 0 violations |
+| testbench | every run passes | 16 of 16 items | not run |
+| coverage | 90% of lines and branches | 100% of 1,273 lines and 489 branches (mut-coverage-2) | not run |
+| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 (mut-mutants-1) | not run |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN (25 checks pass; slack, clocks and electrical open), every miss listed | three checks run: slack and clocks open, electrical passes apart from its stale pending row |
+
+Bold figures miss their target. The placed-instance count is 43% above the
+requirements' estimate, because the estimate left out about 6,700 flops and
+the cells that the flow inserts. The corrected planned size is derived in
+the plan (section Size) and held by `make size`. The locked limit is
+unchanged, and `signoff/pending` lists the row.
+
+## Release 1.0
+
+Release 1.0 is not made. It needs a clean `make signoff` with SIGNOFF PASS
+and then `signoff run signoff/tamarack_sac.toml --release` on the same
+commit. Neither the release build nor the release bars have passed yet. The
+attempts so far are in the record Release builds. rel1 (commit fe24e8a) stopped in
+the floorplan stage on the SDC that the scan swap left, and rel2 (commit
+cb3a633) built to GDS in 114 minutes and was stopped in its ECO stage when
+the extraction showed the setup miss above.
 
 ## Using it
 
-The tools are those of the machine image: OpenROAD-flow-scripts in
-`$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, KLayout, Verilator, Icarus
-and the sign-off command `signoff`, which the project needs and does not
-contain. The Murphi models need Debian's `rumur`.
+The project needs these tools and contains none of them:
+
+| tool | used for |
+|---|---|
+| OpenROAD-flow-scripts in `$FLOW_HOME`, with its ASAP7 platform | the flow stages, which read the platform through `flow/derive_tech.py` |
+| OpenROAD | the flow, the ECO, the hand-off views and the flat timing of their check |
+| Yosys with the built-in `read_slang` | synthesis and the scan flush netlist |
+| KLayout, and Python 3 with its `klayout` module (`$PYTHON_EXE`) | streaming the GDS, and the GDS layer check |
+| Verilator | lint, and the bench as the sign-off command runs it |
+| Icarus Verilog (`iverilog`, `vvp`) | the four-state check and the scan flush |
+| `rumur` (Debian) and a C compiler | the Murphi models, outside CI |
+| `signoff` | the sign-off command |
+| GNU make, bash and `taskset` (util-linux) | the Makefile and CPU pinning |
 
 | command | what it does |
 |---|---|
@@ -67,9 +95,9 @@ contain. The Murphi models need Debian's `rumur`.
 | `make model` | the Murphi models (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow stages into `build/flow`; a stage is redone only when the content of its inputs changed (`flow/stages.py`) |
 | `make eco` | the timing ECO on the routed database into the variant `NAME-eco`: sign-off's parasitics of the routed result, repair on them, and a route of the touched nets (`flow/eco.tcl`); where its route does not settle it fails, and the routed database goes on unchanged with `eco_failed.txt` saying so |
-| `make views` | the hand-off views of the ECO's result in `build/views`: GDS, abstract LEF, Liberty at the slow, fast and typical corners (one session each), netlist, SPEF and SDC |
+| `make views` | the hand-off views of the ECO's result in `build/views` (GDS, abstract LEF, Liberty at SS, TT and FF from sign-off's SPEF of each corner, one session each, netlists, SPEF and each mode's SDC), then their checks; `make views-selftest` shows each view check failing on bad copies |
 | `make signoff` | every stage to GDS, the ECO, the whole sign-off run on the ECO's result (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`), then the own checks and their self-tests |
-| `make own-checks` | scan flush simulation, four-state simulation, GDS layer check and the floorplan check on the final database |
+| `make own-checks` | scan flush simulation, four-state simulation, GDS layer check and the floorplan check with the planned size on the final database; `make own-checks-selftest` shows each failing on a bad input |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from
 the committed files. `FLOW_VARIANT` names a results folder, and the sign-off
@@ -86,32 +114,71 @@ checks them itself. Each check fails on a bad input in its self-test.
 | `scripts/scan_flush.py` | a pattern shifted through all 16 chains of the final netlist, with the inversion of every stage | two chain links swapped, and one scan input moved |
 | `scripts/xcheck.py` | no control output unknown in Icarus after reset of both domains | the context valid register without its reset |
 | `scripts/check_gds_layers.py` | no shape on M8, M9, V7, V8 or V9 in the GDS, and shapes on M1 to M7 | a GDS with a shape on M8 |
+| `scripts/check_floorplan.py --plan` (`make size`) | the placed standard cells of the final database within 5% of the planned 72,000 (Tamarack-SAC design plan, Size) | the plan saying 50,000, and the plan without the figure |
+| `scripts/check_abstract.py` | the abstract: class BLOCK, 2:1 outline, one M5 pin at the edge for every port, the south pins in the cluster's order, VDD and VSS on M7 at all four edges, nothing above M7 | a pin out of order, a VSS edge pin removed, an obstruction on M8 |
+| `scripts/check_timing_model.py` | the Liberty models against flat timing of the routed design on the same SPEF at each corner | a setup moved by 20 ps, the FF model against SS timing |
+| `scripts/check_derived_tech.py` | the flow's platform copy holds no M8, M9, V7, V8 or V9 and keeps M1 to M7 | the kit's own platform, and a missing platform |
+| `scripts/compare_parasitics.py` | the flow's global-route parasitics against sign-off's extraction, per layer (a comparison, not a pass or fail; record Wire parasitics of the estimates against sign-off's extraction) | unreadable SPEF, length report or net list |
 
 The SDC sets no slew limit on clock paths, so clock-pin slew is left to the
 sign-off command's own clock check (60 ps at TT on ASAP7). The block is flat,
 so timing across levels of a hierarchy does not apply.
 
+## Hand-off views
+
+`make views` writes the views of the ECO's result into `build/views` and
+then runs their checks. `VIEWS_VARIANT` builds them from another results
+folder. The figures below are from run views-base, the views of the routed
+design of run base with the SPEF of sign-off run full-base2.
+
+| view | file | checked against |
+|---|---|---|
+| layout | `tamarack_sac.gds` | `scripts/check_gds_layers.py`: shapes on M1 to M7 and none on M8, M9, V7, V8 or V9. Sign-off's DRC and metal trace read the GDS streamed from the same database (full-base2) |
+| abstract | `tamarack_sac.lef` | `scripts/check_abstract.py`: class BLOCK, a 2:1 outline, one M5 pin at the edge for every port of the netlist, the south pins in the crypto cluster's order, VDD and VSS on M7 at all four edges, obstructions on M1 to M7 only |
+| timing models | `tamarack_sac_SS.lib`, `_TT.lib`, `_FF.lib` | `scripts/check_timing_model.py`: flat timing of the routed design on the same SPEF at each corner. Setup and hold of every input and the clock insertion delay within 2 ps, clock-to-output within 5 ps at 12 named outputs and 15 ps at the others, and arcs on exactly the ports that flat timing reaches |
+| netlist | `tamarack_sac.v` | equal to the final netlist that sign-off's equivalence proof and gate-level runs read (full-base2) |
+| netlist with fill, tap and decap cells and supplies | `tamarack_sac_physical.v` | written from the same database, not checked further |
+| parasitics | `tamarack_sac_SS.spef`, `_TT.spef`, `_FF.spef` | sign-off's own extraction. The timing model check confirms from the run's report that it extracted this very database and that its parasitics check passed |
+| constraints | `tamarack_sac_func.sdc`, `tamarack_sac_shift.sdc` | the committed SDC of each mode, written out resolved at SS, so that they need neither our Tcl nor the sign-off helper. Sign-off's `sdc`, `constrained` and `exceptions` checks judge the committed files and passed in full-base2. The written copies are not compared with them |
+| scan chains | `tamarack_sac_scan_chains.txt` | `scripts/scan_flush.py` on the final netlist |
+
+On base every check passes (run views-base). The models agree with flat
+timing within 0.01 ps on setup and hold, and within 2.3 ps on
+clock-to-output at the named outputs (`axi_arvalid` at FF). Two limits remain, and the
+integration notes give their figures (section Timing models). A
+clock-to-output arc keeps only the longest path, so the nine valid and
+ready outputs can change up to 204 ps earlier than the model says, and long
+output nets read up to 10.3 ps early. `make views-selftest` runs each check
+on bad copies of its input (a pin moved out of the cluster's order, a VSS
+edge pin removed, an obstruction on M8, a setup moved by 20 ps, the FF model
+against the SS timing), on the kit's own platform and on missing files, and
+expects every one to fail. The abstract and timing model self-tests need
+built views. The derived platform's self-test (`selftest-derived-tech`)
+needs only the kit, so CI could run it.
+
 ## Open items
 
-- Hold at FF misses by 3.9 ps on 12 SRAM inputs of the key memory
-  (full-base2). The ECO repairs them on sign-off's parasitics with five
-  buffers, but its route of the 629 touched nets first stopped on pins
-  without access (DRT-1231) and then settled at 3,356 violations (eco2-base),
-  and routing the whole design again lost 187 ps of setup (full-base). The
-  ECO therefore hands the routed database on unchanged (`runs/eco.rst`).
-- 48 pins are over the 320 ps slew limit at SS (worst 376 ps, long
-  wires) and the scan input `scan_in[10]` meets its first flop without a
-  buffer (full-base2); the scan reorder buffers scan outputs only.
-- Clock-pin slew is 65.5 ps on 4 pins at TT against 60 ps (full-base2).
-- Static IR drop meets 3% only with the specified SRAM power; the SRAMs'
-  real power decides the margin (`doc/plan.rst`, Power grid).
-- The run time of `make signoff` from a clean checkout was not measured in
-  one piece; the stages of run base took 1 h 50 min (synthesis to the clock
-  tree 21 min, global route 22.1, detailed route 62.4, finishing 4.7) on 8
-  threads, the ECO 62 min (eco2-base, stopped by hand in its last round; the
-  limit of ten router iterations now ends such a round), and the whole
-  sign-off run 22 minutes on 8 cores (full-base2), followed by the own
-  checks.
+- Sign-off is open. full-base2 misses hold at FF (-3.9 ps on 12 SRAM
+  inputs), slew (48 pins) and clock-pin slew (65.5 ps). rel2-check meets
+  those and misses setup at SS (-62.0 ps) and port-register skew at SS
+  (64.1 ps). rel3 combines rel2's fixes with base's wire estimates
+  (record Release builds).
+- The ECO stage cannot yet route its edits clean. On base it repairs the
+  FF hold misses with 97 BUFx2 on filler sites without moving a placed cell
+  and holds every untouched net, but its route stops at 21 violations
+  (base-eco-7), so `make eco` hands the routed database on unchanged with
+  `eco_failed.txt` (record Timing ECO on the routed database).
+- The layer RC fitted to sign-off's extraction matches each layer's totals
+  but reads the delay of large nets optimistically, so the flow keeps the
+  platform's values (records Wire parasitics of the estimates against sign-off's extraction, and Release builds).
+- The timing models keep only the longest clock-to-output path, so the nine
+  valid and ready outputs can change up to 204 ps earlier than the models
+  say (integration notes, Timing models).
+- Static IR drop meets 3% only with the specified SRAM power. The SRAMs'
+  real power decides the margin (Tamarack-SAC design plan, Power grid).
+- The run time of `make signoff` in one piece from a clean checkout has not
+  been measured to its end. rel2's stages took 114 minutes on 8 threads,
+  and the whole sign-off run takes about 22 minutes on 8 cores (full-base2).
 
 ## Layout of the repository
 
