@@ -417,6 +417,28 @@ area without the 9,026.7 um2 of macros.
      - 
      - 
      - ``eco.rst``
+   * - rel2
+     - a71eb63, flow of cb3a633, clean checkout
+     - every stage to GDS in 114 min on 8 threads, stopped in the ECO stage
+     - -62.0 (SS extraction)
+     - -1,589
+     - +2.1 (FF)
+     - 0
+     - router 0 violations after 8 iterations
+     - 
+     - 
+     - ``release.rst``
+   * - rel2-check
+     - a71eb63, flow of cb3a633 (final database of rel2)
+     - sign-off's slack, clocks and electrical checks
+     - -62.0
+     - -1,589 (88 endpoints)
+     - +2.1 (FF), +11.1 (SS)
+     - 
+     - 
+     - 
+     - 
+     - ``release.rst``
 
 The bench's workload run decided ``PIN_DEPTH`` (``pin_depth.rst``):
 
