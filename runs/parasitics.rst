@@ -289,3 +289,20 @@ Open points
   says nothing about crosstalk.
 - The 5.8 ps between this session on sign-off's SPEF and sign-off itself at
   ``gen_way[1]`` ``ce_in`` is not explained.
+
+Outcome in the release build
+----------------------------
+
+The fitted values went into the release build rel2 (commit cb3a633), whose
+global route read setup +13.8 ps. Sign-off's extraction of the routed result
+read -62.0 ps at SS on the key memories' write data (88 endpoints, TNS
+-1,589 ps, run rel2-check). The failing paths pass a five-level buffer tree
+with fanouts up to 79. On rel2's global-route database the fitted values
+read the worst of them at +25.1 ps and the platform's values at -16.7 ps.
+The fit matches each layer's total R and C, but the delay of a large net
+rests on the resistance between its driver and its far pins, which the
+global route's trees put low, and the platform's higher capacitance on such
+nets had made up for that in base. The flow therefore keeps the platform's
+values (commit 4fa9596), with the slew margin of 30% and the second slew
+repair that this comparison led to. The same build met slew (0 pins over)
+and hold (+2.1 ps at FF) at sign-off (record Release builds).
