@@ -38,12 +38,18 @@ synth floorplan place cts grt route final: flow-platform
 # eco_failed.txt in its results says so and the routed database goes on unchanged. Like the stages, the
 # ECO is redone only when the content of its inputs changed: the stamps of the stages before it and
 # its scripts.
-ECO_VARIANT = $(FLOW_VARIANT)-eco
+ECO_VARIANT ?= $(FLOW_VARIANT)-eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/tamarack_sac/$(ECO_VARIANT)
 ECO_SPEF_RUN = build/signoff/eco-spef-$(FLOW_VARIANT)
 ECO_MAKE = $(subst FLOW_VARIANT=$(FLOW_VARIANT) ,FLOW_VARIANT=$(ECO_VARIANT) ,$(FLOW_MAKE))
 ECO_COPIED = 1_2_yosys.v 1_synth.sdc 2_floorplan.odb scan_chains.txt 5_3_fillcell.odb
 ECO_INPUTS = $(FLOW_RESULTS)/stages.json flow/eco.tcl flow/connect_supplies.tcl
+# The route of the touched nets settled after its fourth iteration on base, so it stops after the fifth.
+ECO_ROUTE_ITERATIONS ?= 5
+ECO_HOLD_MARGIN ?= 4
+ECO_RUN = $(ECO_MAKE) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_SPEF_DIR=$(abspath $(ECO_SPEF_RUN))/parasitics
 
 eco: final macro-liberty
 	@stamp=$$(cat $(ECO_INPUTS) | sha256sum | cut -c1-64); \
@@ -55,14 +61,31 @@ eco: final macro-liberty
 	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(FLOW_VARIANT) --out $(ECO_SPEF_RUN) \
 		-j $(SIGNOFF_CORES) && \
 	for file in $(ECO_COPIED); do cp $(FLOW_RESULTS)/$$file $(ECO_RESULTS)/ || exit 1; done && \
-	{ $(ECO_MAKE) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		ECO_SPEF_DIR=$(abspath $(ECO_SPEF_RUN))/parasitics || { \
+	{ $(ECO_RUN) || { \
 		echo "stage eco: FAILED, see 5_4_eco.log; its edits are dropped and the routed database goes on unchanged"; \
 		echo "the ECO failed; this is the routed database of $(FLOW_VARIANT) unchanged" > $(ECO_RESULTS)/eco_failed.txt; \
 		cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/; }; } && \
 	$(ECO_MAKE) do-finish && $(ECO_MAKE) do-gds && \
 	echo $$stamp > $(ECO_RESULTS)/eco.stamp && \
 	echo "stage eco: done in $$(( ($$(date +%s) - start) / 60 )) min"
+
+# Self-test of the untouched-net check: one routed net of the database gets its wire shifted by a
+# track, and the ECO must stop on it.
+ECO_SELFTEST_NET ?= net13204
+ECO_SELFTEST_VARIANT = ecotest-$(FLOW_VARIANT)
+ECO_SELFTEST_MAKE = $(subst FLOW_VARIANT=$(FLOW_VARIANT) ,FLOW_VARIANT=$(ECO_SELFTEST_VARIANT) ,$(FLOW_MAKE))
+ECO_SELFTEST_LOG = $(FLOW_WORK)/logs/asap7/tamarack_sac/$(ECO_SELFTEST_VARIANT)/5_4_eco_selftest.log
+
+.PHONY: eco-selftest
+eco-selftest: flow-platform macro-liberty
+	rm -rf $(FLOW_WORK)/results/asap7/tamarack_sac/$(ECO_SELFTEST_VARIANT)
+	mkdir -p $(FLOW_WORK)/results/asap7/tamarack_sac/$(ECO_SELFTEST_VARIANT)
+	cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/1_synth.sdc $(FLOW_WORK)/results/asap7/tamarack_sac/$(ECO_SELFTEST_VARIANT)/
+	if $(ECO_SELFTEST_MAKE) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_selftest \
+		ECO_SELFTEST_NET=$(ECO_SELFTEST_NET); then \
+		echo "eco-selftest: FAILED, the check passed a shifted wire"; exit 1; fi
+	grep -q "ECO: 1 untouched nets changed: $(ECO_SELFTEST_NET)$$" $(ECO_SELFTEST_LOG)
+	@echo "eco-selftest: passed, the check stopped on $(ECO_SELFTEST_NET)"
 
 # Single ORFS steps, rerun from the saved database of the step before
 flow-do-%: flow-platform
