@@ -385,7 +385,7 @@ area without the 9,026.7 um2 of macros.
      -
      - ``constraints.rst``
    * - base-eco-1 to base-eco-5
-     - a71eb63, ECO scripts of this session (routed database of base)
+     - a71eb63, ECO scripts before 9a67d00 (routed database of base)
      - ECO trials: delay cells, then BUFx2 on filler sites, untouched nets held; each stopped on pin access (DRT-1231) or on router violations (68 and 41 after the last iteration of base-eco-3 and base-eco-4)
      - +8.7 (as read by the ECO)
      - 0
@@ -396,7 +396,7 @@ area without the 9,026.7 um2 of macros.
      - 
      - ``eco.rst``
    * - base-eco-6, base-eco-7
-     - a71eb63, ECO script of this session (routed database of base)
+     - a71eb63, ECO script before 9a67d00 (routed database of base)
      - ECO with 540 nearby nets routed again (727 touched nets): 23 violations after 5 iterations, 21 after 10
      - +8.7 (as read by the ECO)
      - 0
@@ -439,6 +439,17 @@ area without the 9,026.7 um2 of macros.
      - 
      - 
      - ``release.rst``
+   * - base-eco-8, base-eco-9
+     - a71eb63, ECO script of 9a67d00 (routed database of base)
+     - ECO with fillers removed, a free site beside each new cell and every net near a touched cell routed again (5,104 nets in base-eco-9; base-eco-8 stopped at the start of its route)
+     - +8.7 (as read by the ECO)
+     - 0
+     - +4.1 after repair, as read by the ECO
+     - 
+     - 54 router violations left after 20 iterations (base-eco-9), 67 min, untouched-net check passed
+     - 97 cells added
+     - 
+     - ``eco.rst``
 
 The bench's workload run decided ``PIN_DEPTH`` (``pin_depth.rst``):
 
