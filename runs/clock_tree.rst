@@ -92,5 +92,11 @@ in the gated trees of the slots and the write-back stage, and 83 more than
 than 30 um from the median of its leaf onto a copy of the leaf buffer, fed
 from the same net and placed at the moved sinks' centre. In run exp1 it moved
 80 sinks to 41 new leaf buffers, and the worst clock-pin slew at global route
-read 49.1 ps at SS (``u_fill_engine.wseq_q[43]``). The routed figures per
-corner are in the release build's record.
+read 49.1 ps at SS (``u_fill_engine.wseq_q[43]``). On the routed and
+extracted release build rel2, which split 99 sinks onto 53 buffers, the
+worst clock-pin slew was 44.4 ps at SS, 40.4 ps at TT and 39.6 ps at FF, all
+at ``u_fill_engine.gen_slot[13].slot_seq[10]``, with no pin over 60 ps at any
+corner (full-base2: 72.4, 65.5 and 62.2 ps). These figures come from a
+session per corner on sign-off's SPEF of run rel2-check that reads the
+slew at every register and gate clock pin (14,357 pins), and the TT figure
+equals sign-off's own clock check (40.45 ps).
