@@ -450,6 +450,28 @@ area without the 9,026.7 um2 of macros.
      - 97 cells added
      - 
      - ``eco.rst``
+   * - rel3
+     - a71eb63, flow of 4fa9596, clean checkout
+     - every stage to GDS in 107 min on 8 threads; make signoff then in its ECO stage
+     - +15.0 (global route)
+     - 0
+     - -1.4 (global route)
+     - 0
+     - router 0 violations after 8 iterations
+     - 
+     - 
+     - ``release.rst``
+   * - rel3-full
+     - a71eb63, flow of 4fa9596 (routed database of rel3, before the ECO)
+     - the whole sign-off run, SIGNOFF FAIL (26 pass; slack and record fail), 36 min with 7 jobs
+     - -10.2 (SS, 2 endpoints)
+     - -10.6
+     - -1.6 (FF, 1 endpoint)
+     - 
+     - drc passes, lvs 0 opens and 0 shorts, router 0
+     - 72,850 (sign-off's count)
+     - 11,188 (sign-off cell area)
+     - ``release.rst``
 
 The bench's workload run decided ``PIN_DEPTH`` (``pin_depth.rst``):
 

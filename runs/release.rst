@@ -87,8 +87,42 @@ which is the likeliest cause. rel3 goes back to the M5 estimate that base
 passed with (49.0 ps). The ``electrical`` check failed only because its
 pending row now matched nothing, which is what the row's removal is for.
 
-rel3
-----
+rel3: the platform's RC
+-----------------------
 
-Commit 4fa9596, started at 15:48 with the platform's RC and every other
-change of rel2. Its figures follow in this record when the run ends.
+Commit 4fa9596 ran every stage in 107 minutes (synthesis 2.9, floorplan 1.4,
+placement 9.0, clock tree 5.0, global route 22.7, detailed route 60.2,
+finishing 5.4). The tree edits moved 80 far sinks onto 41 leaf buffers. Global
+route ended without overflow and read setup +15.0 ps and hold -1.4 ps (a
+session on its database), and the detailed route ended at 0 violations after
+eight iterations (37,806, 7,907, 6,920, 419, 31, 6, 4, 4, 0).
+
+The routed database, before the ECO, was judged whole by sign-off from a
+checkout of commit ef56065, whose flow files equal those of 4fa9596, with
+only the ``placed_instances`` row pending (run rel3-full, 7 jobs on CPUs 8 to
+14, 36 minutes). SIGNOFF FAIL, with 26 checks passing:
+
+::
+
+    FAIL  slack        36 of 39 items passed, 368 s
+            fail setup/func/SS: -0.01015 ns (at least 0), u_pipeline.p3_op[71]$_SDFF_PN0_/QN to u_pipeline.wb_req_seq[45]$_DFF_P_/D; 2 of 30111 endpoints miss, by 0.01056 ns in all
+            fail hold/func/FF: -0.001648 ns (at least 0), u_key_array.install_key_q[98]$_DFF_P_/QN to u_key_array.gen_way[1].u_sram.u_macro/wd_in[98]; 1 of 30070 endpoints miss, by 0.001648 ns in all
+            fail hold/shift/FF: (the same endpoint)
+    FAIL  record       17 of 18 items passed, 0 s
+            fail exceptions: 24, recorded as 16 (within 0.02)
+
+Everything else passes: electrical (0 pins over the slew limit, worst
+276 ps at SS, every port buffered), clocks (clock-pin slew 36.5 ps at TT,
+port-register skew 47.5 ps at SS), IR (VDD 2.62%, VSS 2.39%), drc, lvs,
+routing, rtl, equiv, gatesim, bench, coverage, mutants and the goals with the
+outline (38,071 um2). The record check fails because ``runs/signoff.csv``
+holds full-base2's figures and the narrowed constraints now give 24
+exceptions. The worst paths are in
+``runs/excerpts/rel3-full_worst_paths.txt``.
+
+The ``make signoff`` of rel3 went on into its ECO stage with the ECO script of
+4fa9596. Its repair on sign-off's parasitics swapped two cells to a faster
+threshold flavour for the setup misses and inserted three hold buffers, and
+its route of the edits then stopped on pins without access points (DRT-1231)
+in its first and second rounds. That run was still going when this record was
+written.

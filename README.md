@@ -9,53 +9,50 @@ one per cycle, protects keys with SEC-DED, and is configured over AHB-Lite.
 The block is taken flat to layout in ASAP7 on a metal stack cut to M1-M7, at
 900 MHz, with 13 SRAM macros.
 
-![Routed layout of run base](runs/routed_layout.png)
+![Routed layout of the release build rel3](runs/routed_layout.png)
 
 The design is **not signed off**, and release 1.0 has not been made. The
-last whole sign-off run is full-base2, on run base (SIGNOFF OPEN: 25 checks
-pass, and slack, clocks and electrical fail only on items that
-`signoff/pending` lists). The release build rel2 (commit cb3a633) fixed
-what full-base2 left open in hold, slew, scan input buffers and clock-pin
-slew, but lost setup and port-register skew at SS with the layer RC fitted
-to sign-off's extraction (record Release builds). Commit 4fa9596 goes back to
-the platform's RC and keeps every other change, and its release build rel3
-was still running when this was written.
+release build rel3 (commit 4fa9596, a clean clone built to GDS in 107
+minutes on 8 threads) was judged whole by sign-off in run rel3-full:
+SIGNOFF FAIL, with 26 checks passing and two failing. Slack misses setup by
+10.2 ps at SS on 2 endpoints and hold by 1.6 ps at FF on 1 endpoint, which
+`signoff/pending` lists. The record check fails because `runs/signoff.csv`
+still holds the figures of full-base2 (16 exceptions against 24 now), and
+only a run with `--record` rewrites it. The ECO stage repairs both slack
+misses on sign-off's parasitics but cannot yet route its edits
+(record Timing ECO on the routed database).
 
 ## Targets
 
-Figures name their run (the table of runs, Runs). The layout runs are on the RTL of
-commit a71eb63, where the RTL is frozen (Tamarack-SAC design plan, RTL
-freeze). Run base was built with the flow of commit 4a1c928 and judged
-whole by sign-off in full-base2. Run rel2 was built from a clean clone of
-commit cb3a633 and judged by sign-off's slack, clocks and electrical checks
-alone (rel2-check).
+Figures name their run (the table of runs, Runs). The layout runs are on the
+RTL of commit a71eb63, where the RTL is frozen (Tamarack-SAC design plan,
+RTL freeze). rel3-full judged the routed database of rel3 before its ECO.
+full-base2 judged run base, the first release build of the frozen RTL.
 
-| target | requirement | full-base2 | rel2-check |
+| target | requirement | rel3-full (commit 4fa9596) | full-base2 (commit 4a1c928) |
 |---|---|---|---|
-| core clock, setup | 900 MHz at SS with OCV and 30 ps uncertainty | +8.7 ps at SS, +180.3 at TT, +261.5 at FF | **-62.0 ps at SS** (88 endpoints, TNS -1,589 ps, key memory write data), +165.0 at TT, +234.0 at FF |
-| hold | no violation at SS, TT and FF, 8 ps uncertainty | **-3.9 ps at FF** on 12 of 30,070 endpoints (key memory enable and write data), +15.5 ps at SS, +6.4 ps at TT | +11.1 ps at SS, +11.3 at TT, +2.1 at FF |
-| shift mode | setup and hold at 100 MHz | setup +758.8 ps at SS, hold as func | setup +744.1 ps at SS, hold as func |
-| fabric clock | 400 MHz, 75 ps setup uncertainty | met | met |
-| port budgets | lookup and release in 500 ps, context out 500 ps, AXI 445 ps, AHB-Lite 1,250 ps | met in the slack check | met in the slack check |
-| port register skew | sign-off's clock check, 55.6 ps from the mean arrival in mode func | 49.0 ps at SS, 35.6 at TT, 28.3 at FF (clk_core); 4.0 ps (clk_fabric) | **64.1 ps at SS** (284 of 880 registers over), 48.9 at TT, 41.6 at FF (clk_core); 4.0 ps (clk_fabric) |
-| clock-pin slew | at most 60 ps at TT (sign-off's clock check) | **65.5 ps** on 4 of 14,032 pins | 40.5 ps |
-| slew and capacitance | 320 ps and the Liberty limits | **48 pins over** at SS (worst 376 ps), `scan_in[10]` without a port buffer | 0 pins over (worst 302 ps at SS), every port buffered |
-| hit throughput | 1 lookup per cycle with 16 misses outstanding (1000 per 1,000 cycles) | 1000 (bench) | not run |
-| hit latency | at most 6 core cycles | 5 (bench) | not run |
-| starting utilization | 52% | 52.07% (`scripts/check_floorplan.py`) | same floorplan |
-| outline | 2:1 rectangle, die 37,300 to 38,075 um2 | core 271.62 x 135.81 um, die 275.94 x 137.97 um (38,071 um2) | same floorplan |
-| SLVT share | at most 32% of cells | 4.9% (3,525 of 71,661 cells) | not run |
-| M7 and M6 strap tracks | at most 20% and 12% in the core | 18.6% and 11.2% | same grid |
-| static IR drop | at most 3% per rail | VDD 2.61%, VSS 2.35% at 43.9 mW, an estimate with the specified SRAM power | not run |
-| M8, M9 and their vias in the GDS | none | none (`scripts/check_gds_layers.py`) | not run |
-| placed instances | about 50,000 (corrected plan 72,000 within 5%) | 71,661 after routing, -0.5% from the corrected plan (`make size`) | not run |
-| DRC and LVS | clean | drc: no judged marker in 79 of the 392 windows (63,351 markers in 17 rules that stock blocks break too are not judged); lvs: metal and vias traced, 0 opens, 0 shorts (ASAP7 has no LVS deck); router: 0 violations | router: 0 violations |
-| testbench | every run passes | 16 of 16 items | not run |
-| coverage | 90% of lines and branches | 100% of 1,273 lines and 489 branches (mut-coverage-2) | not run |
-| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 (mut-mutants-1) | not run |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN (25 checks pass; slack, clocks and electrical open), every miss listed | three checks run: slack and clocks open, electrical passes apart from its stale pending row |
+| core clock, setup | 900 MHz at SS with OCV and 30 ps uncertainty | **-10.2 ps at SS** (2 of 30,111 endpoints, TNS -10.6 ps), +174.7 at TT, +253.1 at FF | +8.7 ps at SS, +180.3 at TT, +261.5 at FF |
+| hold | no violation at SS, TT and FF, 8 ps uncertainty | +13.6 ps at SS, +6.3 at TT, **-1.6 ps at FF** (1 endpoint, key way 1 write data) | +15.5, +6.4, **-3.9 ps** (12 endpoints) |
+| shift mode | setup and hold at 100 MHz | setup +759.6 ps at SS, +871.6 at TT, +934.2 at FF; hold as func | setup +758.8 ps at SS; hold as func |
+| fabric clock and port budgets | 400 MHz with 75 ps setup uncertainty; lookup, release and context 500 ps, AXI 445 ps, AHB-Lite 1,250 ps | met in the slack check | met |
+| port register skew | 55.6 ps from the mean arrival in mode func | 47.5 ps at SS, 34.3 at TT, 28.2 at FF (clk_core); 4.4 ps (clk_fabric) | 49.0, 35.6, 28.3 ps |
+| clock-pin slew | at most 60 ps at TT | 36.5 ps, no pin over | **65.5 ps** on 4 pins |
+| insertion delay (mean register arrival) | none set | clk_core 388 ps at SS, 281 at TT, 222 at FF; clk_fabric 146, 105, 82 ps | clk_core 387, 281, 222 ps |
+| slew and capacitance | 320 ps and the Liberty limits | 0 pins over (worst 276 ps at SS), every port buffered | **48 pins over**, `scan_in[10]` unbuffered |
+| hit throughput and latency | 1000 lookups per 1,000 cycles with 16 misses outstanding; at most 6 cycles | 1000 and 5 (bench, goals) | 1000 and 5 |
+| outline | 2:1 rectangle, die 37,300 to 38,075 um2 | die 275.94 x 137.97 um (38,071 um2), core 271.62 x 135.81 um (goals) | same |
+| starting utilization | 52% | 52.07% (same floorplan) | 52.07% (`scripts/check_floorplan.py`) |
+| SLVT share | at most 32% of cells | not measured on rel3 | 4.9% (3,525 of 71,661 cells) |
+| M7 and M6 strap tracks | at most 20% and 12% in the core | 18.6% and 11.2% (same grid) | 18.6% and 11.2% |
+| static IR drop | at most 3% per rail | VDD 2.62%, VSS 2.39% at 44.0 mW, an estimate with the specified SRAM power | VDD 2.61%, VSS 2.35% at 43.9 mW |
+| placed instances | about 50,000 (corrected plan 72,000 within 5%) | 72,850 placed by sign-off's count, ties included | 71,661 standard cells, -0.5% from the corrected plan (`make size`) |
+| DRC and LVS | clean | drc passes (63,279 markers in rules that stock blocks break too are not judged); lvs: 0 opens of 74,170 nets, 0 shorts (no ASAP7 LVS deck); router: 0 violations | same, 63,351 markers |
+| M8, M9 and their vias in the GDS | none | sign-off's GDS checks pass; `scripts/check_gds_layers.py` not run on rel3 | none |
+| testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 in control logic | 16 of 16; coverage and mutants pass (rel3-full) | 16 of 16; 100% and 100%; 30 of 30 and 19 of 20 |
+| RTL and netlist equivalence | proved | rtl and equiv pass | pass |
+| sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: slack (listed) and record (stale `runs/signoff.csv`) | SIGNOFF OPEN |
 
-Bold figures miss their target. The placed-instance count is 43% above the
+Bold figures miss their target. The placed-instance count is above the
 requirements' estimate, because the estimate left out about 6,700 flops and
 the cells that the flow inserts. The corrected planned size is derived in
 the plan (section Size) and held by `make size`. The locked limit is
@@ -65,11 +62,14 @@ unchanged, and `signoff/pending` lists the row.
 
 Release 1.0 is not made. It needs a clean `make signoff` with SIGNOFF PASS
 and then `signoff run signoff/tamarack_sac.toml --release` on the same
-commit. Neither the release build nor the release bars have passed yet. The
-attempts so far are in the record Release builds. rel1 (commit fe24e8a) stopped in
-the floorplan stage on the SDC that the scan swap left, and rel2 (commit
-cb3a633) built to GDS in 114 minutes and was stopped in its ECO stage when
-the extraction showed the setup miss above.
+commit, and neither has passed. The attempts are in the record Release
+builds. rel1 (commit fe24e8a) stopped in the floorplan stage on the SDC that
+the scan swap left. rel2 (commit cb3a633) built to GDS and missed setup by
+62 ps with the fitted layer RC. rel3 (commit 4fa9596) built to GDS in 107
+minutes, and its `make signoff` was still in the ECO stage when this was
+written, so the run time of `make signoff` in one piece is not known. The
+whole sign-off run of its routed database (rel3-full, 7 jobs on CPUs 8 to
+14) took 36 minutes.
 
 ## Using it
 
@@ -158,11 +158,12 @@ needs only the kit, so CI could run it.
 
 ## Open items
 
-- Sign-off is open. full-base2 misses hold at FF (-3.9 ps on 12 SRAM
-  inputs), slew (48 pins) and clock-pin slew (65.5 ps). rel2-check meets
-  those and misses setup at SS (-62.0 ps) and port-register skew at SS
-  (64.1 ps). rel3 combines rel2's fixes with base's wire estimates
-  (record Release builds).
+- Sign-off is not passed. rel3-full misses setup by 10.2 ps at SS (2
+  endpoints) and hold by 1.6 ps at FF (1 endpoint), and its record check
+  fails on the stale `runs/signoff.csv`. For setup the ECO's repair needed
+  only two swaps of threshold flavour, which keep every footprint and need
+  no new routing. Hold needed three buffers. Such a metal-free ECO stage was
+  not tried.
 - The ECO stage cannot yet route its edits clean. On base it repairs the
   FF hold misses with 97 BUFx2 on filler sites without moving a placed cell
   and holds every untouched net, but its route stops at 21 violations
@@ -177,8 +178,9 @@ needs only the kit, so CI could run it.
 - Static IR drop meets 3% only with the specified SRAM power. The SRAMs'
   real power decides the margin (Tamarack-SAC design plan, Power grid).
 - The run time of `make signoff` in one piece from a clean checkout has not
-  been measured to its end. rel2's stages took 114 minutes on 8 threads,
-  and the whole sign-off run takes about 22 minutes on 8 cores (full-base2).
+  been measured to its end. rel3's stages took 107 minutes on 8 threads, and
+  a whole sign-off run 22 to 36 minutes (full-base2 on 8 cores, rel3-full
+  on 7).
 
 ## Layout of the repository
 
