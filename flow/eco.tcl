@@ -2,7 +2,12 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+# The database of the threshold swaps, or in the self-test the routed one
+if {[env_var_exists_and_non_empty ECO_INPUT_DB]} {
+    read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT_DB)
+} else {
+    read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+}
 source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)

@@ -33,21 +33,33 @@ synth floorplan place cts grt route final: flow-platform
 	$(FLOW_STAGES) $@
 
 # Timing ECO on the routed database, as a variant of its own (FLOW_VARIANT-eco): sign-off
-# extracts the routed result, flow/eco.tcl repairs on those parasitics and routes the touched nets,
-# and the finishing stage runs again. The pre-ECO results stay as they are. Where the ECO fails,
-# eco_failed.txt in its results says so and the routed database goes on unchanged. Like the stages, the
-# ECO is redone only when the content of its inputs changed: the stamps of the stages before it and
-# its scripts.
+# extracts the routed result, flow/eco_swap.tcl swaps cells on the missing paths to their twins of
+# another threshold flavour (same outline and pins, so no wire changes), and the finishing stage
+# runs again. Endpoints still under zero after the swaps are listed in eco_misses.txt. With
+# ECO_INSERT=1, flow/eco.tcl then repairs them with new cells and routes the touched nets; that
+# route still ends with violations (runs/eco.rst), so it runs only on request, and where it fails,
+# eco_failed.txt says so and the swapped database goes on. The pre-ECO results stay as they are.
+# Like the stages, the ECO is redone only when the content of its inputs changed: the stamps of
+# the stages before it, its scripts and the constraints that the swaps read.
 ECO_VARIANT ?= $(FLOW_VARIANT)-eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/tamarack_sac/$(ECO_VARIANT)
 ECO_SPEF_RUN = build/signoff/eco-spef-$(FLOW_VARIANT)
 ECO_MAKE = $(subst FLOW_VARIANT=$(FLOW_VARIANT) ,FLOW_VARIANT=$(ECO_VARIANT) ,$(FLOW_MAKE))
 ECO_COPIED = 1_2_yosys.v 1_synth.sdc 2_floorplan.odb scan_chains.txt 5_3_fillcell.odb
-ECO_INPUTS = $(FLOW_RESULTS)/stages.json flow/eco.tcl flow/connect_supplies.tcl
+ECO_INPUTS = $(FLOW_RESULTS)/stages.json flow/eco_swap.tcl flow/eco.tcl flow/connect_supplies.tcl \
+	constraints/func.sdc
+ECO_INSERT ?= 0
+# The swaps aim at 4 ps above zero on both checks, since the session reads hold at the fast
+# corner up to 3.5 ps below sign-off on port and scan-input paths (run eco-swap-rel3).
+ECO_SETUP_MARGIN ?= 4
+ECO_HOLD_MARGIN ?= 4
+ECO_MAX_SWAPS ?= 60
 # The route of the touched nets settled after its fourth iteration on base, so it stops after the fifth.
 ECO_ROUTE_ITERATIONS ?= 5
-ECO_HOLD_MARGIN ?= 4
-ECO_RUN = $(ECO_MAKE) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+ECO_SWAP_RUN = $(ECO_MAKE) run RUN_SCRIPT=flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MAX_SWAPS=$(ECO_MAX_SWAPS) \
+	ECO_SPEF_DIR=$(abspath $(ECO_SPEF_RUN))/parasitics
+ECO_RUN = $(ECO_MAKE) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT_DB=5_4_eco_swap.odb \
 	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_SPEF_DIR=$(abspath $(ECO_SPEF_RUN))/parasitics
 
@@ -61,10 +73,23 @@ eco: final macro-liberty
 	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(FLOW_VARIANT) --out $(ECO_SPEF_RUN) \
 		-j $(SIGNOFF_CORES) && \
 	for file in $(ECO_COPIED); do cp $(FLOW_RESULTS)/$$file $(ECO_RESULTS)/ || exit 1; done && \
-	{ $(ECO_RUN) || { \
-		echo "stage eco: FAILED, see 5_4_eco.log; its edits are dropped and the routed database goes on unchanged"; \
+	if $(ECO_SWAP_RUN); then \
+		cp $(ECO_RESULTS)/5_4_eco_swap.odb $(ECO_RESULTS)/5_route.odb && \
+		cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc; \
+	else \
+		echo "stage eco: threshold swaps FAILED, see 5_4_eco_swap.log; the routed database goes on unchanged"; \
 		echo "the ECO failed; this is the routed database of $(FLOW_VARIANT) unchanged" > $(ECO_RESULTS)/eco_failed.txt; \
-		cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/; }; } && \
+		cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/; \
+	fi && \
+	if [ -s $(ECO_RESULTS)/eco_misses.txt ]; then \
+		echo "stage eco: $$(wc -l < $(ECO_RESULTS)/eco_misses.txt) endpoints under zero after the swaps (eco_misses.txt)"; \
+		if [ "$(ECO_INSERT)" = 1 ]; then \
+			$(ECO_RUN) || { \
+			echo "stage eco: cell insertion FAILED, see 5_4_eco.log; the swapped database goes on"; \
+			echo "the cell insertion failed; this is the database of the threshold swaps" > $(ECO_RESULTS)/eco_failed.txt; \
+			cp $(ECO_RESULTS)/5_4_eco_swap.odb $(ECO_RESULTS)/5_route.odb; }; \
+		fi; \
+	fi && \
 	$(ECO_MAKE) do-finish && $(ECO_MAKE) do-gds && \
 	echo $$stamp > $(ECO_RESULTS)/eco.stamp && \
 	echo "stage eco: done in $$(( ($$(date +%s) - start) / 60 )) min"

@@ -5,11 +5,21 @@ patience = 4
 
 [vars]
 variant = "base"
+# The routed variant that the timing ECO starts from
+routed = "base"
 
 [files]
 synth = "build/flow/results/asap7/tamarack_sac/$variant/1_2_yosys.v"
 odb = "build/flow/results/asap7/tamarack_sac/$variant/6_final.odb"
 gds = "build/flow/results/asap7/tamarack_sac/$variant/6_final.gds"
+
+# The timing ECO swaps cells to their twins of another threshold flavour, which share the outline
+# and pins: no cell moves and no wire changes. The cell-inserting ECO (ECO_INSERT=1) reroutes nets
+# and fails the layer comparison by design.
+[frozen]
+start = "build/flow/results/asap7/tamarack_sac/$routed/6_final.odb"
+keep = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
 
 [[mode]]
 name = "func"
