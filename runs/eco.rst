@@ -1,16 +1,106 @@
 Timing ECO on the routed database
 =================================
 
-``flow/eco.tcl`` repairs the last timing misses of the routed and filled
-database on sign-off's parasitics, puts the new cells on filler sites, routes
-only the nets that it touched and checks that every other wire is exactly as
-it was. It runs as ``make eco`` into the variant ``NAME-eco``. The runs below
-were made on the database of base, on CPUs 8 to 11 with 4 threads, with the
-ECO's make line called directly into variants ``base-eco-1`` to
-``base-eco-9`` (the parasitics of run eco-spef-base were reused).
+``make eco`` fixes the last timing misses of the routed and filled database
+into the variant ``NAME-eco`` in two steps. ``flow/eco_swap.tcl`` first swaps
+cells on the missing paths to their twins of another threshold flavour, which
+moves no cell and changes no wire. Endpoints still under zero after that are
+listed in ``eco_misses.txt``, and only with ``ECO_INSERT=1`` does
+``flow/eco.tcl`` then repair them with new cells on filler sites and route the
+nets it touched (sections below from How it runs on). That second step does
+not yet route its edits clean, so it runs only on request.
 
-How it runs
------------
+Threshold-flavour swaps
+-----------------------
+
+ASAP7 draws each cell in three threshold flavours, SL, L and R (fastest to
+slowest), with the same outline and pin shapes; they differ in the implant
+layers only. ``flow/eco_swap.tcl`` reads the routed database, sign-off's
+functional constraints (``constraints/func.sdc``) and sign-off's SPEF of the
+slow and fast corners (run eco-spef-base of the same ``make eco``), and then:
+
+* takes the worst setup endpoint under the setup margin (4 ps), tries each
+  combinational cell of its worst path at its next faster twin, keeps the swap
+  that gains that endpoint most, and keeps it only if the hold shortfall under
+  the hold margin (summed over all endpoints) does not grow;
+* does the same for hold endpoints under the hold margin (4 ps) with the next
+  slower twin, registers of the path included, keeping a swap only if the
+  setup shortfall does not grow;
+* sets aside an endpoint that no swap helps, and stops after
+  ``ECO_MAX_SWAPS`` (60) swaps;
+* uses a twin only where the kit has it with the same width, height and pin
+  shapes (compared shape by shape from the LEF), and writes the swaps to
+  ``eco_swaps.txt``.
+
+Sign-off's frozen check compares the result with the routed database that it
+started from (``[frozen]`` in ``signoff/tamarack_sac.toml``): ports, logic,
+placement, clock tree, pins, pin order, outline and the wires on every layer
+from M1 to M7.
+
+Result on rel3 (runs eco-swap-rel3 and eco-swap-check)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco`` of commit af9bb79's ECO files on the routed database of the
+release build rel3 (CPUs 0 to 7, 8 threads) took 14 minutes: 4 for
+sign-off's extraction, about 6 for the swaps and 4 for the finishing stage and
+GDS. The session read setup -10.1 ps and hold -5.1 ps before the swaps (TNS
+-10.6 and -17.0 ps), and setup +14.4 ps and hold -5.1 ps after them (TNS 0 and
+-11.7 ps). Of its 60 swaps:
+
+==================================  =====  ======================================================
+swap                                cells  what it fixed
+==================================  =====  ======================================================
+AND5x1 R to L                       1      ``_068328_``: setup of ``u_pipeline.wb_req_seq[45]``, -10.1 to +21.9 ps
+BUFx6f L to SL                      1      ``place13612``: setup of key way 2 ``wd_in[29]``, -0.4 to +16.2 ps
+SDFHx1 L to R                       5      ``install_key_q[98]``: hold of key way 1 ``wd_in[98]``, -1.6 to +5.9 ps; ``install_key_q[13]`` and ``fill_data[217]``, ``[219]``, ``[223]``
+BUFx6f L to R                       1      ``wire18046``: hold of ``ev_wb_done``, -1.3 to +2.2 ps
+BUFx2 L to R                        52     input buffers of AXI, lookup and release ports (into ``fill_data`` 29, ``lookup_q`` 8, ``release_q_sa`` 8, other fill-engine registers 7), hold from -1.9 to +4 ps raised by about 2 ps each
+==================================  =====  ======================================================
+
+Sign-off then judged the swapped database with ``--only
+frozen,slack,electrical,clocks`` (run eco-swap-check, 6 jobs on CPUs 8 to
+14, 15 minutes): frozen passes (20 of 20 items), electrical (13 of 13) and
+clocks (16 of 16) pass, and slack passes every timing item; its one failing
+item was the pending row of the misses that the swaps had fixed, which
+sign-off asks to remove, and which was removed (commit 0fbc8f4).
+
+==============  ===========  ============  ===========  ============
+corner          func setup   func hold     shift setup  shift hold
+==============  ===========  ============  ===========  ============
+SS              +14.4 ps     +13.6 ps      +759.6 ps    +13.6 ps
+TT              +174.7 ps    +8.1 ps       +871.6 ps    +8.1 ps
+FF              +253.1 ps    +3.5 ps       +934.2 ps    +3.5 ps
+==============  ===========  ============  ===========  ============
+
+The worst hold at FF is now ``scan_in[5]`` to
+``u_tag_array.gen_row[80].leaving_q[3]/SI``, +3.5 ps.
+
+Weaknesses of the swap step
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The session loads both corners at once. On paths from input ports it read
+  hold at FF up to 8.6 ps below sign-off:
+  ``scan_in[5]`` to ``gen_row[80].leaving_q[3]/SI`` -5.1 ps against sign-off's
+  +3.5 ps. On register-to-register paths the two agreed to 0.1 ps
+  (``install_key_q[98]``: -1.65 ps in both). So eco-swap-rel3 listed three
+  scan-input endpoints in ``eco_misses.txt`` that sign-off passes, and 52 of
+  its swaps slowed input buffers, some of whose hold sign-off reads above the
+  margin already. The likely cause is the port budgets, which count from the
+  mean clock arrival and which this session takes with both corners loaded;
+  that was not traced. A session per corner would remove the difference; it
+  was not written.
+* The swap step judges mode func only. Shift mode shares the hold paths and
+  has over 750 ps of setup slack, and sign-off judged both modes after the
+  swaps (above), but the session itself does not.
+* The swap step has no self-test of its own: it writes the swaps and the
+  misses it leaves, and the frozen and slack checks of sign-off are its
+  judges.
+* A setup miss on a path of R cells that are all at their fastest twin, or a
+  hold miss on a path whose cells are all R (the scan-input buffers), cannot
+  be fixed by swaps. The cell-inserting step below is meant for those.
+
+Cell insertion: how it runs
+---------------------------
 
 The script first takes a digest of every routed signal net: the length and
 CRC-32 of its raw wire data (opcodes and operands, so every segment, via and

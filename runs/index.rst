@@ -472,6 +472,39 @@ area without the 9,026.7 um2 of macros.
      - 72,850 (sign-off's count)
      - 11,188 (sign-off cell area)
      - ``release.rst``
+   * - eco-swap-rel3
+     - a71eb63, ECO of af9bb79 on the routed database of rel3
+     - ``make eco``: sign-off's extraction, 60 threshold-flavour swaps, finishing stage and GDS, 14 min on 8 threads
+     - +14.4 (as the session reads it; -10.1 before)
+     - 0 (-10.6 before)
+     - -5.1 (FF; three scan-input paths that sign-off reads at +3.5 and above)
+     - 
+     - no wire changed
+     - 
+     - 
+     - ``eco.rst``
+   * - eco-swap-check
+     - a71eb63, database of eco-swap-rel3
+     - sign-off ``--only frozen,slack,electrical,clocks``, 15 min with 6 jobs; frozen, electrical, clocks pass, slack passes every timing item and fails only on its stale pending row
+     - +14.4 (SS)
+     - 0
+     - +3.5 (FF)
+     - 
+     - frozen: placement, clock tree and wires M1 to M7 unchanged
+     - 
+     - 
+     - ``eco.rst``
+   * - rel4-stopped
+     - a71eb63, flow of af9bb79 (clean clone)
+     - stopped by hand after 12 minutes in synthesis, since its ``signoff/pending`` still held the slack row that eco-swap-check showed fixed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release.rst``
 
 The bench's workload run decided ``PIN_DEPTH`` (``pin_depth.rst``):
 

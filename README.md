@@ -94,7 +94,7 @@ The project needs these tools and contains none of them:
 | `make bench` | the top-level testbench on the RTL |
 | `make model` | the Murphi models (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow stages into `build/flow`; a stage is redone only when the content of its inputs changed (`flow/stages.py`) |
-| `make eco` | the timing ECO on the routed database into the variant `NAME-eco`: sign-off's parasitics of the routed result, repair on them, and a route of the touched nets (`flow/eco.tcl`); where its route does not settle it fails, and the routed database goes on unchanged with `eco_failed.txt` saying so |
+| `make eco` | the timing ECO on the routed database into the variant `NAME-eco`: sign-off's parasitics of the routed result, then swaps of cells on the missing paths to their twins of another threshold flavour, which move no cell and change no wire (`flow/eco_swap.tcl`); endpoints still under zero are listed in `eco_misses.txt`, and only with `ECO_INSERT=1` does `flow/eco.tcl` repair them with new cells and route the touched nets (its route does not yet end clean, and where it fails the swapped database goes on with `eco_failed.txt` saying so) |
 | `make views` | the hand-off views of the ECO's result in `build/views` (GDS, abstract LEF, Liberty at SS, TT and FF from sign-off's SPEF of each corner, one session each, netlists, SPEF and each mode's SDC), then their checks; `make views-selftest` shows each view check failing on bad copies |
 | `make signoff` | every stage to GDS, the ECO, the whole sign-off run on the ECO's result (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`), then the own checks and their self-tests |
 | `make own-checks` | scan flush simulation, four-state simulation, GDS layer check and the floorplan check with the planned size on the final database; `make own-checks-selftest` shows each failing on a bad input |
