@@ -85,10 +85,13 @@ Weaknesses of the swap step
   (``install_key_q[98]``: -1.65 ps in both). So eco-swap-rel3 listed three
   scan-input endpoints in ``eco_misses.txt`` that sign-off passes, and 52 of
   its swaps slowed input buffers, some of whose hold sign-off reads above the
-  margin already. The likely cause is the port budgets, which count from the
-  mean clock arrival and which this session takes with both corners loaded;
-  that was not traced. A session per corner would remove the difference; it
-  was not written.
+  margin already. With the fast corner alone loaded (run eco-probe-ff, the
+  same database, constraints and SPEF) the same path read +1.5 ps, and the
+  worst hold was the key path's -1.65 ps, so loading both corners cost the
+  port paths 6.6 ps. The port budgets count from the mean clock arrival,
+  which the constraints take in the session, and that is the likely cause;
+  it was not traced, nor were the last 2 ps against sign-off. A swap session
+  per corner would remove the difference; it was not written.
 * The swap step judges mode func only. Shift mode shares the hold paths and
   has over 750 ps of setup slack, and sign-off judged both modes after the
   swaps (above), but the session itself does not.

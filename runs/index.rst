@@ -494,6 +494,17 @@ area without the 9,026.7 um2 of macros.
      - 
      - 
      - ``eco.rst``
+   * - eco-probe-ff
+     - a71eb63, routed database of rel3
+     - timing only: functional constraints and sign-off's FF SPEF with the fast corner alone loaded
+     - 
+     - 
+     - -1.65 (FF, key way 1 ``wd_in[98]``); ``scan_in[5]`` to ``leaving_q[3]/SI`` +1.50
+     - 
+     - 
+     - 
+     - 
+     - ``eco.rst``
    * - rel4-stopped
      - a71eb63, flow of af9bb79 (clean clone)
      - stopped by hand after 12 minutes in synthesis, since its ``signoff/pending`` still held the slack row that eco-swap-check showed fixed
