@@ -505,6 +505,17 @@ area without the 9,026.7 um2 of macros.
      - 
      - 
      - ``eco.rst``
+   * - eco-rel3-full
+     - a71eb63, database of eco-swap-rel3, configuration of 90b7d9f
+     - the whole sign-off run, SIGNOFF FAIL on record only (28 pass, 5 N/A; ``runs/signoff.csv`` still held full-base2's 16 exceptions against 24), 31 min with 7 jobs
+     - +14.4 (SS)
+     - 0
+     - +3.5 (FF)
+     - 
+     - drc passes, lvs 0 opens and 0 shorts, router 0, frozen passes
+     - 72,850 (sign-off's count)
+     - 11,188 (sign-off cell area)
+     - ``release.rst``
    * - rel4-stopped
      - a71eb63, flow of af9bb79 (clean clone)
      - stopped by hand after 12 minutes in synthesis, since its ``signoff/pending`` still held the slack row that eco-swap-check showed fixed

@@ -124,5 +124,42 @@ The ``make signoff`` of rel3 went on into its ECO stage with the ECO script of
 4fa9596. Its repair on sign-off's parasitics swapped two cells to a faster
 threshold flavour for the setup misses and inserted three hold buffers, and
 its route of the edits then stopped on pins without access points (DRT-1231)
-in its first and second rounds. That run was still going when this record was
-written.
+in its first and second rounds. That run did not finish: it was ended with
+every other run when the working session stopped, and its log ends on
+DRT-1231 in the second round. Its run time in one piece was therefore not
+measured.
+
+The routed database of rel3 then served the threshold-flavour ECO (runs
+eco-swap-rel3 and eco-swap-check, record Timing ECO on the routed database),
+and a whole sign-off run of its result (eco-rel3-full, below).
+
+eco-rel3-full: the swapped database of rel3, judged whole
+---------------------------------------------------------
+
+The database of eco-swap-rel3 was judged whole from a checkout of commit
+90b7d9f (run eco-rel3-full, 7 jobs on CPUs 8 to 14, 31 minutes, beside the
+release build rel4). SIGNOFF FAIL, with 28 checks passing, lock, antenna,
+rebuilt, levels and faults N/A, and only record failing, for the stale
+``runs/signoff.csv`` as in rel3-full:
+
+::
+
+    PASS  slack        39 of 39 items passed, 270 s
+    PASS  frozen       20 of 20 items passed, 374 s
+    PASS  clocks       16 of 16 items passed, 1124 s
+    PASS  electrical   13 of 13 items passed, 258 s
+    FAIL  record       17 of 18 items passed, 0 s
+            fail exceptions: 24, recorded as 16 (within 0.02)
+
+Setup +14.4 ps at SS, +174.7 at TT, +253.1 at FF; hold +13.6, +8.1 and +3.5 ps
+(``scan_in[5]`` to ``u_tag_array.gen_row[80].leaving_q[3]/SI``); shift setup
++759.6, +871.6 and +934.2 ps with hold as func. Slew 0 pins over (worst
+276 ps at SS), capacitance 0 over. Clock-pin slew 36.5 ps at TT; port-register
+skew of clk_core 47.5, 34.3 and 28.2 ps at SS, TT and FF (limit 55.6), of
+clk_fabric 4.4, 2.2 and 1.9 ps. IR drop VDD 2.62%, VSS 2.39% at 44.0 mW.
+DRC, LVS (0 opens of 74,170 nets, 0 shorts), routing (0 violations), equiv,
+rtl, gatesim, bench, coverage, mutants and the goals pass. The frozen check
+found no change of ports, logic, placement, clock tree, pins, pin order or
+outline against the routed database of rel3, nor of the wires on M1 to M7.
+SLVT cells are 3,551 of 72,850 (4.87%), counted in the final netlist.
+
