@@ -2,16 +2,16 @@ name,figure,value
 tamarack_sac,bench_cycles,12231
 tamarack_sac,bench_hit_latency_cycles,5
 tamarack_sac,bench_hit_lookups_per_kcycle,1000
-tamarack_sac,cell_area_um2,11132.4
+tamarack_sac,cell_area_um2,11188.3
 tamarack_sac,core_area_um2,36888.7
 tamarack_sac,die_area_um2,38071.4
 tamarack_sac,excepted_endpoints,324
-tamarack_sac,exceptions,16
-tamarack_sac,hold_slack_ns,-0.003885
+tamarack_sac,exceptions,24
+tamarack_sac,hold_slack_ns,0.003468
 tamarack_sac,max_delays_ns,1.111
 tamarack_sac,period_ns,1.111
-tamarack_sac,power_mw,43.9326
-tamarack_sac,setup_slack_ns,0.008712
+tamarack_sac,power_mw,43.9778
+tamarack_sac,setup_slack_ns,0.01443
 tamarack_sac,synth_cells,66229
 tamarack_sac,timed_endpoints,61237
-tamarack_sac,wire_length_um,757694
+tamarack_sac,wire_length_um,756193
