@@ -310,9 +310,8 @@ and ``queue`` exercise them at the ports.
 Weaknesses found since
 ----------------------
 
-These come from the layout, sign-off and hand-off runs. The open sign-off
-items among them stand in ``signoff/pending`` with their figures, so the
-design is not signed off.
+These come from the layout, sign-off and hand-off runs. Each names the run
+that shows it, and whether it is fixed.
 
 .. list-table::
    :header-rows: 1
@@ -324,32 +323,42 @@ design is not signed off.
      - fix or reason for none
      - covered by
    * - W-1
-     - Hold misses by 3.9 ps at FF on 12 SRAM inputs of the key memory
-       (enable and write data).
+     - Hold missed by 3.9 ps at FF on 12 SRAM inputs of the key memory
+       (enable and write data) in full-base2, and by 1.6 ps on one of them
+       in rel3-full; setup missed by 10.2 ps at SS on 2 endpoints in
+       rel3-full.
      - serious
-     - Open. The ECO repairs them with five buffers on sign-off's
-       parasitics, but its route of the touched nets did not settle, and
-       routing the whole design again lost 187 ps of setup.
-     - sign-off ``slack`` (full-base2), record Timing ECO on the routed
-       database (eco2-base, full-base)
+     - Fixed. SRAM clock pins carry 32 ps of hold uncertainty during the
+       global-route repair, and the ECO swaps cells on the missing paths to
+       twins of another threshold flavour, which moves no cell and changes
+       no wire (60 swaps). Setup +14.4 ps at SS, hold +3.5 ps at FF.
+     - sign-off ``slack`` and ``frozen`` (rel4-full), record Timing ECO on
+       the routed database (eco-swap-rel3)
    * - W-2
-     - 48 pins are over the 320 ps slew limit at SS (worst 376 ps, long
-       wires), and ``scan_in[10]`` meets its first flop without a buffer.
+     - 48 pins were over the 320 ps slew limit at SS (worst 376 ps, long
+       wires), and ``scan_in[10]`` met its first flop without a buffer
+       (full-base2).
      - serious
-     - Open. The scan reorder buffers scan outputs only.
-     - sign-off ``electrical`` (full-base2)
+     - Fixed. Slew repair with a 30% margin, a second slew repair after
+       timing repair, and a port buffer on every scan input: 0 pins over,
+       worst 276 ps at SS.
+     - sign-off ``electrical`` (rel4-full)
    * - W-3
-     - Clock-pin slew is 65.5 ps on 4 of 14,032 pins at TT against 60 ps.
+     - Clock-pin slew was 65.5 ps on 4 of 14,032 pins at TT against 60 ps
+       (full-base2).
      - serious
-     - Open.
-     - sign-off ``clocks`` (full-base2)
+     - Fixed. Sinks over 30 um from their leaf's median get a leaf buffer
+       of their own: 36.5 ps at TT.
+     - sign-off ``clocks`` (rel4-full)
    * - W-4
-     - The block holds 71,661 cells after routing against the 50,000
-       instances planned.
+     - The block holds 72,850 placed cells (71,661 standard cells in base)
+       against the 50,000 instances that the requirements estimate.
      - minor
-     - None. The plan left out about 6,700 flops (design plan, section
-       Size), and the layout meets its utilization and timing targets.
-     - ``scripts/check_floorplan.py`` (full-base2)
+     - None. The estimate left out about 6,700 flops and the cells that the
+       flow inserts (design plan, section Size); the corrected planned size
+       of 72,000 is held within 5%, and the layout meets its utilization and
+       timing targets.
+     - ``make size`` (cons-size), sign-off ``size``
    * - W-5
      - Static IR drop meets 3% only with the specified SRAM power. With the
        kit's made-up clock-pin energies it read 6.30%.
@@ -360,20 +369,40 @@ design is not signed off.
    * - W-6
      - The timing model keeps one clock-to-output delay for each arc, the
        longest path. The nine valid and ready outputs, gated with the
-       synchronized reset after their flop, change up to 204.4 ps
-       (``axi_rready`` at FF) earlier than the model says, so the chip's
-       hold check against the model is optimistic. Every other output is
-       within 16.4 ps.
+       synchronized reset after their flop, change up to 193.6 ps
+       (``axi_rready`` at FF; 328.2 ps at SS) earlier than the model says,
+       so the chip's hold check against the model is optimistic. Flat
+       timing spreads every other output by at most 18.8 ps at FF.
      - serious
      - None in the Liberty writer. The integration notes (section Timing
-       models) give each output's shortfall and ask the chip to time hold
-       on them flat or with that margin.
-     - ``scripts/check_timing_model.py`` (views-base)
+       models) give each output's spread and ask the chip to time hold on
+       them flat or with that margin.
+     - ``scripts/check_timing_model.py`` (views-rel4)
    * - W-7
      - The timing model reads an output net as a lumped load, so on long
-       output nets its clock-to-output is early, by up to 10.3 ps on
-       ``scan_out[13]`` at FF.
+       output nets its clock-to-output is early, by up to 11.4 ps on
+       ``scan_out[1]`` at FF.
      - minor
      - None. The check holds clock to output to 5 ps at the named ports and
        to 15 ps at the others.
-     - ``scripts/check_timing_model.py`` (views-base)
+     - ``scripts/check_timing_model.py`` (views-rel4)
+   * - W-8
+     - The ECO's swap session loads the slow and the fast corner at once,
+       and reads hold at FF on paths from input ports up to 8.6 ps below
+       sign-off (``scan_in[5]`` to ``gen_row[80].leaving_q[3]/SI``: -5.1 ps
+       against +3.5 ps). It lists endpoints that sign-off passes and slows
+       input buffers that need it less.
+     - minor
+     - None yet. With the fast corner alone the session read +1.5 ps. A
+       swap session per corner would remove the difference.
+     - runs eco-swap-rel3, eco-probe-ff
+   * - W-9
+     - The cell-inserting ECO places its cells without moving placed cells
+       and holds every untouched net, but its route of the touched nets
+       ends with 21 to 54 violations.
+     - serious
+     - Open. It runs only with ``ECO_INSERT=1``; the release needed only
+       threshold swaps. A miss that swaps cannot fix (all cells of its path
+       at the fastest or the slowest flavour) has no working repair on the
+       routed database.
+     - record Timing ECO on the routed database (base-eco-7, base-eco-9)

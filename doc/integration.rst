@@ -68,7 +68,7 @@ pins along their whole length near the west and east edges (VDD at 2.18 and
 pins. Each net has 74 pin shapes.
 
 The block's static IR drop is held to 3% of the supply at SS, and sign-off
-measured 2.61% on VDD and 2.35% on VSS at 43.9 mW (run full-base2). That
+measured 2.62% on VDD and 2.39% on VSS at 44.0 mW (run rel4-full). That
 figure is an estimate, because it rests on the SRAM power that the
 specification assumes (section SRAM power below). The drop of the chip grid
 up to the block's pins comes on top of the block's own, so the chip must
@@ -82,26 +82,26 @@ Clocks
 each other. Both run at 100 MHz in scan shift. The table gives each clock's
 insertion delay from its pin to the block's registers, and the skew between
 the earliest and the latest register. The figures are those of sign-off run
-full-base2, midway between early and late arrival with the 5% derate, and
-count flops only (13,941 on ``clk_core``, 91 on ``clk_fabric``). The release
-build's figures will replace them.
+rel4-full of the release build, midway between early and late arrival with
+the 5% derate, and count flops only (13,941 on ``clk_core``, 91 on
+``clk_fabric``).
 
 ==============  ======  =========  =========  =========  ==========
 clock           corner  mean (ps)  min (ps)   max (ps)   skew (ps)
 ==============  ======  =========  =========  =========  ==========
-``clk_core``    SS      387.1      332.3      443.1      110.8
-``clk_core``    TT      280.8      239.4      327.4      88.1
-``clk_core``    FF      222.0      188.5      263.9      75.4
-``clk_fabric``  SS      146.4      142.4      150.0      7.7
-``clk_fabric``  TT      105.0      102.9      106.2      3.3
-``clk_fabric``  FF      82.1       80.5       83.3       2.8
+``clk_core``    SS      387.6      331.7      434.8      103.1
+``clk_core``    TT      281.1      238.8      317.6      78.8
+``clk_core``    FF      222.3      188.1      253.4      65.3
+``clk_fabric``  SS      145.8      141.7      150.2      8.5
+``clk_fabric``  TT      104.7      102.5      106.5      4.0
+``clk_fabric``  FF      82.0       80.0       83.3       3.3
 ==============  ======  =========  =========  =========  ==========
 
 Most of the ``clk_core`` skew is intended. The tree puts the 324 clock gates
 on a tree of their own and lets the gates lead their registers (design
-plan, section Clock tree). The registers at the ports stay within 49.0 ps
-of the mean at SS, 35.6 ps at TT and 28.3 ps at FF, against sign-off's bar
-of 55.6 ps (full-base2).
+plan, section Clock tree). The registers at the ports stay within 47.5 ps
+of the mean at SS, 34.3 ps at TT and 28.2 ps at FF, against sign-off's bar
+of 55.6 ps (rel4-full).
 
 Port budgets
 ------------
@@ -142,23 +142,26 @@ uncertainty. Every arc already includes the clock insertion delay. At SS,
 for example, the setup of ``lookup_data[0]`` is -179.4 ps, so its data may
 arrive up to 179.4 ps after the clock edge at ``clk_core``'s pin, because
 the registers see that edge some 400 ps later. ``context_data[287]`` changes
-454.1 ps after the edge at a 4 fF load (run views-base).
+454.1 ps after the edge at a 4 fF load (run views-base; the release views
+were checked against flat timing in the same way, run views-rel4).
 
 Three limits of the models need the chip's attention:
 
 * A clock-to-output arc holds one delay, the longest path. The nine valid
   and ready outputs are gated with the synchronized reset after their flop,
   and their own flop's path is much faster than the reset's, so the chip's
-  hold check sees them too late. At FF the shortfall is 204.4 ps on
-  ``axi_rready``, 196.2 on ``axi_awvalid``, 162.9 on ``axi_arvalid``,
-  149.5 on ``context_valid``, 147.6 on ``axi_wvalid``, 109.6 on
-  ``lookup_ready``, 86.6 on ``release_ready``, 70.8 on ``axi_bready`` and
-  36.8 on ``ahb_hreadyout``. Every other output is at most 16.4 ps earlier
-  than the model says (run views-base). Time hold on these outputs with the
-  block's netlist and SPEF, or give each its margin.
+  hold check sees them too late. In the release views the earliest change
+  of ``axi_rready`` comes 193.6 ps before the model's figure at FF, 244.3 ps
+  at TT and 328.2 ps at SS (run views-rel4). Flat timing at FF spreads the
+  clock-to-output of these outputs by 202.9 ps on ``axi_rready``, 189.6 on
+  ``axi_awvalid``, 171.1 on ``axi_arvalid``, 152.1 on ``axi_wvalid``, 150.8
+  on ``context_valid``, 122.0 on ``lookup_ready``, 89.4 on
+  ``release_ready``, 71.4 on ``axi_bready`` and 35.6 on ``ahb_hreadyout``,
+  and every other output by at most 18.8 ps. Time hold on these outputs
+  with the block's netlist and SPEF, or give each its margin.
 * An output net is read as a lumped load, so a long output net changes
-  later than the model says, by up to 10.3 ps on ``scan_out[13]`` at FF
-  and by at most 2.3 ps on the functional outputs that the check names.
+  later than the model says, by up to 11.4 ps on ``scan_out[1]`` at FF
+  (10.7 ps at SS, 11.1 ps at TT, run views-rel4).
 * The models describe functional mode only. ``test_mode`` and ``scan_en``
   are held at 0 there and have no arcs, and neither do the 267 AXI4 outputs
   that the interface fixes or the 35 AXI4 and AHB-Lite inputs that the
@@ -250,7 +253,7 @@ macro                   count  use               assumed power
 ``fakeregfile_64x64``   1      replay            1 mW
 ======================  =====  ================  ===============
 
-That is 25 mW of the block's 43.9 mW at SS on the workload (full-base2).
+That is 25.7 mW of the block's 44.0 mW at SS on the workload (rel4-full).
 The IR margin depends on the SRAMs' real power. With the kit's views, whose
 made-up clock-pin energies add about 45 mW, the drop read 6.30% (run
 full-passbr).
@@ -263,9 +266,8 @@ What was not checked
 * The SRAMs are black boxes. Their GDS cells are empty, so nothing inside
   them was checked by DRC or traced, and their timing is the kit's typical
   view at every corner, with twice the cells' derate.
-* The design is not signed off. Hold at FF, slew and clock-pin slew are
-  open, and ``signoff/pending`` lists each with its figure.
-* The views were built and checked on run base (views-base), with the SPEF
-  of sign-off run full-base2. The release build's views will replace them.
+* The views were built from the release build's final database and
+  checked (run views-rel4); figures above that name views-base come from the
+  earlier views of run base, on the same floorplan and pins.
 * Four copies were never timed together, and the chip grid's drop up to the
   block's pins was not analysed.

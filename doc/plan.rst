@@ -324,7 +324,9 @@ The planned size is 72,000 placed instances, within 5% (68,400 to 75,600).
 ``scripts/check_floorplan.py`` reads that sentence and holds the routed
 database to it. Sign-off's own size check counts the synthesized cells
 against its locked limit, and its placement figure (72,266 in run
-full-base2) includes the 605 tie cells.
+full-base2) includes the 605 tie cells. The release build holds 72,245
+standard cells by this count, +0.3% from the plan (own checks of rel4), and
+72,850 placed cells by sign-off's (rel4-full).
 
 RTL freeze
 ----------
@@ -501,8 +503,9 @@ Clock-pin slew is held to 60 ps at TT by sign-off's clock check. The flow
 moves every leaf buffer that stands more than 15 um from the centre of its
 registers onto that centre, and splits every sink more than 30 um from the
 median of its leaf onto a copy of the leaf buffer. The split came after run
-base, whose 4 pins at 65.5 ps stand open (record Clock tree and global route,
-section Far sinks).
+base, whose 4 pins were at 65.5 ps (record Clock tree and global route,
+section Far sinks); the release build's worst clock pin has 36.5 ps at TT
+and its worst port register is 47.5 ps from the mean at SS (rel4-full).
 
 Timing margins
 --------------
@@ -564,9 +567,19 @@ On the SRAM inputs, 24 ps of added uncertainty and the 10 ps margin make
 34 ps, which covers the 99th percentile. The tail is left to the ECO. A
 blanket hold margin of 20 ps put 8,808 endpoints under repair and stalled at
 +12.6 ps after 1,163 buffers (run grt-base20), so only the SRAM inputs get
-the larger margin. The SRAM hold uncertainty, the 30% slew margin and the
-fitted wire values came after run base, whose key memory inputs miss hold by
-3.9 ps at FF and whose 48 pins over the slew limit stand open (full-base2).
-They have been tried at global route only (run exp2, setup +13.8 ps and hold
-+3.4 ps in the estimate), and no routed design has been extracted with them
-yet.
+the larger margin. The SRAM hold uncertainty and the 30% slew margin came
+after run base, whose key memory inputs missed hold by 3.9 ps at FF and
+whose 48 pins were over the slew limit (full-base2). In the release build
+they left, before the ECO, setup -10.2 ps at SS on 2 endpoints and hold
+-1.6 ps at FF on 1, and no pin over the slew limit (rel3-full). The ECO's
+threshold swaps then closed both (rel4-full: setup +14.4 ps, hold +3.5 ps).
+The fitted wire values were tried in release build rel2 and dropped, since
+they read the delay of large nets optimistically (record Release builds).
+
+The timing ECO on the routed database first swaps cells on the missing paths
+to their twins of another threshold flavour (SL, L, R), which keep the
+outline and pins, so no cell moves and no wire changes; each swap stands only
+if the other check loses nothing under its 4 ps margin. Sign-off's frozen
+check holds the result to the routed database. Inserting cells, with a route
+of the touched nets, is the second step, kept for misses that no swap can
+fix (record Timing ECO on the routed database).

@@ -527,6 +527,50 @@ area without the 9,026.7 um2 of macros.
      - 
      - 
      - ``release.rst``
+   * - rel4
+     - a71eb63, flow of 0fbc8f4 (clean clone, empty ``build/``)
+     - ``make signoff`` in one piece, 165 min on 8 threads: stages 114, ECO 13 (60 threshold swaps), sign-off 30, own checks 9; status 0
+     - +14.4 (SS)
+     - 0
+     - +3.5 (FF)
+     - none at global route
+     - router 0 violations after eight iterations; routed database byte-identical to rel3's
+     - 72,245 standard cells (own check), 72,850 placed (sign-off)
+     - 11,188 (sign-off cell area)
+     - ``release.rst``
+   * - rel4-full
+     - a71eb63, database of rel4's ECO, configuration of 0fbc8f4
+     - the whole sign-off run with ``--record``, SIGNOFF PASS (28 pass; lock, antenna, rebuilt, levels, faults and record N/A), 30 min with 8 jobs
+     - +14.4 (SS), +174.7 (TT), +253.1 (FF)
+     - 0
+     - +13.6 (SS), +8.1 (TT), +3.5 (FF)
+     - 
+     - drc passes, lvs 0 opens and 0 shorts, router 0, frozen passes
+     - 72,850 (sign-off's count)
+     - 11,188 (sign-off cell area)
+     - ``release.rst``
+   * - release-rel4
+     - a71eb63, database of rel4's ECO, checkout of a1d3929
+     - ``signoff run --release``, SIGNOFF PASS (30 pass with lock and record; antenna, rebuilt, levels, faults N/A), 29 min with 8 jobs
+     - +14.4 (SS)
+     - 0
+     - +3.5 (FF)
+     - 
+     - as rel4-full
+     - 72,850
+     - 11,188
+     - ``release.rst``
+   * - views-rel4
+     - a71eb63, database of rel4's ECO
+     - ``make views`` in rel4's clone: every view written, every view check passes, 19 min on CPUs 8 to 14
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release.rst``
 
 The bench's workload run decided ``PIN_DEPTH`` (``pin_depth.rst``):
 

@@ -163,3 +163,69 @@ found no change of ports, logic, placement, clock tree, pins, pin order or
 outline against the routed database of rel3, nor of the wires on M1 to M7.
 SLVT cells are 3,551 of 72,850 (4.87%), counted in the final netlist.
 
+rel4: the release
+-----------------
+
+Commit 0fbc8f4 (a clean clone, empty ``build/``, CPUs 0 to 7 with 8
+threads; the command in the first paragraph with ``SIGNOFF_FLAGS=--record``)
+ran ``make signoff`` in one piece in 165 minutes, from 19:14:45 to 22:00:24
+UTC, and ended with status 0:
+
+============================  ========  ==============================================
+step                          minutes   result
+============================  ========  ==============================================
+stages to GDS                 114       synthesis 3.7, floorplan 1.7, placement 10.7,
+                                        clock tree 5.6, global route 26.1, detailed
+                                        route 60.3, finishing 5.6; route 0 violations
+                                        after eight iterations, as in rel3
+timing ECO                    13        sign-off's extraction, 60 threshold swaps (the
+                                        same as eco-swap-rel3), finishing and GDS
+whole sign-off run rel4-full  30        SIGNOFF PASS
+own checks and self-tests     9         all pass; each self-test fails on its bad input
+============================  ========  ==============================================
+
+Its routed database is byte for byte that of rel3 (``5_route.odb`` compared
+with ``cmp``), and its ECO made the same swaps. An earlier clone of af9bb79
+(rel4-stopped) was ended after 12 minutes, since its ``signoff/pending`` still
+held the slack row that the ECO had made stale.
+
+The sign-off run rel4-full (8 jobs) ended::
+
+    SIGNOFF PASS tamarack_sac: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Lock was N/A because the clone has no lock folder beside it (the release run
+release-rel4 below compared it in the working checkout), and record because the
+run wrote ``runs/signoff.csv`` with ``--record``. Its figures equal those of
+eco-rel3-full above: setup +14.4 ps at SS, +174.7 at TT, +253.1 at FF; hold
++13.6, +8.1 and +3.5 ps; shift setup +759.6, +871.6 and +934.2 ps, hold as
+func; 0 pins over the slew and capacitance limits; clock-pin slew 36.5 ps at
+TT; port-register skew 47.5 ps at SS; IR drop 2.62% (VDD) and 2.39% (VSS) at
+44.0 mW; 72,850 placed cells; die 38,071 um2. The own checks on its final
+database: scan flush of 16 chains and 14,016 flops, the four-state check, the
+GDS layer check, and the floorplan check (starting utilization 52.07%, SLVT
+3,551 of 72,245 standard cells or 4.9%, M6 and M7 straps 11.2% and 18.6%,
+72,245 standard cells, +0.3% from the planned 72,000).
+
+The worst setup and hold paths at SS and FF are in
+``runs/excerpts/rel4-full_worst_paths.txt``.
+
+release-rel4 and views-rel4
+---------------------------
+
+``runs/signoff.csv`` as rel4-full wrote it and rel4's layout picture were
+committed (a1d3929), and ``signoff run signoff/tamarack_sac.toml --release
+-D variant=base-eco --out build/signoff/release -j 8`` ran in the working
+checkout of a1d3929 with its ``build/`` link pointed at rel4's build folder
+for the run (CPUs 0 to 7, 29 minutes)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tamarack_sac: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Beside it, ``make views`` in the clone of rel4 (CPUs 8 to 14, 19 minutes,
+run views-rel4) kept the ECO's result as it was, extracted it again with
+sign-off and wrote and checked the views: the abstract check, the timing
+model check at SS, TT and FF (1,858 figures each, setup and hold within
+0.01 ps of flat timing), the GDS layer check, the derived technology check
+and the netlist comparison all pass. Release 1.0 is commit a1d3929.
+

@@ -9,67 +9,75 @@ one per cycle, protects keys with SEC-DED, and is configured over AHB-Lite.
 The block is taken flat to layout in ASAP7 on a metal stack cut to M1-M7, at
 900 MHz, with 13 SRAM macros.
 
-![Routed layout of the release build rel3](runs/routed_layout.png)
+![Routed layout of the release build rel4](runs/routed_layout.png)
 
-The design is **not signed off**, and release 1.0 has not been made. The
-release build rel3 (commit 4fa9596, a clean clone built to GDS in 107
-minutes on 8 threads) was judged whole by sign-off in run rel3-full:
-SIGNOFF FAIL, with 26 checks passing and two failing. Slack misses setup by
-10.2 ps at SS on 2 endpoints and hold by 1.6 ps at FF on 1 endpoint, which
-`signoff/pending` lists. The record check fails because `runs/signoff.csv`
-still holds the figures of full-base2 (16 exceptions against 24 now), and
-only a run with `--record` rewrites it. The ECO stage repairs both slack
-misses on sign-off's parasitics but cannot yet route its edits
-(record Timing ECO on the routed database).
+The design is **signed off**. The release build rel4 (commit 0fbc8f4) ran
+`make signoff` from a clean clone with an empty build folder, in one piece:
+every stage to GDS, the timing ECO, the whole sign-off run and the own
+checks, in 165 minutes on 8 threads. Its sign-off run rel4-full ended
+with **SIGNOFF PASS** at `tamarack_sac`, in modes func and shift, with 28
+checks passing (lock, antenna, rebuilt, levels and faults N/A, record N/A
+because that run wrote `runs/signoff.csv`). The clone has no lock folder
+beside it, so the lock was compared in the working checkout by the release
+run release-rel4, which also passed (section Release 1.0). The ECO of the release needed only threshold-flavour swaps, which move no
+cell and change no wire (record Timing ECO on the routed database).
 
 ## Targets
 
 Figures name their run (the table of runs, Runs). The layout runs are on the
 RTL of commit a71eb63, where the RTL is frozen (Tamarack-SAC design plan,
-RTL freeze). rel3-full judged the routed database of rel3 before its ECO.
-full-base2 judged run base, the first release build of the frozen RTL.
+RTL freeze). rel4-full judged the release build rel4 after its ECO;
+rel3-full judged the byte-identical routed database of the earlier build
+rel3 before any ECO.
 
-| target | requirement | rel3-full (commit 4fa9596) | full-base2 (commit 4a1c928) |
+| target | requirement | rel4-full (commit 0fbc8f4) | rel3-full, before the ECO (commit 4fa9596) |
 |---|---|---|---|
-| core clock, setup | 900 MHz at SS with OCV and 30 ps uncertainty | **-10.2 ps at SS** (2 of 30,111 endpoints, TNS -10.6 ps), +174.7 at TT, +253.1 at FF | +8.7 ps at SS, +180.3 at TT, +261.5 at FF |
-| hold | no violation at SS, TT and FF, 8 ps uncertainty | +13.6 ps at SS, +6.3 at TT, **-1.6 ps at FF** (1 endpoint, key way 1 write data) | +15.5, +6.4, **-3.9 ps** (12 endpoints) |
-| shift mode | setup and hold at 100 MHz | setup +759.6 ps at SS, +871.6 at TT, +934.2 at FF; hold as func | setup +758.8 ps at SS; hold as func |
-| fabric clock and port budgets | 400 MHz with 75 ps setup uncertainty; lookup, release and context 500 ps, AXI 445 ps, AHB-Lite 1,250 ps | met in the slack check | met |
-| port register skew | 55.6 ps from the mean arrival in mode func | 47.5 ps at SS, 34.3 at TT, 28.2 at FF (clk_core); 4.4 ps (clk_fabric) | 49.0, 35.6, 28.3 ps |
-| clock-pin slew | at most 60 ps at TT | 36.5 ps, no pin over | **65.5 ps** on 4 pins |
-| insertion delay (mean register arrival) | none set | clk_core 388 ps at SS, 281 at TT, 222 at FF; clk_fabric 146, 105, 82 ps | clk_core 387, 281, 222 ps |
-| slew and capacitance | 320 ps and the Liberty limits | 0 pins over (worst 276 ps at SS), every port buffered | **48 pins over**, `scan_in[10]` unbuffered |
+| core clock, setup | 900 MHz at SS with OCV and 30 ps uncertainty | +14.4 ps at SS, +174.7 at TT, +253.1 at FF, TNS 0 | **-10.2 ps at SS** (2 of 30,111 endpoints, TNS -10.6 ps), +174.7 at TT, +253.1 at FF |
+| hold | no violation at SS, TT and FF, 8 ps uncertainty | +13.6 ps at SS, +8.1 at TT, +3.5 at FF | +13.6 ps at SS, +6.3 at TT, **-1.6 ps at FF** (1 endpoint, key way 1 write data) |
+| shift mode | setup and hold at 100 MHz | setup +759.6 ps at SS, +871.6 at TT, +934.2 at FF; hold as func | setup +759.6 ps at SS, +871.6 at TT, +934.2 at FF; hold as func |
+| fabric clock and port budgets | 400 MHz with 75 ps setup uncertainty; lookup, release and context 500 ps, AXI 445 ps, AHB-Lite 1,250 ps | met in the slack check (worst output setup +106.8 ps at SS, `axi_rready`) | met |
+| port register skew | 55.6 ps from the mean arrival in mode func | 47.5 ps at SS, 34.3 at TT, 28.2 at FF (clk_core); 4.4, 2.2, 1.9 ps (clk_fabric) | same |
+| clock-pin slew | at most 60 ps at TT | 36.5 ps, no pin over | 36.5 ps |
+| insertion delay (mean register arrival) | none set | clk_core 388 ps at SS, 281 at TT, 222 at FF; clk_fabric 146, 105, 82 ps | same |
+| slew and capacitance | 320 ps and the Liberty limits | 0 pins over (worst 276 ps at SS), 0 over capacitance, every port buffered | same |
 | hit throughput and latency | 1000 lookups per 1,000 cycles with 16 misses outstanding; at most 6 cycles | 1000 and 5 (bench, goals) | 1000 and 5 |
 | outline | 2:1 rectangle, die 37,300 to 38,075 um2 | die 275.94 x 137.97 um (38,071 um2), core 271.62 x 135.81 um (goals) | same |
-| starting utilization | 52% | 52.07% (same floorplan) | 52.07% (`scripts/check_floorplan.py`) |
-| SLVT share | at most 32% of cells | not measured on rel3 | 4.9% (3,525 of 71,661 cells) |
+| starting utilization | 52% | 52.07% (same floorplan; `scripts/check_floorplan.py`) | 52.07% |
+| SLVT share | at most 32% of cells | 4.9% (3,551 of 72,245 standard cells, `scripts/check_floorplan.py` in rel4's own checks) | not measured |
 | M7 and M6 strap tracks | at most 20% and 12% in the core | 18.6% and 11.2% (same grid) | 18.6% and 11.2% |
-| static IR drop | at most 3% per rail | VDD 2.62%, VSS 2.39% at 44.0 mW, an estimate with the specified SRAM power | VDD 2.61%, VSS 2.35% at 43.9 mW |
-| placed instances | about 50,000 (corrected plan 72,000 within 5%) | 72,850 placed by sign-off's count, ties included | 71,661 standard cells, -0.5% from the corrected plan (`make size`) |
-| DRC and LVS | clean | drc passes (63,279 markers in rules that stock blocks break too are not judged); lvs: 0 opens of 74,170 nets, 0 shorts (no ASAP7 LVS deck); router: 0 violations | same, 63,351 markers |
-| M8, M9 and their vias in the GDS | none | sign-off's GDS checks pass; `scripts/check_gds_layers.py` not run on rel3 | none |
-| testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 in control logic | 16 of 16; coverage and mutants pass (rel3-full) | 16 of 16; 100% and 100%; 30 of 30 and 19 of 20 |
+| static IR drop | at most 3% per rail | VDD 2.62%, VSS 2.39% at 44.0 mW, an estimate with the specified SRAM power | same |
+| placed instances | about 50,000 (corrected plan 72,000 within 5%) | 72,850 placed by sign-off's count, ties and taps included; sign-off's size check passes (61,359 logic cells, buffers and ties aside) | 72,850 |
+| DRC and LVS | clean | drc passes (63,279 markers in rules that stock blocks break too are not judged); lvs: 0 opens of 74,170 nets, 0 shorts (no ASAP7 LVS deck); router: 0 violations | same |
+| ECO | fixes the last misses on the routed database | 60 threshold-flavour swaps; frozen: no cell moved, no wire changed on M1 to M7 | no ECO |
+| M8, M9 and their vias in the GDS | none | sign-off's GDS checks pass; `scripts/check_gds_layers.py` passes (own checks of rel4) | none |
+| testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 in control logic | 16 of 16; 100% lines and branches; 30 of 30 and 19 of 20 | same |
 | RTL and netlist equivalence | proved | rtl and equiv pass | pass |
-| sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: slack (listed) and record (stale `runs/signoff.csv`) | SIGNOFF OPEN |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** | SIGNOFF FAIL: slack and record |
 
-Bold figures miss their target. The placed-instance count is above the
-requirements' estimate, because the estimate left out about 6,700 flops and
-the cells that the flow inserts. The corrected planned size is derived in
-the plan (section Size) and held by `make size`. The locked limit is
-unchanged, and `signoff/pending` lists the row.
+Bold figures miss their target, or mark the verdict. The placed-instance
+count is above the requirements' estimate, because the estimate left out
+about 6,700 flops and the cells that the flow inserts. The corrected planned
+size is derived in the plan (section Size) and held by `make size`;
+`signoff/pending` keeps the row open against the requirements' estimate.
 
 ## Release 1.0
 
-Release 1.0 is not made. It needs a clean `make signoff` with SIGNOFF PASS
-and then `signoff run signoff/tamarack_sac.toml --release` on the same
-commit, and neither has passed. The attempts are in the record Release
-builds. rel1 (commit fe24e8a) stopped in the floorplan stage on the SDC that
-the scan swap left. rel2 (commit cb3a633) built to GDS and missed setup by
-62 ps with the fitted layer RC. rel3 (commit 4fa9596) built to GDS in 107
-minutes, and its `make signoff` was still in the ECO stage when this was
-written, so the run time of `make signoff` in one piece is not known. The
-whole sign-off run of its routed database (rel3-full, 7 jobs on CPUs 8 to
-14) took 36 minutes.
+Release 1.0 is commit a1d3929. It differs from commit 0fbc8f4, whose clean
+clone ran the release build, only in records: `runs/signoff.csv`, which that
+build's sign-off run wrote with `--record`, and the layout picture.
+
+| step | run | result |
+|---|---|---|
+| `make signoff` from a clean clone of 0fbc8f4, empty `build/`, CPUs 0 to 7 with 8 threads | rel4 (its sign-off run rel4-full) | 165 minutes in one piece: stages to GDS 114, ECO 13, whole sign-off run 30, own checks 9; **SIGNOFF PASS** (28 passed, lock and record N/A in the clone), every own check and self-test passes |
+| `signoff run signoff/tamarack_sac.toml --release -D variant=base-eco` in the working checkout of a1d3929, on rel4's database | release-rel4 (8 jobs, 29 minutes) | **SIGNOFF PASS**: 30 passed (lock and record among them), antenna, rebuilt, levels and faults N/A |
+| `make views` in the clone of rel4 | views-rel4 (CPUs 8 to 14, 19 minutes) | every view written and every view check passes (section Hand-off views) |
+
+Closed: timing at every corner in both modes, slew and capacitance,
+clock-pin slew, port-register skew, IR drop, DRC, the metal trace, the
+equivalence proofs, the bench, coverage and mutants, the outline goal, and
+the hand-off views. Open: the items below, none of which sign-off judges as
+failing (the placed-instance row in `signoff/pending` names the requirements'
+estimate, which no sign-off check measures).
 
 ## Using it
 
@@ -128,27 +136,30 @@ so timing across levels of a hierarchy does not apply.
 
 `make views` writes the views of the ECO's result into `build/views` and
 then runs their checks. `VIEWS_VARIANT` builds them from another results
-folder. The figures below are from run views-base, the views of the routed
-design of run base with the SPEF of sign-off run full-base2.
+folder. The views of release 1.0 were built by `make views` in the clone of
+the release build rel4, from its ECO's final database (run views-rel4,
+CPUs 8 to 14, 19 minutes).
 
 | view | file | checked against |
 |---|---|---|
-| layout | `tamarack_sac.gds` | `scripts/check_gds_layers.py`: shapes on M1 to M7 and none on M8, M9, V7, V8 or V9. Sign-off's DRC and metal trace read the GDS streamed from the same database (full-base2) |
+| layout | `tamarack_sac.gds` | `scripts/check_gds_layers.py`: shapes on M1 to M7 and none on M8, M9, V7, V8 or V9. Sign-off's DRC and metal trace read the GDS streamed from the same database (rel4-full) |
 | abstract | `tamarack_sac.lef` | `scripts/check_abstract.py`: class BLOCK, a 2:1 outline, one M5 pin at the edge for every port of the netlist, the south pins in the crypto cluster's order, VDD and VSS on M7 at all four edges, obstructions on M1 to M7 only |
 | timing models | `tamarack_sac_SS.lib`, `_TT.lib`, `_FF.lib` | `scripts/check_timing_model.py`: flat timing of the routed design on the same SPEF at each corner. Setup and hold of every input and the clock insertion delay within 2 ps, clock-to-output within 5 ps at 12 named outputs and 15 ps at the others, and arcs on exactly the ports that flat timing reaches |
-| netlist | `tamarack_sac.v` | equal to the final netlist that sign-off's equivalence proof and gate-level runs read (full-base2) |
+| netlist | `tamarack_sac.v` | equal (`cmp`) to the final netlist that sign-off's equivalence proof and gate-level runs read (rel4-full) |
 | netlist with fill, tap and decap cells and supplies | `tamarack_sac_physical.v` | written from the same database, not checked further |
 | parasitics | `tamarack_sac_SS.spef`, `_TT.spef`, `_FF.spef` | sign-off's own extraction. The timing model check confirms from the run's report that it extracted this very database and that its parasitics check passed |
-| constraints | `tamarack_sac_func.sdc`, `tamarack_sac_shift.sdc` | the committed SDC of each mode, written out resolved at SS, so that they need neither our Tcl nor the sign-off helper. Sign-off's `sdc`, `constrained` and `exceptions` checks judge the committed files and passed in full-base2. The written copies are not compared with them |
+| constraints | `tamarack_sac_func.sdc`, `tamarack_sac_shift.sdc` | the committed SDC of each mode, written out resolved at SS, so that they need neither our Tcl nor the sign-off helper. Sign-off's `sdc`, `constrained` and `exceptions` checks judge the committed files and passed in rel4-full. The written copies are not compared with them |
 | scan chains | `tamarack_sac_scan_chains.txt` | `scripts/scan_flush.py` on the final netlist |
 
-On base every check passes (run views-base). The models agree with flat
-timing within 0.01 ps on setup and hold, and within 2.3 ps on
-clock-to-output at the named outputs (`axi_arvalid` at FF). Two limits remain, and the
-integration notes give their figures (section Timing models). A
-clock-to-output arc keeps only the longest path, so the nine valid and
-ready outputs can change up to 204 ps earlier than the model says, and long
-output nets read up to 10.3 ps early. `make views-selftest` runs each check
+On the release every check passes (run views-rel4): the abstract (outline
+275.94 x 137.97 um, 1,088 pins on the south edge and 124 on the north, VDD
+and VSS with 74 M7 shapes each at all four edges), the three models against
+flat timing (1,858 figures each; setup and hold within 0.01 ps), the GDS
+layers and the netlist. Two limits remain, and the integration notes give
+their figures (section Timing models). A clock-to-output arc keeps only the
+longest path, so the nine valid and ready outputs can change earlier than
+the model says, by up to 193.6 ps at FF and 328.2 ps at SS (`axi_rready`),
+and long output nets read up to 11.4 ps early (`scan_out[1]` at FF). `make views-selftest` runs each check
 on bad copies of its input (a pin moved out of the cluster's order, a VSS
 edge pin removed, an obstruction on M8, a setup moved by 20 ps, the FF model
 against the SS timing), on the kit's own platform and on missing files, and
@@ -158,29 +169,34 @@ needs only the kit, so CI could run it.
 
 ## Open items
 
-- Sign-off is not passed. rel3-full misses setup by 10.2 ps at SS (2
-  endpoints) and hold by 1.6 ps at FF (1 endpoint), and its record check
-  fails on the stale `runs/signoff.csv`. For setup the ECO's repair needed
-  only two swaps of threshold flavour, which keep every footprint and need
-  no new routing. Hold needed three buffers. Such a metal-free ECO stage was
-  not tried.
-- The ECO stage cannot yet route its edits clean. On base it repairs the
-  FF hold misses with 97 BUFx2 on filler sites without moving a placed cell
-  and holds every untouched net, but its route stops at 21 violations
-  (base-eco-7), so `make eco` hands the routed database on unchanged with
-  `eco_failed.txt` (record Timing ECO on the routed database).
+- The cell-inserting step of the ECO cannot yet route its edits clean. On
+  base it repairs the FF hold misses with 97 BUFx2 on filler sites without
+  moving a placed cell and holds every untouched net, but its route stops
+  at 21 violations (base-eco-7). It runs only with `ECO_INSERT=1`; the
+  release needed only threshold swaps. A miss that no swap can fix has no
+  working repair on the routed database (record Timing ECO on the routed
+  database).
+- The swap step of the ECO loads both corners in one session and reads hold
+  on paths from input ports up to 8.6 ps below sign-off, so it lists three
+  scan-input endpoints that sign-off passes and slows some input buffers
+  that need it less (runs eco-swap-rel3, eco-probe-ff).
+- The placed-instance count (72,850; 72,245 standard cells) stays open in
+  `signoff/pending` against the requirements' estimate of about 50,000; the
+  plan's corrected size of 72,000 is met within 0.3%.
 - The layer RC fitted to sign-off's extraction matches each layer's totals
   but reads the delay of large nets optimistically, so the flow keeps the
   platform's values (records Wire parasitics of the estimates against sign-off's extraction, and Release builds).
 - The timing models keep only the longest clock-to-output path, so the nine
-  valid and ready outputs can change up to 204 ps earlier than the models
-  say (integration notes, Timing models).
+  valid and ready outputs can change up to about 200 ps earlier than the
+  models say (integration notes, Timing models).
 - Static IR drop meets 3% only with the specified SRAM power. The SRAMs'
   real power decides the margin (Tamarack-SAC design plan, Power grid).
-- The run time of `make signoff` in one piece from a clean checkout has not
-  been measured to its end. rel3's stages took 107 minutes on 8 threads, and
-  a whole sign-off run 22 to 36 minutes (full-base2 on 8 cores, rel3-full
-  on 7).
+- The hold margin at FF is 3.5 ps (`scan_in[5]` to a scan input). The
+  sign-off command's notes on closing report flat timing of a top reading
+  hold inside a block 4 to 6 ps worse than the block alone; four copies of
+  this block were never timed together.
+- CI (`.ci/run`) took 25 minutes on 6 threads beside a release build
+  (commit 90b7d9f), above the 20 minutes aimed at.
 
 ## Layout of the repository
 
