@@ -560,6 +560,17 @@ area without the 9,026.7 um2 of macros.
      - 72,850
      - 11,188
      - ``release.rst``
+   * - clkslew-rel4
+     - a71eb63, database and SPEF of rel4-full
+     - clock-pin slew per corner, functional SDC, one corner a session: 43.3 ps (SS), 36.5 (TT), 34.4 (FF), 0 of 14,357 pins over 60 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release.rst``
    * - views-rel4
      - a71eb63, database of rel4's ECO
      - ``make views`` in rel4's clone: every view written, every view check passes, 19 min on CPUs 8 to 14

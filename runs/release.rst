@@ -207,7 +207,11 @@ GDS layer check, and the floorplan check (starting utilization 52.07%, SLVT
 72,245 standard cells, +0.3% from the planned 72,000).
 
 The worst setup and hold paths at SS and FF are in
-``runs/excerpts/rel4-full_worst_paths.txt``.
+``runs/excerpts/rel4-full_worst_paths.txt``. The clock-pin slew at each
+corner, read on rel4-full's database, SPEF and functional SDC with one corner
+loaded at a time (run clkslew-rel4, ``scripts/clock_pin_slew.sh``): 43.3 ps at SS, 36.5 at TT and 34.4 at
+FF, all at ``u_fill_engine.wseq_q[53]/CLK``, with none of 14,357 clock pins
+over 60 ps.
 
 release-rel4 and views-rel4
 ---------------------------

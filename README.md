@@ -37,7 +37,7 @@ rel3 before any ECO.
 | shift mode | setup and hold at 100 MHz | setup +759.6 ps at SS, +871.6 at TT, +934.2 at FF; hold as func | setup +759.6 ps at SS, +871.6 at TT, +934.2 at FF; hold as func |
 | fabric clock and port budgets | 400 MHz with 75 ps setup uncertainty; lookup, release and context 500 ps, AXI 445 ps, AHB-Lite 1,250 ps | met in the slack check (worst output setup +106.8 ps at SS, `axi_rready`) | met |
 | port register skew | 55.6 ps from the mean arrival in mode func | 47.5 ps at SS, 34.3 at TT, 28.2 at FF (clk_core); 4.4, 2.2, 1.9 ps (clk_fabric) | same |
-| clock-pin slew | at most 60 ps at TT | 36.5 ps, no pin over | 36.5 ps |
+| clock-pin slew | at most 60 ps at TT | 36.5 ps at TT, no pin over (43.3 ps at SS and 34.4 at FF, run clkslew-rel4) | 36.5 ps |
 | insertion delay (mean register arrival) | none set | clk_core 388 ps at SS, 281 at TT, 222 at FF; clk_fabric 146, 105, 82 ps | same |
 | slew and capacitance | 320 ps and the Liberty limits | 0 pins over (worst 276 ps at SS), 0 over capacitance, every port buffered | same |
 | hit throughput and latency | 1000 lookups per 1,000 cycles with 16 misses outstanding; at most 6 cycles | 1000 and 5 (bench, goals) | 1000 and 5 |
