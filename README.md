@@ -195,8 +195,10 @@ needs only the kit, so CI could run it.
   sign-off command's notes on closing report flat timing of a top reading
   hold inside a block 4 to 6 ps worse than the block alone; four copies of
   this block were never timed together.
-- CI (`.ci/run`) took 25 minutes on 6 threads beside a release build
-  (commit 90b7d9f), above the 20 minutes aimed at.
+- CI (`.ci/run`) took 23.3 minutes on 8 threads from a clean clone of
+  d164fd7 with an empty HOME, and 25 minutes on 6 threads beside a release
+  build (90b7d9f), above the 20 minutes aimed at. Most of it is the
+  sign-off command's function checks and the flow through global placement.
 
 ## Layout of the repository
 
