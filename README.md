@@ -197,8 +197,10 @@ needs only the kit, so CI could run it.
   this block were never timed together.
 - CI (`.ci/run`) took 23.3 minutes on 8 threads from a clean clone of
   d164fd7 with an empty HOME, and 25 minutes on 6 threads beside a release
-  build (90b7d9f), above the 20 minutes aimed at. Most of it is the
-  sign-off command's function checks and the flow through global placement.
+  build (90b7d9f), above the 20 minutes aimed at. The sign-off command's
+  function checks take 7.2 minutes of it; the rest is the four-state run,
+  the flow through global placement with its checks, the early sign-off run
+  and the self-tests.
 
 ## Layout of the repository
 
