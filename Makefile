@@ -7,7 +7,8 @@ SIGNOFF_CORES ?= 4
 # Extra options of the whole sign-off run, such as --record
 SIGNOFF_FLAGS ?=
 
-.PHONY: help lint macro-liberty bench mutants coverage function early check check-floorplan-selftest signoff
+.PHONY: help lint macro-liberty bench mutants coverage function early check check-selftest check-floorplan-selftest \
+	signoff
 
 help:
 	@echo "make lint | bench | mutants | coverage | model | synth | floorplan | place | cts | grt | route | eco | final | views | check | signoff"
@@ -53,9 +54,106 @@ check-floorplan-selftest:
 	grep -q "FAIL" build/selftest/check_floorplan.log
 	@echo "check_floorplan.py failed on the corrupted chain list, as it must"
 
-# Continuous integration: design, bench, coverage and mutants, the four-state run, then the flow through global
-# placement with its checks, and the self-tests of the quick own checks
-check: function xcheck flow-ci early check-floorplan-selftest selftest-xcheck selftest-gds selftest-derived-tech
+# Continuous integration: design, bench, coverage and mutants, the four-state run, the flow through global
+# placement with its checks, the early sign-off run, and the self-tests of the quick own checks. The parts
+# run side by side on the CPUs of FLOW_CPUS, with FLOW_THREADS threads (two or more) in use together:
+#   synthesis to IO placement (1 thread)           | function checks (the other threads)
+#   global placement (all threads), once both parts have ended
+#   flow-ci checks, floorplan self-test and quick  | early sign-off run (the other threads), whose six
+#   own checks (a quarter of the threads)          | timing sessions run at once
+# Each part writes its own log in build/check, and no part starts once one has failed. The GDS self-test
+# among the quick checks reads the flow's platform copy, so the quick checks run after the flow has made it.
+CHECK_WORK = build/check
+CHECK_PARTS = synth-to-io function place flow-ci early check-floorplan-selftest quick-checks
+CHECK_QUICK_GOALS = xcheck selftest-xcheck selftest-gds selftest-derived-tech
+
+# CPU numbers of FLOW_CPUS, such as 7-14 or 0,2-5, and their split
+comma := ,
+space := $(subst x,,x x)
+cpu_list = $(subst $(space),$(comma),$(strip $(1)))
+at_least_one = $(shell value=$$(( $(1) )); echo $$(( value > 0 ? value : 1 )))
+CHECK_CPUS = $(shell for range in $(subst $(comma),$(space),$(FLOW_CPUS)); do set -- $$(echo $$range | tr - ' '); seq $$1 $${2:-$$1}; done)
+CHECK_CPUS_FRONT = $(firstword $(CHECK_CPUS))
+CHECK_CPUS_FUNCTION = $(or $(wordlist 2,$(words $(CHECK_CPUS)),$(CHECK_CPUS)),$(CHECK_CPUS))
+CHECK_CPUS_FLOW_CI = $(wordlist 1,$(call at_least_one,$(words $(CHECK_CPUS)) / 4),$(CHECK_CPUS))
+CHECK_CPUS_EARLY = $(or $(filter-out $(CHECK_CPUS_FLOW_CI),$(CHECK_CPUS)),$(CHECK_CPUS))
+CHECK_THREADS_FUNCTION = $(call at_least_one,$(FLOW_THREADS) - 1)
+CHECK_THREADS_FLOW_CI = $(call at_least_one,$(FLOW_THREADS) / 4)
+CHECK_THREADS_EARLY = $(call at_least_one,$(FLOW_THREADS) - $(CHECK_THREADS_FLOW_CI))
+
+# One part: $(1) its name, $(2) its CPUs, $(3) the goals and settings of its make. The part's make gets
+# -j1, so that the flow's make does not take jobs from the make that runs the parts.
+define check_part
+@cpus=$(call cpu_list,$(2)); start=$$(date +%s); offset=$$(cat $(CHECK_WORK)/start); \
+command="taskset -c $$cpus $(MAKE) --no-print-directory -j1 $(strip $(3))"; \
+echo "$$command" > $(CHECK_WORK)/$(1).log; \
+$$command >> $(CHECK_WORK)/$(1).log 2>&1; status=$$?; end=$$(date +%s); \
+echo "$$status $$((start - offset)) $$((end - offset))" > $(CHECK_WORK)/$(1).status; \
+if [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
+printf "%s  %-26s %4d s, from %4d to %4d s, CPUs %s\n" $$verdict $(1) $$((end - start)) \
+	$$((start - offset)) $$((end - offset)) $$cpus; \
+exit $$status
+endef
+
+.PHONY: flow-ci-front flow-ci-place $(addprefix check-part-,$(CHECK_PARTS))
+
+# Synthesis, floorplan and IO placement run on one thread, so global placement is a part of its own.
+flow-ci-front: flow-platform
+	$(FLOW_MAKE) $(FLOW_RESULTS)/3_2_place_iop.odb
+
+flow-ci-place: flow-platform
+	$(FLOW_MAKE) $(FLOW_RESULTS)/$(FLOW_CI_DATABASE)
+
+check-part-synth-to-io:
+	$(call check_part,synth-to-io,$(CHECK_CPUS_FRONT),flow-ci-front FLOW_CPUS=$(CHECK_CPUS_FRONT) FLOW_THREADS=1)
+
+check-part-function:
+	$(call check_part,function,$(CHECK_CPUS_FUNCTION),function SIGNOFF_CORES=$(CHECK_THREADS_FUNCTION))
+
+check-part-place: check-part-synth-to-io check-part-function
+	$(call check_part,place,$(CHECK_CPUS),flow-ci-place)
+
+check-part-flow-ci: check-part-place
+	$(call check_part,flow-ci,$(CHECK_CPUS_FLOW_CI),flow-ci FLOW_CPUS=$(call cpu_list,$(CHECK_CPUS_FLOW_CI)) \
+		FLOW_THREADS=$(CHECK_THREADS_FLOW_CI))
+
+check-part-check-floorplan-selftest: check-part-flow-ci
+	$(call check_part,check-floorplan-selftest,$(CHECK_CPUS_FLOW_CI),check-floorplan-selftest)
+
+check-part-quick-checks: check-part-check-floorplan-selftest
+	$(call check_part,quick-checks,$(CHECK_CPUS_FLOW_CI),$(CHECK_QUICK_GOALS) OWN_CHECKS_CPU=$(CHECK_CPUS_FRONT))
+
+check-part-early: check-part-place
+	$(call check_part,early,$(CHECK_CPUS_EARLY),early SIGNOFF_CORES=$(CHECK_THREADS_EARLY))
+
+# A part that never started after a failure counts as skipped.
+check:
+	@rm -rf $(CHECK_WORK) && mkdir -p $(CHECK_WORK) && date +%s > $(CHECK_WORK)/start
+	@echo "make check: $(words $(CHECK_PARTS)) parts on CPUs $(FLOW_CPUS) with $(FLOW_THREADS) threads, logs in $(CHECK_WORK)"
+	@$(MAKE) --no-print-directory -j $(words $(CHECK_PARTS)) $(addprefix check-part-,$(CHECK_PARTS)); \
+	status=$$?; passed=0; failed=0; skipped=0; \
+	for part in $(CHECK_PARTS); do \
+		if [ ! -f $(CHECK_WORK)/$$part.status ]; then \
+			skipped=$$((skipped + 1)); echo "SKIP  $$part, not started after a failure"; \
+		elif [ "$$(cut -d ' ' -f 1 $(CHECK_WORK)/$$part.status)" = 0 ]; then \
+			passed=$$((passed + 1)); \
+		else \
+			failed=$$((failed + 1)); echo "FAIL  $$part, the end of $(CHECK_WORK)/$$part.log:"; \
+			tail -n 40 $(CHECK_WORK)/$$part.log | sed 's/^/    /'; \
+		fi; \
+	done; \
+	echo "make check took $$(( $$(date +%s) - $$(cat $(CHECK_WORK)/start) )) s"; \
+	echo "check: $$passed passed, $$failed failed, $$skipped skipped"; \
+	[ $$status -eq 0 ] && [ $$failed -eq 0 ] && [ $$skipped -eq 0 ]
+
+# make check must fail when one of its parts fails, here the function checks on a missing configuration
+check-selftest:
+	mkdir -p build/selftest
+	! $(MAKE) --no-print-directory check CHECK_WORK=build/selftest/check SIGNOFF_CONFIG=build/selftest/missing.toml \
+		> build/selftest/check.log 2>&1
+	grep -q "^FAIL  function " build/selftest/check.log
+	grep -q "^check: [0-9]* passed, 1 failed, [0-9]* skipped" build/selftest/check.log
+	@echo "make check failed with one failing part, as it must"
 
 # Full sign-off from a clean checkout: every stage to GDS, the timing ECO, the whole sign-off run
 # on the ECO's result, then the project's own checks of what the sign-off command does not measure
