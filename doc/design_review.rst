@@ -307,6 +307,104 @@ forced them (decisions D9 to D16). They are rules of the design
 plan as well, and the ``model`` run's sections ``wait``, ``pins``, ``tree``
 and ``queue`` exercise them at the ports.
 
+Review of the output reset change
+---------------------------------
+
+Release 1.1 changes the reset structure behind the nine gated outputs
+(integration notes, section Resets). The change was reviewed once more
+before the patch was written, against the requirements, the plan and the
+proposed change, working each reset alone and both together in mid-transfer,
+test mode and shift, recovery and removal of the new flops, and the crossing
+check. The proposal then was a copy of each domain's last synchronizer stage
+beside every output, fed from the domain's first stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - RC-1
+     - ``ahb_hreadyout`` is 1 in its flop during a fabric reset, so only the
+       gate holds it low. A copy of the synchronizer that releases one fabric
+       edge before the synchronizer itself raises the output while the slave
+       is still in reset, and a transfer held through the reset is answered
+       OKAY and dropped.
+     - serious
+     - ``ahb_hreadyout`` keeps the fabric synchronizer. That synchronizer
+       sits beside the output flop, so the ECO merges its test-mode mux and
+       the output's AND gate into one OA211 gate, and the RTL of this output
+       is unchanged.
+     - ``reset_min`` (fabric resets alone, with ``test_mode`` high and with
+       the core, each with a transfer held through the release, and the
+       release window of ``ahb_hreadyout``), ``scripts/check_timing_model.py``
+       (views-int)
+   * - RC-2
+     - Copies fed from a synchronizer's first stage make that stage feed
+       several flops, which the crossing check forbids, and leave the time
+       for the metastable node to resolve to a long wire.
+     - serious
+     - Each core output gets a complete two-flop synchronizer of its own
+       (``sac_reset_sync``, kept apart in synthesis), placed beside the
+       output flop.
+     - sign-off ``crossings`` (int-full)
+   * - RC-3
+     - Two synchronizers of one reset can release one edge apart. For the
+       eight core outputs the flop behind the gate is 0 in the first cycle
+       after its own release (``axi_rready`` and ``axi_bready`` rise at the
+       earliest one edge later), so an output's own synchronizer releasing
+       one edge early or late never changes the output.
+     - minor
+     - None needed.
+     - ``make reset-offset`` (both offsets against the plain run, every
+       output in every cycle, run reset-offset-tb11), ``core_reset``
+   * - RC-4
+     - The change adds flops, clock sinks and long nets to the routed
+       database, whose cell-inserting ECO did not route clean (W-9).
+     - serious
+     - The integration ECO places each cell on free sites without moving a
+       placed cell, reroutes only nets whose pins changed or that cross a
+       new cell, and holds every other wire as drawn.
+     - sign-off ``routing``, ``frozen``, ``drc``, ``antenna`` (int-full)
+   * - RC-5
+     - The new flops' clear comes from the reset port across the die.
+       Recovery is bound by the existing maximum delay from the reset ports;
+       removal is not checked, as for the other synchronizers, because the
+       first stage's data is a constant 1 and the second stage's is 0 at
+       release.
+     - minor
+     - None.
+     - sign-off ``slack`` (maximum delay from ``rst_core_n``)
+   * - RC-6
+     - Synthesis merges flops of equal data, clock and clear, so the nine
+       synchronizers of one reset would collapse into one and the gates
+       would be back on the reset tree.
+     - minor
+     - ``sac_reset_sync`` carries a keep attribute. The resynthesized patched
+       RTL has 24 synchronizer flops (8 before).
+     - ``make integration-synth``, sign-off ``equiv`` and ``rtl`` (int-full)
+   * - RC-7
+     - Equivalence checks start from matching states and treat the new
+       synchronizers as clones of the old one, so they cannot show the
+       release order, nor can a zero-delay bench run.
+     - minor
+     - A white-box run forces the offsets.
+     - ``make reset-offset`` (reset-offset-tb11)
+   * - RC-8
+     - In test mode the RTL selects the reset port after the second stage.
+       The ECO realizes the same output function without a mux: the second
+       stage is set asynchronously while ``test_mode`` and the port are
+       high, and cleared by the port.
+     - minor
+     - Equivalence compares functional mode only, so test mode rests on the
+       bench.
+     - ``model`` (core reset with ``test_mode`` high) on the ECO's netlist
+       (sign-off ``gatesim``, int-full), ``reset_min`` (fabric reset with
+       ``test_mode`` high)
+
 Weaknesses found since
 ----------------------
 
@@ -393,9 +491,14 @@ that shows it, and whether it is fixed.
        against +3.5 ps). It lists endpoints that sign-off passes and slows
        input buffers that need it less.
      - minor
-     - None yet. With the fast corner alone the session read +1.5 ps. A
-       swap session per corner would remove the difference.
-     - runs eco-swap-rel3, eco-probe-ff
+     - Fixed in release 1.1. The integration ECO's timing sessions load one
+       corner and one mode each, with the libraries that sign-off reads and
+       a run-time copy of the register libraries in which clock gates with
+       a held enable pass the clock, as sign-off times them. They read
+       +3.47 ps on that path at FF in both modes, sign-off +3.468 ps. The
+       swap step of release 1.0 is kept as it was, so that release still
+       builds unchanged.
+     - runs eco-swap-rel3, eco-probe-ff, int-swap-ff
    * - W-9
      - The cell-inserting ECO places its cells without moving placed cells
        and holds every untouched net, but its route of the touched nets

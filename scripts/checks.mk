@@ -11,7 +11,7 @@ SCAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
 PLAN_DOCUMENT ?= doc/plan.rst
 
 .PHONY: scan-flush xcheck gds-layers size own-checks own-checks-selftest selftest-scan-flush selftest-xcheck selftest-gds \
-	selftest-size
+	selftest-size reset-offset-build reset-offset reset-offset-run selftest-reset-offset
 
 scan-flush:
 	$(OWN_RUN) scripts/scan_flush.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) \
@@ -79,3 +79,39 @@ selftest-size:
 	! $(OWN_RUN) scripts/check_floorplan.py --results $(FLOW_RESULTS) --placed $(FINAL_DATABASE) \
 		--plan $(SELFTEST_WORK)/plan_unsized.rst --size-only > $(SELFTEST_WORK)/size_unsized.log 2>&1
 	grep -q "^FAIL  CheckFailed: the section Size .* 0 times" $(SELFTEST_WORK)/size_unsized.log
+
+# Output gate resets of the patched RTL (eco/output_resets.patch on a copy of rtl/ in build/eco), each released one
+# clk_core edge before and one after the core's synchronized reset, against an instance left alone. Every top-level
+# output must match in every cycle. The self-test releases the axi_bready synchronizer two edges late, which must show.
+RESET_OFFSET_RTL = build/eco
+RESET_OFFSET_WORK ?= build/reset-offset
+RESET_OFFSET_CPUS ?= $(OWN_CHECKS_CPU)
+RESET_OFFSET_THREADS ?= 1
+RESET_OFFSET_FLAGS ?=
+RESET_OFFSET_LOG ?= $(RESET_OFFSET_WORK)/run.log
+RESET_OFFSET_SIM = $(RESET_OFFSET_WORK)/obj/Vreset_offset_tb
+
+reset-offset-build: integration-rtl
+	rm -rf $(RESET_OFFSET_WORK)/obj && mkdir -p $(RESET_OFFSET_WORK)
+	taskset -c $(RESET_OFFSET_CPUS) verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+		-Itb -j $(RESET_OFFSET_THREADS) --Mdir $(RESET_OFFSET_WORK)/obj --top-module reset_offset_tb tb/reset_offset_tb.sv \
+		$$($(PYTHON_EXE) flow/design_json.py $(RESET_OFFSET_RTL)/design.json files) macros/*.sv \
+		$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(RESET_OFFSET_WORK)/build.log 2>&1 \
+		|| { tail -20 $(RESET_OFFSET_WORK)/build.log; exit 1; }
+
+reset-offset-run:
+	mkdir -p $(dir $(RESET_OFFSET_LOG))
+	taskset -c $(RESET_OFFSET_CPUS) $(RESET_OFFSET_SIM) +period_ns=1.111 $(RESET_OFFSET_FLAGS) > $(RESET_OFFSET_LOG) 2>&1 \
+		|| { tail -20 $(RESET_OFFSET_LOG); exit 1; }
+	grep -E "FAIL|self-test|releases, |^RESET OFFSET" $(RESET_OFFSET_LOG) | head -30
+	grep -q "^RESET OFFSET PASS" $(RESET_OFFSET_LOG) && ! grep -q "FAIL" $(RESET_OFFSET_LOG)
+
+reset-offset: reset-offset-build
+	$(MAKE) --no-print-directory reset-offset-run
+
+selftest-reset-offset: reset-offset-build
+	mkdir -p $(SELFTEST_WORK)
+	! $(MAKE) --no-print-directory reset-offset-run RESET_OFFSET_FLAGS="+late_copy=7 +late_edges=2" \
+		RESET_OFFSET_LOG=$(SELFTEST_WORK)/reset_offset.log
+	grep -q "^BENCH FAIL .* late run: axi_bready is 0, unforced 1" $(SELFTEST_WORK)/reset_offset.log
+	@echo "the reset offset run failed with the axi_bready synchronizer released two edges late, as it must"

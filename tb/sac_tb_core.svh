@@ -773,11 +773,11 @@ task automatic bench_core_reset();
   b_stall = 0;
 endtask
 
-// core outputs that must be low while rst_core_n is low
+// core outputs that must be low while rst_core_n is low and for two clk_core edges after it rises
 task automatic check_core_reset_outputs(input string where);
   if (lookup_ready || release_ready || context_valid || axi_arvalid || axi_rready || axi_awvalid || axi_wvalid ||
       axi_bready)
-    fail($sformatf("%s: rst_core_n low with lookup_ready %b release_ready %b context_valid %b arvalid %b rready %b awvalid %b wvalid %b bready %b",
+    fail($sformatf("%s: lookup_ready %b release_ready %b context_valid %b arvalid %b rready %b awvalid %b wvalid %b bready %b",
                    where, lookup_ready, release_ready, context_valid, axi_arvalid, axi_rready, axi_awvalid, axi_wvalid,
                    axi_bready));
 endtask

@@ -1211,6 +1211,147 @@ task automatic test_invalidate();
   check_counters(-1);
 endtask
 
+// Resets of one domain or both, each followed by a first register access. Scenarios: 0 fabric alone, 1 fabric
+// alone with test_mode high, 2 core alone, 3 both asserted and released together, 4 both with the core released
+// first, 5 both with the fabric released first. Accesses: 0 write of AXI_ATTR, 1 read of AXI_ATTR, 2 read of ID,
+// 3 read of CONFIG, 4 write of ID, 5 write of CONFIG.
+localparam int RESET_SCENARIOS = 6;
+localparam int FIRST_ACCESSES = 6;
+
+function automatic bit [11:0] first_address(input int access);
+  case (access)
+    0, 1:    return R_AXI_ATTR;
+    2, 4:    return R_ID;
+    default: return R_CONFIG;
+  endcase
+endfunction
+
+// A core register answers ERROR while the core is in reset or sweeping, and ID and CONFIG never take a write.
+task automatic first_access(input int access, input bit core_down, input string when);
+  bit [31:0] data;
+  bit [31:0] value;
+  bit [31:0] expected;
+  bit [11:0] address;
+  bit write;
+  bit refused;
+  bit error;
+  bit aborted;
+  address = first_address(access);
+  write = access == 0 || access >= 4;
+  value = address == R_AXI_ATTR ? random_attr() : rand32();
+  case (address)
+    R_ID:     expected = ID_VALUE;
+    R_CONFIG: expected = CONFIG_VALUE;
+    default:  expected = attr_cur;
+  endcase
+  refused = address == R_AXI_ATTR ? core_down : write;
+  ahb_transfer(write, address, 3'd2, value, data, error, aborted);
+  if (aborted)
+    fail($sformatf("first %s of %03h %s dropped", write ? "write" : "read", address, when));
+  else if (error != refused)
+    fail($sformatf("first %s of %03h %s answered %s", write ? "write" : "read", address, when,
+                   error ? "ERROR" : "OKAY"));
+  else if (!write && !error && data != expected)
+    fail($sformatf("first read of %03h %s returned %08h, expected %08h", address, when, data, expected));
+  if (!aborted && !error && address <= R_CONFIG && ahb_waits != 0)
+    fail($sformatf("first access to %03h %s took %0d wait states", address, when, ahb_waits));
+endtask
+
+// the scenario's resets, each held for the given width
+task automatic reset_scenario(input int scenario, input real width_ns, input real gap_ns);
+  case (scenario)
+    0: fabric_reset_pulse(width_ns);
+    1: begin
+      test_mode = 1'b1;
+      #(fabric_period_ns * rnd(1000) / 1000.0 + 0.01);
+      fabric_reset_pulse(width_ns);
+      test_mode = 1'b0;
+    end
+    2: core_reset_pulse(width_ns);
+    default: begin
+      rst_core_n = 1'b0;
+      rst_fabric_n = 1'b0;
+      #(width_ns);
+      if (scenario == 3) begin
+        rst_core_n = 1'b1;
+        rst_fabric_n = 1'b1;
+      end else if (scenario == 4) begin
+        rst_core_n = 1'b1;
+        #(gap_ns);
+        rst_fabric_n = 1'b1;
+      end else begin
+        rst_fabric_n = 1'b1;
+        #(gap_ns);
+        rst_core_n = 1'b1;
+      end
+    end
+  endcase
+endtask
+
+// Reset in mid-traffic with reads and write-backs outstanding. After a fabric reset the first access is offered
+// while rst_fabric_n is low and held until ahb_hreadyout rises. After a core reset alone it starts as rst_core_n
+// rises. Once the sweep has ended, the same access is the first that the core answers.
+task automatic reset_case(input int scenario, input int access);
+  bit core_reset;
+  bit fabric_reset;
+  bit [39:0] base;
+  bit [11:0] address;
+  longint start;
+
+  core_reset = scenario >= 2;
+  fabric_reset = scenario != 2;
+  address = first_address(access);
+  note($sformatf("reset scenario %0d, first access %0d", scenario, access));
+
+  axi_busy_settings();
+  random_traffic(80, 16, 6, 60, 40, 10);
+  wait_cycles(rnd_range(30, 100));
+  base = base_cur;
+  fork
+    begin
+      #(core_period_ns * rnd(1000) / 1000.0 + 0.01);
+      reset_scenario(scenario, min_reset_ns() + rnd(2000) / 1000.0, 0.1 + rnd(5000) / 1000.0);
+    end
+    begin
+      if (fabric_reset) begin
+        wait (!rst_fabric_n);
+        repeat (1 + rnd(2))
+          @(posedge clk_fabric);
+      end else begin
+        wait (!rst_core_n);
+        wait (rst_core_n);
+      end
+      first_access(access, core_reset, "after the reset");
+    end
+  join
+
+  if (core_reset) begin
+    start = cycle;
+    while (!sweep_seen && cycle - start < 400)
+      @(posedge clk_core);
+    first_access(access, 1'b0, "after the sweep");
+    if (access == 0) begin
+      reg_expect(R_AXI_ATTR, attr_cur);
+      reg_write(R_AXI_ATTR, 32'd0);
+    end else if (access >= 4)
+      reg_expect(address, address == R_ID ? ID_VALUE : CONFIG_VALUE);
+    check_core_reset_values();
+    configure(random_base(), random_attr());
+  end else begin
+    case (address)
+      R_ID:     reg_expect(R_ID, ID_VALUE);
+      R_CONFIG: reg_expect(R_CONFIG, CONFIG_VALUE);
+      default:  reg_expect(R_AXI_ATTR, attr_cur);
+    endcase
+    reg_expect(R_BASE_LO, base[31:0]);
+    reg_expect(R_BASE_HI, {24'd0, base[39:32]});
+    reg_expect(R_CTRL, 32'd1);
+  end
+  wait_quiet(10000);
+  check_counters(-1);
+  axi_defaults();
+endtask
+
 // core reset: alone in mid-traffic, and in each cycle of every AXI handshake
 
 // after rst_core_n: ERROR until the sweep ends, registers at reset, a release waiting from the first cycle
@@ -1326,6 +1467,10 @@ task automatic test_core_reset();
         check_counters(-1);
       set_index++;
     end
+
+  // core alone in mid-traffic, with each first access
+  for (int access = 0; access < FIRST_ACCESSES; access++)
+    reset_case(2, access);
 endtask
 
 // minimum-length resets: fabric alone in mid-traffic, from random starts, and in each cycle of a register transfer
@@ -1442,6 +1587,12 @@ task automatic test_reset_min();
   random_traffic(200, 16, 6, 60, 30, 10);
   wait_quiet(6000);
   check_counters(-1);
+
+  // fabric alone, with test_mode high, and both resets in each release order, with each first access
+  for (int scenario = 0; scenario < RESET_SCENARIOS; scenario++)
+    if (scenario != 2)
+      for (int access = 0; access < FIRST_ACCESSES; access++)
+        reset_case(scenario, access);
 endtask
 
 // workload: hit throughput with 16 misses outstanding, hit latency, then a realistic mix for power

@@ -197,6 +197,8 @@ module tamarack_sac_tb;
   always @(negedge clk_core)
     if (reset_checks && !rst_core_n)
       check_core_reset_outputs("rst_core_n low");
+    else if (reset_checks && core_edges_after >= 0 && core_edges_after + int'(core_edge_shared) < 2)
+      check_core_reset_outputs($sformatf("%0d clk_core edges after rst_core_n rose", core_edges_after));
 
   always @(negedge rst_fabric_n) begin
     #0.001;
@@ -207,6 +209,72 @@ module tamarack_sac_tb;
   always @(negedge clk_fabric)
     if (reset_checks && !rst_fabric_n && ahb_hreadyout)
       fail("ahb_hreadyout high while rst_fabric_n is low");
+
+  // Release windows. A release takes effect 2 to 3 edges of the domain's clock later, so the outputs stay low
+  // through the second rising edge and ahb_hreadyout is high by the third. A release at the very instant of a
+  // clock edge may be taken at that edge, so such an edge may count as the first. Only a release with test_mode
+  // low opens a window, because test_mode high bypasses the synchronizers.
+  realtime core_edge_at = -1.0;
+  realtime core_release_at = -1.0;
+  int      core_edges_after = -1;
+  bit      core_edge_shared;
+  realtime fabric_edge_at = -1.0;
+  realtime fabric_release_at = -1.0;
+  int      fabric_edges_after = -1;
+  bit      fabric_edge_shared;
+  bit      hreadyout_rose;
+
+  always @(posedge rst_core_n) begin
+    core_release_at = $realtime;
+    core_edge_shared = core_edge_at == $realtime;
+    core_edges_after = test_mode ? -1 : 0;
+  end
+
+  always @(negedge rst_core_n)
+    core_edges_after = -1;
+
+  always @(posedge clk_core) begin
+    core_edge_at = $realtime;
+    if (core_release_at == $realtime)
+      core_edge_shared = 1'b1;
+    else if (core_edges_after >= 0 && core_edges_after < 2)
+      core_edges_after++;
+    else
+      core_edges_after = -1;
+  end
+
+  always @(posedge rst_fabric_n) begin
+    fabric_release_at = $realtime;
+    fabric_edge_shared = fabric_edge_at == $realtime;
+    fabric_edges_after = test_mode ? -1 : 0;
+    hreadyout_rose = 1'b0;
+  end
+
+  always @(negedge rst_fabric_n)
+    fabric_edges_after = -1;
+
+  always @(posedge clk_fabric) begin
+    fabric_edge_at = $realtime;
+    if (fabric_release_at == $realtime)
+      fabric_edge_shared = 1'b1;
+    else if (fabric_edges_after >= 0 && fabric_edges_after < 3)
+      fabric_edges_after++;
+  end
+
+  // ahb_hreadyout may fall again after the third edge, once the first transfer is in its data phase
+  always @(negedge clk_fabric)
+    if (reset_checks && rst_fabric_n && fabric_edges_after >= 0) begin
+      if (fabric_edges_after + int'(fabric_edge_shared) < 2) begin
+        if (ahb_hreadyout)
+          fail($sformatf("ahb_hreadyout high %0d clk_fabric edges after rst_fabric_n rose", fabric_edges_after));
+      end else if (ahb_hreadyout)
+        hreadyout_rose = 1'b1;
+      if (fabric_edges_after == 3) begin
+        if (!hreadyout_rose)
+          fail("ahb_hreadyout still low 3 clk_fabric edges after rst_fabric_n rose");
+        fabric_edges_after = -1;
+      end
+    end
 
   // watchdog
 
