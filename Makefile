@@ -8,15 +8,17 @@ SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?=
 
 .PHONY: help lint macro-liberty bench mutants coverage function early check check-selftest check-floorplan-selftest \
-	signoff
+	signoff signoff-release-1.0
 
 help:
-	@echo "make lint | bench | mutants | coverage | model | synth | floorplan | place | cts | grt | route | eco | final | views | check | signoff"
+	@echo "make lint | bench | mutants | coverage | model | synth | floorplan | place | cts | grt | route | eco | final |"
+	@echo "     integration | views | check | signoff | signoff-release-1.0"
 
 include flow/flow.mk
 include model/model.mk
 include scripts/checks.mk
 include scripts/views.mk
+include eco/eco.mk
 
 # RTL
 RTL_FILES = $(shell $(PYTHON_EXE) flow/design_json.py design.json files)
@@ -155,9 +157,18 @@ check-selftest:
 	grep -q "^check: [0-9]* passed, 1 failed, [0-9]* skipped" build/selftest/check.log
 	@echo "make check failed with one failing part, as it must"
 
-# Full sign-off from a clean checkout: every stage to GDS, the timing ECO, the whole sign-off run
-# on the ECO's result, then the project's own checks of what the sign-off command does not measure
-signoff: eco macro-liberty
+# Full sign-off from a clean checkout: release 1.0 to GDS with its timing ECO, the integration ECO
+# on its routed database, the whole sign-off run on the integration ECO's result, then the
+# project's own checks of what the sign-off command does not measure
+signoff: integration macro-liberty
+	signoff run $(INT_CONFIG) -D variant=$(INT_VARIANT) -D released=$(ECO_VARIANT) --out build/signoff/integration \
+		-j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); \
+	verdict=$$?; $(MAKE) own-checks own-checks-selftest check-frozen-except selftest-frozen-except \
+		FLOW_VARIANT=$(INT_VARIANT) INT_VARIANT=$(INT_VARIANT) DESIGN_JSON=$(INT_DESIGN_JSON) && \
+	$(MAKE) reset-offset selftest-reset-offset && exit $$verdict
+
+# Release 1.0's own whole sign-off run and own checks
+signoff-release-1.0: eco macro-liberty
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(ECO_VARIANT) --out build/signoff/full -j $(SIGNOFF_CORES) \
 		$(SIGNOFF_FLAGS); \
 	verdict=$$?; $(MAKE) own-checks own-checks-selftest FLOW_VARIANT=$(ECO_VARIANT) && exit $$verdict

@@ -14,6 +14,13 @@ from pathlib import Path
 CHECK_TOLERANCE_PS = 2.0
 NAMED_OUTPUT_TOLERANCE_PS = 5.0
 OUTPUT_TOLERANCE_PS = 15.0
+# The model keeps the longest path of each arc, so an output whose paths differ changes earlier
+# than the model says. The nine valid and ready outputs, whose reset gate once made that 200 ps,
+# must change no more than 20 ps earlier at either edge. At the other outputs the difference is
+# noted only (up to 25 ps at SS between address bits, and 30 ps where one figure covers both edges).
+EARLY_TOLERANCE_PS = 20.0
+GATED_OUTPUTS = ("lookup_ready", "release_ready", "context_valid", "axi_arvalid", "axi_rready", "axi_awvalid",
+                 "axi_wvalid", "axi_bready", "ahb_hreadyout")
 # The asynchronous resets get their arcs from the SDC's delay bound, which the flat run does not carry.
 RESETS = ("rst_core_n", "rst_fabric_n")
 SUPPLIES = ("VDD", "VSS")
@@ -215,17 +222,21 @@ def check_parasitics(run, database):
 
 
 def corrupt(source, target, port, shift):
-    """A copy of the model with the rise setup of one port moved, for the self-test."""
+    """A copy of the model with the rise setup of an input, or the rise clock to output of an
+    output, moved, for the self-test."""
     text = Path(source).read_text()
-    pin = re.search(r'pin\("' + re.escape(port) + r'"\)\s*\{.*?timing_type : setup_rising;\s*rise_constraint\(scalar\)\s*\{\s*values\("([-\d.]+)"\)',
+    pin = re.search(r'pin\("' + re.escape(port) + r'"\)\s*\{(?:(?!pin\().)*?timing_type : setup_rising;\s*rise_constraint\(scalar\)\s*\{\s*values\("([-\d.]+)"\)',
                     text, re.S)
     if not pin:
-        raise CheckFailed(f"{source} has no rise setup at {port}")
-    value = f"{float(pin.group(1)) + shift:.5f}"
+        pin = re.search(r'pin\("' + re.escape(port) + r'"\)\s*\{\s*direction : output;(?:(?!pin\().)*?timing_type : rising_edge;\s*'
+                        r'cell_rise\(\w+\)\s*\{\s*index_1\("[^"]*"\);\s*values\("([-\d.,\s]+)"\)', text, re.S)
+    if not pin:
+        raise CheckFailed(f"{source} has no rise setup or rise clock to output at {port}")
+    value = ",".join(f"{float(entry) + shift:.5f}" for entry in pin.group(1).split(","))
     text = text[:pin.start(1)] + value + text[pin.end(1):]
     Path(target).parent.mkdir(parents=True, exist_ok=True)
     Path(target).write_text(text)
-    print(f"wrote {target}: rise setup of {port} moved from {pin.group(1)} to {value} ps")
+    print(f"wrote {target}: {port} moved by {shift} ps")
 
 
 def main():
@@ -243,7 +254,7 @@ def main():
 
     if arguments.corrupt:
         try:
-            corrupt(arguments.lib, arguments.out, arguments.corrupt, 20.0)
+            corrupt(arguments.lib, arguments.out, arguments.corrupt, 25.0)
         except (CheckFailed, OSError) as error:
             print(f"FAIL  {error}")
             return 1
@@ -287,7 +298,12 @@ def main():
         compared += 1
         difference = model - flat
         if word == "early":
-            if difference > CHECK_TOLERANCE_PS:
+            if name in GATED_OUTPUTS and name not in named:
+                failures.append(f"{name}: a gated output, but its rise and fall are not compared apart")
+            elif difference > EARLY_TOLERANCE_PS and name in GATED_OUTPUTS:
+                failures.append(f"{name} early {edge}: model {model:.1f} ps, shortest flat {flat:.1f} ps, "
+                                f"over {EARLY_TOLERANCE_PS} ps")
+            elif difference > CHECK_TOLERANCE_PS:
                 waived.append((difference, name, edge, flat, model))
             continue
         if abs(difference) > abs(worst.get(word, (0,))[0]):
@@ -333,7 +349,7 @@ def main():
         waived.sort(reverse=True)
         difference, name, edge, flat, model = waived[0]
         outputs = len({entry[1] for entry in waived})
-        print(f"WAIVED  shortest clock to output: the model keeps the longest path of each arc, so "
+        print(f"NOTE  shortest clock to output: the model keeps the longest path of each arc, so "
               f"{outputs} outputs can change earlier than it says, worst {name} {edge} by {difference:.1f} ps "
               f"(flat {flat:.1f}, model {model:.1f})")
 

@@ -6,7 +6,7 @@ VIEWS_SELFTEST = $(SELFTEST_WORK)/views
 VIEWS_INPUTS = lookup_valid lookup_data[0] lookup_data[63] context_ready release_valid release_data[23] \
 	axi_arready axi_rvalid axi_rdata[0] axi_rdata[227] axi_bvalid ahb_hsel ahb_hwdata[31]
 VIEWS_OUTPUTS = lookup_ready context_valid context_data[0] context_data[287] release_ready axi_arvalid \
-	axi_araddr[39] axi_awvalid axi_wdata[128] axi_bready ahb_hrdata[0] ahb_hreadyout
+	axi_araddr[39] axi_rready axi_awvalid axi_wvalid axi_wdata[128] axi_bready ahb_hrdata[0] ahb_hreadyout
 FLAT_SESSION = taskset -c $(VIEWS_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VIEWS_VARIANT) \
 	DESIGN_JSON=$(DESIGN_JSON) NUM_CORES=$(VIEWS_THREADS) LOG_DIR=$(abspath $(VIEWS_CHECKS)) \
@@ -77,6 +77,11 @@ selftest-timing-model:
 	! $(OWN_RUN) scripts/check_timing_model.py --lib $(VIEWS_SELFTEST)/setup_moved.lib \
 		--table $(VIEWS_CHECKS)/flat_SS.tsv --named "$(VIEWS_INPUTS)" > $(VIEWS_SELFTEST)/model_moved.log 2>&1
 	grep -q "^FAIL  lookup_data\[0\] setup rise" $(VIEWS_SELFTEST)/model_moved.log
+	$(OWN_RUN) scripts/check_timing_model.py --lib $(VIEWS_DIR)/tamarack_sac_FF.lib --table none \
+		--corrupt axi_rready --out $(VIEWS_SELFTEST)/output_moved.lib
+	! $(OWN_RUN) scripts/check_timing_model.py --lib $(VIEWS_SELFTEST)/output_moved.lib \
+		--table $(VIEWS_CHECKS)/flat_FF.tsv --named "$(VIEWS_OUTPUTS)" > $(VIEWS_SELFTEST)/model_output.log 2>&1
+	grep -q "^FAIL  axi_rready early" $(VIEWS_SELFTEST)/model_output.log
 	! $(OWN_RUN) scripts/check_timing_model.py --lib $(VIEWS_DIR)/tamarack_sac_FF.lib \
 		--table $(VIEWS_CHECKS)/flat_SS.tsv > $(VIEWS_SELFTEST)/model_corner.log 2>&1
 	grep -q "^TIMING MODEL CHECK FAILED" $(VIEWS_SELFTEST)/model_corner.log

@@ -1,0 +1,70 @@
+#!/usr/bin/env python3
+"""The [frozen] except list of the integration ECO, from the cells and nets that its run wrote,
+and the check that a configuration carries exactly that list."""
+
+import argparse
+import re
+import sys
+import tomllib
+from pathlib import Path
+
+# New cells and nets of the ECO all match one of these.
+PATTERNS = ["int_*", "u_lookup_ready_rst.*", "u_release_ready_rst.*", "u_context_valid_rst.*", "gen_axi_rst*"]
+
+
+def covered(name):
+    return any(re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), name) for pattern in PATTERNS)
+
+
+def expected(results):
+    names = list(PATTERNS)
+    cells = Path(results) / "integration_cells.txt"
+    nets = Path(results) / "integration_nets.txt"
+    for path in (cells, nets):
+        if not path.is_file():
+            raise SystemExit(f"FAIL  {path} not found")
+    for line in cells.read_text().splitlines():
+        fields = line.split()
+        if len(fields) < 2 or fields[0] not in ("added", "removed", "rewired"):
+            raise SystemExit(f"FAIL  {cells}: cannot read '{line}'")
+        name = fields[1].replace("\\", "")
+        if fields[0] == "added" and not covered(name):
+            raise SystemExit(f"FAIL  new cell {name} matches no pattern of the ECO")
+        # Sign-off's placement item leaves fillers out, and the logic item is not kept for a
+        # functional ECO, so fillers under new cells and rewired gates are recorded only.
+        if fields[0] == "removed" and not name.startswith("FILLER_"):
+            names.append(name)
+    for line in nets.read_text().splitlines():
+        name = line.strip().replace("\\", "")
+        if name and not covered(name):
+            names.append(name)
+    return names
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("results", help="results folder of the integration ECO")
+    parser.add_argument("--config", help="sign-off configuration whose [frozen] except must equal the list")
+    parser.add_argument("--without", help="leave this name out of the configuration's list, for the self-test")
+    arguments = parser.parse_args()
+    names = expected(arguments.results)
+    if not arguments.config:
+        print("except = [" + ",\n          ".join(f'"{name}"' for name in names) + "]")
+        return 0
+    listed = tomllib.loads(Path(arguments.config).read_text()).get("frozen", {}).get("except", [])
+    listed = [name for name in listed if name != arguments.without]
+    missing = sorted(set(names) - set(listed))
+    extra = sorted(set(listed) - set(names))
+    for name in missing:
+        print(f"FAIL  {name}: changed by the ECO, not under except")
+    for name in extra:
+        print(f"FAIL  {name}: under except, not changed by the ECO")
+    if missing or extra:
+        print("FROZEN EXCEPT CHECK FAILED")
+        return 1
+    print(f"FROZEN EXCEPT CHECK PASSED: {len(names)} names")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,364 @@
+# Tamarack-SAC release 1.1: the integration ECO on the routed database of release 1.0
+include = "signoff/tamarack_sac.limits.toml"
+design = "build/eco/design.json"
+patience = 4
+
+[vars]
+variant = "base-integration"
+# The routed and signed-off database of release 1.0
+released = "base-eco"
+
+[files]
+synth = "build/flow/results/asap7/tamarack_sac/$variant-rtl/1_2_yosys.v"
+odb = "build/flow/results/asap7/tamarack_sac/$variant/6_final.odb"
+gds = "build/flow/results/asap7/tamarack_sac/$variant/6_final.gds"
+
+# Everything but the ECO's own cells and nets stays as released. New cells and nets carry the
+# prefix int_ or an output synchronizer's name. The names after the patterns are the cell that it
+# removes (the AND gate of ahb_hreadyout) and the existing nets that it routes again.
+# eco/frozen_except.py holds this list to the ECO run's own record. The logic is not kept, since
+# the ECO changes the function of the nine outputs' gates; equiv and rtl prove it against the
+# patched RTL.
+[frozen]
+start = "build/flow/results/asap7/tamarack_sac/$released/6_final.odb"
+keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+except = ["int_*",
+          "u_lookup_ready_rst.*",
+          "u_release_ready_rst.*",
+          "u_context_valid_rst.*",
+          "gen_axi_rst*",
+          "_100424_",
+          "FILLER_467_2442",
+          "FILLER_467_2454",
+          "FILLER_470_2428",
+          "FILLER_470_2450",
+          "FILLER_262_1777",
+          "FILLER_262_1799",
+          "FILLER_250_2051",
+          "FILLER_250_2073",
+          "FILLER_249_2025",
+          "FILLER_244_2046",
+          "FILLER_252_2107",
+          "FILLER_243_2049",
+          "FILLER_243_2063",
+          "FILLER_119_3002",
+          "FILLER_119_3024",
+          "FILLER_108_2798",
+          "FILLER_108_2820",
+          "FILLER_109_2867",
+          "FILLER_28_2894",
+          "FILLER_37_2159",
+          "FILLER_37_2181",
+          "FILLER_14_2245",
+          "FILLER_14_2267",
+          "FILLER_22_2223",
+          "FILLER_20_2241",
+          "FILLER_20_1444",
+          "FILLER_20_1466",
+          "FILLER_22_1269",
+          "FILLER_22_1291",
+          "FILLER_22_1247",
+          "FILLER_27_1278",
+          "FILLER_147_1649",
+          "FILLER_147_1671",
+          "FILLER_147_1693",
+          "FILLER_151_1651",
+          "FILLER_151_1673",
+          "FILLER_152_1681",
+          "FILLER_150_1695",
+          "FILLER_6_2805",
+          "FILLER_6_2827",
+          "FILLER_8_2868",
+          "FILLER_8_2890",
+          "FILLER_9_2957",
+          "FILLER_15_2929",
+          "FILLER_4_2771",
+          "FILLER_4_2793",
+          "FILLER_4_2815",
+          "FILLER_4_2921",
+          "FILLER_4_2943",
+          "FILLER_4_2823",
+          "FILLER_165_2139",
+          "FILLER_165_2161",
+          "FILLER_159_1910",
+          "FILLER_159_1932",
+          "FILLER_162_1948",
+          "FILLER_165_1941",
+          "FILLER_143_1987",
+          "FILLER_500_2414",
+          "FILLER_330_802",
+          "FILLER_217_2313",
+          "FILLER_207_2290",
+          "FILLER_306_3480",
+          "FILLER_306_3494",
+          "_101111_",
+          "_112614_",
+          "_100754_",
+          "_100765_",
+          "_100766_",
+          "_100767_",
+          "_100769_",
+          "_100763_",
+          "_000091_",
+          "_001253_",
+          "_001838_",
+          "_002284_",
+          "_002602_",
+          "_002609_",
+          "_002626_",
+          "_007712_",
+          "_011882_",
+          "_011888_",
+          "_011943_",
+          "_013955_",
+          "_014829_",
+          "_014830_",
+          "_014832_",
+          "_014844_",
+          "_015502_",
+          "_017548_",
+          "_018079_",
+          "_018081_",
+          "_018195_",
+          "_044906_",
+          "_044908_",
+          "_044909_",
+          "_050482_",
+          "_062221_",
+          "_062231_",
+          "clknet_1_0__leaf_u_miss_table.gen_entry[4].sa_clk",
+          "clknet_leaf_13_u_context_out.context_clk",
+          "clknet_leaf_154_clk_core_regs",
+          "clknet_leaf_160_clk_core_regs",
+          "clknet_leaf_17_u_context_out.context_clk",
+          "clknet_leaf_183_clk_core_regs",
+          "clknet_leaf_199_clk_core_regs",
+          "clknet_leaf_214_clk_core_regs",
+          "clknet_leaf_22_clk_core_regs",
+          "clknet_leaf_40_clk_core_regs",
+          "clknet_leaf_9_u_context_out.gen_entry[4].entry_clk",
+          "context_data[218]",
+          "net1003",
+          "net1038",
+          "net11583",
+          "net11751",
+          "net11792",
+          "net11887",
+          "net11889",
+          "net12904",
+          "net1328",
+          "net13550",
+          "net13569",
+          "net13570",
+          "net13576",
+          "net13579",
+          "net13584",
+          "net13780",
+          "net13845",
+          "net1385",
+          "net1444",
+          "net14559",
+          "net15101",
+          "net15252",
+          "net15256",
+          "net15362",
+          "net15521",
+          "net15617",
+          "net16146",
+          "net18026",
+          "net633",
+          "net649",
+          "scan_in_buffer_net_5",
+          "scan_in_buffer_net_8",
+          "scan_in_buffer_net_9",
+          "test_mode",
+          "u_ahb_regs.u_clock_gate_inject.enable",
+          "u_context_out.p4_context[185]",
+          "u_key_array.gen_way[1].u_sram.wdata[98]",
+          "u_key_array.gen_way[2].u_sram.rdata[78]",
+          "u_tag_array.gen_way[1].rdata[14]"]
+reason = "the integration ECO of release 1.1 adds the output synchronizers, the merged ahb_hreadyout gate, the delay buffers and their nets, rewires the gates of the nine outputs, removes the fillers that new cells replace, and routes again the nets whose pins changed, that cross a new cell or that an earlier route named in a violation"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Kit macros with our own behavioural models, since the kit ships stubs or models with other ports.
+# Their Liberty views lose the power groups (scripts/macro_liberty.py), because the macros have no
+# characterized power and the specification's figure is added for each.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+lib = "build/macro_liberty/fakeram7_64x256.lib"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.sv"]
+lib = "build/macro_liberty/fakeram7_128x64.lib"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+lib = "build/macro_liberty/fakeregfile_128x64.lib"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+lib = "build/macro_liberty/fakeregfile_64x64.lib"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched after floorplan and global placement"
+
+# Inputs that the protocol defines but the block has no use for
+[[allow]]
+what = "unread_input"
+names = ["axi_rdata[228]", "axi_rdata[229]", "axi_rdata[230]", "axi_rdata[231]", "axi_rdata[233]", "axi_rdata[234]",
+         "axi_rdata[235]", "axi_rdata[236]", "axi_rdata[237]", "axi_rdata[238]", "axi_rdata[239]", "axi_rdata[240]",
+         "axi_rdata[241]", "axi_rdata[242]", "axi_rdata[243]", "axi_rdata[244]", "axi_rdata[245]", "axi_rdata[246]",
+         "axi_rdata[247]", "axi_rdata[248]", "axi_rdata[249]", "axi_rdata[250]", "axi_rdata[251]", "axi_rdata[252]",
+         "axi_rdata[253]", "axi_rdata[254]", "axi_rdata[255]"]
+reason = "reserved bytes of the SA record (policy bits 7:4, byte 29 bits 7:1, bytes 30 and 31)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bid", "axi_rlast", "axi_rresp[0]", "axi_bresp[0]", "ahb_htrans[0]"]
+reason = "write-backs use one ID, every read is one beat, OKAY and EXOKAY are both success, and only NONSEQ and SEQ against IDLE and BUSY matter to the slave"
+
+# AXI fields that the interface fixes (Tamarack-SAC interface specification, AXI4 master)
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]",
+         "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]",
+         "axi_arlen*", "axi_arsize*", "axi_arburst*", "axi_arlock",
+         "axi_awlen*", "axi_awsize*", "axi_awburst*", "axi_awlock", "axi_awid*", "axi_wlast", "axi_wstrb*"]
+reason = "SA records are 32-byte aligned and moved in single 32-byte INCR beats, every write-back uses AWID 0, and a write-back writes only the sequence number in bytes 16 to 23"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_wdata[0]", "axi_wdata[1]", "axi_wdata[2]", "axi_wdata[3]", "axi_wdata[4]", "axi_wdata[5]",
+         "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]",
+         "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]",
+         "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]",
+         "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]",
+         "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]",
+         "axi_wdata[32]", "axi_wdata[33]", "axi_wdata[34]", "axi_wdata[35]", "axi_wdata[36]",
+         "axi_wdata[37]", "axi_wdata[38]", "axi_wdata[39]", "axi_wdata[40]", "axi_wdata[41]",
+         "axi_wdata[42]", "axi_wdata[43]", "axi_wdata[44]", "axi_wdata[45]", "axi_wdata[46]",
+         "axi_wdata[47]", "axi_wdata[48]", "axi_wdata[49]", "axi_wdata[50]", "axi_wdata[51]",
+         "axi_wdata[52]", "axi_wdata[53]", "axi_wdata[54]", "axi_wdata[55]", "axi_wdata[56]",
+         "axi_wdata[57]", "axi_wdata[58]", "axi_wdata[59]", "axi_wdata[60]", "axi_wdata[61]",
+         "axi_wdata[62]", "axi_wdata[63]", "axi_wdata[64]", "axi_wdata[65]", "axi_wdata[66]",
+         "axi_wdata[67]", "axi_wdata[68]", "axi_wdata[69]", "axi_wdata[70]", "axi_wdata[71]",
+         "axi_wdata[72]", "axi_wdata[73]", "axi_wdata[74]", "axi_wdata[75]", "axi_wdata[76]",
+         "axi_wdata[77]", "axi_wdata[78]", "axi_wdata[79]", "axi_wdata[80]", "axi_wdata[81]",
+         "axi_wdata[82]", "axi_wdata[83]", "axi_wdata[84]", "axi_wdata[85]", "axi_wdata[86]",
+         "axi_wdata[87]", "axi_wdata[88]", "axi_wdata[89]", "axi_wdata[90]", "axi_wdata[91]",
+         "axi_wdata[92]", "axi_wdata[93]", "axi_wdata[94]", "axi_wdata[95]", "axi_wdata[96]",
+         "axi_wdata[97]", "axi_wdata[98]", "axi_wdata[99]", "axi_wdata[100]", "axi_wdata[101]",
+         "axi_wdata[102]", "axi_wdata[103]", "axi_wdata[104]", "axi_wdata[105]", "axi_wdata[106]",
+         "axi_wdata[107]", "axi_wdata[108]", "axi_wdata[109]", "axi_wdata[110]", "axi_wdata[111]",
+         "axi_wdata[112]", "axi_wdata[113]", "axi_wdata[114]", "axi_wdata[115]", "axi_wdata[116]",
+         "axi_wdata[117]", "axi_wdata[118]", "axi_wdata[119]", "axi_wdata[120]", "axi_wdata[121]",
+         "axi_wdata[122]", "axi_wdata[123]", "axi_wdata[124]", "axi_wdata[125]", "axi_wdata[126]",
+         "axi_wdata[127]", "axi_wdata[192]", "axi_wdata[193]", "axi_wdata[194]", "axi_wdata[195]",
+         "axi_wdata[196]", "axi_wdata[197]", "axi_wdata[198]", "axi_wdata[199]", "axi_wdata[200]",
+         "axi_wdata[201]", "axi_wdata[202]", "axi_wdata[203]", "axi_wdata[204]", "axi_wdata[205]",
+         "axi_wdata[206]", "axi_wdata[207]", "axi_wdata[208]", "axi_wdata[209]", "axi_wdata[210]",
+         "axi_wdata[211]", "axi_wdata[212]", "axi_wdata[213]", "axi_wdata[214]", "axi_wdata[215]",
+         "axi_wdata[216]", "axi_wdata[217]", "axi_wdata[218]", "axi_wdata[219]", "axi_wdata[220]",
+         "axi_wdata[221]", "axi_wdata[222]", "axi_wdata[223]", "axi_wdata[224]", "axi_wdata[225]",
+         "axi_wdata[226]", "axi_wdata[227]", "axi_wdata[228]", "axi_wdata[229]", "axi_wdata[230]",
+         "axi_wdata[231]", "axi_wdata[232]", "axi_wdata[233]", "axi_wdata[234]", "axi_wdata[235]",
+         "axi_wdata[236]", "axi_wdata[237]", "axi_wdata[238]", "axi_wdata[239]", "axi_wdata[240]",
+         "axi_wdata[241]", "axi_wdata[242]", "axi_wdata[243]", "axi_wdata[244]", "axi_wdata[245]",
+         "axi_wdata[246]", "axi_wdata[247]", "axi_wdata[248]", "axi_wdata[249]", "axi_wdata[250]",
+         "axi_wdata[251]", "axi_wdata[252]", "axi_wdata[253]", "axi_wdata[254]", "axi_wdata[255]"]
+reason = "a write-back carries only the 64-bit sequence number in bytes 16 to 23, and the other lanes are driven low under a zero strobe"
+
+# Port budgets the locked limits leave open: the scan pins in functional mode, every port in
+# scan shift, and the drivers and loads of the plan
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# Clock-domain crossings of the register block
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fabric_n"]
+modes = ["func"]
+reason = "each reset enters a synchronizer in its own domain and one in the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.u_cdc.request*", "u_ahb_regs.u_cdc.acknowledge*"]
+reason = "four-phase request and acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.u_cdc.held_*", "u_ahb_regs.u_cdc.response_*"]
+reason = "command and response are held stable under the request and the acknowledge"
+
+# Branches that no input can reach, from the RTL as built
+[[coverage.exclude]]
+module = "sac_pipeline"
+text = ["default: begin"]
+reason = "the invalidate state machine has seven states in a 3-bit code, and no transition writes the eighth"
+
+[[coverage.exclude]]
+module = "sac_lookup_in"
+text = ["if (lookup_stays) begin"]
+reason = "lookup_ready leaves room for one word in the skid buffer, so the buffer holds two words only while the lookup register is empty, and a grant from a full buffer never has a word to shift in behind it (the text also matches three other lines, which the runs cover)"
+
+[[coverage.exclude]]
+module = "sac_miss_table"
+text = ["end else if (rd_load) begin"]
+reason = "the fill engine is ready from the first cycle after reset and stays ready, and no miss can ask for a read during the sweep, so a read request is always taken in the cycle it is offered"
+
+[[coverage.exclude]]
+module = "sac_miss_table"
+text = ["if (cmd.state == MISS_REPLAY) begin"]
+reason = "a retry ends in wait_victim, wait_drain or fill_req, and only an install puts an entry into replay"
+
+[[coverage.exclude]]
+module = "sac_miss_table"
+text = ["if (cmd.free_node && (new_slot || !slot_free[slot_pick])) begin"]
+reason = "a lookup and a replay never share P3, and the replay memory holds 64 words while at most PIN_DEPTH (48) lookups wait, so the word picked for the next lookup is always free"
+
+[power]
+workload = "test=workload"
+
+# Own targets of the integration ECO: hold reserve for flat timing at the chip, setup kept
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0
