@@ -472,10 +472,13 @@ that shows it, and whether it is fixed.
        so the chip's hold check against the model is optimistic. Flat
        timing spreads every other output by at most 18.8 ps at FF.
      - serious
-     - None in the Liberty writer. The integration notes (section Timing
-       models) give each output's spread and ask the chip to time hold on
-       them flat or with that margin.
-     - ``scripts/check_timing_model.py`` (views-rel4)
+     - Partly fixed in release 1.1. Each core output now has its own
+       synchronizer beside its flop, and ``ahb_hreadyout``'s mux and gate
+       are one cell. The spread fell to 21 to 115 ps at SS and 13 to 55 ps at
+       FF (views-int), but the new synchronizer's leg is now the faster one
+       and needs a delay sized at SS. The timing-model check holds the nine
+       to 20 ps and fails on them until then.
+     - ``scripts/check_timing_model.py`` (views-rel4, views-int)
    * - W-7
      - The timing model reads an output net as a lumped load, so on long
        output nets its clock-to-output is early, by up to 11.4 ps on
@@ -504,8 +507,29 @@ that shows it, and whether it is fixed.
        and holds every untouched net, but its route of the touched nets
        ends with 21 to 54 violations.
      - serious
-     - Open. It runs only with ``ECO_INSERT=1``; the release needed only
-       threshold swaps. A miss that swaps cannot fix (all cells of its path
-       at the fastest or the slowest flavour) has no working repair on the
-       routed database.
-     - record Timing ECO on the routed database (base-eco-7, base-eco-9)
+     - Fixed in release 1.1's integration ECO: two free sites between new
+       cells, the orientation of new cells set before their location (27
+       cells had sat one row low), nets over new cells routed with them,
+       and sites and nets that earlier runs named in violations
+       (``eco/placement_hints.txt``, ``eco/route_hints.txt``). Release 1.0's
+       own step is kept as it was.
+     - record Integration ECO (int-eco-2 to int-eco-7: 16, 9, 5, 1, then
+       0 violations)
+   * - W-10
+     - The clear and set nets of the new output synchronizers run from one
+       buffer to 24 pins about 350 um away and reach 0.80 ns of slew at SS
+       against 0.32 ns (int-full). Repeaters from ``repair_design`` on those
+       nets stopped the route with DRT-0218, the guides missing their pins
+       (int-eco-8).
+     - serious
+     - Open. A run with BUFx2 repeaters only is int-eco-9.
+     - sign-off ``electrical`` (int-full)
+   * - W-11
+     - The integration ECO routes clean only with sites and nets taken from
+       its own earlier runs. Another routed database would need them found
+       again, over several runs of 20 to 25 minutes.
+     - minor
+     - None yet. The repair round, which routes the nets of the last
+       violations again in a new session, did not move violations at the
+       pins of new cells (int-repair-5, int-repair-6).
+     - record Integration ECO

@@ -158,7 +158,10 @@ Three limits of the models need the chip's attention:
   on ``context_valid``, 122.0 on ``lookup_ready``, 89.4 on
   ``release_ready``, 71.4 on ``axi_bready`` and 35.6 on ``ahb_hreadyout``,
   and every other output by at most 18.8 ps. Time hold on these outputs
-  with the block's netlist and SPEF, or give each its margin.
+  with the block's netlist and SPEF, or give each its margin. The ECO of
+  release 1.1 brings these spreads down to 21 to 115 ps at SS and 13 to
+  55 ps at FF (views-int, ``axi_bready`` the largest), still above the
+  20 ps it aims at.
 * An output net is read as a lumped load, so a long output net changes
   later than the model says, by up to 11.4 ps on ``scan_out[1]`` at FF
   (10.7 ps at SS, 11.1 ps at TT, run views-rel4).
@@ -194,6 +197,20 @@ Three rules bind the neighbours:
   newer context.
 * The AHB-Lite master sees ``ahb_hreadyout`` low while ``rst_fabric_n`` is
   low, and should be reset with it.
+
+In release 1.1, which is not signed off yet, each of the eight valid and
+ready outputs of the core domain is gated by a two-flop reset synchronizer
+of its own, placed beside the output flop, rather than by the domain's
+synchronized reset at the end of its buffer tree. The gate's reset input
+then comes from a flop beside it rather than from the end of the tree, so
+the output's earliest and latest clock-to-output lie much closer (section
+Timing models). The local synchronizers assert with ``rst_core_n`` and
+release 2 to 3 cycles after it, as the domain's own does. Two synchronizers
+can resolve one metastable release differently and so release one cycle
+apart, but the flop behind each output is held by the domain's reset and is
+0 in the first cycle after its release, so no output changes in any cycle.
+``ahb_hreadyout`` keeps the fabric synchronizer, which already sits beside
+its flop. In test mode every gate follows its reset port, as before.
 
 Software
 --------

@@ -258,6 +258,17 @@ its domain's synchronized reset after its flop, so no port accepts a transfer
 while the logic behind it is in reset. In test mode the synchronizers are
 bypassed and the reset ports drive the resets directly.
 
+In release 1.0 that gate took the domain's reset at the end of its buffer
+tree, up to 330 ps after the output flop's own Q at SS, so each of the nine
+outputs had two clock-to-output figures far apart. Release 1.1 gives each of
+the eight core-domain outputs a synchronizer of its own, kept apart from the
+others in synthesis and placed beside the output flop (the RTL change in
+``eco/output_resets.patch``). ``ahb_hreadyout`` keeps the fabric
+synchronizer, which lies beside its flop already: its flop is 1 in reset, so
+a copy released one edge early would raise the output while the slave is
+still in reset. The reasoning is in the design review record (section Review
+of the output reset change).
+
 Rules settled by the protocol models
 ------------------------------------
 
@@ -583,3 +594,17 @@ if the other check loses nothing under its 4 ps margin. Sign-off's frozen
 check holds the result to the routed database. Inserting cells, with a route
 of the touched nets, is the second step, kept for misses that no swap can
 fix (record Timing ECO on the routed database).
+
+The integration ECO of release 1.1 starts from the routed and signed-off
+database of release 1.0 and keeps a hold margin of 6 ps at every corner and
+in both modes, since a chip that places four of these blocks reads hold
+inside each 4 to 6 ps worse in flat timing than the block alone. Its timing
+is read one corner and one mode a session, with the libraries that sign-off
+reads, and so agrees with sign-off to 0.01 ps (run int-swap-ff: +3.47 ps on
+``scan_in[5]`` at FF against sign-off's +3.468). Threshold swaps come first,
+each kept only where every path through the swapped cell keeps 4 ps of setup
+at SS and TT in both modes. Endpoints that no swap reaches get a BUFx2 delay
+buffer (R flavour) ahead of the pin. The new cells go to free filler sites
+without moving a placed cell, and only the nets whose pins changed or that
+cross a new cell are routed, with every other wire held as drawn (record
+Integration ECO).

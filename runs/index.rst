@@ -582,6 +582,182 @@ area without the 9,026.7 um2 of macros.
      - 
      - 
      - ``release.rst``
+   * - ci11-base
+     - bcbc7f8
+     - make check, parts one after another (CPUs 7-14, 8 threads): 29.5 min
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - README.md (Open items)
+   * - ci11-par
+     - 245e440
+     - make check with its parts side by side, .ci/run from a clean clone: 19.4 min; make check-selftest fails on a failing part
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - README.md (Open items)
+   * - tb11-bench
+     - a71eb63 and the reset cases
+     - sign-off bench: 16 of 16 runs pass, core_reset 33,600 and reset_min 51,400 cycles
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``tb/README.rst``
+   * - tb11-bench-eco
+     - patched RTL (eco/output_resets.patch)
+     - sign-off bench on the patched RTL: 16 of 16 pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``tb/README.rst``
+   * - reset-offset-tb11
+     - patched RTL
+     - make reset-offset: 7 releases, every output synchronizer one edge early and late, no output differs; self-test fails
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``tb/README.rst``
+   * - int-synth
+     - patched RTL
+     - synthesis of the patched RTL for equiv: 24 synchronizer flops (8 before)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``integration.rst``
+   * - int-swap-ff
+     - release 1.0 database (rel4)
+     - hold sessions one corner and mode each: FF hold +3.47 ps (sign-off +3.468); 6 swaps kept at SS and TT; 4 endpoints for delay buffers
+     - +14.4
+     - 0
+     - +3.5 FF
+     - 
+     - 
+     - 
+     - 
+     - ``integration.rst``
+   * - int-eco-1
+     - patched
+     - integration ECO: DRT-0218, guides miss the pins of the BUFx4 drivers
+     - 
+     - 
+     - 
+     - 
+     - failed
+     - 
+     - 
+     - ``integration.rst``
+   * - int-eco-2
+     - patched
+     - integration ECO, one free site beside new cells: 16 router violations left
+     - 
+     - 
+     - 
+     - 
+     - 16
+     - 
+     - 
+     - ``integration.rst``
+   * - int-eco-3, 3c, 4d
+     - patched
+     - two and three free sites, clear sites first: 9 violations each
+     - 
+     - 
+     - 
+     - 
+     - 9
+     - 
+     - 
+     - ``integration.rst``
+   * - int-eco-4, 5
+     - patched
+     - held nets named by int-eco-3 routed again: 5 violations; int-repair-5 left the same 5
+     - 
+     - 
+     - 
+     - 
+     - 5
+     - 
+     - 
+     - ``integration.rst``
+   * - int-eco-6
+     - patched
+     - sites of int-eco-5's failures avoided: 1 violation; int-repair-6 left it
+     - 
+     - 
+     - 
+     - 
+     - 1
+     - 
+     - 
+     - ``integration.rst``
+   * - int-eco-7, 7m
+     - patched
+     - delay buffer moved, new cells' orientation set before location: 0 router violations, legal placement; 45 cells added, 1 removed, 122 nets routed; the same database through make integration (25 min)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 72,895
+     - 
+     - ``integration.rst``
+   * - int-full
+     - patched, int-eco-7
+     - whole sign-off run of the integration configuration: electrical fails (24 pins at up to 0.80 ns), frozen fails (logic item, unmatched names); bench, gatesim, slack, routing, drc, lvs and the rest pass
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``integration.rst``
+   * - views-int
+     - patched, int-eco-7
+     - make views: the nine outputs' spread 21 to 115 ps at SS, 13 to 55 at FF; the timing-model check fails on them
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``integration.rst``
+   * - int-eco-8
+     - patched
+     - repeaters from repair_design on the reset and set nets: DRT-0218 on seven of them
+     - 
+     - 
+     - 
+     - 
+     - failed
+     - 
+     - 
+     - ``integration.rst``
 
 The bench's workload run decided ``PIN_DEPTH`` (``pin_depth.rst``):
 

@@ -1,0 +1,243 @@
+Integration ECO
+===============
+
+Release 1.1 is an ECO on the routed and signed-off database of release 1.0
+(``base-eco``), which ``make`` still builds unchanged from commit a1d3929's
+RTL and scripts. It answers what a chip integrator sends back from the
+hand-off: the nine gated outputs' clock-to-output in the timing model, a hold
+reserve for flat timing at the chip, and the cell-inserting ECO that did not
+route clean.
+
+Cause
+-----
+
+Each valid and ready output was its flop ANDed with the domain's synchronized
+reset, which reaches the gate at the end of a buffer tree. The timing model
+keeps the longest path of each arc, so the chip's hold check on these outputs
+was optimistic by up to 193.6 ps at FF and 328.2 ps at SS (``axi_rready``,
+views-rel4). Hold at FF was +3.5 ps, while flat timing at a top reads hold
+inside a block 4 to 6 ps worse than the block alone. The swap step of release
+1.0 read port-path hold at FF up to 8.6 ps below sign-off, because its
+session loaded two corners (W-8), and the cell-inserting step left 21 to 54
+router violations (W-9).
+
+Change
+------
+
+The RTL change, ``eco/output_resets.patch``, gives each of the eight
+core-domain outputs a ``sac_reset_sync`` of its own and keeps the
+synchronizers apart in synthesis. ``make integration-synth`` synthesizes the
+patched copy for sign-off's equivalence checks. The layout change is made by
+``flow/integration_eco.tcl`` on the routed database:
+
+* 16 synchronizer flops beside the output flops, on the output flop's clock
+  leaf, each first stage with a tie cell, each second stage driving the gate
+  through a copy of the output flop's own inverter and buffer chain. The
+  test-mode bypass of the RTL is realized as an asynchronous set of the
+  second stage from ``NAND(test_mode, rst_core_n)``.
+* ``ahb_hreadyout``: the fabric synchronizer's mux and the output's AND gate
+  become one OA211 gate.
+* Threshold swaps for hold, found at FF and judged for setup at SS and TT in
+  both modes, one corner and mode a session with sign-off's libraries.
+* A BUFx2 delay buffer (R flavour) ahead of each endpoint left under +6 ps.
+* New cells on free filler sites with two free sites to other new cells, no
+  placed cell moved; the touched nets and the nets over new cells are routed,
+  every other wire is held as a special wire and compared afterwards.
+
+The swap sessions agree with sign-off (run int-swap-ff at FF, func):
+
+::
+
+    integration timing: setup 253.13 ps, hold 3.47 ps, 4 endpoints under the hold margin
+
+against ``hold_slack_func_FF_ns 0.003468`` in rel4-full. The six swaps
+(``fill_data[201]``, ``[209]``, ``[226]``, ``[227]``, ``install_key_q[86]``
+and ``[100]``, L to R) were kept by all four setup sessions, with at least
+470 ps of setup through each swapped flop at SS. Four endpoints had no swap
+(``scan_in[5]``, ``[8]``, ``[9]`` to their first flops, and key way 1's
+``wd_in[98]``, whose flop is R already) and got delay buffers.
+
+Routes
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 8 32 8
+
+   * - run
+     - placement and nets
+     - nets routed
+     - router violations per iteration
+     - left
+   * - int-eco-1
+     - one free site beside new cells, the shared drivers BUFx4 in the top rows, then 10 um lower
+     - 82
+     - DRT-0218: the guides miss the output pins of the two BUFx4 drivers of the long reset and set nets, at both places
+     - -
+   * - int-eco-2
+     - one free site, BUFx3 drivers
+     - 107
+     - 441 63 35 18 18 16 16 16 16
+     - 16
+   * - int-eco-3
+     - two free sites
+     - 120
+     - 574 61 40 16 15 15 9 9 9 9 9
+     - 9
+   * - int-eco-3c
+     - three free sites
+     - 130
+     - 731 109 69 14 13 12 12 9 9 9 9 9
+     - 9
+   * - int-eco-4d
+     - two free sites, clear sites first for every cell
+     - 91
+     - 421 75 26 11 11 9 9 9 9 9
+     - 9
+   * - int-eco-4
+     - two free sites, the held nets named by int-eco-3 routed again
+     - 125
+     - 643 65 37 17 17 5 5 5 5 5
+     - 5
+   * - int-eco-5
+     - int-eco-4 again, with the script split into the ECO, its procedures and the repair round
+     - 125
+     - 643 65 37 17 17 5 5 5 5 5
+     - 5
+   * - int-repair-5
+     - the 8 nets of int-eco-5's violations routed again in a session of its own
+     - 8
+     - 47 17 7 7 6 6 5 5 5 5 5
+     - 5
+   * - int-eco-6
+     - int-eco-5 with the failing cells kept 3 um from their sites (``eco/placement_hints.txt``)
+     - 119
+     - 583 70 35 6 6 1 1 1 1 1
+     - 1
+   * - int-repair-6
+     - the 2 nets of int-eco-6's violation routed again
+     - 2
+     - 35 15 5 1 1 1 1 1
+     - 1
+   * - int-eco-6s
+     - int-eco-6, and a site counts as clear only with no wire in the rows above and below either
+     - 172
+     - stopped at 9 in iteration 8 (int-eco-6 was better)
+     - 9
+   * - int-eco-7a
+     - int-eco-6 with the delay buffer of ``gen_row[80].leaving_q[3]`` kept from its int-eco-6 site
+     - 122
+     - 679 91 38 2 2 0
+     - 0, but 27 overlaps
+   * - int-eco-7
+     - int-eco-7a with the orientation of new cells set before their location
+     - 122
+     - 700 87 43 3 3 0
+     - 0
+   * - int-eco-7m
+     - int-eco-7 through ``make integration``, from sign-off's extraction and the timing sessions on
+     - 122
+     - 700 87 43 3 3 0
+     - 0
+
+A run that cleared the nets over new cells in the rows above and below as well
+(int-eco-3b, about 10 nets a cell) was stopped during placement. The five
+violations of int-eco-5 stayed at the same places through its repair round:
+M1 and M2 spacing and shorts at the pins of new cells next to the
+``context_valid`` flop (121.2, 4.5 um), at a tie cell beside the
+``context_out`` clock leaf (71.5, 8.1 um) and at the delay buffer beside
+``gen_row[80].leaving_q[3]`` (188.7, 84.5 um). They come from the new cells'
+access points, which are copied from placed cells of the same pattern, against
+the pins and wires of their neighbours, so rerouting alone does not move them.
+``eco/placement_hints.txt`` keeps those cells 3 um from the sites where they
+failed, and ``eco/route_hints.txt`` routes again with the edits the held nets
+that int-eco-3 named. With them, int-eco-6 left one M1 spacing violation at
+the delay buffer ahead of ``gen_row[80].leaving_q[3]``'s scan input.
+
+int-eco-7a routed clean, but ``check_placement`` found 27 new cells
+overlapping their neighbours. The script set each cell's location before its
+orientation, and the mirrored orientation of every other row flips a cell
+about its origin, so those cells sat one row below the site that was chosen
+and checked. Every run before int-eco-7 had the fault, which explains part
+of their violations at the pins of new cells. The script now sets the
+orientation first and fails if a cell's box is not where it was placed.
+int-eco-7 routed clean in 11 minutes, and ``make integration`` gave the same
+route (int-eco-7m). The repair round's untouched-net check failed on its own state file
+in int-repair-5 (bus-bit net names lost their escapes when read back), which
+was fixed before the release runs.
+
+Sign-off of int-eco-7
+---------------------
+
+``signoff run signoff/tamarack_sac_integration.toml -D variant=base-integration-h``
+(run int-full, 8 jobs, in the working checkout on int-eco-7's database after
+the finishing stage) passed every timing and layout check that it reached
+but two:
+
+::
+
+    FAIL  electrical   7 of 13 items passed
+          fail slew/func/SS: 24 pins over; worst gen_axi_rst[3].u_rst.second_stage$_DFF_PN0_/RESETN 0.8008 ns (at most 0.32)
+    PASS  slack        39 of 39 items passed
+    FAIL  frozen       19 of 21 items passed
+          fail logic: 261 changes: ahb_hreadyout (its logic differs from int_hreadyout_gate.Y on), ...
+          fail listed: 72 frozen.except names that match no change: FILLER_467_2442, ...
+    PASS  routing      6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+
+* Slew: the new reset and set nets run from one BUFx3 near the core
+  synchronizer to the 16 clear and 8 set pins of the output synchronizers,
+  about 350 um, and reach 0.80 ns at SS. ``repair_design`` on those two nets
+  alone added 10 repeaters (int-eco-8), but the route then stopped with
+  DRT-0218 on seven of them: the global route's guides missed their pins, as
+  with the BUFx4 drivers of int-eco-1. int-eco-9 allows the resizer BUFx2
+  only.
+* Frozen: the logic item fails by design, since the ECO changes the function
+  of the nine outputs' gates, and sign-off's ``equiv`` and ``rtl`` prove the
+  result against the patched RTL instead. The configuration no longer keeps
+  logic. The placement item does not count fillers, so the 63 fillers under
+  new cells and the 8 rewired gates no longer stand under ``except``.
+
+The other checks of int-full passed: design, bench (16 of 16 on the patched
+RTL), coverage, gatesim (every run on the resynthesized patched RTL and on
+the ECO's netlist, the ``model`` run with ``test_mode`` high among them),
+size, structure, crossings, placement, macros, grid, routing, power, lvs,
+corners, parasitics, slack, clocks, sdc, constrained, exceptions.
+RESULT_TAIL
+
+Clock to output of the nine outputs
+-----------------------------------
+
+Flat timing of the views' check (``make views`` on int-eco-7, run views-int),
+largest late less earliest clock to output of either edge, in ps:
+
+=================  =====================  =====================
+output             release 1.0            int-eco-7
+                   (views-rel4) SS/TT/FF  SS/TT/FF
+=================  =====================  =====================
+``lookup_ready``   166.0 / 137.2 / 122.0  77.1 / 53.8 / 40.6
+``release_ready``  115.6 / 99.7 / 89.4    43.6 / 29.9 / 22.8
+``context_valid``  211.0 / 172.2 / 150.8  63.1 / 42.5 / 32.0
+``axi_arvalid``    283.0 / 211.2 / 171.1  60.5 / 41.3 / 30.1
+``axi_rready``     346.2 / 251.1 / 202.9  42.0 / 28.7 / 21.1
+``axi_awvalid``    316.7 / 236.6 / 189.6  52.6 / 36.5 / 27.0
+``axi_wvalid``     237.0 / 183.2 / 152.1  100.7 / 66.8 / 46.5
+``axi_bready``     101.2 / 79.7 / 71.4    115.2 / 76.1 / 54.9
+``ahb_hreadyout``  76.9 / 50.2 / 35.6     32.0 / 19.7 / 13.4
+=================  =====================  =====================
+
+The spread fell by up to a factor of 8, but misses the 20 ps target on every
+output except ``ahb_hreadyout`` at TT and FF. The earliest change now comes
+through the new synchronizer: its second stage drives only the gate and its
+copied chain, while the output flop is a scan flop that also drives the
+logic behind it (``bready_q`` 13 loads), so the reset leg arrives 40 to 115
+ps before the data leg at SS. For ``axi_bready`` this is more than the old
+spread. The fix is a delay in each reset leg, sized at SS from the two
+arrivals at the gate, which the ECO does not do yet.
+
+What was not run
+----------------
+
+No ``make signoff`` from a clean checkout and no ``--release`` run were made
+for release 1.1, and the views' timing-model check was not passed. The
+figures above come from the working checkout on int-eco-7's database.

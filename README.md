@@ -22,6 +22,12 @@ beside it, so the lock was compared in the working checkout by the release
 run release-rel4, which also passed (section Release 1.0). The ECO of the release needed only threshold-flavour swaps, which move no
 cell and change no wire (record Timing ECO on the routed database).
 
+Release 1.1, an ECO on release 1.0's routed database for the chip's
+integration, is **not signed off yet** (section Release 1.1). Its
+cell-inserting ECO now routes clean, but the reset nets of the new
+synchronizers are over the slew limit and the nine outputs' clock-to-output
+spread is still above 20 ps.
+
 ## Targets
 
 Figures name their run (the table of runs, Runs). The layout runs are on the
@@ -79,6 +85,33 @@ the hand-off views. Open: the items below, none of which sign-off judges as
 failing (the placed-instance row in `signoff/pending` names the requirements'
 estimate, which no sign-off check measures).
 
+## Release 1.1
+
+Release 1.1 is an ECO on release 1.0's routed database. It answers what a
+chip integrator sends back from the hand-off (record Integration ECO): each
+of the eight core-domain valid and ready outputs gets a reset synchronizer of
+its own beside its flop, so that its gate's two inputs arrive together and
+the timing model's clock-to-output holds for the output's earliest change
+too; `ahb_hreadyout`'s synchronizer mux and gate become one cell; hold gets a
+reserve of 6 ps at every corner for flat timing at the chip; and the
+cell-inserting ECO routes its edits clean. The RTL change is
+`eco/output_resets.patch`, which `make` applies to a copy; the frozen RTL and
+release 1.0's scripts are unchanged, so `make eco` and
+`make signoff-release-1.0` still build and judge release 1.0.
+
+| step | run | result |
+|---|---|---|
+| the RTL change reviewed before the patch | design review record, section Review of the output reset change | 8 findings (RC-1 to RC-8); `ahb_hreadyout` keeps the fabric synchronizer (RC-1), each core output gets a whole synchronizer (RC-2) |
+| bench on the patched RTL, with the new reset cases | tb11-bench-eco | 16 of 16 runs pass (also on the RTL, tb11-bench) |
+| forced release offsets on the patched RTL | reset-offset-tb11 (`make reset-offset`) | no output differs in 25,589 core and 11,371 fabric cycles; the self-test fails as it must |
+| threshold swaps, one corner and mode a session | int-swap-ff and its judge and report sessions | hold at FF read +3.47 ps as sign-off does (+3.468); 6 swaps kept, 4 endpoints left for delay buffers |
+| `make integration` on release 1.0's routed database | int-eco-7, int-eco-7m | 45 cells added, 1 removed, 122 nets routed with every other wire held: **0 router violations**, no antenna violation, placement legal; the same database through `make` (25 minutes for the stage) |
+| whole sign-off run of `signoff/tamarack_sac_integration.toml` on int-eco-7 | int-full (working checkout) | bench, gatesim, coverage, crossings, slack, clocks, routing, lvs, power and the other checks pass; **electrical fails** (24 clear and set pins of the new synchronizers at up to 0.80 ns slew) and **frozen** failed on its logic item and on unmatched names, since corrected in the configuration |
+| views of int-eco-7 | views-int | the nine outputs' clock-to-output spread fell from up to 346 ps to 21 to 115 ps at SS and 13 to 55 ps at FF, still above the 20 ps target (record Integration ECO) |
+
+Not done yet: a `make signoff` of release 1.1 from a clean checkout, its
+`--release` run, and a release 1.1 commit.
+
 ## Using it
 
 The project needs these tools and contains none of them:
@@ -94,17 +127,22 @@ The project needs these tools and contains none of them:
 | `rumur` (Debian) and a C compiler | the Murphi models, outside CI |
 | `signoff` | the sign-off command |
 | GNU make, bash and `taskset` (util-linux) | the Makefile and CPU pinning |
+| `patch` (GNU) | applying the RTL change of the integration ECO to a copy of `rtl/` |
 
 | command | what it does |
 |---|---|
-| `make check` | the tests of continuous integration: design, bench, coverage and mutants of the sign-off command, the four-state simulation, the flow through global placement with its constraint, macro and supply checks, the floorplan and scan check, the early sign-off run, and the self-tests of the quick own checks |
+| `make check` | the tests of continuous integration: design, bench, coverage and mutants of the sign-off command, the four-state simulation, the flow through global placement with its constraint, macro and supply checks, the floorplan and scan check, the early sign-off run, and the self-tests of the quick own checks, run side by side on the CPUs of `FLOW_CPUS` with a log a part in `build/check`; `make check-selftest` shows a failing part failing `make check` |
 | `make lint` | Verilator lint of the RTL |
 | `make bench` | the top-level testbench on the RTL |
 | `make model` | the Murphi models (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow stages into `build/flow`; a stage is redone only when the content of its inputs changed (`flow/stages.py`) |
 | `make eco` | the timing ECO on the routed database into the variant `NAME-eco`: sign-off's parasitics of the routed result, then swaps of cells on the missing paths to their twins of another threshold flavour, which move no cell and change no wire (`flow/eco_swap.tcl`); endpoints still under zero are listed in `eco_misses.txt`, and only with `ECO_INSERT=1` does `flow/eco.tcl` repair them with new cells and route the touched nets (its route does not yet end clean, and where it fails the swapped database goes on with `eco_failed.txt` saying so) |
-| `make views` | the hand-off views of the ECO's result in `build/views` (GDS, abstract LEF, Liberty at SS, TT and FF from sign-off's SPEF of each corner, one session each, netlists, SPEF and each mode's SDC), then their checks; `make views-selftest` shows each view check failing on bad copies |
-| `make signoff` | every stage to GDS, the ECO, the whole sign-off run on the ECO's result (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`), then the own checks and their self-tests |
+| `make integration-rtl`, `integration-synth` | the RTL change of release 1.1 (`eco/output_resets.patch`) applied to a copy in `build/eco`, and that copy synthesized for sign-off's equivalence checks |
+| `make integration` | the integration ECO of release 1.1 on release 1.0's routed database, into the variant `NAME-integration`: threshold swaps for hold found and judged one corner and mode a session, then `flow/integration_eco.tcl` (the output synchronizers, the merged `ahb_hreadyout` gate, the delay buffers, and the route of the touched nets with every other wire held), repair rounds in sessions of their own (`flow/integration_repair.tcl`) while violations are left, and the finishing stage |
+| `make reset-offset` | the white-box run of the patched RTL that releases every output synchronizer one edge before and after the core's own (tb/README.rst, Reset offset run); `make selftest-reset-offset` must fail |
+| `make views` | the hand-off views of the integration ECO's result in `build/views` (GDS, abstract LEF, Liberty at SS, TT and FF from sign-off's SPEF of each corner, one session each, netlists, SPEF and each mode's SDC), then their checks; `make views-selftest` shows each view check failing on bad copies |
+| `make signoff` | release 1.0 (every stage to GDS and its timing ECO), the integration ECO, the whole sign-off run of `signoff/tamarack_sac_integration.toml` on its result (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`), then the own checks and their self-tests |
+| `make signoff-release-1.0` | release 1.0's own whole sign-off run (`signoff/tamarack_sac.toml`) and own checks |
 | `make own-checks` | scan flush simulation, four-state simulation, GDS layer check and the floorplan check with the planned size on the final database; `make own-checks-selftest` shows each failing on a bad input |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from
@@ -124,7 +162,8 @@ checks them itself. Each check fails on a bad input in its self-test.
 | `scripts/check_gds_layers.py` | no shape on M8, M9, V7, V8 or V9 in the GDS, and shapes on M1 to M7 | a GDS with a shape on M8 |
 | `scripts/check_floorplan.py --plan` (`make size`) | the placed standard cells of the final database within 5% of the planned 72,000 (Tamarack-SAC design plan, Size) | the plan saying 50,000, and the plan without the figure |
 | `scripts/check_abstract.py` | the abstract: class BLOCK, 2:1 outline, one M5 pin at the edge for every port, the south pins in the cluster's order, VDD and VSS on M7 at all four edges, nothing above M7 | a pin out of order, a VSS edge pin removed, an obstruction on M8 |
-| `scripts/check_timing_model.py` | the Liberty models against flat timing of the routed design on the same SPEF at each corner | a setup moved by 20 ps, the FF model against SS timing |
+| `scripts/check_timing_model.py` | the Liberty models against flat timing of the routed design on the same SPEF at each corner, and the nine gated outputs' shortest clock-to-output within 20 ps of the model | a setup moved by 25 ps, an output's clock-to-output moved by 25 ps, the FF model against SS timing |
+| `eco/frozen_except.py` | the integration configuration's `[frozen]` except list names exactly the cells and nets that the ECO run added, removed or routed | a name left out of the list |
 | `scripts/check_derived_tech.py` | the flow's platform copy holds no M8, M9, V7, V8 or V9 and keeps M1 to M7 | the kit's own platform, and a missing platform |
 | `scripts/compare_parasitics.py` | the flow's global-route parasitics against sign-off's extraction, per layer (a comparison, not a pass or fail; record Wire parasitics of the estimates against sign-off's extraction) | unreadable SPEF, length report or net list |
 
@@ -169,38 +208,37 @@ needs only the kit, so CI could run it.
 
 ## Open items
 
-- The cell-inserting step of the ECO cannot yet route its edits clean. On
-  base it repairs the FF hold misses with 97 BUFx2 on filler sites without
-  moving a placed cell and holds every untouched net, but its route stops
-  at 21 violations (base-eco-7). It runs only with `ECO_INSERT=1`; the
-  release needed only threshold swaps. A miss that no swap can fix has no
-  working repair on the routed database (record Timing ECO on the routed
-  database).
-- The swap step of the ECO loads both corners in one session and reads hold
-  on paths from input ports up to 8.6 ps below sign-off, so it lists three
-  scan-input endpoints that sign-off passes and slows some input buffers
-  that need it less (runs eco-swap-rel3, eco-probe-ff).
-- The placed-instance count (72,850; 72,245 standard cells) stays open in
-  `signoff/pending` against the requirements' estimate of about 50,000; the
-  plan's corrected size of 72,000 is met within 0.3%.
+- Release 1.1 is not signed off. The reset and set nets of the new output
+  synchronizers run from one buffer near the core synchronizer to 24 pins
+  about 350 um away and reach 0.80 ns of slew at SS (int-full). Repeaters
+  from `repair_design` on those two nets stopped the route with DRT-0218,
+  because the global route's guides missed their pins (int-eco-8); a run
+  with BUFx2 repeaters only is int-eco-9 (record Integration ECO).
+- The nine outputs' clock-to-output spread is 21 to 115 ps at SS and 13 to
+  55 ps at FF after the ECO (views-int), against 20 ps. The new
+  synchronizer's leg to the gate is now the faster one, since the output
+  flop also drives the logic behind it. Each reset leg needs a delay sized at
+  SS; until then the integration notes (section Timing models) give the
+  spreads.
+- The cell-inserting ECO routes clean only with two hand-made inputs from
+  earlier runs: `eco/placement_hints.txt` (sites where new cells failed) and
+  `eco/route_hints.txt` (held nets routed again). A different release 1.0
+  database would need them found again.
+- The hold reserve of 6 ps holds on int-eco-7 at every corner in both modes
+  in sign-off's slack check; the figures stand in the record once the
+  release run of release 1.1 exists.
+- The placed-instance count (72,850 in release 1.0; 45 more cells in
+  release 1.1) stays open in `signoff/pending` against the requirements'
+  estimate of about 50,000; the plan's corrected size of 72,000 is met
+  within 0.3%.
 - The layer RC fitted to sign-off's extraction matches each layer's totals
   but reads the delay of large nets optimistically, so the flow keeps the
   platform's values (records Wire parasitics of the estimates against sign-off's extraction, and Release builds).
-- The timing models keep only the longest clock-to-output path, so the nine
-  valid and ready outputs can change up to about 200 ps earlier than the
-  models say (integration notes, Timing models).
 - Static IR drop meets 3% only with the specified SRAM power. The SRAMs'
   real power decides the margin (Tamarack-SAC design plan, Power grid).
-- The hold margin at FF is 3.5 ps (`scan_in[5]` to a scan input). The
-  sign-off command's notes on closing report flat timing of a top reading
-  hold inside a block 4 to 6 ps worse than the block alone; four copies of
-  this block were never timed together.
-- CI (`.ci/run`) took 23.3 minutes on 8 threads from a clean clone of
-  d164fd7 with an empty HOME, and 25 minutes on 6 threads beside a release
-  build (90b7d9f), above the 20 minutes aimed at. The sign-off command's
-  function checks take 7.2 minutes of it; the rest is the four-state run,
-  the flow through global placement with its checks, the early sign-off run
-  and the self-tests.
+- CI (`.ci/run`) took 19.4 minutes on 8 threads from a clean clone with its
+  parts side by side (ci11-par), against 29.5 minutes for the same parts one
+  after another on the same machine that day (ci11-base).
 
 ## Layout of the repository
 
