@@ -29,77 +29,6 @@ except = ["int_*",
           "u_context_valid_rst.*",
           "gen_axi_rst*",
           "_100424_",
-          "FILLER_467_2442",
-          "FILLER_467_2454",
-          "FILLER_470_2428",
-          "FILLER_470_2450",
-          "FILLER_262_1777",
-          "FILLER_262_1799",
-          "FILLER_250_2051",
-          "FILLER_250_2073",
-          "FILLER_249_2025",
-          "FILLER_244_2046",
-          "FILLER_252_2107",
-          "FILLER_243_2049",
-          "FILLER_243_2063",
-          "FILLER_119_3002",
-          "FILLER_119_3024",
-          "FILLER_108_2798",
-          "FILLER_108_2820",
-          "FILLER_109_2867",
-          "FILLER_28_2894",
-          "FILLER_37_2159",
-          "FILLER_37_2181",
-          "FILLER_14_2245",
-          "FILLER_14_2267",
-          "FILLER_22_2223",
-          "FILLER_20_2241",
-          "FILLER_20_1444",
-          "FILLER_20_1466",
-          "FILLER_22_1269",
-          "FILLER_22_1291",
-          "FILLER_22_1247",
-          "FILLER_27_1278",
-          "FILLER_147_1649",
-          "FILLER_147_1671",
-          "FILLER_147_1693",
-          "FILLER_151_1651",
-          "FILLER_151_1673",
-          "FILLER_152_1681",
-          "FILLER_150_1695",
-          "FILLER_6_2805",
-          "FILLER_6_2827",
-          "FILLER_8_2868",
-          "FILLER_8_2890",
-          "FILLER_9_2957",
-          "FILLER_15_2929",
-          "FILLER_4_2771",
-          "FILLER_4_2793",
-          "FILLER_4_2815",
-          "FILLER_4_2921",
-          "FILLER_4_2943",
-          "FILLER_4_2823",
-          "FILLER_165_2139",
-          "FILLER_165_2161",
-          "FILLER_159_1910",
-          "FILLER_159_1932",
-          "FILLER_162_1948",
-          "FILLER_165_1941",
-          "FILLER_143_1987",
-          "FILLER_500_2414",
-          "FILLER_330_802",
-          "FILLER_217_2313",
-          "FILLER_207_2290",
-          "FILLER_306_3480",
-          "FILLER_306_3494",
-          "_101111_",
-          "_112614_",
-          "_100754_",
-          "_100765_",
-          "_100766_",
-          "_100767_",
-          "_100769_",
-          "_100763_",
           "_000091_",
           "_001253_",
           "_001838_",
