@@ -574,4 +574,4 @@ check_wires $block $digests $touched
 if {$left > 0} {
     hand_on $block $digests $touched $left
 }
-write_result $block
+write_result $block $digests $touched

@@ -52,7 +52,4 @@ check_wires $block $digests $touched
 if {$left > 0} {
     hand_on $block $digests $touched $left
 }
-set handle [open $::env(RESULTS_DIR)/integration_nets.txt w]
-foreach name [lsort [dict keys $touched]] { puts $handle $name }
-close $handle
-write_result $block
+write_result $block $digests $touched
