@@ -522,8 +522,19 @@ that shows it, and whether it is fixed.
        nets stopped the route with DRT-0218, the guides missing their pins
        (int-eco-8).
      - serious
-     - Open. A run with BUFx2 repeaters only is int-eco-9.
+     - Repeaters, BUFx2 only: the route of int-eco-9 ends clean. Its
+       sign-off has not been run.
      - sign-off ``electrical`` (int-full)
+   * - W-12
+     - The patch took the AXI4 handshakes inside the fill engine from the
+       gated ports, so from the new synchronizers, while the ECO leaves the
+       netlist's handshakes on the domain's reset. ``equiv`` failed on 328
+       registers (int-full); the bench passed, since the two resets agree
+       outside a metastable release.
+     - serious
+     - The patch writes the handshakes with the domain's reset, as the
+       netlist has them. Not proved yet.
+     - sign-off ``equiv`` (int-full)
    * - W-11
      - The integration ECO routes clean only with sites and nets taken from
        its own earlier runs. Another routed database would need them found

@@ -29,7 +29,24 @@ diff -ruN a/rtl/sac_fill_engine.sv b/rtl/sac_fill_engine.sv
    input  logic         scan_en,
  
    // Configuration
-@@ -136,11 +137,11 @@
+@@ -127,20 +128,23 @@
+   logic fill_take;
+ 
+   assign rd_take   = rd_req_valid && rd_req_ready;
+-  assign ar_take   = axi_arvalid && axi_arready;
+-  assign r_take    = axi_rvalid && axi_rready;
+-  assign aw_take   = axi_awvalid && axi_awready;
+-  assign w_take    = axi_wvalid && axi_wready;
+-  assign b_take    = axi_bvalid && axi_bready;
++  // The handshakes inside take the domain's reset, as before the output gates got synchronizers
++  // of their own. The two release within one edge of each other, and every flop behind a gate is
++  // still 0 in the cycle between.
++  assign ar_take   = arvalid_q && rst_n && axi_arready;
++  assign r_take    = axi_rvalid && rready_q && rst_n;
++  assign aw_take   = awvalid_q && rst_n && axi_awready;
++  assign w_take    = wvalid_q && rst_n && axi_wready;
++  assign b_take    = axi_bvalid && bready_q && rst_n;
+   assign fill_take = fill_valid && fill_ready;
  
    // Valid and ready outputs are forced low while the reset is asserted
    assign rd_req_ready = rd_ready_q && rst_n;

@@ -286,8 +286,14 @@ set_dont_touch [get_nets *]
 unset_dont_touch [get_nets $long_nets]
 set_dont_touch [get_cells {int_core_reset_buf int_core_set_buf}]
 # The set net is constant under the functional case analysis, and sign-off still holds its slew.
+# Only BUFx2 (R) is offered: the global route's guides missed the pins of larger buffers, which
+# stopped the route with DRT-0218 (int-eco-8).
 unset_case_analysis [get_ports test_mode]
+set_dont_use [get_lib_cells {*/BUF* */HB*}]
+unset_dont_use [get_lib_cells */BUFx2_ASAP7_75t_R]
 repair_design -max_wire_length $::env(INT_MAX_WIRE_UM) -slew_margin 30
+unset_dont_use [get_lib_cells {*/BUF* */HB*}]
+set_dont_use $::env(DONT_USE_CELLS)
 set_case_analysis 0 [get_ports test_mode]
 unset_dont_touch [get_nets *]
 unset_dont_touch [get_cells {int_core_reset_buf int_core_set_buf}]

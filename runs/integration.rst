@@ -191,7 +191,7 @@ but two:
   alone added 10 repeaters (int-eco-8), but the route then stopped with
   DRT-0218 on seven of them: the global route's guides missed their pins, as
   with the BUFx4 drivers of int-eco-1. int-eco-9 allows the resizer BUFx2
-  only.
+  only, and routed clean.
 * Frozen: the logic item fails by design, since the ECO changes the function
   of the nine outputs' gates, and sign-off's ``equiv`` and ``rtl`` prove the
   result against the patched RTL instead. The configuration no longer keeps
@@ -203,7 +203,25 @@ RTL), coverage, gatesim (every run on the resynthesized patched RTL and on
 the ECO's netlist, the ``model`` run with ``test_mode`` high among them),
 size, structure, crossings, placement, macros, grid, routing, power, lvs,
 corners, parasitics, slack, clocks, sdc, constrained, exceptions.
-RESULT_TAIL
+
+``equiv`` failed on 328 of 14,048 registers, all in the fill engine's request
+and write-back logic (``arvalid_q``, ``axi_araddr``, ``wb_next_seq`` and the
+like), with a few key and tag registers undecided behind them. The patched
+RTL took the AXI4 handshakes from the gated ports, and so from the new
+synchronizers, while the netlist of release 1.0 computes them from the flop
+and the domain's reset, which the ECO leaves in place. The two differ only
+while a synchronizer disagrees with the domain's, which a start from matching
+states allows, so the bench on the ECO's netlist passed and the proof did
+not. The patch now writes the handshakes with the domain's reset, as the
+netlist has them (the reasoning of RC-3 holds: every flop behind a gate is 0
+in the cycle between the two releases). The proof on the new patch has not
+been run yet. ``frozen`` passed on the corrected configuration (int-frozen2,
+20 of 20 items): 45 cells added, 1 removed, 6 resized by the swaps, none
+moved, 121 nets routed again.
+
+int-eco-9 ran int-eco-7 with BUFx2 repeaters on the two long nets: 10
+repeaters, and the route of 132 nets ended clean (686 107 34 19 8 8 0, 14
+minutes). Its sign-off has not been run.
 
 Clock to output of the nine outputs
 -----------------------------------

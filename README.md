@@ -106,7 +106,8 @@ release 1.0's scripts are unchanged, so `make eco` and
 | forced release offsets on the patched RTL | reset-offset-tb11 (`make reset-offset`) | no output differs in 25,589 core and 11,371 fabric cycles; the self-test fails as it must |
 | threshold swaps, one corner and mode a session | int-swap-ff and its judge and report sessions | hold at FF read +3.47 ps as sign-off does (+3.468); 6 swaps kept, 4 endpoints left for delay buffers |
 | `make integration` on release 1.0's routed database | int-eco-7, int-eco-7m | 45 cells added, 1 removed, 122 nets routed with every other wire held: **0 router violations**, no antenna violation, placement legal; the same database through `make` (25 minutes for the stage) |
-| whole sign-off run of `signoff/tamarack_sac_integration.toml` on int-eco-7 | int-full (working checkout) | bench, gatesim, coverage, crossings, slack, clocks, routing, lvs, power and the other checks pass; **electrical fails** (24 clear and set pins of the new synchronizers at up to 0.80 ns slew) and **frozen** failed on its logic item and on unmatched names, since corrected in the configuration |
+| whole sign-off run of `signoff/tamarack_sac_integration.toml` on int-eco-7 | int-full (working checkout) | bench, gatesim, coverage, mutants, crossings, slack, clocks, routing, drc, lvs, power and the other checks pass; **electrical fails** (24 clear and set pins of the new synchronizers at up to 0.80 ns slew); **equiv fails** on 328 fill-engine registers, since the patch took the AXI4 handshakes from the gated ports and the netlist from the domain's reset (the patch now matches the netlist; not proved yet); **frozen** failed on its logic item and unmatched names and passes on the corrected configuration (int-frozen2: 45 cells added, 1 removed, 6 resized, 0 moved, 121 nets) |
+| repeaters on the two long nets, BUFx2 only | int-eco-9 | 10 repeaters, route of 132 nets clean; not signed off yet |
 | views of int-eco-7 | views-int | the nine outputs' clock-to-output spread fell from up to 346 ps to 21 to 115 ps at SS and 13 to 55 ps at FF, still above the 20 ps target (record Integration ECO) |
 
 Not done yet: a `make signoff` of release 1.1 from a clean checkout, its
@@ -209,11 +210,15 @@ needs only the kit, so CI could run it.
 ## Open items
 
 - Release 1.1 is not signed off. The reset and set nets of the new output
-  synchronizers run from one buffer near the core synchronizer to 24 pins
-  about 350 um away and reach 0.80 ns of slew at SS (int-full). Repeaters
-  from `repair_design` on those two nets stopped the route with DRT-0218,
-  because the global route's guides missed their pins (int-eco-8); a run
-  with BUFx2 repeaters only is int-eco-9 (record Integration ECO).
+  synchronizers ran from one buffer near the core synchronizer to 24 pins
+  about 350 um away and reached 0.80 ns of slew at SS (int-full). Repeaters
+  from `repair_design` on those two nets stopped the route with DRT-0218
+  (int-eco-8); with BUFx2 repeaters only the route ends clean (int-eco-9),
+  whose sign-off has not been run.
+- `equiv` failed on int-eco-7 (328 fill-engine registers), because the patch
+  took the AXI4 handshakes from the gated ports while the netlist keeps them
+  on the domain's reset. The patch now writes them as the netlist has them;
+  the proof has to be run again (record Integration ECO).
 - The nine outputs' clock-to-output spread is 21 to 115 ps at SS and 13 to
   55 ps at FF after the ECO (views-int), against 20 ps. The new
   synchronizer's leg to the gate is now the faster one, since the output
