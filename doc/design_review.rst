@@ -522,8 +522,8 @@ that shows it, and whether it is fixed.
        nets stopped the route with DRT-0218, the guides missing their pins
        (int-eco-8).
      - serious
-     - Repeaters, BUFx2 only: the route of int-eco-9 ends clean. Its
-       sign-off has not been run.
+     - Fixed by repeaters, BUFx2 only: the route of int-eco-9 ends clean
+       and sign-off's slew check passes (int-j).
      - sign-off ``electrical`` (int-full)
    * - W-12
      - The patch took the AXI4 handshakes inside the fill engine from the

@@ -722,7 +722,7 @@ area without the 9,026.7 um2 of macros.
      - 
      - 
      - 0
-     - 72,895
+     - 
      - 
      - ``integration.rst``
    * - int-full
@@ -755,6 +755,50 @@ area without the 9,026.7 um2 of macros.
      - 
      - 
      - failed
+     - 
+     - 
+     - ``integration.rst``
+   * - ci-final
+     - cb2d61f
+     - make check through .ci/run from a clean clone, empty HOME, CPUs 7-14, 8 threads: 18.2 min, 7 of 7 parts pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - README.md (Open items)
+   * - int-frozen2
+     - patched, int-eco-7
+     - sign-off frozen on the corrected configuration: 20 of 20 items; 45 cells added, 1 removed, 6 resized, 0 moved, 121 nets
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``integration.rst``
+   * - int-eco-9
+     - patched
+     - repeaters on the reset and set nets, BUFx2 only: 10 repeaters, route of 132 nets clean in 14 min
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``integration.rst``
+   * - int-j
+     - patched, int-eco-9
+     - sign-off --only electrical,slack,routing,clocks,placement: electrical (but for its stale pending row), slack, routing and placement pass; hold +25.5/+15.1/+6.2 ps SS/TT/FF
+     - +14.7
+     - 0
+     - +6.2 FF
+     - 
+     - 0
      - 
      - 
      - ``integration.rst``

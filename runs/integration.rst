@@ -221,7 +221,20 @@ moved, 121 nets routed again.
 
 int-eco-9 ran int-eco-7 with BUFx2 repeaters on the two long nets: 10
 repeaters, and the route of 132 nets ended clean (686 107 34 19 8 8 0, 14
-minutes). Its sign-off has not been run.
+minutes). Sign-off on it with ``--only electrical,slack,routing,clocks,placement``
+(run int-j) passed slack, routing and placement, and electrical up to the
+pending row that it made stale; the clock check had not ended when this was
+written. Worst slacks from its reports, in ps:
+
+=====  ========================  =====================
+mode   setup SS / TT / FF        hold SS / TT / FF
+=====  ========================  =====================
+func   +14.7 / +174.7 / +253.3   +25.5 / +15.1 / +6.2
+shift  +759.6 / +871.6 / +934.2  +25.5 / +15.1 / +6.2
+=====  ========================  =====================
+
+Release 1.0 had hold +13.6 / +8.1 / +3.5 ps (rel4-full), so every endpoint
+now keeps the 6 ps reserve, at FF by 0.2 ps.
 
 Clock to output of the nine outputs
 -----------------------------------

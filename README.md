@@ -107,7 +107,7 @@ release 1.0's scripts are unchanged, so `make eco` and
 | threshold swaps, one corner and mode a session | int-swap-ff and its judge and report sessions | hold at FF read +3.47 ps as sign-off does (+3.468); 6 swaps kept, 4 endpoints left for delay buffers |
 | `make integration` on release 1.0's routed database | int-eco-7, int-eco-7m | 45 cells added, 1 removed, 122 nets routed with every other wire held: **0 router violations**, no antenna violation, placement legal; the same database through `make` (25 minutes for the stage) |
 | whole sign-off run of `signoff/tamarack_sac_integration.toml` on int-eco-7 | int-full (working checkout) | bench, gatesim, coverage, mutants, crossings, slack, clocks, routing, drc, lvs, power and the other checks pass; **electrical fails** (24 clear and set pins of the new synchronizers at up to 0.80 ns slew); **equiv fails** on 328 fill-engine registers, since the patch took the AXI4 handshakes from the gated ports and the netlist from the domain's reset (the patch now matches the netlist; not proved yet); **frozen** failed on its logic item and unmatched names and passes on the corrected configuration (int-frozen2: 45 cells added, 1 removed, 6 resized, 0 moved, 121 nets) |
-| repeaters on the two long nets, BUFx2 only | int-eco-9 | 10 repeaters, route of 132 nets clean; not signed off yet |
+| repeaters on the two long nets, BUFx2 only | int-eco-9, its partial sign-off int-j | 10 repeaters, route of 132 nets clean; electrical, slack, routing and placement pass; setup +14.7/+174.7/+253.3 ps and hold +25.5/+15.1/+6.2 ps at SS/TT/FF in both modes (release 1.0: hold +3.5 ps at FF) |
 | views of int-eco-7 | views-int | the nine outputs' clock-to-output spread fell from up to 346 ps to 21 to 115 ps at SS and 13 to 55 ps at FF, still above the 20 ps target (record Integration ECO) |
 
 Not done yet: a `make signoff` of release 1.1 from a clean checkout, its
@@ -213,8 +213,9 @@ needs only the kit, so CI could run it.
   synchronizers ran from one buffer near the core synchronizer to 24 pins
   about 350 um away and reached 0.80 ns of slew at SS (int-full). Repeaters
   from `repair_design` on those two nets stopped the route with DRT-0218
-  (int-eco-8); with BUFx2 repeaters only the route ends clean (int-eco-9),
-  whose sign-off has not been run.
+  (int-eco-8); with BUFx2 repeaters only the route ends clean and the slew
+  check passes (int-eco-9, int-j). The whole sign-off run of that result has
+  not been made.
 - `equiv` failed on int-eco-7 (328 fill-engine registers), because the patch
   took the AXI4 handshakes from the gated ports while the netlist keeps them
   on the domain's reset. The patch now writes them as the netlist has them;
@@ -229,9 +230,8 @@ needs only the kit, so CI could run it.
   earlier runs: `eco/placement_hints.txt` (sites where new cells failed) and
   `eco/route_hints.txt` (held nets routed again). A different release 1.0
   database would need them found again.
-- The hold reserve of 6 ps holds on int-eco-7 at every corner in both modes
-  in sign-off's slack check; the figures stand in the record once the
-  release run of release 1.1 exists.
+- The hold reserve of 6 ps holds at every corner in both modes on int-eco-9,
+  at FF by 0.2 ps (+6.2 ps, int-j).
 - The placed-instance count (72,850 in release 1.0; 45 more cells in
   release 1.1) stays open in `signoff/pending` against the requirements'
   estimate of about 50,000; the plan's corrected size of 72,000 is met
@@ -241,9 +241,11 @@ needs only the kit, so CI could run it.
   platform's values (records Wire parasitics of the estimates against sign-off's extraction, and Release builds).
 - Static IR drop meets 3% only with the specified SRAM power. The SRAMs'
   real power decides the margin (Tamarack-SAC design plan, Power grid).
-- CI (`.ci/run`) took 19.4 minutes on 8 threads from a clean clone with its
-  parts side by side (ci11-par), against 29.5 minutes for the same parts one
-  after another on the same machine that day (ci11-base).
+- CI (`.ci/run`) took 18.2 minutes on 8 threads (CPUs 7 to 14) from a clean
+  clone of cb2d61f with an empty HOME, with its parts side by side and the
+  new reset cases in the bench (ci-final; 19.4 minutes for ci11-par), against
+  29.5 minutes for the same parts one after another on the same machine that
+  day (ci11-base). Other runs shared the machine during ci-final.
 
 ## Layout of the repository
 
