@@ -45,7 +45,6 @@ except = ["int_*",
           "_014830_",
           "_014832_",
           "_014844_",
-          "_015502_",
           "_017548_",
           "_018079_",
           "_018081_",
