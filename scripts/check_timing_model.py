@@ -17,7 +17,10 @@ OUTPUT_TOLERANCE_PS = 15.0
 # The model keeps the longest path of each arc, so an output whose paths differ changes earlier
 # than the model says. The nine valid and ready outputs, whose reset gate once made that 200 ps,
 # must change no more than 20 ps earlier at either edge. At the other outputs the difference is
-# noted only (up to 25 ps at SS between address bits, and 30 ps where one figure covers both edges).
+# noted only. One register's path alone reads up to 47 ps earlier in its early timing than in its
+# late at SS, 25 ps at TT and 19 ps at FF (the Liberty's early and late pin capacitances and slews,
+# views-int), so the 20 ps bound can hold at FF only. The INFO lines split each gated output's
+# spread into its output flop's leg and the reset leg's offset.
 EARLY_TOLERANCE_PS = 20.0
 GATED_OUTPUTS = ("lookup_ready", "release_ready", "context_valid", "axi_arvalid", "axi_rready", "axi_awvalid",
                  "axi_wvalid", "axi_bready", "ahb_hreadyout")
@@ -27,6 +30,7 @@ SUPPLIES = ("VDD", "VSS")
 SETUP = {"setup_rising", "setup_falling"}
 HOLD = {"hold_rising", "hold_falling"}
 CLOCK_TO_OUTPUT = {"rising_edge", "falling_edge"}
+RESET_LEG = re.compile(r"(_rst|reset_sync\w*)\.second_stage")
 
 
 class CheckFailed(Exception):
@@ -169,11 +173,13 @@ def model_figure(pin, word, edge, load):
 def read_table(path):
     if not Path(path).is_file():
         raise CheckFailed(f"{path} not found")
-    rows, load = [], None
+    rows, legs, load = [], [], None
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         fields = line.split("\t")
         if fields[0] == "load" and len(fields) == 2:
             load = float(fields[1])
+        elif fields[0] == "leg" and len(fields) == 6 and fields[2] in ("rise", "fall") and fields[3] in ("max", "min"):
+            legs.append((fields[1], fields[2], fields[3], float(fields[4]), fields[5]))
         elif fields[0] in ("setup", "hold", "late", "early") and len(fields) in (4, 8):
             figure = None if fields[3] == "none" else float(fields[3])
             if figure is not None and len(fields) == 8 and fields[4] != fields[5] and fields[1] not in RESETS:
@@ -183,7 +189,28 @@ def read_table(path):
             raise CheckFailed(f"{path}:{number}: cannot read '{line}'")
     if load is None or not rows:
         raise CheckFailed(f"{path} has no load line or no rows")
-    return load, rows
+    return load, rows, legs
+
+
+def leg_spreads(legs):
+    """For each gated output and edge: the output flop leg's own spread, the reset leg's earliest
+    arrival against the flop leg's, and the whole spread, in ps. The reset leg starts at a
+    synchronizer's second stage."""
+    found = {}
+    for name, edge, side, figure, start in legs:
+        leg = "reset" if RESET_LEG.search(start) else "flop"
+        entry = found.setdefault((name, edge), {})
+        key = (leg, side)
+        entry[key] = max(entry.get(key, figure), figure) if side == "max" else min(entry.get(key, figure), figure)
+    result = {}
+    for (name, edge), entry in found.items():
+        if len(entry) != 4:
+            raise CheckFailed(f"{name} {edge}: the flat run does not show both the flop and the reset leg")
+        flop = entry[("flop", "max")] - entry[("flop", "min")]
+        offset = entry[("reset", "min")] - entry[("flop", "min")]
+        whole = max(entry[("flop", "max")], entry[("reset", "max")]) - min(entry[("flop", "min")], entry[("reset", "min")])
+        result[(name, edge)] = (flop, offset, whole)
+    return result
 
 
 def read_latency(path):
@@ -265,7 +292,7 @@ def main():
         if arguments.parasitics_run:
             check_parasitics(arguments.parasitics_run, arguments.database)
         pins = read_model(arguments.lib)
-        load, rows = read_table(arguments.table)
+        load, rows, legs = read_table(arguments.table)
         latency = read_latency(arguments.table + ".latency")
     except (CheckFailed, OSError, ValueError, KeyError) as error:
         print(f"FAIL  {type(error).__name__}: {error}")
@@ -352,6 +379,22 @@ def main():
         print(f"NOTE  shortest clock to output: the model keeps the longest path of each arc, so "
               f"{outputs} outputs can change earlier than it says, worst {name} {edge} by {difference:.1f} ps "
               f"(flat {flat:.1f}, model {model:.1f})")
+
+    # Where the gated outputs' spread comes from: the flop leg's own spread, which every output
+    # has (the Liberty's early and late pin capacitances and slews), and the reset leg's offset
+    try:
+        spreads = leg_spreads(legs)
+    except CheckFailed as error:
+        spreads = {}
+        failures.append(str(error))
+    for name in GATED_OUTPUTS:
+        for edge in ("rise", "fall"):
+            if (name, edge) not in spreads:
+                failures.append(f"{name} {edge}: no leg rows in the flat run")
+                continue
+            flop, offset, whole = spreads[(name, edge)]
+            print(f"INFO  {name} {edge}: spread {whole:.1f} ps, flop leg alone {flop:.1f} ps, "
+                  f"reset leg earliest {offset:+.1f} ps from the flop leg's")
 
     for failure in failures:
         print(f"FAIL  {failure}")

@@ -63,6 +63,33 @@ foreach port [all_outputs] {
     }
 }
 
+# Each startpoint's latest and earliest arrival at the gated valid and ready outputs, one row a
+# startpoint, edge and side, so that the output flop's leg and the reset leg show apart
+foreach name $::env(CHECK_GATED) {
+    foreach side {max min} {
+        foreach edge {rise fall} {
+            set best [dict create]
+            foreach end [find_timing_paths -${edge}_to [get_ports $name] -path_delay $side \
+                    -group_path_count 50 -endpoint_path_count 50 -unique_paths_to_endpoint] {
+                set start [get_full_name [get_property $end startpoint]]
+                set capture [get_full_name [get_property $end endpoint_clock]]
+                set slack [get_property $end slack]
+                set figure [expr {$side eq "max" ? $period($capture) - $slack : $slack}]
+                if {![dict exists $best $start] || ($side eq "max" ? $figure > [dict get $best $start] \
+                        : $figure < [dict get $best $start])} {
+                    dict set best $start $figure
+                }
+            }
+            if {![dict size $best]} {
+                error "check_timing_model: no path to $name ($edge, $side)"
+            }
+            dict for {start figure} $best {
+                puts $out [join [list leg $name $edge $side [format %.3f $figure] $start] \t]
+            }
+        }
+    }
+}
+
 # Setup and hold of every data input bit
 foreach port [all_inputs -no_clocks] {
     set_input_delay 0 -clock [port_clock [get_full_name $port]] $port

@@ -7,10 +7,15 @@ VIEWS_INPUTS = lookup_valid lookup_data[0] lookup_data[63] context_ready release
 	axi_arready axi_rvalid axi_rdata[0] axi_rdata[227] axi_bvalid ahb_hsel ahb_hwdata[31]
 VIEWS_OUTPUTS = lookup_ready context_valid context_data[0] context_data[287] release_ready axi_arvalid \
 	axi_araddr[39] axi_rready axi_awvalid axi_wvalid axi_wdata[128] axi_bready ahb_hrdata[0] ahb_hreadyout
+# The valid and ready outputs gated with a synchronized reset (as GATED_OUTPUTS in
+# scripts/check_timing_model.py)
+VIEWS_GATED = lookup_ready release_ready context_valid axi_arvalid axi_rready axi_awvalid axi_wvalid axi_bready \
+	ahb_hreadyout
 FLAT_SESSION = taskset -c $(VIEWS_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VIEWS_VARIANT) \
 	DESIGN_JSON=$(DESIGN_JSON) NUM_CORES=$(VIEWS_THREADS) LOG_DIR=$(abspath $(VIEWS_CHECKS)) \
-	run RUN_SCRIPT=scripts/check_timing_model.tcl CHECK_INPUTS="$(VIEWS_INPUTS)" CHECK_OUTPUTS="$(VIEWS_OUTPUTS)"
+	run RUN_SCRIPT=scripts/check_timing_model.tcl CHECK_INPUTS="$(VIEWS_INPUTS)" CHECK_OUTPUTS="$(VIEWS_OUTPUTS)" \
+	CHECK_GATED="$(VIEWS_GATED)"
 
 .PHONY: view-checks views-selftest selftest-abstract selftest-timing-model selftest-derived-tech \
 	check-abstract check-timing-model check-derived-tech
@@ -82,6 +87,11 @@ selftest-timing-model:
 	! $(OWN_RUN) scripts/check_timing_model.py --lib $(VIEWS_SELFTEST)/output_moved.lib \
 		--table $(VIEWS_CHECKS)/flat_FF.tsv --named "$(VIEWS_OUTPUTS)" > $(VIEWS_SELFTEST)/model_output.log 2>&1
 	grep -q "^FAIL  axi_rready early" $(VIEWS_SELFTEST)/model_output.log
+	grep -v "^leg" $(VIEWS_CHECKS)/flat_FF.tsv > $(VIEWS_SELFTEST)/flat_no_legs.tsv
+	cp $(VIEWS_CHECKS)/flat_FF.tsv.latency $(VIEWS_SELFTEST)/flat_no_legs.tsv.latency
+	! $(OWN_RUN) scripts/check_timing_model.py --lib $(VIEWS_DIR)/tamarack_sac_FF.lib \
+		--table $(VIEWS_SELFTEST)/flat_no_legs.tsv > $(VIEWS_SELFTEST)/model_no_legs.log 2>&1
+	grep -q "^FAIL  axi_bready rise: no leg rows in the flat run" $(VIEWS_SELFTEST)/model_no_legs.log
 	! $(OWN_RUN) scripts/check_timing_model.py --lib $(VIEWS_DIR)/tamarack_sac_FF.lib \
 		--table $(VIEWS_CHECKS)/flat_SS.tsv > $(VIEWS_SELFTEST)/model_corner.log 2>&1
 	grep -q "^TIMING MODEL CHECK FAILED" $(VIEWS_SELFTEST)/model_corner.log
