@@ -29,21 +29,20 @@ diff -ruN a/rtl/sac_fill_engine.sv b/rtl/sac_fill_engine.sv
    input  logic         scan_en,
  
    // Configuration
-@@ -127,20 +128,25 @@
+@@ -127,20 +128,23 @@
    logic fill_take;
  
    assign rd_take   = rd_req_valid && rd_req_ready;
 -  assign ar_take   = axi_arvalid && axi_arready;
-+  // The handshakes inside keep the reset terms of release 1.0's netlist, which the integration
-+  // ECO leaves in place: the read data logic shares the gate of axi_rready and so takes its
-+  // synchronizer, the address, write and response logic takes the domain's reset. The two
-+  // synchronizers release within one edge of each other, and every flop behind a gate is still 0
-+  // in the cycle between.
-+  assign ar_take   = arvalid_q && rst_n && axi_arready;
-   assign r_take    = axi_rvalid && axi_rready;
+-  assign r_take    = axi_rvalid && axi_rready;
 -  assign aw_take   = axi_awvalid && axi_awready;
 -  assign w_take    = axi_wvalid && axi_wready;
 -  assign b_take    = axi_bvalid && axi_bready;
++  // The handshakes inside take the domain's reset, as before the output gates got synchronizers
++  // of their own. The two release within one edge of each other, and every flop behind a gate is
++  // still 0 in the cycle between.
++  assign ar_take   = arvalid_q && rst_n && axi_arready;
++  assign r_take    = axi_rvalid && rready_q && rst_n;
 +  assign aw_take   = awvalid_q && rst_n && axi_awready;
 +  assign w_take    = wvalid_q && rst_n && axi_wready;
 +  assign b_take    = axi_bvalid && bready_q && rst_n;
@@ -64,50 +63,6 @@ diff -ruN a/rtl/sac_fill_engine.sv b/rtl/sac_fill_engine.sv
  
    // Fixed AXI fields
    assign axi_arid    = arid_q;
-@@ -572,18 +578,38 @@
-     end
-   end
- 
--  // Events
-+  // Events. The fill, read error and write-back events take the gates of axi_arvalid,
-+  // axi_rready and axi_awvalid, as release 1.0's netlist does, and so clear with those ports'
-+  // synchronizers; the write response events clear with the domain's reset.
-   always_ff @(posedge clk) begin
--    if (!rst_n) begin
-+    if (!port_rst_n[0]) begin
-       ev_fill       <= 1'b0;
-+    end else begin
-+      ev_fill       <= arvalid_q && axi_arready;
-+    end
-+  end
-+
-+  always_ff @(posedge clk) begin
-+    if (!port_rst_n[1]) begin
-       ev_fill_error <= 1'b0;
-+    end else begin
-+      ev_fill_error <= axi_rvalid && rready_q && axi_rresp[1];
-+    end
-+  end
-+
-+  always_ff @(posedge clk) begin
-+    if (!port_rst_n[2]) begin
-       ev_wb         <= 1'b0;
-+    end else begin
-+      ev_wb         <= awvalid_q && axi_awready;
-+    end
-+  end
-+
-+  always_ff @(posedge clk) begin
-+    if (!rst_n) begin
-       ev_wb_error   <= 1'b0;
-       ev_wb_done    <= 1'b0;
-     end else begin
--      ev_fill       <= ar_take;
--      ev_fill_error <= r_take && axi_rresp[1];
--      ev_wb         <= aw_take;
-       ev_wb_error   <= b_take && axi_bresp[1];
-       ev_wb_done    <= b_take;
-     end
 diff -ruN a/rtl/sac_lookup_in.sv b/rtl/sac_lookup_in.sv
 --- a/rtl/sac_lookup_in.sv
 +++ b/rtl/sac_lookup_in.sv

@@ -2,7 +2,8 @@
 #
 # The eight valid and ready outputs of the core domain get a reset synchronizer of their own
 # beside the output flop, whose second stage drives the gate through a copy of the flop's own
-# buffer chain. Hold endpoints that the threshold swaps left under the margin get a delay buffer.
+# buffer chain. A gate that also drives logic inside keeps the domain's reset, and the port gets a
+# copy of it. Hold endpoints that the threshold swaps left under the margin get a delay buffer.
 # Only nets whose pins changed are routed, and every other wire is held as drawn.
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -126,17 +127,31 @@ set outputs {
 }
 set index 0
 set rewired {}
+set port_gates {}
 foreach output $outputs {
     lassign $output port register prefix
     set flop [find_register $register]
     lassign [$flop getLocation] x y
 
-    # The gate: the first cell behind the port's buffers
+    # The gate: the first cell behind the port's buffers, and the input of the buffer nearest it
     set net [[$block findBTerm $port] getNet]
+    set path_load ""
     while {1} {
         set gate [[driver $net] getInst]
         if {![string match BUF* [[$gate getMaster] getName]]} break
-        set net [[pin $gate A] getNet]
+        set path_load [pin $gate A]
+        set net [$path_load getNet]
+    }
+    # Release 1.0's synthesis shares some gates with the logic inside (the fill engine's
+    # handshakes and events, and the read request's ready, whose flop merged with bready_q). Such a
+    # gate keeps the domain's reset, and the port gets a gate of its own.
+    set others 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || ($path_load ne "" && [$iterm getId] == [$path_load getId])} continue
+        incr others
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] ne $port} { incr others }
     }
 
     # The data input of the gate and the chain of inverters and buffers from the flop to it
@@ -195,11 +210,18 @@ foreach output $outputs {
         set leg [add_net int_${index}_leg$step]
         join_pin $copy Y $leg
     }
-    $reset_pin disconnect
-    $reset_pin connect $leg
-    lappend rewired [$gate getName]
-    puts "integration ECO: $port through [$gate getName] ([[$gate getMaster] getName]), [llength $data_chain] cells\
-        in the data leg, reset pin [[$reset_pin getMTerm] getName]"
+    if {$others > 0} {
+        lappend port_gates [list $index $port $gate [[$data_pin getMTerm] getName] [[$reset_pin getMTerm] getName] \
+            $leg $path_load]
+        puts "integration ECO: $port through [$gate getName] ([[$gate getMaster] getName]), which drives $others\
+            more pins inside and keeps the domain's reset; the port gets a gate of its own"
+    } else {
+        $reset_pin disconnect
+        $reset_pin connect $leg
+        lappend rewired [$gate getName]
+        puts "integration ECO: $port through [$gate getName] ([[$gate getMaster] getName]), [llength $data_chain] cells\
+            in the data leg, reset pin [[$reset_pin getMTerm] getName]"
+    }
     incr index
 }
 
@@ -312,6 +334,36 @@ foreach net [$block getNets] {
     }
 }
 puts "integration ECO: $repeaters repeaters on [join $long_nets { and }]"
+
+# The ports' own gates, beside the shared ones, placed after every other new cell so that those
+# take the sites that they took before (int-eco-10)
+foreach entry $port_gates {
+    lassign $entry index port gate data_name reset_name leg path_load
+    lassign [$gate getLocation] x y
+    set copy [add_cell [[$gate getMaster] getName] int_${index}_gate $x $y]
+    join_pin $copy $data_name [[pin $gate $data_name] getNet]
+    join_pin $copy $reset_name $leg
+    set out [add_net int_${index}_out]
+    foreach iterm [$gate getITerms] {
+        if {[$iterm isOutputSignal]} { join_pin $copy [[$iterm getMTerm] getName] $out }
+    }
+    if {$path_load ne ""} {
+        $path_load disconnect
+        $path_load connect $out
+    } else {
+        set bterm [$block findBTerm $port]
+        $bterm disconnect
+        $bterm connect $out
+    }
+    puts "integration ECO: $port through int_${index}_gate, a copy of [$gate getName]"
+}
+foreach cell $added {
+    foreach iterm [$cell getITerms] {
+        if {[$iterm getNet] eq "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+            error "integration ECO: [$cell getName]/[[$iterm getMTerm] getName] is unconnected"
+        }
+    }
+}
 source $::env(DESIGN_DIR)/connect_supplies.tcl
 
 # Free sites: filler sites of each row. A site under a held signal wire on M1 or M2, or under a
@@ -478,7 +530,7 @@ foreach inst $added {
     # The second stage, the copied buffer chain and the delay buffers set the timing, so they take
     # a site under wires where it lies 2 um nearer.
     set best [expr {$best_clear ne "" ? $best_clear : $best_any}]
-    if {$::env(INT_NEAR_FIRST) && [regexp {second_stage|_leg_cell|hreadyout_gate|int_hold} [$inst getName]] && $best_any ne "" &&
+    if {$::env(INT_NEAR_FIRST) && [regexp {second_stage|_leg_cell|_gate$|int_hold} [$inst getName]] && $best_any ne "" &&
         ($best_clear eq "" || [lindex $best_any 0] < [lindex $best_clear 0] - 2000)} {
         set best $best_any
     }
