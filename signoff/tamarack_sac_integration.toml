@@ -30,25 +30,36 @@ except = ["int_*",
           "gen_axi_rst*",
           "_100424_",
           "_000091_",
+          "_001240_",
           "_001253_",
+          "_001325_",
+          "_001356_",
           "_001838_",
+          "_001866_",
+          "_001886_",
+          "_001906_",
           "_002284_",
           "_002602_",
           "_002609_",
           "_002626_",
           "_007712_",
+          "_011856_",
           "_011882_",
           "_011888_",
           "_011943_",
+          "_013206_",
           "_013955_",
           "_014829_",
           "_014830_",
           "_014832_",
           "_014844_",
+          "_016692_",
           "_017548_",
           "_018079_",
           "_018081_",
           "_018195_",
+          "_018506_",
+          "_040610_",
           "_044906_",
           "_044908_",
           "_044909_",
@@ -56,6 +67,7 @@ except = ["int_*",
           "_062221_",
           "_062231_",
           "clknet_1_0__leaf_u_miss_table.gen_entry[4].sa_clk",
+          "clknet_3_2_0_u_fill_engine.u_clock_gate_write.gated_clk",
           "clknet_leaf_13_u_context_out.context_clk",
           "clknet_leaf_154_clk_core_regs",
           "clknet_leaf_160_clk_core_regs",
@@ -69,6 +81,10 @@ except = ["int_*",
           "context_data[218]",
           "net1003",
           "net1038",
+          "net1090",
+          "net1137",
+          "net1138",
+          "net1139",
           "net11583",
           "net11751",
           "net11792",
@@ -77,11 +93,8 @@ except = ["int_*",
           "net12904",
           "net1328",
           "net13550",
-          "net13569",
           "net13570",
           "net13576",
-          "net13579",
-          "net13584",
           "net13780",
           "net13845",
           "net1385",
@@ -91,6 +104,7 @@ except = ["int_*",
           "net15252",
           "net15256",
           "net15362",
+          "net15421",
           "net15521",
           "net15617",
           "net16146",
