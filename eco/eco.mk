@@ -1,8 +1,12 @@
 # Integration ECO (release 1.1) on the routed database of release 1.0, included by the top Makefile
 #
-# The RTL change is eco/output_resets.patch, applied to a copy of rtl/ in build/eco. The patched
-# copy is synthesised for sign-off's equivalence check only; the layout change is made by
-# flow/integration_eco.tcl on release 1.0's routed database, whose scripts stay as they are.
+# The RTL change is eco/output_resets.patch, applied to a copy of rtl/ in build/eco, which
+# sign-off's rtl check proves the ECO's netlist against. The patched copy is also synthesised, to
+# show the synchronizers kept apart. The reference of sign-off's equiv check is release 1.0's
+# synthesized netlist with the same change made in it (flow/synth_eco.tcl), since a fresh
+# synthesis pairs the SEC-DED XOR trees differently and equiv cannot decide six registers between
+# the two (run int-full3). The layout change is made by flow/integration_eco.tcl on release 1.0's
+# routed database, whose scripts stay as they are.
 
 INT_VARIANT ?= $(FLOW_VARIANT)-integration
 INT_RESULTS = $(FLOW_WORK)/results/asap7/tamarack_sac/$(INT_VARIANT)
@@ -25,6 +29,7 @@ INT_ROUTE_ITERATIONS ?= 10
 INT_INPUTS = eco/output_resets.patch eco/patched_design.py eco/judge_swaps.py eco/timing_sessions.sh \
 	eco/placement_hints.txt eco/route_hints.txt \
 	flow/integration_eco.tcl flow/integration_procs.tcl flow/integration_repair.tcl flow/integration_timing.tcl \
+	flow/synth_eco.tcl \
 	flow/connect_supplies.tcl constraints/func.sdc constraints/shift.sdc
 INT_THREADS ?= 2
 
@@ -82,6 +87,8 @@ integration: eco integration-synth macro-liberty
 		-j $(SIGNOFF_CORES) && \
 	for file in 1_2_yosys.v 1_synth.sdc 2_floorplan.odb scan_chains.txt; do \
 		cp $(ECO_RESULTS)/$$file $(INT_RESULTS)/ || exit 1; done && \
+	$(INT_MAKE) run RUN_SCRIPT=flow/synth_eco.tcl RUN_LOG_NAME_STEM=5_0_synth_eco \
+		SYNTH_ECO_IN=$(abspath $(ECO_RESULTS))/1_2_yosys.v SYNTH_ECO_OUT=$(abspath $(INT_RESULTS))/1_2_synth_eco.v && \
 	$(INT_TIMING) swap none FF:func && \
 	$(INT_TIMING) judge swap_FF_func.txt SS:func SS:shift TT:func TT:shift && \
 	$(PYTHON_EXE) eco/judge_swaps.py $(INT_WORK)/swap_FF_func.txt $(INT_WORK)/judge_*.txt > $(INT_WORK)/swaps.txt && \

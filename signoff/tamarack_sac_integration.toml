@@ -9,7 +9,7 @@ variant = "base-integration"
 released = "base-eco"
 
 [files]
-synth = "build/flow/results/asap7/tamarack_sac/$variant-rtl/1_2_yosys.v"
+synth = "build/flow/results/asap7/tamarack_sac/$variant/1_2_synth_eco.v"
 odb = "build/flow/results/asap7/tamarack_sac/$variant/6_final.odb"
 gds = "build/flow/results/asap7/tamarack_sac/$variant/6_final.gds"
 
@@ -17,8 +17,9 @@ gds = "build/flow/results/asap7/tamarack_sac/$variant/6_final.gds"
 # prefix int_ or an output synchronizer's name. The names after the patterns are the cell that it
 # removes (the AND gate of ahb_hreadyout) and the existing nets that it routes again.
 # eco/frozen_except.py holds this list to the ECO run's own record. The logic is not kept, since
-# the ECO changes the function of the nine outputs' gates; equiv and rtl prove it against the
-# patched RTL.
+# the ECO changes the function of the nine outputs' gates; rtl proves it against the patched RTL,
+# and equiv against release 1.0's synthesized netlist with the same change (files.synth, written
+# by flow/synth_eco.tcl).
 [frozen]
 start = "build/flow/results/asap7/tamarack_sac/$released/6_final.odb"
 keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
