@@ -474,11 +474,13 @@ that shows it, and whether it is fixed.
      - serious
      - Partly fixed in release 1.1. Each core output now has its own
        synchronizer beside its flop, and ``ahb_hreadyout``'s mux and gate
-       are one cell. The spread fell to 21 to 115 ps at SS and 13 to 55 ps at
-       FF (views-int), but the new synchronizer's leg is now the faster one
-       and needs a delay sized at SS. The timing-model check holds the nine
-       to 20 ps and fails on them until then.
-     - ``scripts/check_timing_model.py`` (views-rel4, views-int)
+       are one cell. The spread fell to 32 to 115 ps at SS and 13 to 55 ps at
+       FF (views-int), but the new synchronizer's leg is now the faster one,
+       up to 68 ps ahead of the output flop's at SS (legs-h), and needs a
+       delay sized at SS. The timing-model check holds the nine to 20 ps,
+       prints each one's flop leg and reset leg apart, and fails on them
+       until then (W-13).
+     - ``scripts/check_timing_model.py`` (views-rel4, views-int, legs-h)
    * - W-7
      - The timing model reads an output net as a lumped load, so on long
        output nets its clock-to-output is early, by up to 11.4 ps on
@@ -527,14 +529,25 @@ that shows it, and whether it is fixed.
      - sign-off ``electrical`` (int-full)
    * - W-12
      - The patch took the AXI4 handshakes inside the fill engine from the
-       gated ports, so from the new synchronizers, while the ECO leaves the
-       netlist's handshakes on the domain's reset. ``equiv`` failed on 328
-       registers (int-full); the bench passed, since the two resets agree
-       outside a metastable release.
+       gated ports, so from the new synchronizers, while the ECO left the
+       netlist's handshakes on the domain's reset: ``equiv`` failed on 328
+       registers (int-full). With every handshake on the domain's reset it
+       failed on 252 read-side registers (int-equiv2), and with the read side
+       on the port's gate on 13 miss-table registers (int-equiv3). Release
+       1.0's synthesis shares the gates of ``axi_arvalid``, ``axi_rready`` and
+       ``axi_awvalid`` with the fill engine's read and event logic, and the
+       gate of ``axi_bready`` with the read request's ready, whose flop it
+       merged with ``bready_q`` (both are 1 from the first cycle after
+       reset). Some loads of one signal sit on such a gate and others do not,
+       so rewiring the gate changed the logic inside in a way that no RTL of
+       one signal describes. The bench passed throughout, since the two
+       resets agree outside a metastable release.
      - serious
-     - The patch writes the handshakes with the domain's reset, as the
-       netlist has them. Not proved yet.
-     - sign-off ``equiv`` (int-full)
+     - The ECO leaves a shared gate on the domain's reset and gives its port
+       a copy of the gate on the new synchronizer; the patch keeps every
+       handshake inside on the domain's reset.
+     - sign-off ``equiv`` (int-full, int-equiv2, int-equiv3; the fix in
+       int-eco-11)
    * - W-11
      - The integration ECO routes clean only with sites and nets taken from
        its own earlier runs. Another routed database would need them found
@@ -544,3 +557,30 @@ that shows it, and whether it is fixed.
        violations again in a new session, did not move violations at the
        pins of new cells (int-repair-5, int-repair-6).
      - record Integration ECO
+   * - W-13
+     - The 20 ps bound on the nine outputs' clock-to-output spread lies
+       below what one register's path spreads in flat timing at SS and TT.
+       Early and late timing read the Liberty's low and high pin
+       capacitances and their own slews, so an output flop's path alone
+       spreads by up to 47.3 ps at SS, 24.9 at TT and 18.8 at FF among the
+       other outputs (median 29.3, 18.4 and 13.2 ps, views-int), and the
+       output flop's leg of the nine by 14 to 48 ps at SS (legs-h).
+     - minor
+     - None in the design: a delayed reset leg can bring each output down to
+       its flop leg's own spread, which meets 20 ps at FF only. The bound
+       stays in the check as the target, and its miss is listed.
+     - ``scripts/check_timing_model.py`` (views-int, legs-h)
+   * - W-14
+     - Sign-off's equiv compares the final netlist with a reference netlist
+       register by register. Against a fresh synthesis of the patched RTL
+       it left six SEC-DED and tag write-data registers undecided (int-full3,
+       and with patience 16, int-equiv-p16): the new synthesis pairs those
+       XOR trees differently (``syndrome_q[0]``: 6 of 67 subtrees in common),
+       and a SAT proof of two differently paired parity trees does not end.
+     - minor
+     - The reference is release 1.0's synthesized netlist with the patch's
+       change made in it by ``flow/synth_eco.tcl``, written apart from the
+       layout ECO (int-equiv-se: equiv passes). rtl still proves the final
+       netlist against the patched RTL, with the same nine XOR registers
+       resting on its random runs as in release 1.0 (rel4-full, int-full3).
+     - sign-off ``equiv`` and ``rtl`` (int-full3, int-equiv-se)

@@ -159,9 +159,15 @@ Three limits of the models need the chip's attention:
   ``release_ready``, 71.4 on ``axi_bready`` and 35.6 on ``ahb_hreadyout``,
   and every other output by at most 18.8 ps. Time hold on these outputs
   with the block's netlist and SPEF, or give each its margin. The ECO of
-  release 1.1 brings these spreads down to 21 to 115 ps at SS and 13 to
+  release 1.1 brings these spreads down to 32 to 115 ps at SS and 13 to
   55 ps at FF (views-int, ``axi_bready`` the largest), still above the
-  20 ps it aims at.
+  20 ps it aims at. What remains comes from two sources, which the
+  timing-model check prints apart for each output and edge. The output
+  flop's own path spreads by 14 to 48 ps at SS between early and late
+  timing, as every output's does (the Liberty's low and high pin
+  capacitances; up to 47.3 ps at SS among the other outputs, 18.8 at FF),
+  and the new synchronizer's leg arrives up to 68 ps before the flop's at
+  SS (``axi_bready``, run legs-h), since it drives only the gate.
 * An output net is read as a lumped load, so a long output net changes
   later than the model says, by up to 11.4 ps on ``scan_out[1]`` at FF
   (10.7 ps at SS, 11.1 ps at TT, run views-rel4).
@@ -210,7 +216,11 @@ can resolve one metastable release differently and so release one cycle
 apart, but the flop behind each output is held by the domain's reset and is
 0 in the first cycle after its release, so no output changes in any cycle.
 ``ahb_hreadyout`` keeps the fabric synchronizer, which already sits beside
-its flop. In test mode every gate follows its reset port, as before.
+its flop. In test mode every gate follows its reset port, as before. The
+logic inside the block keeps the domain's reset: where release 1.0's netlist
+shares an output's gate with the fill engine's handshakes or the read
+request's ready, that gate stays as it was and the port gets a gate of its
+own.
 
 Software
 --------

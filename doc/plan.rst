@@ -607,4 +607,10 @@ at SS and TT in both modes. Endpoints that no swap reaches get a BUFx2 delay
 buffer (R flavour) ahead of the pin. The new cells go to free filler sites
 without moving a placed cell, and only the nets whose pins changed or that
 cross a new cell are routed, with every other wire held as drawn (record
-Integration ECO).
+Integration ECO). Where release 1.0's synthesis shares an output's gate with
+logic inside, the gate keeps the domain's reset and the port gets a copy of
+it, so that the logic inside stays release 1.0's. Sign-off's rtl check proves
+the result against the patched RTL; its equiv check compares it with
+release 1.0's synthesized netlist carrying the same change
+(``flow/synth_eco.tcl``), since against a fresh synthesis it cannot decide
+the SEC-DED parity trees, which that synthesis pairs differently.

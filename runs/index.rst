@@ -802,6 +802,94 @@ area without the 9,026.7 um2 of macros.
      - 
      - 
      - ``integration.rst``
+   * - int-equiv2
+     - patched (handshakes on the domain reset), int-eco-9
+     - sign-off --only equiv,rtl: equiv's points list 252 differing read-side registers; stopped before its rtl check ended
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``integration.rst``
+   * - int-equiv3
+     - patched (read side and events on the ports' gates), int-eco-9
+     - sign-off --only equiv,rtl: both fail, 13 miss-table registers differ (``entry_state``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``integration.rst``
+   * - legs-h
+     - patched, int-eco-7
+     - flat timing of the timing-model check at SS with leg rows (views-int's SPEF): flop legs of the nine 14 to 48 ps, reset legs up to 68 ps early
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``integration.rst``
+   * - int-eco-10
+     - patched
+     - ``make integration`` with the committed ECO script: database byte-identical to int-eco-9, 30 min
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``integration.rst``
+   * - int-eco-11
+     - patched (every handshake inside on the domain reset)
+     - ports' own gates where a gate drives logic inside: 59 cells added, 150 nets routed clean (735 111 63 10 7 7 0), 32 min
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``integration.rst``
+   * - int-full3
+     - patched, int-eco-11
+     - whole sign-off: 27 pass; equiv ERROR (6 XOR registers undecided against the fresh synthesis), record (no row yet)
+     - +14.5
+     - 0
+     - +6.0 FF
+     - 
+     - 0
+     - 72,908 placed
+     - 
+     - ``integration.rst``
+   * - int-equiv-p16
+     - patched, int-eco-11
+     - sign-off --only equiv with patience 16: the same 6 undecided
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``integration.rst``
+   * - int-equiv-se
+     - patched, int-eco-11
+     - sign-off --only equiv against release 1.0's synthesized netlist with the change (``flow/synth_eco.tcl``): pass, 50 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``integration.rst``
 
 The bench's workload run decided ``PIN_DEPTH`` (``pin_depth.rst``):
 

@@ -35,6 +35,10 @@ patched copy for sign-off's equivalence checks. The layout change is made by
   through a copy of the output flop's own inverter and buffer chain. The
   test-mode bypass of the RTL is realized as an asynchronous set of the
   second stage from ``NAND(test_mode, rst_core_n)``.
+* Where release 1.0's synthesis shares an output's gate with logic inside
+  (``axi_arvalid``, ``axi_rready``, ``axi_awvalid`` and ``axi_bready``), that
+  gate keeps the domain's reset and the port gets a copy of it on the new
+  synchronizer (int-eco-11; section Equivalence with the patched RTL).
 * ``ahb_hreadyout``: the fabric synchronizer's mux and the output's AND gate
   become one OA211 gate.
 * Threshold swaps for hold, found at FF and judged for setup at SS and TT in
@@ -235,6 +239,89 @@ shift  +759.6 / +871.6 / +934.2  +25.5 / +15.1 / +6.2
 
 Release 1.0 had hold +13.6 / +8.1 / +3.5 ps (rel4-full), so every endpoint
 now keeps the 6 ps reserve, at FF by 0.2 ps.
+
+Equivalence with the patched RTL
+--------------------------------
+
+The proof failed three times before it was understood, each time with the
+bench passing, since the two resets differ only while a synchronizer
+disagrees with the domain's, which a start from matching states allows and a
+simulation does not reach:
+
+==============  ===============================================  ==========================================
+run             patch and ECO                                    registers that differ
+==============  ===============================================  ==========================================
+int-full        handshakes inside on the gated ports             328 (address and write side)
+int-equiv2      every handshake inside on the domain's reset     252 (read data, ``rready_q``, events)
+int-equiv3      read side and events on the ports' gates         13 (``u_miss_table.entry_state``)
+==============  ===============================================  ==========================================
+
+The fan-out of the rewired gates in release 1.0's netlist gives the cause
+(read on int-eco-9's database): the gate of ``axi_arvalid`` also drives the
+fill-request event, that of ``axi_awvalid`` the write-back event, that of
+``axi_rready`` the read-data logic and the read-error event, and the gate of
+``axi_bready`` three gates of the miss table, because synthesis merged
+``rd_ready_q`` into ``bready_q`` (both are 1 from the first cycle after
+reset) and shared the gate for ``rd_req_ready``. Only some entries' logic
+uses that gate, so no RTL of one signal describes the rewired netlist.
+
+The ECO now leaves such a gate on the domain's reset and gives its port a
+copy of the gate on the new synchronizer (``int_3_gate``, ``int_4_gate``,
+``int_5_gate``, ``int_7_gate``), and the patch keeps every handshake inside
+on the domain's reset. The logic inside is then release 1.0's, and only the
+ports change.
+
+On int-eco-11 (sign-off run int-full3, 7 jobs, working checkout) ``rtl``
+passed: every register and output proved against the patched RTL but nine
+SEC-DED and tag write-data registers, which rest on 64 random runs of 20,000
+cycles, the same nine as in release 1.0's rel4-full. ``equiv`` against the
+fresh synthesis of the patched RTL found no difference but left six of
+those registers undecided::
+
+    ERROR equiv        5 of 6 items passed, 754 s
+          error registers: 6 of 14048 registers' next states are undecided: u_key_array.u_dec.syndrome_q[0], ...
+
+The fresh synthesis pairs their XOR trees differently from release 1.0's
+netlist (``syndrome_q[0]``: 6 of 67 XOR subtrees in common; ``syndrome_q[4]``,
+which was proved, 36 of 63), and a SAT proof of two differently paired parity
+trees of 68 inputs does not end. A run with patience 16 (int-equiv-p16) left
+the same six. The reference of ``equiv`` is now release 1.0's synthesized
+netlist with the patch's change made in it by ``flow/synth_eco.tcl``,
+written apart from the layout ECO and with the RTL's test-mode mux rather
+than the layout's asynchronous set. On int-eco-11 ``equiv`` then passed in
+50 seconds (int-equiv-se). ``make integration`` writes that netlist as
+``1_2_synth_eco.v`` of the ECO's results. The fresh synthesis is still made,
+and shows the synchronizers kept apart (24 synchronizer flops).
+
+The rest of int-full3 passed: 27 checks, among them frozen (20 of 20),
+slack, electrical, clocks, routing, drc, lvs, gatesim (24 of 24), bench (16
+of 16), coverage and mutants. record failed only because
+``runs/signoff.csv`` had no row for the integration configuration yet.
+
+int-eco-10 and int-eco-11
+-------------------------
+
+int-eco-10 ran the committed ECO through ``make integration`` (CPUs 8 to 14,
+8 threads, 30 minutes). Its ``5_route.odb``, ``6_final.odb`` and
+``6_final.v`` are byte-identical to int-eco-9's. Its record of changed nets
+left out ``_015502_``, which int-eco-9's older record had listed as routed
+although its wire came out as before; the ``[frozen]`` except list follows
+the committed script's record.
+
+int-eco-11 adds the ports' own gates (same CPUs and threads, 32 minutes for
+the stage). They are placed after every other new cell, so the others take
+the sites that they took before. The log::
+
+    integration ECO: axi_bready through _100763_ (AND2x2_ASAP7_75t_SL), which drives 3 more pins inside and keeps the domain's reset; the port gets a gate of its own
+    integration ECO: 150 nets touched (5 min)
+    integration ECO: router violations per iteration: 735 111 63 10 7 7 0 (15 min)
+    [INFO ANT-0002] Found 0 net violations.
+
+It adds 59 cells (16 synchronizer flops, 8 tie cells, 8 inverters, 5 copied
+chain cells, the OA211, 3 reset and set drivers, 4 delay buffers, 10
+repeaters and the 4 port gates) besides 163 fillers in the gaps, removes 1
+cell (``_100424_``) and 80 fillers, rewires 4 gates and routes 150 nets, 149
+of them recorded with a changed wire.
 
 Clock to output of the nine outputs
 -----------------------------------
