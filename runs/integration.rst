@@ -326,23 +326,37 @@ of them recorded with a changed wire.
 Clock to output of the nine outputs
 -----------------------------------
 
-Flat timing of the views' check (``make views`` on int-eco-7, run views-int),
-largest late less earliest clock to output of either edge, in ps:
+Flat timing of the views' check (``make views`` on int-eco-7, run views-int,
+and on int-eco-12, the database of int-eco-11 rebuilt by ``make integration``
+with the committed scripts, run views-int12), largest late less earliest
+clock to output of either edge, in ps:
 
-=================  =====================  =====================
-output             release 1.0            int-eco-7
-                   (views-rel4) SS/TT/FF  SS/TT/FF
-=================  =====================  =====================
-``lookup_ready``   166.0 / 137.2 / 122.0  77.1 / 53.8 / 40.6
-``release_ready``  115.6 / 99.7 / 89.4    43.6 / 29.9 / 22.8
-``context_valid``  211.0 / 172.2 / 150.8  63.1 / 42.5 / 32.0
-``axi_arvalid``    283.0 / 211.2 / 171.1  60.5 / 41.3 / 30.1
-``axi_rready``     346.2 / 251.1 / 202.9  42.0 / 28.7 / 21.1
-``axi_awvalid``    316.7 / 236.6 / 189.6  52.6 / 36.5 / 27.0
-``axi_wvalid``     237.0 / 183.2 / 152.1  100.7 / 66.8 / 46.5
-``axi_bready``     101.2 / 79.7 / 71.4    115.2 / 76.1 / 54.9
-``ahb_hreadyout``  76.9 / 50.2 / 35.6     32.0 / 19.7 / 13.4
-=================  =====================  =====================
+=================  =====================  ====================  ====================
+output             release 1.0            int-eco-7             int-eco-12
+                   (views-rel4) SS/TT/FF  (views-int) SS/TT/FF  (views-int12)
+=================  =====================  ====================  ====================
+``lookup_ready``   166.0 / 137.2 / 122.0  77.1 / 53.8 / 40.6    75.4 / 52.4 / 39.6
+``release_ready``  115.6 / 99.7 / 89.4    43.6 / 29.9 / 22.8    40.9 / 28.0 / 21.1
+``context_valid``  211.0 / 172.2 / 150.8  63.1 / 42.5 / 32.0    70.9 / 48.1 / 35.7
+``axi_arvalid``    283.0 / 211.2 / 171.1  60.5 / 41.3 / 30.1    64.0 / 43.7 / 31.6
+``axi_rready``     346.2 / 251.1 / 202.9  42.0 / 28.7 / 21.1    49.9 / 34.3 / 25.2
+``axi_awvalid``    316.7 / 236.6 / 189.6  52.6 / 36.5 / 27.0    58.2 / 40.0 / 29.4
+``axi_wvalid``     237.0 / 183.2 / 152.1  100.7 / 66.8 / 46.5   96.3 / 64.1 / 44.7
+``axi_bready``     101.2 / 79.7 / 71.4    115.2 / 76.1 / 54.9   123.5 / 81.8 / 58.9
+``ahb_hreadyout``  76.9 / 50.2 / 35.6     32.0 / 19.7 / 13.4    31.2 / 19.2 / 13.1
+=================  =====================  ====================  ====================
+
+The ports' own gates of int-eco-11 leave the shared gates' data legs to the
+logic inside, and the reset legs of ``axi_arvalid``, ``axi_rready``,
+``axi_awvalid`` and ``axi_bready`` come out 4 to 8 ps further ahead at SS.
+views-int12's timing-model check fails at every corner: on the nine
+outputs' 20 ps bound (17, 16 and 13 figures at SS, TT and FF) and on
+``axi_rready``'s latest clock to output, which flat timing reads 5.7 to
+6.3 ps later than the model (SS 528.2 against 522.5 ps), over the 5 ps of a
+named port, as a long output net read as a lumped load (W-7). The abstract,
+derived technology and GDS layer checks pass, and the netlist equals the
+final one. The check stops at the first failing corner, so the TT and FF
+figures come from running it by hand on the flat tables that the run wrote.
 
 The spread fell by up to a factor of 8, but misses the 20 ps target on every
 output except ``ahb_hreadyout`` at TT and FF. The earliest change now comes
@@ -352,6 +366,33 @@ logic behind it (``bready_q`` 13 loads), so the reset leg arrives 40 to 115
 ps before the data leg at SS. For ``axi_bready`` this is more than the old
 spread. The fix is a delay in each reset leg, sized at SS from the two
 arrivals at the gate, which the ECO does not do yet.
+
+The timing-model check now writes each startpoint's latest and earliest
+arrival at the nine and splits the spread (run legs-h: its flat session at
+SS on int-eco-7's database and views-int's SPEF, then the check's INFO
+lines), in ps, rise / fall:
+
+=================  =============  ==============  ===============================
+output             spread         flop leg alone  reset leg's earliest against
+                                                  the flop leg's
+=================  =============  ==============  ===============================
+``lookup_ready``   69.7 / 77.1    37.1 / 37.8     -32.7 / -39.3
+``release_ready``  35.8 / 43.6    26.4 / 27.0     -9.4 / -16.5
+``context_valid``  50.1 / 63.1    33.7 / 35.6     -16.5 / -27.5
+``axi_arvalid``    50.2 / 60.5    30.8 / 33.3     -19.4 / -27.2
+``axi_rready``     38.0 / 42.0    33.4 / 34.0     -4.6 / -8.1
+``axi_awvalid``    44.1 / 52.6    31.6 / 35.2     -12.4 / -17.3
+``axi_wvalid``     77.3 / 100.7   29.2 / 33.2     -48.1 / -67.5
+``axi_bready``     94.2 / 115.2   42.1 / 47.5     -52.1 / -67.8
+``ahb_hreadyout``  32.0 / 16.7    14.2 / 14.0     +17.0 / +2.9
+=================  =============  ==============  ===============================
+
+The output flop's own leg spreads by 14 to 48 ps at SS, as every output's
+path does between early and late timing (the other outputs up to 47.3 ps at
+SS, 24.9 at TT and 18.8 at FF, median 29.3, 18.4 and 13.2, views-int). So
+the 20 ps target can be met at FF only, and at SS the reachable figure is
+each flop leg's own spread, with a reset-leg delay of about the offset in
+the last column (up to 68 ps at SS for ``axi_wvalid`` and ``axi_bready``).
 
 What was not run
 ----------------
