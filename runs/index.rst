@@ -890,6 +890,39 @@ area without the 9,026.7 um2 of macros.
      - 
      - 
      - ``integration.rst``
+   * - int-eco-12
+     - patched
+     - ``make integration`` of f98e119 in the working checkout (CPUs 8 to 14, 8 threads): the ECO of int-eco-11 with the equivalence reference, route clean (735 111 63 10 7 7 0), 35 min
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``integration.rst``
+   * - int-full4
+     - patched, int-eco-12
+     - whole sign-off, 7 jobs: 28 pass, equiv among them; record fails (no row for the configuration yet)
+     - +14.5
+     - 0
+     - +6.0 FF
+     - 
+     - 0
+     - 72,908 placed
+     - 
+     - ``integration.rst``
+   * - views-int12
+     - patched, int-eco-12
+     - ``make views``: abstract, derived technology, GDS layers and netlist pass; the timing-model check fails at SS (19 figures), and by hand at TT (18) and FF (15): the nine's 20 ps bound and ``axi_rready``'s late clock to output
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``integration.rst``
 
 The bench's workload run decided ``PIN_DEPTH`` (``pin_depth.rst``):
 
