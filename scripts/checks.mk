@@ -53,10 +53,13 @@ selftest-scan-flush:
 	grep -q "^FAIL  chain 15 " $(SELFTEST_WORK)/scan_flush_moved.log
 	grep -q "^SCAN FLUSH FAILED: 1 of 16 chains" $(SELFTEST_WORK)/scan_flush_moved.log
 
+# The context valid register's file as the design names it (rtl/, or build/eco/rtl/ for the
+# integration ECO's patched copy)
 selftest-xcheck:
 	mkdir -p $(SELFTEST_WORK)
-	! $(OWN_RUN) scripts/xcheck.py --design $(DESIGN_JSON) --work $(SELFTEST_WORK)/xcheck \
-		--without-reset rtl/sac_context_out.sv:ctx_valid_q > $(SELFTEST_WORK)/xcheck.log 2>&1
+	file=$$($(PYTHON_EXE) flow/design_json.py $(DESIGN_JSON) files | tr ' ' '\n' | grep '/sac_context_out\.sv$$'); \
+	test -n "$$file" && ! $(OWN_RUN) scripts/xcheck.py --design $(DESIGN_JSON) --work $(SELFTEST_WORK)/xcheck \
+		--without-reset $$file:ctx_valid_q > $(SELFTEST_WORK)/xcheck.log 2>&1
 	grep -q "^XCHECK FAIL: context_valid X or Z" $(SELFTEST_WORK)/xcheck.log
 
 selftest-gds:

@@ -80,10 +80,13 @@ def main():
         work.mkdir(parents=True)
         if arguments.without_reset:
             name, _, register = arguments.without_reset.partition(":")
+            # Compared with links resolved, since build/ may be a link
             original = (ROOT / name).resolve()
-            if original not in sources or not register:
+            resolved = [path.resolve() for path in sources]
+            if original not in resolved or not register:
                 raise CheckFailed(f"{arguments.without_reset}: not an RTL file of the design and a register")
-            sources[sources.index(original)] = without_reset(original, register, work)
+            at = resolved.index(original)
+            sources[at] = without_reset(sources[at], register, work)
 
         includes = [f"-I{ROOT / folder}" for folder in design.get("inc") or []]
         compiled = run(["iverilog", "-g2012", "-o", work / "xcheck.vvp", "-s", "xcheck_tb", *includes,
