@@ -32,6 +32,8 @@ INT_INPUTS = eco/output_resets.patch eco/patched_design.py eco/judge_swaps.py ec
 	flow/synth_eco.tcl \
 	flow/connect_supplies.tcl constraints/func.sdc constraints/shift.sdc
 INT_THREADS ?= 2
+# Delay cells in the output synchronizers' reset legs, a port and a count a line (none by default)
+INT_LEG_DELAYS ?=
 
 .PHONY: integration-rtl integration-synth integration check-frozen-except selftest-frozen-except
 
@@ -69,7 +71,8 @@ INT_RUN = $(INT_MAKE) run RUN_SCRIPT=flow/integration_eco.tcl RUN_LOG_NAME_STEM=
 	INT_HOLD=$(abspath $(INT_WORK))/hold.txt INT_DELAY_CELL=$(INT_DELAY_CELL) \
 	INT_ROUTE_ITERATIONS=$(INT_ROUTE_ITERATIONS) INT_SITE_GAP=$(INT_SITE_GAP) INT_CLEAR_ROWS=0 \
 	INT_NEAR_FIRST=$(INT_NEAR_FIRST) INT_CLEAR_STRICT=0 INT_AVOID=$(abspath eco/placement_hints.txt) \
-	INT_EXTRA_NETS=$(abspath eco/route_hints.txt) INT_MAX_WIRE_UM=$(INT_MAX_WIRE_UM)
+	INT_EXTRA_NETS=$(abspath eco/route_hints.txt) INT_MAX_WIRE_UM=$(INT_MAX_WIRE_UM) \
+	INT_LEG_DELAYS=$(if $(INT_LEG_DELAYS),$(abspath $(INT_LEG_DELAYS)))
 # Repair rounds route again the nets of the violations that a route left, in sessions of their own
 INT_REPAIR = $(INT_MAKE) run RUN_SCRIPT=flow/integration_repair.tcl INT_ROUTE_ITERATIONS=$(INT_ROUTE_ITERATIONS)
 
@@ -77,7 +80,7 @@ INT_REPAIR = $(INT_MAKE) run RUN_SCRIPT=flow/integration_repair.tcl INT_ROUTE_IT
 # route of the touched nets, then the finishing stage. Redone only when the content of its inputs
 # or of release 1.0's stamps changed.
 integration: eco integration-synth macro-liberty
-	@stamp=$$(cat $(ECO_RESULTS)/eco.stamp $(INT_RTL_RESULTS)/synth.stamp $(INT_INPUTS) | sha256sum | cut -c1-64); \
+	@stamp=$$(cat $(ECO_RESULTS)/eco.stamp $(INT_RTL_RESULTS)/synth.stamp $(INT_INPUTS) $(INT_LEG_DELAYS) | sha256sum | cut -c1-64); \
 	if [ "$$(cat $(INT_RESULTS)/integration.stamp 2>/dev/null)" = "$$stamp" ] && [ -f $(INT_RESULTS)/6_final.gds ]; then \
 		echo "stage integration: unchanged, kept"; exit 0; \
 	fi; \

@@ -128,6 +128,7 @@ set outputs {
 set index 0
 set rewired {}
 set port_gates {}
+set leg_ends {}
 foreach output $outputs {
     lassign $output port register prefix
     set flop [find_register $register]
@@ -219,6 +220,7 @@ foreach output $outputs {
         $reset_pin disconnect
         $reset_pin connect $leg
         lappend rewired [$gate getName]
+        lappend leg_ends [list $index $port $gate [[$reset_pin getMTerm] getName]]
         puts "integration ECO: $port through [$gate getName] ([[$gate getMaster] getName]), [llength $data_chain] cells\
             in the data leg, reset pin [[$reset_pin getMTerm] getName]"
     }
@@ -355,7 +357,41 @@ foreach entry $port_gates {
         $bterm disconnect
         $bterm connect $out
     }
+    lappend leg_ends [list $index $port $copy $reset_name]
     puts "integration ECO: $port through int_${index}_gate, a copy of [$gate getName]"
+}
+
+# Delay in the reset legs (INT_LEG_DELAYS: a port and a number of delay cells a line), which
+# arrive ahead of the output flop's legs since they drive only the gate
+if {[env_var_exists_and_non_empty INT_LEG_DELAYS]} {
+    set counts [dict create]
+    set handle [open $::env(INT_LEG_DELAYS)]
+    foreach line [split [read $handle] \n] {
+        if {[llength $line] == 0 || [string index $line 0] eq "#"} continue
+        if {[llength $line] != 2 || ![string is integer -strict [lindex $line 1]]} {
+            error "integration ECO: cannot read '$line' in $::env(INT_LEG_DELAYS)"
+        }
+        dict set counts [lindex $line 0] [lindex $line 1]
+    }
+    close $handle
+    foreach entry $leg_ends {
+        lassign $entry index port sink pin_name
+        if {![dict exists $counts $port]} continue
+        set iterm [pin $sink $pin_name]
+        set net [$iterm getNet]
+        lassign [$sink getLocation] x y
+        for {set step 0} {$step < [dict get $counts $port]} {incr step} {
+            set buffer [add_cell $::env(INT_DELAY_CELL) int_${index}_leg_delay$step $x $y]
+            join_pin $buffer A $net
+            set net [add_net int_${index}_leg_delay${step}_net]
+            join_pin $buffer Y $net
+        }
+        $iterm disconnect
+        $iterm connect $net
+        dict unset counts $port
+        puts "integration ECO: $port: [expr {$step}] delay cells in the reset leg"
+    }
+    if {[dict size $counts]} { error "integration ECO: no reset leg for [dict keys $counts]" }
 }
 foreach cell $added {
     foreach iterm [$cell getITerms] {
@@ -530,7 +566,7 @@ foreach inst $added {
     # The second stage, the copied buffer chain and the delay buffers set the timing, so they take
     # a site under wires where it lies 2 um nearer.
     set best [expr {$best_clear ne "" ? $best_clear : $best_any}]
-    if {$::env(INT_NEAR_FIRST) && [regexp {second_stage|_leg_cell|_gate$|int_hold} [$inst getName]] && $best_any ne "" &&
+    if {$::env(INT_NEAR_FIRST) && [regexp {second_stage|_leg_cell|_leg_delay|_gate$|int_hold} [$inst getName]] && $best_any ne "" &&
         ($best_clear eq "" || [lindex $best_any 0] < [lindex $best_clear 0] - 2000)} {
         set best $best_any
     }

@@ -923,6 +923,28 @@ area without the 9,026.7 um2 of macros.
      - 
      - 
      - ``integration.rst``
+   * - int-eco-13
+     - patched
+     - ``make integration INT_LEG_DELAYS=eco/leg_delays.txt`` (variant ``base-integration-legs``): 10 delay cells in seven reset legs, route of 180 nets clean (808 140 66 9 1 0); no sign-off run
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``integration.rst``
+   * - views-int13
+     - patched, int-eco-13
+     - ``make views``: the nine outputs' spread 30 to 49 ps at SS, 19 to 36 at TT, 13 to 28 at FF; the timing-model check fails at every corner (19, 17 and 8 figures)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``integration.rst``
 
 The bench's workload run decided ``PIN_DEPTH`` (``pin_depth.rst``):
 

@@ -355,8 +355,10 @@ outputs' 20 ps bound (17, 16 and 13 figures at SS, TT and FF) and on
 6.3 ps later than the model (SS 528.2 against 522.5 ps), over the 5 ps of a
 named port, as a long output net read as a lumped load (W-7). The abstract,
 derived technology and GDS layer checks pass, and the netlist equals the
-final one. The check stops at the first failing corner, so the TT and FF
+final one. The check stopped at the first failing corner, so the TT and FF
 figures come from running it by hand on the flat tables that the run wrote.
+``scripts/views.mk`` now checks every corner before it fails (after release
+1.1; views-int13 ran so).
 
 The spread fell by up to a factor of 8, but misses the 20 ps target on every
 output except ``ahb_hreadyout`` at TT and FF. The earliest change now comes
@@ -393,6 +395,46 @@ SS, 24.9 at TT and 18.8 at FF, median 29.3, 18.4 and 13.2, views-int). So
 the 20 ps target can be met at FF only, and at SS the reachable figure is
 each flop leg's own spread, with a reset-leg delay of about the offset in
 the last column (up to 68 ps at SS for ``axi_wvalid`` and ``axi_bready``).
+
+Delay in the reset legs (int-eco-13, not in release 1.1)
+--------------------------------------------------------
+
+``make integration INT_LEG_DELAYS=eco/leg_delays.txt`` puts BUFx2 delay
+cells (R flavour) into each reset leg after every other new cell is made:
+one for ``lookup_ready``, ``context_valid``, ``axi_arvalid``,
+``axi_rready`` and ``axi_awvalid``, two for ``axi_wvalid`` and three for
+``axi_bready``, about one for each 25 ps of the reset leg's lead in
+views-int12. Run int-eco-13 (results variant ``base-integration-legs``,
+CPUs 8 to 14, 8 threads) placed the 10 cells and routed 180 nets clean
+(808 140 66 9 1 0, 16 minutes). ``make views`` on it (run views-int13) gave,
+in ps at SS / TT / FF, the largest spread of either edge:
+
+=================  ====================  ====================
+output             int-eco-12            int-eco-13
+                   (views-int12)         (views-int13)
+=================  ====================  ====================
+``lookup_ready``   75.4 / 52.4 / 39.6    49.3 / 35.7 / 27.9
+``release_ready``  40.9 / 28.0 / 21.1    39.9 / 27.3 / 20.6
+``context_valid``  70.9 / 48.1 / 35.7    42.4 / 29.4 / 22.6
+``axi_arvalid``    64.0 / 43.7 / 31.6    41.0 / 27.6 / 20.3
+``axi_rready``     49.9 / 34.3 / 25.2    44.4 / 27.6 / 18.8
+``axi_awvalid``    58.2 / 40.0 / 29.4    41.6 / 26.1 / 18.3
+``axi_wvalid``     96.3 / 64.1 / 44.7    44.9 / 28.4 / 19.2
+``axi_bready``     123.5 / 81.8 / 58.9   48.6 / 32.4 / 23.8
+``ahb_hreadyout``  31.2 / 19.2 / 13.1    30.4 / 18.7 / 12.8
+=================  ====================  ====================
+
+Every reset leg now lies within 16 ps of its flop leg at SS, and
+``axi_bready``'s spread is its flop leg's own. At FF four of the nine are
+within 20 ps and two more within 1 ps of it; at SS none is and at TT only
+``ahb_hreadyout``, as the
+eight core outputs' flop legs alone spread by 26 to 49 ps at SS. One cell
+is too much for ``axi_rready`` and ``axi_wvalid``'s rise (their reset legs
+arrive up to 16 ps after the flop's), and ``lookup_ready`` would take a
+second one. The timing-model check still fails on the 20 ps bound at every
+corner (19, 17 and 8 figures at SS, TT and FF) and on ``axi_rready``'s late
+clock to output. int-eco-13 had no sign-off run; it is the next step, not a
+release.
 
 What was not run
 ----------------

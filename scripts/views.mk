@@ -40,13 +40,14 @@ check-timing-model:
 		RUN_LOG_NAME_STEM=flat_TT
 	$(FLAT_SESSION) CORNERS=fast CHECK_SPEF=$(VIEWS_SPEF)/FF.spef CHECK_TABLE=$(abspath $(VIEWS_CHECKS))/flat_FF.tsv \
 		RUN_LOG_NAME_STEM=flat_FF
-	for corner in SS TT FF; do \
+	failed=""; for corner in SS TT FF; do \
 		$(OWN_RUN) scripts/check_timing_model.py --lib $(VIEWS_DIR)/tamarack_sac_$$corner.lib \
 			--table $(VIEWS_CHECKS)/flat_$$corner.tsv --parasitics-run $(VIEWS_SPEF_RUN) \
 			--database $(VIEWS_RESULTS)/6_final.odb --named "$(VIEWS_INPUTS) $(VIEWS_OUTPUTS)" \
 			> $(VIEWS_CHECKS)/model_$$corner.log; \
-		status=$$?; cat $(VIEWS_CHECKS)/model_$$corner.log; test $$status -eq 0 || exit 1; \
-	done
+		status=$$?; cat $(VIEWS_CHECKS)/model_$$corner.log; test $$status -eq 0 || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "timing model check failed at$$failed"; exit 1; fi
 
 # Each check must fail on a bad copy of its input, and on a missing one
 views-selftest: selftest-derived-tech selftest-abstract selftest-timing-model selftest-gds

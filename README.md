@@ -139,7 +139,7 @@ The project needs these tools and contains none of them:
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow stages into `build/flow`; a stage is redone only when the content of its inputs changed (`flow/stages.py`) |
 | `make eco` | the timing ECO on the routed database into the variant `NAME-eco`: sign-off's parasitics of the routed result, then swaps of cells on the missing paths to their twins of another threshold flavour, which move no cell and change no wire (`flow/eco_swap.tcl`); endpoints still under zero are listed in `eco_misses.txt`, and only with `ECO_INSERT=1` does `flow/eco.tcl` repair them with new cells and route the touched nets (its route does not yet end clean, and where it fails the swapped database goes on with `eco_failed.txt` saying so) |
 | `make integration-rtl`, `integration-synth` | the RTL change of release 1.1 (`eco/output_resets.patch`) applied to a copy in `build/eco`, and that copy synthesized for sign-off's equivalence checks |
-| `make integration` | the integration ECO of release 1.1 on release 1.0's routed database, into the variant `NAME-integration`: the equivalence reference (release 1.0's synthesized netlist with the patch's change, `flow/synth_eco.tcl`), threshold swaps for hold found and judged one corner and mode a session, then `flow/integration_eco.tcl` (the output synchronizers, the ports' own gates where a gate is shared with logic inside, the merged `ahb_hreadyout` gate, the delay buffers, the repeaters, and the route of the touched nets with every other wire held), repair rounds in sessions of their own (`flow/integration_repair.tcl`) while violations are left, and the finishing stage |
+| `make integration` | the integration ECO of release 1.1 on release 1.0's routed database, into the variant `NAME-integration`: the equivalence reference (release 1.0's synthesized netlist with the patch's change, `flow/synth_eco.tcl`), threshold swaps for hold found and judged one corner and mode a session, then `flow/integration_eco.tcl` (the output synchronizers, the ports' own gates where a gate is shared with logic inside, the merged `ahb_hreadyout` gate, the delay buffers, the repeaters, and the route of the touched nets with every other wire held), repair rounds in sessions of their own (`flow/integration_repair.tcl`) while violations are left, and the finishing stage; `INT_LEG_DELAYS=eco/leg_delays.txt` adds delay cells to the reset legs (run int-eco-13, not part of release 1.1) |
 | `make reset-offset` | the white-box run of the patched RTL that releases every output synchronizer one edge before and after the core's own (tb/README.rst, Reset offset run); `make selftest-reset-offset` must fail |
 | `make views` | the hand-off views of the integration ECO's result in `build/views` (GDS, abstract LEF, Liberty at SS, TT and FF from sign-off's SPEF of each corner, one session each, netlists, SPEF and each mode's SDC), then their checks; `make views-selftest` shows each view check failing on bad copies |
 | `make signoff` | release 1.0 (every stage to GDS and its timing ECO), the integration ECO, the whole sign-off run of `signoff/tamarack_sac_integration.toml` on its result (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`), then the own checks and their self-tests |
