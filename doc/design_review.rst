@@ -547,7 +547,7 @@ that shows it, and whether it is fixed.
        a copy of the gate on the new synchronizer; the patch keeps every
        handshake inside on the domain's reset.
      - sign-off ``equiv`` (int-full, int-equiv2, int-equiv3; the fix in
-       int-eco-11)
+       int-eco-11, proved in int-full4 and the release build's rel11-int)
    * - W-11
      - The integration ECO routes clean only with sites and nets taken from
        its own earlier runs. Another routed database would need them found
@@ -583,4 +583,4 @@ that shows it, and whether it is fixed.
        layout ECO (int-equiv-se: equiv passes). rtl still proves the final
        netlist against the patched RTL, with the same nine XOR registers
        resting on its random runs as in release 1.0 (rel4-full, int-full3).
-     - sign-off ``equiv`` and ``rtl`` (int-full3, int-equiv-se)
+     - sign-off ``equiv`` and ``rtl`` (int-full3, int-equiv-se, rel11-int)

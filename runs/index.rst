@@ -945,6 +945,50 @@ area without the 9,026.7 um2 of macros.
      - 
      - 
      - ``integration.rst``
+   * - rel11
+     - patched, clean clone of f98e119
+     - ``make signoff`` from an empty ``build/`` (CPUs 0 to 7, 8 threads), 205 min in one piece: release 1.0 to GDS 135 and its ECO 14, the integration ECO 22 (route 735 111 63 10 7 7 0), sign-off 23, own checks; ended with an error in the four-state self-test after SIGNOFF PASS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``integration.rst``
+   * - rel11-int
+     - patched, rel11
+     - whole sign-off in rel11 with ``--record``: SIGNOFF PASS, 28 passed (lock and record N/A)
+     - +14.5
+     - 0
+     - +6.0 FF
+     - 
+     - 0
+     - 72,908 placed
+     - 
+     - ``integration.rst``
+   * - release-rel11
+     - patched, rel11's database, checkout of 289c95b
+     - ``signoff run --release``, 7 jobs, 26 min: SIGNOFF PASS, 30 passed with lock and record
+     - +14.5
+     - 0
+     - +6.0 FF
+     - 
+     - 0
+     - 72,908 placed
+     - 
+     - ``integration.rst``
+   * - rel11-tail
+     - patched, rel11's database, checkout of 205eb79
+     - the own checks' self-tests, the frozen except check and its self-test, the reset-offset run and its self-test that rel11's make did not reach: all pass (frozen except 97 names; reset-offset 0 differing cycles in 25,589 core and 11,371 fabric cycles), 5 min
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``integration.rst``
 
 The bench's workload run decided ``PIN_DEPTH`` (``pin_depth.rst``):
 

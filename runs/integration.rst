@@ -396,6 +396,74 @@ the 20 ps target can be met at FF only, and at SS the reachable figure is
 each flop leg's own spread, with a reset-leg delay of about the offset in
 the last column (up to 68 ps at SS for ``axi_wvalid`` and ``axi_bready``).
 
+Release build rel11
+-------------------
+
+``make signoff`` ran in a clean clone of f98e119 with an empty ``build/``
+(CPUs 0 to 7, 8 threads, ``SIGNOFF_FLAGS=--record``), in one piece, for 205
+minutes: release 1.0's stages to GDS 135 (synthesis 4.1, floorplan 1.8,
+placement 12.9, clock tree 6.6, global route 31.0, detailed route 71.3,
+finishing 7.2), its timing ECO 14, the integration ECO 22, the whole
+sign-off run rel11-int 23, then the own checks. Other runs shared the
+machine's other cores. Release 1.0's routed database came out
+byte-identical to the one that rel4 built, with the same router counts, and
+the integration ECO's ``5_route.odb``, ``6_final.v``, equivalence reference
+and records byte-identical to int-eco-12's (compared with ``cmp``)::
+
+    integration ECO: router violations per iteration: 735 111 63 10 7 7 0 (9 min)
+    SIGNOFF PASS tamarack_sac_integration: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Lock was N/A because the clone has no lock folder beside it, and record
+because the run wrote ``runs/signoff.csv`` with ``--record``. The own checks
+on the ECO's final database passed: the scan flush of 16 chains and 14,016
+flops, the four-state check, the GDS layer check and the floorplan check
+(starting utilization 52.07%, SLVT 3,552 of 72,295 standard cells or 4.9%,
+M6 and M7 straps 11.2% and 18.6%, 72,295 standard cells, +0.4% from the
+planned 72,000). Their self-tests then stopped: the four-state check's
+self-test named ``rtl/sac_context_out.sv``, which the integration design,
+reading ``build/eco/rtl``, does not list, and ``xcheck.py`` compared the
+files without resolving the ``build`` link. So ``make`` ended with an error
+after SIGNOFF PASS, and the frozen except check, the reset-offset run and
+their self-tests did not run in that make. Both faults are fixed (commit
+06ee7c4); on rel11's database, in the checkout of 205eb79 (run rel11-tail,
+5 minutes), the own checks' self-tests, the frozen except check (97 names)
+and its self-test, and the reset-offset run and its self-test all passed.
+No output differed in 25,589 core and 11,371 fabric cycles of the
+reset-offset run; its self-test, with ``axi_bready``'s synchronizer released
+two edges late, found 10 differing cycles, as it must.
+
+Figures of rel11-int (sign-off's reports):
+
+=====  ========================  =====================
+mode   setup SS / TT / FF (ps)   hold SS / TT / FF
+=====  ========================  =====================
+func   +14.5 / +174.8 / +253.9   +25.6 / +14.7 / +6.0
+shift  +759.6 / +871.6 / +934.2  +25.6 / +14.7 / +6.0
+=====  ========================  =====================
+
+TNS is 0 at every corner. No endpoint is under the 6 ps hold reserve; the
+worst is at FF, +6.034 ps (``runs/excerpts/rel11-int_worst_paths.txt`` holds
+the worst setup and hold paths at SS and FF). Frozen: 59 cells added, 1
+removed, 6 resized, 0 moved, 149 nets rerouted, and every other wire on M1
+to M7 as released. Router violations 0; drc passes (0 violations, 63,351
+markers in rules that stock blocks break too, not judged); antenna N/A (the
+kit has no antenna rules; the ECO's ``check_antennas`` found 0); lvs passes.
+IR drop 2.62% (VDD) at 44.0 mW; 72,908 placed cells; clock-pin slew 36.5 ps
+at TT; port-register skew 47.6 ps at SS. The layout picture of this
+database is ``runs/integration_layout.png``.
+
+The release commit 289c95b adds the records above to f98e119's build
+inputs, among them ``runs/signoff.csv`` as rel11-int wrote it. In its
+working checkout, with ``build/`` pointed at rel11's build folder for the
+run, ``signoff run signoff/tamarack_sac_integration.toml --release -D
+variant=base-integration -D released=base-eco -j 7`` (run release-rel11,
+CPUs 8 to 14, 26 minutes) ended::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tamarack_sac_integration: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+
 Delay in the reset legs (int-eco-13, not in release 1.1)
 --------------------------------------------------------
 
@@ -439,6 +507,9 @@ release.
 What was not run
 ----------------
 
-No ``make signoff`` from a clean checkout and no ``--release`` run were made
-for release 1.1, and the views' timing-model check was not passed. The
-figures above come from the working checkout on int-eco-7's database.
+``make views`` was not run in rel11's clone; views-int12 was made in the
+working checkout from int-eco-12, whose ``5_route.odb`` and ``6_final.v``
+are byte-identical to rel11's. int-eco-13 had no sign-off run. The frozen
+except check, the reset-offset run and their self-tests ran on rel11's
+database after the fix of the self-test's path (rel11-tail), not inside
+rel11's ``make signoff``.

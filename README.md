@@ -22,43 +22,50 @@ beside it, so the lock was compared in the working checkout by the release
 run release-rel4, which also passed (section Release 1.0). The ECO of the release needed only threshold-flavour swaps, which move no
 cell and change no wire (record Timing ECO on the routed database).
 
-Release 1.1, an ECO on release 1.0's routed database for the chip's
-integration, is **not signed off yet** (section Release 1.1). Its
-cell-inserting ECO now routes clean, but the reset nets of the new
-synchronizers are over the slew limit and the nine outputs' clock-to-output
-spread is still above 20 ps.
+Release 1.1 (commit 289c95b), an ECO on release 1.0's routed database for
+the chip's integration, is **signed off**: SIGNOFF PASS in its release
+build's sign-off run rel11-int and in the release run release-rel11
+(section Release 1.1). Its cell-inserting ECO routes clean, and hold keeps
+6 ps at every corner. The nine gated outputs' clock-to-output spread fell
+from up to 346 ps to 31 to 124 ps at SS and 13 to 59 ps at FF, still above
+the 20 ps that it aims at, so the views' timing-model check fails. The
+release build's `make signoff` reached SIGNOFF PASS in 205 minutes, then
+stopped in an own check's self-test, whose fault is fixed since.
 
 ## Targets
 
 Figures name their run (the table of runs, Runs). The layout runs are on the
 RTL of commit a71eb63, where the RTL is frozen (Tamarack-SAC design plan,
-RTL freeze). rel4-full judged the release build rel4 after its ECO;
-rel3-full judged the byte-identical routed database of the earlier build
-rel3 before any ECO.
+RTL freeze). Release 1.1 is that RTL with `eco/output_resets.patch`. Its
+column gives rel11-int, the sign-off run of the release build rel11 (a clean
+clone of f98e119; release commit 289c95b, release run release-rel11),
+and release 1.0's gives rel4-full, the sign-off run of the release build
+rel4 (commit 0fbc8f4; release commit a1d3929).
 
-| target | requirement | rel4-full (commit 0fbc8f4) | rel3-full, before the ECO (commit 4fa9596) |
+| target | requirement | release 1.1: rel11-int | release 1.0: rel4-full |
 |---|---|---|---|
-| core clock, setup | 900 MHz at SS with OCV and 30 ps uncertainty | +14.4 ps at SS, +174.7 at TT, +253.1 at FF, TNS 0 | **-10.2 ps at SS** (2 of 30,111 endpoints, TNS -10.6 ps), +174.7 at TT, +253.1 at FF |
-| hold | no violation at SS, TT and FF, 8 ps uncertainty | +13.6 ps at SS, +8.1 at TT, +3.5 at FF | +13.6 ps at SS, +6.3 at TT, **-1.6 ps at FF** (1 endpoint, key way 1 write data) |
-| shift mode | setup and hold at 100 MHz | setup +759.6 ps at SS, +871.6 at TT, +934.2 at FF; hold as func | setup +759.6 ps at SS, +871.6 at TT, +934.2 at FF; hold as func |
-| fabric clock and port budgets | 400 MHz with 75 ps setup uncertainty; lookup, release and context 500 ps, AXI 445 ps, AHB-Lite 1,250 ps | met in the slack check (worst output setup +106.8 ps at SS, `axi_rready`) | met |
-| port register skew | 55.6 ps from the mean arrival in mode func | 47.5 ps at SS, 34.3 at TT, 28.2 at FF (clk_core); 4.4, 2.2, 1.9 ps (clk_fabric) | same |
-| clock-pin slew | at most 60 ps at TT | 36.5 ps at TT, no pin over (43.3 ps at SS and 34.4 at FF, run clkslew-rel4) | 36.5 ps |
+| core clock, setup | 900 MHz at SS with OCV and 30 ps uncertainty | +14.5 ps at SS, +174.8 at TT, +253.9 at FF, TNS 0 | +14.4 ps at SS, +174.7 at TT, +253.1 at FF, TNS 0 |
+| hold | no violation at SS, TT and FF, 8 ps uncertainty; release 1.1 keeps 6 ps more | +25.6 ps at SS, +14.7 at TT, +6.0 at FF | +13.6 ps at SS, +8.1 at TT, +3.5 at FF |
+| shift mode | setup and hold at 100 MHz | setup +759.6 ps at SS, +871.6 at TT, +934.2 at FF; hold as func | same |
+| fabric clock and port budgets | 400 MHz with 75 ps setup uncertainty; lookup, release and context 500 ps, AXI 445 ps, AHB-Lite 1,250 ps | met in the slack check | met in the slack check (worst output setup +106.8 ps at SS, `axi_rready`) |
+| port register skew | 55.6 ps from the mean arrival in mode func | 47.6 ps at SS (clock tree as released) | 47.5 ps at SS, 34.3 at TT, 28.2 at FF (clk_core); 4.4, 2.2, 1.9 ps (clk_fabric) |
+| clock-pin slew | at most 60 ps at TT | 36.5 ps at TT | 36.5 ps at TT, no pin over (43.3 ps at SS and 34.4 at FF, run clkslew-rel4) |
 | insertion delay (mean register arrival) | none set | clk_core 388 ps at SS, 281 at TT, 222 at FF; clk_fabric 146, 105, 82 ps | same |
-| slew and capacitance | 320 ps and the Liberty limits | 0 pins over (worst 276 ps at SS), 0 over capacitance, every port buffered | same |
+| slew and capacitance | 320 ps and the Liberty limits | electrical passes (the synchronizers' reset and set nets repeated) | 0 pins over (worst 276 ps at SS), 0 over capacitance, every port buffered |
 | hit throughput and latency | 1000 lookups per 1,000 cycles with 16 misses outstanding; at most 6 cycles | 1000 and 5 (bench, goals) | 1000 and 5 |
-| outline | 2:1 rectangle, die 37,300 to 38,075 um2 | die 275.94 x 137.97 um (38,071 um2), core 271.62 x 135.81 um (goals) | same |
-| starting utilization | 52% | 52.07% (same floorplan; `scripts/check_floorplan.py`) | 52.07% |
-| SLVT share | at most 32% of cells | 4.9% (3,551 of 72,245 standard cells, `scripts/check_floorplan.py` in rel4's own checks) | not measured |
-| M7 and M6 strap tracks | at most 20% and 12% in the core | 18.6% and 11.2% (same grid) | 18.6% and 11.2% |
-| static IR drop | at most 3% per rail | VDD 2.62%, VSS 2.39% at 44.0 mW, an estimate with the specified SRAM power | same |
-| placed instances | about 50,000 (corrected plan 72,000 within 5%) | 72,850 placed by sign-off's count, ties and taps included; sign-off's size check passes (61,359 logic cells, buffers and ties aside) | 72,850 |
-| DRC and LVS | clean | drc passes (63,279 markers in rules that stock blocks break too are not judged); lvs: 0 opens of 74,170 nets, 0 shorts (no ASAP7 LVS deck); router: 0 violations | same |
-| ECO | fixes the last misses on the routed database | 60 threshold-flavour swaps; frozen: no cell moved, no wire changed on M1 to M7 | no ECO |
-| M8, M9 and their vias in the GDS | none | sign-off's GDS checks pass; `scripts/check_gds_layers.py` passes (own checks of rel4) | none |
-| testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 in control logic | 16 of 16; 100% lines and branches; 30 of 30 and 19 of 20 | same |
-| RTL and netlist equivalence | proved | rtl and equiv pass | pass |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** | SIGNOFF FAIL: slack and record |
+| outline | 2:1 rectangle, die 37,300 to 38,075 um2 | die 275.94 x 137.97 um (38,071 um2) | same |
+| starting utilization | 52% | 52.07% (`scripts/check_floorplan.py`) | 52.07% |
+| SLVT share | at most 32% of cells | 4.9% (3,552 of 72,295 standard cells) | 4.9% (3,551 of 72,245) |
+| M7 and M6 strap tracks | at most 20% and 12% in the core | 18.6% and 11.2% | 18.6% and 11.2% |
+| static IR drop | at most 3% per rail | 2.62% on the worst rail at 44.0 mW, an estimate with the specified SRAM power | VDD 2.62%, VSS 2.39% at 44.0 mW |
+| placed instances | about 50,000 (corrected plan 72,000 within 5%) | 72,908 placed by sign-off's count; 72,295 standard cells, +0.4% from the plan | 72,850 placed; 72,245 standard cells, +0.3% |
+| DRC and LVS | clean | drc passes (0 violations; 63,351 markers in rules that stock blocks break too, not judged); lvs passes; router 0 violations | drc passes (63,279 stock markers); lvs 0 opens of 74,170 nets, 0 shorts; router 0 |
+| ECO | fixes the last misses on the routed database | 59 cells added, 1 removed, 6 resized, none moved, 149 nets rerouted; every other wire on M1 to M7 as released (frozen) | 60 threshold-flavour swaps; no cell moved, no wire changed |
+| the nine gated outputs' clock-to-output spread | at most 20 ps at every corner (release 1.1's own target) | **31 to 124 ps at SS, 19 to 82 at TT, 13 to 59 at FF** (views-int12) | 77 to 346 ps at SS, 36 to 203 at FF (views-rel4) |
+| M8, M9 and their vias in the GDS | none | sign-off's GDS checks and `scripts/check_gds_layers.py` pass | same |
+| testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 in control logic | 16 of 16 and 24 of 24 at gate level; 100% lines and branches; 30 of 30 and 19 of 20 | 16 of 16; 100%; 30 of 30 and 19 of 20 |
+| RTL and netlist equivalence | proved | rtl passes against the patched RTL; equiv passes against release 1.0's synthesis with the change (W-14) | rtl and equiv pass |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (rel11-int); **SIGNOFF PASS** (release-rel11) | **SIGNOFF PASS** |
 
 Bold figures miss their target, or mark the verdict. The placed-instance
 count is above the requirements' estimate, because the estimate left out
@@ -88,30 +95,81 @@ estimate, which no sign-off check measures).
 ## Release 1.1
 
 Release 1.1 is an ECO on release 1.0's routed database. It answers what a
-chip integrator sends back from the hand-off (record Integration ECO): each
-of the eight core-domain valid and ready outputs gets a reset synchronizer of
-its own beside its flop, so that its gate's two inputs arrive together and
-the timing model's clock-to-output holds for the output's earliest change
-too; `ahb_hreadyout`'s synchronizer mux and gate become one cell; hold gets a
-reserve of 6 ps at every corner for flat timing at the chip; and the
-cell-inserting ECO routes its edits clean. The RTL change is
-`eco/output_resets.patch`, which `make` applies to a copy; the frozen RTL and
-release 1.0's scripts are unchanged, so `make eco` and
-`make signoff-release-1.0` still build and judge release 1.0.
+chip integrator sends back from the hand-off (record Integration ECO).
+Each of the eight core-domain valid and ready outputs gets a reset
+synchronizer of its own beside its flop, so that its gate's reset no longer
+comes from the end of the reset tree. `ahb_hreadyout`'s synchronizer mux
+and gate become one cell. Hold gets a reserve of 6 ps at every corner for
+flat timing at the chip. The cell-inserting ECO routes its edits clean.
+Where release 1.0's synthesis shares an output's gate with logic inside,
+that gate keeps the domain's reset and the port gets a copy of it, so the
+logic inside stays release 1.0's.
+
+The RTL change is `eco/output_resets.patch`, which `make` applies to a
+copy. The frozen RTL and release 1.0's scripts are unchanged, so `make eco`
+and `make signoff-release-1.0` still build and judge release 1.0.
+
+Release 1.1 is commit 289c95b. It differs from commit f98e119,
+whose clean clone ran the release build, only in documents and records: the
+README, `doc/`, `runs/` (with `runs/signoff.csv` as that build's sign-off
+run wrote it with `--record`, and the layout picture) and the wording of
+the placed-instance row in `signoff/pending`. Later commits fix an own check's
+self-test and add optional reset-leg delays (record Integration ECO);
+release 1.1's build does not use them.
 
 | step | run | result |
 |---|---|---|
+| `make signoff` from a clean clone of f98e119, empty `build/`, CPUs 0 to 7 with 8 threads | rel11 (its sign-off run rel11-int) | 205 minutes in one piece: release 1.0 to GDS 135 and its timing ECO 14 (byte-identical to rel4's), the integration ECO 22, the whole sign-off run 23 with **SIGNOFF PASS** (28 passed, lock and record N/A in the clone), the own checks. **make then stopped with an error** in the own checks' self-tests: the four-state self-test named a file that the integration design does not list (fixed in 06ee7c4), so the frozen except check and the reset-offset run did not run in that make |
+| the rest of that make on rel11's database, with the fix | rel11-tail | 5 minutes (checkout of 205eb79): the own checks' self-tests pass (the four-state one included), the `[frozen]` except list equals the ECO's record (97 names) and its check fails without `int_*`, and the reset-offset run and its self-test pass |
+| `signoff run signoff/tamarack_sac_integration.toml --release -D variant=base-integration -D released=base-eco` in the working checkout of 289c95b, on rel11's database | release-rel11 (26 minutes) | **SIGNOFF PASS**: 30 passed (lock and record among them), antenna, rebuilt, levels and faults N/A |
 | the RTL change reviewed before the patch | design review record, section Review of the output reset change | 8 findings (RC-1 to RC-8); `ahb_hreadyout` keeps the fabric synchronizer (RC-1), each core output gets a whole synchronizer (RC-2) |
-| bench on the patched RTL, with the new reset cases | tb11-bench-eco | 16 of 16 runs pass (also on the RTL, tb11-bench) |
-| forced release offsets on the patched RTL | reset-offset-tb11 (`make reset-offset`) | no output differs in 25,589 core and 11,371 fabric cycles; the self-test fails as it must |
+| bench on the patched RTL, with the new reset cases | the bench item of rel11-int (also tb11-bench-eco) | 16 of 16 runs pass; gatesim 24 of 24 on the ECO's netlist |
+| forced release offsets on the patched RTL | `make reset-offset` in rel11-tail (first reset-offset-tb11) | no output differs in 25,589 core and 11,371 fabric cycles; the self-test, with `axi_bready`'s synchronizer two edges late, fails as it must |
 | threshold swaps, one corner and mode a session | int-swap-ff and its judge and report sessions | hold at FF read +3.47 ps as sign-off does (+3.468); 6 swaps kept, 4 endpoints left for delay buffers |
-| `make integration` on release 1.0's routed database | int-eco-7, int-eco-7m | 45 cells added, 1 removed, 122 nets routed with every other wire held: **0 router violations**, no antenna violation, placement legal; the same database through `make` (25 minutes for the stage) |
-| whole sign-off run of `signoff/tamarack_sac_integration.toml` on int-eco-7 | int-full (working checkout) | bench, gatesim, coverage, mutants, crossings, slack, clocks, routing, drc, lvs, power and the other checks pass; **electrical fails** (24 clear and set pins of the new synchronizers at up to 0.80 ns slew); **equiv fails** on 328 fill-engine registers, since the patch took the AXI4 handshakes from the gated ports and the netlist from the domain's reset (the patch now matches the netlist; not proved yet); **frozen** failed on its logic item and unmatched names and passes on the corrected configuration (int-frozen2: 45 cells added, 1 removed, 6 resized, 0 moved, 121 nets) |
-| repeaters on the two long nets, BUFx2 only | int-eco-9, its partial sign-off int-j | 10 repeaters, route of 132 nets clean; electrical, slack, routing and placement pass; setup +14.7/+174.7/+253.3 ps and hold +25.5/+15.1/+6.2 ps at SS/TT/FF in both modes (release 1.0: hold +3.5 ps at FF) |
-| views of int-eco-7 | views-int | the nine outputs' clock-to-output spread fell from up to 346 ps to 21 to 115 ps at SS and 13 to 55 ps at FF, still above the 20 ps target (record Integration ECO) |
+| the ECO's route | int-eco-7 to int-eco-12, and rel11 | 59 cells added (16 synchronizer flops, 10 repeaters on their reset and set nets, 4 port gates, 4 delay buffers and their small cells), 1 removed, 6 resized, none moved, 149 nets with a changed wire and every other wire held: **0 router violations**, 0 antenna violations |
+| equivalence | int-full, int-equiv2, int-equiv3, int-full3, int-equiv-se, rel11-int | rtl proves the ECO's netlist against the patched RTL, with nine XOR registers resting on random runs as in release 1.0. equiv against a fresh synthesis left six XOR registers undecided (W-14); it passes against release 1.0's synthesized netlist carrying the change (`flow/synth_eco.tcl`) |
+| views of the ECO's database | views-int12 (working checkout, the same database) | abstract, derived technology, GDS layers and netlist pass. **The timing-model check fails** on the nine outputs' 20 ps bound at every corner, and on `axi_rready`'s late clock to output (5.7 to 6.3 ps over its named 5 ps bound, a long output net read as a lumped load) |
 
-Not done yet: a `make signoff` of release 1.1 from a clean checkout, its
-`--release` run, and a release 1.1 commit.
+Figures of rel11-int and release 1.0's rel4-full (sign-off's reports, ps):
+
+| figure | release 1.0 | release 1.1 |
+|---|---|---|
+| setup func SS / TT / FF | +14.4 / +174.7 / +253.1 | +14.5 / +174.8 / +253.9, TNS 0 |
+| hold func and shift SS / TT / FF | +13.6 / +8.1 / +3.5 | +25.6 / +14.7 / **+6.0** (the 6 ps goal met by 0.03 ps) |
+| setup shift SS / TT / FF | +759.6 / +871.6 / +934.2 | +759.6 / +871.6 / +934.2 |
+| placed cells | 72,850 | 72,908 |
+| IR drop (worst rail) and power | 2.62% at 44.0 mW | 2.62% at 44.0 mW |
+| DRC, LVS, router | pass, pass, 0 | pass, pass, 0 |
+
+The nine outputs' clock-to-output spread, late less earliest of either edge,
+in ps at SS / TT / FF, from the views' flat timing:
+
+| output | release 1.0 (views-rel4) | release 1.1 (views-int12) |
+|---|---|---|
+| `lookup_ready` | 166.0 / 137.2 / 122.0 | 75.4 / 52.4 / 39.6 |
+| `release_ready` | 115.6 / 99.7 / 89.4 | 40.9 / 28.0 / 21.1 |
+| `context_valid` | 211.0 / 172.2 / 150.8 | 70.9 / 48.1 / 35.7 |
+| `axi_arvalid` | 283.0 / 211.2 / 171.1 | 64.0 / 43.7 / 31.6 |
+| `axi_rready` | 346.2 / 251.1 / 202.9 | 49.9 / 34.3 / 25.2 |
+| `axi_awvalid` | 316.7 / 236.6 / 189.6 | 58.2 / 40.0 / 29.4 |
+| `axi_wvalid` | 237.0 / 183.2 / 152.1 | 96.3 / 64.1 / 44.7 |
+| `axi_bready` | 101.2 / 79.7 / 71.4 | 123.5 / 81.8 / 58.9 |
+| `ahb_hreadyout` | 76.9 / 50.2 / 35.6 | 31.2 / 19.2 / 13.1 |
+
+The target of 20 ps is missed on every output but `ahb_hreadyout` at TT and
+FF. Two causes remain, which the timing-model check now prints apart. The
+new synchronizer's leg reaches the gate up to 75 ps before the output flop's
+at SS, because it drives only the gate. And an output flop's own path
+spreads by 14 to 49 ps at SS between early and late timing, as every
+output's does (up to 47.3 ps at SS and 18.8 ps at FF among the other
+outputs). So 20 ps can be reached at FF at best (design review W-6, W-13).
+
+Closed: the hold reserve, the clean cell-inserting ECO, the swap step's
+agreement with sign-off (W-8), the equivalence of the ECO's netlist, and
+sign-off of the release build (rel11-int and release-rel11). Open: the nine
+outputs' spread and the views' timing-model check (above); a `make signoff`
+that also ends without error in one piece, since rel11's stopped in an own
+check's self-test after SIGNOFF PASS; and the items below.
 
 ## Using it
 
@@ -174,8 +232,8 @@ so timing across levels of a hierarchy does not apply.
 
 ## Hand-off views
 
-`make views` writes the views of the ECO's result into `build/views` and
-then runs their checks. `VIEWS_VARIANT` builds them from another results
+`make views` writes the views of the integration ECO's result into
+`build/views` and then runs their checks. `VIEWS_VARIANT` builds them from another results
 folder. The views of release 1.0 were built by `make views` in the clone of
 the release build rel4, from its ECO's final database (run views-rel4,
 CPUs 8 to 14, 19 minutes).
@@ -207,35 +265,41 @@ expects every one to fail. The abstract and timing model self-tests need
 built views. The derived platform's self-test (`selftest-derived-tech`)
 needs only the kit, so CI could run it.
 
+Release 1.1's views (run views-int12, made in the working checkout from
+int-eco-12's database, whose `5_route.odb` and `6_final.v` are
+byte-identical to rel11's) pass the abstract, derived technology, GDS layer
+and netlist checks. Their timing-model check fails at every corner: on the
+nine gated outputs' 20 ps bound, and on `axi_rready`'s latest clock to
+output, 5.7 to 6.3 ps over its named 5 ps bound (section Release 1.1).
+
 ## Open items
 
-- Release 1.1 is not signed off. The reset and set nets of the new output
-  synchronizers ran from one buffer near the core synchronizer to 24 pins
-  about 350 um away and reached 0.80 ns of slew at SS (int-full). Repeaters
-  from `repair_design` on those two nets stopped the route with DRT-0218
-  (int-eco-8); with BUFx2 repeaters only the route ends clean and the slew
-  check passes (int-eco-9, int-j). The whole sign-off run of that result has
-  not been made.
-- `equiv` failed on int-eco-7 (328 fill-engine registers), because the patch
-  took the AXI4 handshakes from the gated ports while the netlist keeps them
-  on the domain's reset. The patch now writes them as the netlist has them;
-  the proof has to be run again (record Integration ECO).
-- The nine outputs' clock-to-output spread is 21 to 115 ps at SS and 13 to
-  55 ps at FF after the ECO (views-int), against 20 ps. The new
-  synchronizer's leg to the gate is now the faster one, since the output
-  flop also drives the logic behind it. Each reset leg needs a delay sized at
-  SS; until then the integration notes (section Timing models) give the
-  spreads.
+- The nine gated outputs' clock-to-output spread misses 20 ps at every
+  corner (31 to 124 ps at SS, 13 to 59 ps at FF, views-int12), so the views'
+  timing-model check fails. The new synchronizer's leg is the faster one, by
+  up to 75 ps at SS, and needs a delay sized at SS. Below that, each output
+  flop's own path spreads by up to 49 ps at SS and 24 ps at FF, so 20 ps can
+  hold at FF at best (design review W-6, W-13). The integration notes
+  (section Timing models) give the spreads.
+- `axi_rready`'s latest clock to output reads 5.7 to 6.3 ps later in flat
+  timing than in the model, over the 5 ps of a named output, because the
+  model reads its long output net as a lumped load (W-7).
+- The equivalence reference of release 1.1 is release 1.0's synthesized
+  netlist with the patch's change (`flow/synth_eco.tcl`), not a fresh
+  synthesis of the patched RTL, against which equiv cannot decide six
+  SEC-DED and tag XOR registers (W-14). rtl proves the final netlist against
+  the patched RTL but for nine XOR registers, which rest on random runs, as
+  in release 1.0.
+- The hold reserve of 6 ps holds at every corner in both modes, at FF by
+  0.03 ps (+6.034 ps).
 - The cell-inserting ECO routes clean only with two hand-made inputs from
   earlier runs: `eco/placement_hints.txt` (sites where new cells failed) and
   `eco/route_hints.txt` (held nets routed again). A different release 1.0
-  database would need them found again.
-- The hold reserve of 6 ps holds at every corner in both modes on int-eco-9,
-  at FF by 0.2 ps (+6.2 ps, int-j).
-- The placed-instance count (72,850 in release 1.0; 45 more cells in
-  release 1.1) stays open in `signoff/pending` against the requirements'
-  estimate of about 50,000; the plan's corrected size of 72,000 is met
-  within 0.3%.
+  database would need them found again (W-11).
+- The placed-instance count (72,850 in release 1.0, 72,908 in release 1.1)
+  stays open in `signoff/pending` against the requirements' estimate of
+  about 50,000; the plan's corrected size of 72,000 is met within 0.3% for
+  release 1.0.
 - The layer RC fitted to sign-off's extraction matches each layer's totals
   but reads the delay of large nets optimistically, so the flow keeps the
   platform's values (records Wire parasitics of the estimates against sign-off's extraction, and Release builds).
