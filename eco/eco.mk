@@ -32,8 +32,9 @@ INT_INPUTS = eco/output_resets.patch eco/patched_design.py eco/judge_swaps.py ec
 	flow/synth_eco.tcl \
 	flow/connect_supplies.tcl constraints/func.sdc constraints/shift.sdc
 INT_THREADS ?= 2
-# Delay cells in the output synchronizers' reset legs, a port and a count a line (none by default)
-INT_LEG_DELAYS ?=
+# Delay cells in the output synchronizers' reset legs, a port and a count a line, so that a reset
+# leg arrives about with the output flop's leg (INT_LEG_DELAYS= leaves them out, as release 1.1 did)
+INT_LEG_DELAYS ?= eco/leg_delays.txt
 
 .PHONY: integration-rtl integration-synth integration check-frozen-except selftest-frozen-except
 

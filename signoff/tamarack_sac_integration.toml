@@ -31,23 +31,33 @@ except = ["int_*",
           "gen_axi_rst*",
           "_100424_",
           "_000091_",
+          "_000925_",
           "_001240_",
           "_001253_",
           "_001325_",
           "_001356_",
+          "_001360_",
           "_001838_",
           "_001866_",
           "_001886_",
+          "_001890_",
           "_001906_",
           "_002284_",
           "_002602_",
+          "_002607_",
           "_002609_",
           "_002626_",
           "_007712_",
+          "_011817_",
+          "_011853_",
           "_011856_",
           "_011882_",
           "_011888_",
+          "_011889_",
           "_011943_",
+          "_012031_",
+          "_012056_",
+          "_012978_",
           "_013206_",
           "_013955_",
           "_014829_",
@@ -58,6 +68,7 @@ except = ["int_*",
           "_017548_",
           "_018079_",
           "_018081_",
+          "_018128_",
           "_018195_",
           "_018506_",
           "_040610_",
@@ -67,6 +78,7 @@ except = ["int_*",
           "_050482_",
           "_062221_",
           "_062231_",
+          "clknet_1_0__leaf_u_ahb_regs.invalidate_clk",
           "clknet_1_0__leaf_u_miss_table.gen_entry[4].sa_clk",
           "clknet_3_2_0_u_fill_engine.u_clock_gate_write.gated_clk",
           "clknet_leaf_13_u_context_out.context_clk",
@@ -75,6 +87,7 @@ except = ["int_*",
           "clknet_leaf_17_u_context_out.context_clk",
           "clknet_leaf_183_clk_core_regs",
           "clknet_leaf_199_clk_core_regs",
+          "clknet_leaf_208_clk_core_regs",
           "clknet_leaf_214_clk_core_regs",
           "clknet_leaf_22_clk_core_regs",
           "clknet_leaf_40_clk_core_regs",
@@ -89,14 +102,19 @@ except = ["int_*",
           "net11583",
           "net11751",
           "net11792",
+          "net11877",
           "net11887",
           "net11889",
+          "net11932",
           "net12904",
           "net1328",
           "net13550",
           "net13570",
           "net13576",
+          "net13584",
+          "net13779",
           "net13780",
+          "net13781",
           "net13845",
           "net1385",
           "net1444",
@@ -118,6 +136,7 @@ except = ["int_*",
           "test_mode",
           "u_ahb_regs.u_clock_gate_inject.enable",
           "u_context_out.p4_context[185]",
+          "u_context_out.p4_context[24]",
           "u_key_array.gen_way[1].u_sram.wdata[98]",
           "u_key_array.gen_way[2].u_sram.rdata[78]",
           "u_tag_array.gen_way[1].rdata[14]"]
