@@ -476,11 +476,14 @@ that shows it, and whether it is fixed.
        synchronizer beside its flop, and ``ahb_hreadyout``'s mux and gate
        are one cell. The spread fell to 32 to 115 ps at SS and 13 to 55 ps at
        FF (views-int), but the new synchronizer's leg is now the faster one,
-       up to 68 ps ahead of the output flop's at SS (legs-h), and needs a
-       delay sized at SS. The timing-model check holds the nine to 20 ps,
-       prints each one's flop leg and reset leg apart, and fails on them
-       until then (W-13).
-     - ``scripts/check_timing_model.py`` (views-rel4, views-int, legs-h)
+       up to 68 ps ahead of the output flop's at SS (legs-h). Release 1.2
+       puts BUFx2 delay cells into seven reset legs (``eco/leg_delays.txt``):
+       30 to 49 ps at SS, 19 to 36 at TT and 13 to 28 at FF (views-int13),
+       each output within 16 ps of its flop leg's own spread. The
+       timing-model check holds the nine to 20 ps, prints each one's flop
+       leg and reset leg apart, and fails on them (W-13).
+     - ``scripts/check_timing_model.py`` (views-rel4, views-int, legs-h,
+       views-int13)
    * - W-7
      - The timing model reads an output net as a lumped load, so on long
        output nets its clock-to-output is early, by up to 11.4 ps on

@@ -158,19 +158,23 @@ Three limits of the models need the chip's attention:
   on ``context_valid``, 122.0 on ``lookup_ready``, 89.4 on
   ``release_ready``, 71.4 on ``axi_bready`` and 35.6 on ``ahb_hreadyout``,
   and every other output by at most 18.8 ps. Time hold on these outputs
-  with the block's netlist and SPEF, or give each its margin. The ECO of
-  release 1.1 brings these spreads down to 32 to 115 ps at SS and 13 to
-  55 ps at FF (views-int, ``axi_bready`` the largest), still above the
-  20 ps it aims at. What remains comes from two sources, which the
-  timing-model check prints apart for each output and edge. The output
-  flop's own path spreads by 14 to 48 ps at SS between early and late
-  timing, as every output's does (the Liberty's low and high pin
-  capacitances; up to 47.3 ps at SS among the other outputs, 18.8 at FF),
-  and the new synchronizer's leg arrives up to 68 ps before the flop's at
-  SS (``axi_bready``, run legs-h), since it drives only the gate.
+  with the block's netlist and SPEF, or give each its margin. Release 1.1
+  gives each core output a synchronizer of its own beside its flop, which
+  brings these spreads to 31 to 124 ps at SS and 13 to 59 ps at FF (run
+  views-int12). Release 1.2 adds delay cells to the reset legs and brings
+  them to 30 to 49 ps at SS, 19 to 36 ps at TT and 13 to 28 ps at FF
+  (``lookup_ready`` the largest; runs views-int13 and views-rel12), still
+  above the 20 ps it aims at. What remains is the output flop's own path,
+  which spreads by 14 to 49 ps at SS between early and late timing, as every
+  output's does (the Liberty's low and high pin capacitances; up to 47.3 ps
+  at SS among the other outputs, 18.8 at FF), and a reset leg that lands up
+  to 16 ps off its flop's; the timing-model check prints the two apart for
+  each output and edge. Give these nine outputs a hold margin of their
+  spread, or time them flat.
 * An output net is read as a lumped load, so a long output net changes
   later than the model says, by up to 11.4 ps on ``scan_out[1]`` at FF
-  (10.7 ps at SS, 11.1 ps at TT, run views-rel4).
+  (10.7 ps at SS, 11.1 ps at TT, run views-rel4), and by 5.7 to 6.3 ps on
+  ``axi_rready``, whose driver stands about 100 um from its pin (W-7).
 * The models describe functional mode only. ``test_mode`` and ``scan_en``
   are held at 0 there and have no arcs, and neither do the 267 AXI4 outputs
   that the interface fixes or the 35 AXI4 and AHB-Lite inputs that the

@@ -269,6 +269,15 @@ a copy released one edge early would raise the output while the slave is
 still in reset. The reasoning is in the design review record (section Review
 of the output reset change).
 
+The new synchronizer drives only its gate, so its leg reached the gate up to
+75 ps before the output flop's at SS. Release 1.2 puts BUFx2 delay cells
+(R flavour) into seven of the reset legs, one for each 25 ps of that lead
+(``eco/leg_delays.txt``), so that each leg reaches its gate about when the
+flop's does. The interface's reset behaviour does not change: the cells
+postpone the gate's reset input by at most about 75 ps at SS, at assertion
+as at release, well inside a cycle, and sign-off's gate-level runs pass with
+them (gatesim, 24 of 24 in run int-legs-full).
+
 Rules settled by the protocol models
 ------------------------------------
 
@@ -604,7 +613,8 @@ reads, and so agrees with sign-off to 0.01 ps (run int-swap-ff: +3.47 ps on
 ``scan_in[5]`` at FF against sign-off's +3.468). Threshold swaps come first,
 each kept only where every path through the swapped cell keeps 4 ps of setup
 at SS and TT in both modes. Endpoints that no swap reaches get a BUFx2 delay
-buffer (R flavour) ahead of the pin. The new cells go to free filler sites
+buffer (R flavour) ahead of the pin, and from release 1.2 the reset legs of
+the gated outputs get the delay cells above. The new cells go to free filler sites
 without moving a placed cell, and only the nets whose pins changed or that
 cross a new cell are routed, with every other wire held as drawn (record
 Integration ECO). Where release 1.0's synthesis shares an output's gate with

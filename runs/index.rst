@@ -989,6 +989,39 @@ area without the 9,026.7 um2 of macros.
      - 
      - 
      - ``integration.rst``
+   * - int-legs-full
+     - patched, int-eco-13, checkout of ab6c9c7
+     - whole sign-off, 7 jobs, 25 min: SIGNOFF PASS, 29 passed (lock N/A); frozen 20 of 20 with the 116-name except list
+     - +14.7
+     - 0
+     - +6.2 FF
+     - 
+     - 0
+     - 72,918 placed
+     - 
+     - ``integration.rst``
+   * - rel12
+     - patched, clean clone of ab6c9c7
+     - ``make signoff`` from an empty ``build/`` (CPUs 0 to 7, 8 threads), 143 min in one piece, status 0: release 1.0 to GDS 81 and its ECO 9, the integration ECO 20 (route 808 140 66 9 1 0, byte-identical to int-eco-13), sign-off 25, own checks and self-tests 8
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``integration.rst``
+   * - rel12-int
+     - patched, rel12
+     - whole sign-off in rel12 with ``--record``: SIGNOFF PASS, 28 passed (lock and record N/A)
+     - +14.7
+     - 0
+     - +6.2 FF
+     - 
+     - 0
+     - 72,918 placed
+     - 
+     - ``integration.rst``
 
 The bench's workload run decided ``PIN_DEPTH`` (``pin_depth.rst``):
 

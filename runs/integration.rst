@@ -504,6 +504,77 @@ corner (19, 17 and 8 figures at SS, TT and FF) and on ``axi_rready``'s late
 clock to output. int-eco-13 had no sign-off run; it is the next step, not a
 release.
 
+Sign-off of the reset-leg delays (int-legs-full)
+-------------------------------------------------
+
+Commit ab6c9c7 makes ``eco/leg_delays.txt`` the default of ``make
+integration`` and gives the integration configuration the ``[frozen]``
+except list of int-eco-13's record: 116 names, the 97 of release 1.1 and 19
+held nets that int-eco-13's route touched as well (``eco/frozen_except.py``
+passes). ``signoff run signoff/tamarack_sac_integration.toml -D
+variant=base-integration-legs -D released=base-eco -j 7`` on int-eco-13's
+database (run int-legs-full, CPUs 8 to 14, 25 minutes, in the checkout of
+ab6c9c7, where no lock folder lies beside it) ended::
+
+    PASS  frozen       20 of 20 items passed, ...
+    PASS  slack        39 of 39 items passed, ...
+    PASS  equiv        6 of 6 items passed, ...
+    PASS  rtl          7 of 7 items passed, 1506 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tamarack_sac_integration: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Its figures against release 1.1's rel11-int, in ps (sign-off's report):
+
+=====================================  ========================  ========================
+figure                                 rel11-int (release 1.1)   int-legs-full
+=====================================  ========================  ========================
+setup func SS / TT / FF                +14.5 / +174.8 / +253.9   +14.7 / +174.7 / +253.5
+hold func and shift SS / TT / FF       +25.6 / +14.7 / +6.0      +25.6 / +15.0 / +6.2
+setup shift SS / TT / FF               +759.6 / +871.6 / +934.2  +759.6 / +871.6 / +934.2
+output hold func SS / TT / FF          +47.2 / +30.3 / +18.1     +48.3 / +31.0 / +19.0
+IR drop, worst rail                    2.62%                     2.62% (VDD), 2.39% (VSS)
+routing, DRC, LVS                      0, pass, pass             0 of 74,236 nets open, 0 shorts; pass; pass
+=====================================  ========================  ========================
+
+The worst hold at FF is ``install_key_q[121]`` to key way 1's write data.
+The make signoff of this commit's clean clone is the release build rel12
+(section Release build rel12).
+
+Release build rel12
+-------------------
+
+``make signoff`` ran in a clean clone of ab6c9c7 with an empty ``build/``
+(CPUs 0 to 7, 8 threads, ``SIGNOFF_FLAGS=--record``), in one piece, for 143
+minutes, and ended with status 0: release 1.0's stages to GDS 81 (synthesis
+2.5, floorplan 1.1, placement 7.3, clock tree 4.6, global route 18.9,
+detailed route 43.3, finishing 3.7), its timing ECO 9, the integration ECO
+20, the whole sign-off run rel12-int 25, then the own checks and their
+self-tests 8. Other runs used CPUs 8 to 14 meanwhile. Release 1.0's
+``6_final.odb`` and ``6_final.v`` came out byte-identical to rel11's, and the
+integration ECO's ``5_route.odb``, ``6_final.odb`` and ``6_final.v``
+byte-identical to int-eco-13's (``sha256sum``; the GDS files differ)::
+
+    integration ECO: router violations per iteration: 808 140 66 9 1 0 (8 min)
+    SIGNOFF PASS tamarack_sac_integration: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SCAN FLUSH PASSED: 16 chains, 14016 flops (120 s)
+    FROZEN EXCEPT CHECK PASSED: 116 names
+    RESET OFFSET PASS
+
+Lock was N/A because the clone has no lock folder beside it, and record
+because the run wrote ``runs/signoff.csv`` with ``--record``. Every own
+check passed: the scan flush, the four-state check (10 control outputs
+known for 400 core and 180 fabric cycles after reset), the GDS layer check,
+the floorplan check (starting utilization 52.07%, SLVT 3,552 of 72,305
+standard cells or 4.9%, 72,305 standard cells, +0.4% from the planned
+72,000), the frozen except check and the reset-offset run (0 differing
+cycles in 25,589 core and 11,371 fabric cycles). Each self-test failed on
+its bad input, as it must; the reset-offset one found 10 differing cycles.
+rel12-int's figures are int-legs-full's (section Sign-off of the reset-leg
+delays), since the database is the same: setup +14.7, +174.7 and +253.5 ps,
+hold +25.6, +15.0 and +6.2 ps at SS, TT and FF in both modes, shift setup
++759.6, +871.6 and +934.2 ps, IR drop 2.62% at 44.0 mW, 72,918 placed
+cells, 0 router violations, DRC and LVS pass.
+
 What was not run
 ----------------
 
