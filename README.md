@@ -27,45 +27,55 @@ the chip's integration, is **signed off**: SIGNOFF PASS in its release
 build's sign-off run rel11-int and in the release run release-rel11
 (section Release 1.1). Its cell-inserting ECO routes clean, and hold keeps
 6 ps at every corner. The nine gated outputs' clock-to-output spread fell
-from up to 346 ps to 31 to 124 ps at SS and 13 to 59 ps at FF, still above
-the 20 ps that it aims at, so the views' timing-model check fails. The
-release build's `make signoff` reached SIGNOFF PASS in 205 minutes, then
-stopped in an own check's self-test, whose fault is fixed since.
+from up to 346 ps to 31 to 124 ps at SS and 13 to 59 ps at FF. The release
+build's `make signoff` reached SIGNOFF PASS in 205 minutes, then stopped in
+an own check's self-test, whose fault is fixed since.
+
+Release 1.2 (commit b3ad11f) is release 1.1 with delay cells in the nine
+outputs' reset legs, and is **signed off**: its release build rel12 ran
+`make signoff` from a clean clone in one piece in 143 minutes and ended
+without error, with **SIGNOFF PASS** in its sign-off run rel12-int and every
+own check passing, and the release run release-rel12 gave SIGNOFF PASS
+with lock and record (section Release 1.2). The nine outputs' spread is
+now 30 to 49 ps at SS and 13 to 28 ps at FF, still above the 20 ps that the
+ECO aims at, so the views' timing-model check fails.
 
 ## Targets
 
 Figures name their run (the table of runs, Runs). The layout runs are on the
 RTL of commit a71eb63, where the RTL is frozen (Tamarack-SAC design plan,
-RTL freeze). Release 1.1 is that RTL with `eco/output_resets.patch`. Its
-column gives rel11-int, the sign-off run of the release build rel11 (a clean
-clone of f98e119; release commit 289c95b, release run release-rel11),
-and release 1.0's gives rel4-full, the sign-off run of the release build
+RTL freeze). Releases 1.1 and 1.2 are that RTL with
+`eco/output_resets.patch`. Release 1.2's column gives rel12-int, the sign-off
+run of the release build rel12 (a clean clone of ab6c9c7; release commit
+b3ad11f, release run release-rel12); release 1.1's gives rel11-int, the
+sign-off run of the release build rel11 (a clean clone of f98e119; release
+commit 289c95b, release run release-rel11); and release 1.0's gives rel4-full, the sign-off run of the release build
 rel4 (commit 0fbc8f4; release commit a1d3929).
 
-| target | requirement | release 1.1: rel11-int | release 1.0: rel4-full |
-|---|---|---|---|
-| core clock, setup | 900 MHz at SS with OCV and 30 ps uncertainty | +14.5 ps at SS, +174.8 at TT, +253.9 at FF, TNS 0 | +14.4 ps at SS, +174.7 at TT, +253.1 at FF, TNS 0 |
-| hold | no violation at SS, TT and FF, 8 ps uncertainty; release 1.1 keeps 6 ps more | +25.6 ps at SS, +14.7 at TT, +6.0 at FF | +13.6 ps at SS, +8.1 at TT, +3.5 at FF |
-| shift mode | setup and hold at 100 MHz | setup +759.6 ps at SS, +871.6 at TT, +934.2 at FF; hold as func | same |
-| fabric clock and port budgets | 400 MHz with 75 ps setup uncertainty; lookup, release and context 500 ps, AXI 445 ps, AHB-Lite 1,250 ps | met in the slack check | met in the slack check (worst output setup +106.8 ps at SS, `axi_rready`) |
-| port register skew | 55.6 ps from the mean arrival in mode func | 47.6 ps at SS (clock tree as released) | 47.5 ps at SS, 34.3 at TT, 28.2 at FF (clk_core); 4.4, 2.2, 1.9 ps (clk_fabric) |
-| clock-pin slew | at most 60 ps at TT | 36.5 ps at TT | 36.5 ps at TT, no pin over (43.3 ps at SS and 34.4 at FF, run clkslew-rel4) |
-| insertion delay (mean register arrival) | none set | clk_core 388 ps at SS, 281 at TT, 222 at FF; clk_fabric 146, 105, 82 ps | same |
-| slew and capacitance | 320 ps and the Liberty limits | electrical passes (the synchronizers' reset and set nets repeated) | 0 pins over (worst 276 ps at SS), 0 over capacitance, every port buffered |
-| hit throughput and latency | 1000 lookups per 1,000 cycles with 16 misses outstanding; at most 6 cycles | 1000 and 5 (bench, goals) | 1000 and 5 |
-| outline | 2:1 rectangle, die 37,300 to 38,075 um2 | die 275.94 x 137.97 um (38,071 um2) | same |
-| starting utilization | 52% | 52.07% (`scripts/check_floorplan.py`) | 52.07% |
-| SLVT share | at most 32% of cells | 4.9% (3,552 of 72,295 standard cells) | 4.9% (3,551 of 72,245) |
-| M7 and M6 strap tracks | at most 20% and 12% in the core | 18.6% and 11.2% | 18.6% and 11.2% |
-| static IR drop | at most 3% per rail | 2.62% on the worst rail at 44.0 mW, an estimate with the specified SRAM power | VDD 2.62%, VSS 2.39% at 44.0 mW |
-| placed instances | about 50,000 (corrected plan 72,000 within 5%) | 72,908 placed by sign-off's count; 72,295 standard cells, +0.4% from the plan | 72,850 placed; 72,245 standard cells, +0.3% |
-| DRC and LVS | clean | drc passes (0 violations; 63,351 markers in rules that stock blocks break too, not judged); lvs passes; router 0 violations | drc passes (63,279 stock markers); lvs 0 opens of 74,170 nets, 0 shorts; router 0 |
-| ECO | fixes the last misses on the routed database | 59 cells added, 1 removed, 6 resized, none moved, 149 nets rerouted; every other wire on M1 to M7 as released (frozen) | 60 threshold-flavour swaps; no cell moved, no wire changed |
-| the nine gated outputs' clock-to-output spread | at most 20 ps at every corner (release 1.1's own target) | **31 to 124 ps at SS, 19 to 82 at TT, 13 to 59 at FF** (views-int12) | 77 to 346 ps at SS, 36 to 203 at FF (views-rel4) |
-| M8, M9 and their vias in the GDS | none | sign-off's GDS checks and `scripts/check_gds_layers.py` pass | same |
-| testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 in control logic | 16 of 16 and 24 of 24 at gate level; 100% lines and branches; 30 of 30 and 19 of 20 | 16 of 16; 100%; 30 of 30 and 19 of 20 |
-| RTL and netlist equivalence | proved | rtl passes against the patched RTL; equiv passes against release 1.0's synthesis with the change (W-14) | rtl and equiv pass |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (rel11-int); **SIGNOFF PASS** (release-rel11) | **SIGNOFF PASS** |
+| target | requirement | release 1.2: rel12-int | release 1.1: rel11-int | release 1.0: rel4-full |
+|---|---|---|---|---|
+| core clock, setup | 900 MHz at SS with OCV and 30 ps uncertainty | +14.7 ps at SS, +174.7 at TT, +253.5 at FF, TNS 0 | +14.5 ps at SS, +174.8 at TT, +253.9 at FF, TNS 0 | +14.4 ps at SS, +174.7 at TT, +253.1 at FF, TNS 0 |
+| hold | no violation at SS, TT and FF, 8 ps uncertainty; release 1.1 keeps 6 ps more | +25.6 ps at SS, +15.0 at TT, +6.2 at FF | +25.6 ps at SS, +14.7 at TT, +6.0 at FF | +13.6 ps at SS, +8.1 at TT, +3.5 at FF |
+| shift mode | setup and hold at 100 MHz | setup +759.6 ps at SS, +871.6 at TT, +934.2 at FF; hold as func | setup +759.6 ps at SS, +871.6 at TT, +934.2 at FF; hold as func | same |
+| fabric clock and port budgets | 400 MHz with 75 ps setup uncertainty; lookup, release and context 500 ps, AXI 445 ps, AHB-Lite 1,250 ps | met in the slack check | met in the slack check | met in the slack check (worst output setup +106.8 ps at SS, `axi_rready`) |
+| port register skew | 55.6 ps from the mean arrival in mode func | 47.2 ps at SS, 34.1 at TT, 27.8 at FF (clk_core); 4.4, 2.2, 1.9 ps (clk_fabric) | 47.6 ps at SS (clock tree as released) | 47.5 ps at SS, 34.3 at TT, 28.2 at FF (clk_core); 4.4, 2.2, 1.9 ps (clk_fabric) |
+| clock-pin slew | at most 60 ps at TT | 36.5 ps at TT, 0 of 14,048 pins over | 36.5 ps at TT | 36.5 ps at TT, no pin over (43.3 ps at SS and 34.4 at FF, run clkslew-rel4) |
+| insertion delay (mean register arrival) | none set | clk_core 388 ps at SS, 281 at TT, 222 at FF; clk_fabric 146, 105, 82 ps | clk_core 388 ps at SS, 281 at TT, 222 at FF; clk_fabric 146, 105, 82 ps | same |
+| slew and capacitance | 320 ps and the Liberty limits | 0 pins over (worst 276 ps at SS), 0 over capacitance | electrical passes (the synchronizers' reset and set nets repeated) | 0 pins over (worst 276 ps at SS), 0 over capacitance, every port buffered |
+| hit throughput and latency | 1000 lookups per 1,000 cycles with 16 misses outstanding; at most 6 cycles | 1000 and 5 (bench, goals) | 1000 and 5 (bench, goals) | 1000 and 5 |
+| outline | 2:1 rectangle, die 37,300 to 38,075 um2 | die 275.94 x 137.97 um (38,071 um2) | die 275.94 x 137.97 um (38,071 um2) | same |
+| starting utilization | 52% | 52.07% | 52.07% (`scripts/check_floorplan.py`) | 52.07% |
+| SLVT share | at most 32% of cells | 4.9% (3,552 of 72,305 standard cells) | 4.9% (3,552 of 72,295 standard cells) | 4.9% (3,551 of 72,245) |
+| M7 and M6 strap tracks | at most 20% and 12% in the core | 18.6% and 11.2% | 18.6% and 11.2% | 18.6% and 11.2% |
+| static IR drop | at most 3% per rail | VDD 2.62%, VSS 2.39% at 44.0 mW | 2.62% on the worst rail at 44.0 mW, an estimate with the specified SRAM power | VDD 2.62%, VSS 2.39% at 44.0 mW |
+| placed instances | about 50,000 (corrected plan 72,000 within 5%) | 72,918 placed; 72,305 standard cells, +0.4% from the plan | 72,908 placed by sign-off's count; 72,295 standard cells, +0.4% from the plan | 72,850 placed; 72,245 standard cells, +0.3% |
+| DRC and LVS | clean | drc passes; lvs 0 opens of 74,238 nets, 0 shorts; router 0 violations | drc passes (0 violations; 63,351 markers in rules that stock blocks break too, not judged); lvs passes; router 0 violations | drc passes (63,279 stock markers); lvs 0 opens of 74,170 nets, 0 shorts; router 0 |
+| ECO | fixes the last misses on the routed database | 69 cells added (release 1.1's 59 and 10 reset-leg delay cells), 1 removed, 6 resized, none moved, 178 nets with a changed wire; every other wire on M1 to M7 as released (frozen) | 59 cells added, 1 removed, 6 resized, none moved, 149 nets rerouted; every other wire on M1 to M7 as released (frozen) | 60 threshold-flavour swaps; no cell moved, no wire changed |
+| the nine gated outputs' clock-to-output spread | at most 20 ps at every corner (release 1.1's own target) | **30 to 49 ps at SS, 19 to 36 at TT, 13 to 28 at FF** (views-int13, the same database) | **31 to 124 ps at SS, 19 to 82 at TT, 13 to 59 at FF** (views-int12) | 77 to 346 ps at SS, 36 to 203 at FF (views-rel4) |
+| M8, M9 and their vias in the GDS | none | sign-off's GDS checks and `scripts/check_gds_layers.py` pass | sign-off's GDS checks and `scripts/check_gds_layers.py` pass | same |
+| testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 in control logic | 16 of 16 and 24 of 24 at gate level; 100% lines and branches; 30 of 30 and 19 of 20 | 16 of 16 and 24 of 24 at gate level; 100% lines and branches; 30 of 30 and 19 of 20 | 16 of 16; 100%; 30 of 30 and 19 of 20 |
+| RTL and netlist equivalence | proved | rtl and equiv pass, as in release 1.1 (W-14) | rtl passes against the patched RTL; equiv passes against release 1.0's synthesis with the change (W-14) | rtl and equiv pass |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (rel12-int); **SIGNOFF PASS** (release-rel12) | **SIGNOFF PASS** (rel11-int); **SIGNOFF PASS** (release-rel11) | **SIGNOFF PASS** |
 
 Bold figures miss their target, or mark the verdict. The placed-instance
 count is above the requirements' estimate, because the estimate left out
@@ -166,10 +176,78 @@ outputs). So 20 ps can be reached at FF at best (design review W-6, W-13).
 
 Closed: the hold reserve, the clean cell-inserting ECO, the swap step's
 agreement with sign-off (W-8), the equivalence of the ECO's netlist, and
-sign-off of the release build (rel11-int and release-rel11). Open: the nine
-outputs' spread and the views' timing-model check (above); a `make signoff`
-that also ends without error in one piece, since rel11's stopped in an own
-check's self-test after SIGNOFF PASS; and the items below.
+sign-off of the release build (rel11-int and release-rel11). Left open in
+release 1.1 and taken up by release 1.2: the nine outputs' spread, and a
+`make signoff` that also ends without error in one piece, since rel11's
+stopped in an own check's self-test after SIGNOFF PASS.
+
+## Release 1.2
+
+Release 1.2 is release 1.1 with BUFx2 delay cells (R flavour) in seven of
+the nine outputs' reset legs: one each for `lookup_ready`, `context_valid`,
+`axi_arvalid`, `axi_rready` and `axi_awvalid`, two for `axi_wvalid` and
+three for `axi_bready`, about one for each 25 ps by which the reset leg
+reached its gate ahead of the output flop's leg at SS in release 1.1
+(`eco/leg_delays.txt`, now the default of `make integration`). The RTL
+change and everything else of the ECO are release 1.1's, and so is the
+interface's reset behaviour.
+
+Release 1.2 is commit b3ad11f. It differs from commit ab6c9c7, whose clean
+clone ran the release build, only in documents and records:
+`runs/signoff.csv` as that build's sign-off run wrote it with `--record`,
+`runs/`, `doc/` and the wording of the placed-instance row in
+`signoff/pending`.
+
+| step | run | result |
+|---|---|---|
+| sign-off of the same database before the release build | int-legs-full (int-eco-13's database, 7 jobs, 25 minutes) | **SIGNOFF PASS**, 29 passed; frozen 20 of 20 with the except list of 116 names that `eco/frozen_except.py` derives from the ECO's record |
+| `make signoff` from a clean clone of ab6c9c7, empty `build/`, CPUs 0 to 7 with 8 threads | rel12 (its sign-off run rel12-int) | **143 minutes in one piece, ending without error**: release 1.0 to GDS 81 and its timing ECO 9 (both byte-identical to rel11's), the integration ECO 20 (byte-identical to int-eco-13's; router 808 140 66 9 1 0), the whole sign-off run 25 with **SIGNOFF PASS** (28 passed, lock and record N/A in the clone), then every own check and self-test in 8: scan flush, four-state, GDS layers, floorplan, frozen except (116 names) and reset offset (0 differing cycles in 25,589 core and 11,371 fabric cycles) pass, and each self-test fails on its bad input |
+| `signoff run signoff/tamarack_sac_integration.toml --release -D variant=base-integration -D released=base-eco` in the working checkout of b3ad11f, on rel12's database | release-rel12 (8 jobs, 22 minutes) | **SIGNOFF PASS**: 30 passed (lock and record among them), antenna, rebuilt, levels and faults N/A |
+| views of the release database | views-rel12 (in rel12's clone, CPUs 8 to 14, 14 minutes) | abstract, derived technology, GDS layers (checked by hand after make stopped) and netlist (`cmp`, by hand) pass; **the timing-model check fails** at SS, TT and FF (19, 17 and 8 figures) on the nine's 20 ps bound and on `axi_rready`'s late clock to output, with every figure as in views-int13 |
+
+Figures of rel12-int against release 1.1's rel11-int (sign-off's reports, ps):
+
+| figure | release 1.1 (rel11-int) | release 1.2 (rel12-int) |
+|---|---|---|
+| setup func SS / TT / FF | +14.5 / +174.8 / +253.9 | +14.7 / +174.7 / +253.5, TNS 0 |
+| hold func and shift SS / TT / FF | +25.6 / +14.7 / +6.0 | +25.6 / +15.0 / +6.2 |
+| output hold func SS / TT / FF | +47.2 / +30.3 / +18.1 | +48.3 / +31.0 / +19.0 |
+| setup shift SS / TT / FF | +759.6 / +871.6 / +934.2 | +759.6 / +871.6 / +934.2 |
+| endpoints under +6 ps hold | none | none (worst +6.21 ps at FF, `install_key_q[121]` to key way 1's write data) |
+| cells added, removed, resized, moved | 59, 1, 6, 0 | 69, 1, 6, 0 |
+| nets with a changed wire | 149 | 178 |
+| placed cells | 72,908 | 72,918 |
+| IR drop (worst rail) and power | 2.62% at 44.0 mW | 2.62% at 44.0 mW |
+| DRC, LVS, router, antenna | pass, pass, 0, 0 (the ECO's check) | pass, pass, 0, 0 (the ECO's check) |
+
+The nine outputs' clock-to-output spread, late less earliest of either edge,
+in ps at SS / TT / FF, from the views' flat timing (views-int13 on the
+database that rel12 rebuilt byte for byte):
+
+| output | release 1.1 (views-int12) | release 1.2 (views-int13) |
+|---|---|---|
+| `lookup_ready` | 75.4 / 52.4 / 39.6 | 49.3 / 35.7 / 27.9 |
+| `release_ready` | 40.9 / 28.0 / 21.1 | 39.9 / 27.3 / 20.6 |
+| `context_valid` | 70.9 / 48.1 / 35.7 | 42.4 / 29.4 / 22.6 |
+| `axi_arvalid` | 64.0 / 43.7 / 31.6 | 41.0 / 27.6 / 20.3 |
+| `axi_rready` | 49.9 / 34.3 / 25.2 | 44.4 / 27.6 / 18.8 |
+| `axi_awvalid` | 58.2 / 40.0 / 29.4 | 41.6 / 26.1 / 18.3 |
+| `axi_wvalid` | 96.3 / 64.1 / 44.7 | 44.9 / 28.4 / 19.2 |
+| `axi_bready` | 123.5 / 81.8 / 58.9 | 48.6 / 32.4 / 23.8 |
+| `ahb_hreadyout` | 31.2 / 19.2 / 13.1 | 30.4 / 18.7 / 12.8 |
+
+Every reset leg now lands within 16 ps of its output flop's leg at SS, and
+what remains is mostly the flop leg's own spread between early and late
+timing (14 to 49 ps at SS, up to 24 ps at FF), which every output has. At FF
+four of the nine are within 20 ps and two more within 1 ps of it; at SS
+none is, and at TT only `ahb_hreadyout`. The 20 ps target can be met at FF
+at best (design review W-13), so the views' timing-model check still fails.
+
+Closed in release 1.2: a clean `make signoff` in one piece that ends
+without error, with SIGNOFF PASS and every own check passing (rel12), and
+the release run (release-rel12); the reset legs' lead over the flop legs.
+Open: the nine outputs' 20 ps target, `axi_rready`'s lumped-load reading in
+the model (W-7) and the items below.
 
 ## Using it
 
@@ -197,7 +275,7 @@ The project needs these tools and contains none of them:
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow stages into `build/flow`; a stage is redone only when the content of its inputs changed (`flow/stages.py`) |
 | `make eco` | the timing ECO on the routed database into the variant `NAME-eco`: sign-off's parasitics of the routed result, then swaps of cells on the missing paths to their twins of another threshold flavour, which move no cell and change no wire (`flow/eco_swap.tcl`); endpoints still under zero are listed in `eco_misses.txt`, and only with `ECO_INSERT=1` does `flow/eco.tcl` repair them with new cells and route the touched nets (its route does not yet end clean, and where it fails the swapped database goes on with `eco_failed.txt` saying so) |
 | `make integration-rtl`, `integration-synth` | the RTL change of release 1.1 (`eco/output_resets.patch`) applied to a copy in `build/eco`, and that copy synthesized for sign-off's equivalence checks |
-| `make integration` | the integration ECO of release 1.1 on release 1.0's routed database, into the variant `NAME-integration`: the equivalence reference (release 1.0's synthesized netlist with the patch's change, `flow/synth_eco.tcl`), threshold swaps for hold found and judged one corner and mode a session, then `flow/integration_eco.tcl` (the output synchronizers, the ports' own gates where a gate is shared with logic inside, the merged `ahb_hreadyout` gate, the delay buffers, the repeaters, and the route of the touched nets with every other wire held), repair rounds in sessions of their own (`flow/integration_repair.tcl`) while violations are left, and the finishing stage; `INT_LEG_DELAYS=eco/leg_delays.txt` adds delay cells to the reset legs (run int-eco-13, not part of release 1.1) |
+| `make integration` | the integration ECO of release 1.1 on release 1.0's routed database, into the variant `NAME-integration`: the equivalence reference (release 1.0's synthesized netlist with the patch's change, `flow/synth_eco.tcl`), threshold swaps for hold found and judged one corner and mode a session, then `flow/integration_eco.tcl` (the output synchronizers, the ports' own gates where a gate is shared with logic inside, the merged `ahb_hreadyout` gate, the delay buffers, the repeaters, and the route of the touched nets with every other wire held), repair rounds in sessions of their own (`flow/integration_repair.tcl`) while violations are left, and the finishing stage. The delay cells in the reset legs (`INT_LEG_DELAYS`, by default `eco/leg_delays.txt`) are release 1.2's; `INT_LEG_DELAYS=` leaves them out and builds release 1.1's ECO |
 | `make reset-offset` | the white-box run of the patched RTL that releases every output synchronizer one edge before and after the core's own (tb/README.rst, Reset offset run); `make selftest-reset-offset` must fail |
 | `make views` | the hand-off views of the integration ECO's result in `build/views` (GDS, abstract LEF, Liberty at SS, TT and FF from sign-off's SPEF of each corner, one session each, netlists, SPEF and each mode's SDC), then their checks; `make views-selftest` shows each view check failing on bad copies |
 | `make signoff` | release 1.0 (every stage to GDS and its timing ECO), the integration ECO, the whole sign-off run of `signoff/tamarack_sac_integration.toml` on its result (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`), then the own checks and their self-tests |
@@ -265,6 +343,14 @@ expects every one to fail. The abstract and timing model self-tests need
 built views. The derived platform's self-test (`selftest-derived-tech`)
 needs only the kit, so CI could run it.
 
+Release 1.2's views were built by `make views` in the clone of its release
+build rel12 (run views-rel12). The abstract, derived technology, GDS layer
+and netlist checks pass; `make` ran the last two only up to the failing
+timing-model check, so they were run by hand on the same files. The
+timing-model check fails at every corner, on the nine gated outputs' 20 ps
+bound and on `axi_rready`'s latest clock to output (section Release 1.2),
+with the same figures as views-int13.
+
 Release 1.1's views (run views-int12, made in the working checkout from
 int-eco-12's database, whose `5_route.odb` and `6_final.v` are
 byte-identical to rel11's) pass the abstract, derived technology, GDS layer
@@ -275,15 +361,17 @@ output, 5.7 to 6.3 ps over its named 5 ps bound (section Release 1.1).
 ## Open items
 
 - The nine gated outputs' clock-to-output spread misses 20 ps at every
-  corner (31 to 124 ps at SS, 13 to 59 ps at FF, views-int12), so the views'
-  timing-model check fails. The new synchronizer's leg is the faster one, by
-  up to 75 ps at SS, and needs a delay sized at SS. Below that, each output
-  flop's own path spreads by up to 49 ps at SS and 24 ps at FF, so 20 ps can
-  hold at FF at best (design review W-6, W-13). The integration notes
+  corner in release 1.2 (30 to 49 ps at SS, 19 to 36 at TT, 13 to 28 at FF,
+  views-int13 on rel12's database), so the views' timing-model check fails.
+  Each reset leg now lands within 16 ps of its flop leg; what remains is
+  each output flop's own spread between early and late timing, up to 49 ps
+  at SS and 24 ps at FF, so 20 ps can hold at FF at best (design review
+  W-6, W-13). The target is misstated for SS and TT. The integration notes
   (section Timing models) give the spreads.
 - `axi_rready`'s latest clock to output reads 5.7 to 6.3 ps later in flat
   timing than in the model, over the 5 ps of a named output, because the
-  model reads its long output net as a lumped load (W-7).
+  model reads its long output net (about 100 um from driver to pin) as a
+  lumped load (W-7).
 - The equivalence reference of release 1.1 is release 1.0's synthesized
   netlist with the patch's change (`flow/synth_eco.tcl`), not a fresh
   synthesis of the patched RTL, against which equiv cannot decide six
@@ -291,15 +379,16 @@ output, 5.7 to 6.3 ps over its named 5 ps bound (section Release 1.1).
   the patched RTL but for nine XOR registers, which rest on random runs, as
   in release 1.0.
 - The hold reserve of 6 ps holds at every corner in both modes, at FF by
-  0.03 ps (+6.034 ps).
+  0.2 ps in release 1.2 (+6.214 ps; +6.034 ps in release 1.1).
 - The cell-inserting ECO routes clean only with two hand-made inputs from
   earlier runs: `eco/placement_hints.txt` (sites where new cells failed) and
   `eco/route_hints.txt` (held nets routed again). A different release 1.0
   database would need them found again (W-11).
-- The placed-instance count (72,850 in release 1.0, 72,908 in release 1.1)
-  stays open in `signoff/pending` against the requirements' estimate of
-  about 50,000; the plan's corrected size of 72,000 is met within 0.3% for
-  release 1.0.
+- The placed-instance count (72,850 in release 1.0, 72,908 in release 1.1,
+  72,918 in release 1.2) stays open in `signoff/pending` against the
+  requirements' estimate of about 50,000; the plan's corrected size of
+  72,000 is met within 0.3% for release 1.0 and 0.4% for releases 1.1 and
+  1.2.
 - The layer RC fitted to sign-off's extraction matches each layer's totals
   but reads the delay of large nets optimistically, so the flow keeps the
   platform's values (records Wire parasitics of the estimates against sign-off's extraction, and Release builds).
