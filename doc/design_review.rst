@@ -489,9 +489,14 @@ that shows it, and whether it is fixed.
        output nets its clock-to-output is early, by up to 11.4 ps on
        ``scan_out[1]`` at FF.
      - minor
-     - None. The check holds clock to output to 5 ps at the named ports and
-       to 15 ps at the others.
-     - ``scripts/check_timing_model.py`` (views-rel4)
+     - None in a release. The check holds clock to output to 5 ps at the
+       named ports and to 15 ps at the others; ``axi_rready``, whose driver
+       stands about 100 um from its pin, changes 5.7 to 6.3 ps later than
+       the model says and fails it (views-int12, views-int13). A buffer beside that pin (``INT_PORT_BUFFERS``, run
+       int-eco-14) brought it within 0.2 ps at every corner (views-int14)
+       and passed sign-off but record (int-port-full), for 41 ps more clock
+       to output at SS.
+     - ``scripts/check_timing_model.py`` (views-rel4, views-int14)
    * - W-8
      - The ECO's swap session loads the slow and the fast corner at once,
        and reads hold at FF on paths from input ports up to 8.6 ps below
@@ -558,7 +563,11 @@ that shows it, and whether it is fixed.
      - minor
      - None yet. The repair round, which routes the nets of the last
        violations again in a new session, did not move violations at the
-       pins of new cells (int-repair-5, int-repair-6).
+       pins of new cells (int-repair-5, int-repair-6). With the present
+       script the route ends clean without either hint file (int-eco-15),
+       but a net that only that run routes again, ``net13285``, comes out
+       at 393.7 ps of slew at SS against the 320 ps limit
+       (int-nohints-full), so the hints are still needed.
      - record Integration ECO
    * - W-13
      - The 20 ps bound on the nine outputs' clock-to-output spread lies

@@ -174,7 +174,10 @@ Three limits of the models need the chip's attention:
 * An output net is read as a lumped load, so a long output net changes
   later than the model says, by up to 11.4 ps on ``scan_out[1]`` at FF
   (10.7 ps at SS, 11.1 ps at TT, run views-rel4), and by 5.7 to 6.3 ps on
-  ``axi_rready``, whose driver stands about 100 um from its pin (W-7).
+  ``axi_rready``, whose driver stands about 100 um from its pin (W-7). A
+  buffer beside that pin brings ``axi_rready`` within 0.2 ps of flat
+  timing, for 41 ps more clock to output at SS (run views-int14); no
+  release carries it yet.
 * The models describe functional mode only. ``test_mode`` and ``scan_en``
   are held at 0 there and have no arcs, and neither do the 267 AXI4 outputs
   that the interface fixes or the 35 AXI4 and AHB-Lite inputs that the

@@ -27,14 +27,20 @@ INT_SETUP_MARGIN ?= 4
 INT_DELAY_CELL ?= BUFx2_ASAP7_75t_R
 INT_ROUTE_ITERATIONS ?= 10
 INT_INPUTS = eco/output_resets.patch eco/patched_design.py eco/judge_swaps.py eco/timing_sessions.sh \
-	eco/placement_hints.txt eco/route_hints.txt \
+	$(INT_PLACEMENT_HINTS) $(INT_ROUTE_HINTS) \
 	flow/integration_eco.tcl flow/integration_procs.tcl flow/integration_repair.tcl flow/integration_timing.tcl \
 	flow/synth_eco.tcl \
 	flow/connect_supplies.tcl constraints/func.sdc constraints/shift.sdc
 INT_THREADS ?= 2
+# Sites that new cells keep away from, and held nets routed again, both found in earlier routes
+# of these edits (empty leaves them out)
+INT_PLACEMENT_HINTS ?= eco/placement_hints.txt
+INT_ROUTE_HINTS ?= eco/route_hints.txt
 # Delay cells in the output synchronizers' reset legs, a port and a count a line, so that a reset
 # leg arrives about with the output flop's leg (INT_LEG_DELAYS= leaves them out, as release 1.1 did)
 INT_LEG_DELAYS ?= eco/leg_delays.txt
+# Outputs that get a buffer beside their pin, a port a line (none by default)
+INT_PORT_BUFFERS ?=
 
 .PHONY: integration-rtl integration-synth integration check-frozen-except selftest-frozen-except
 
@@ -71,9 +77,10 @@ INT_RUN = $(INT_MAKE) run RUN_SCRIPT=flow/integration_eco.tcl RUN_LOG_NAME_STEM=
 	INT_START_DB=$(abspath $(ECO_RESULTS))/6_final.odb INT_SWAPS=$(abspath $(INT_WORK))/swaps.txt \
 	INT_HOLD=$(abspath $(INT_WORK))/hold.txt INT_DELAY_CELL=$(INT_DELAY_CELL) \
 	INT_ROUTE_ITERATIONS=$(INT_ROUTE_ITERATIONS) INT_SITE_GAP=$(INT_SITE_GAP) INT_CLEAR_ROWS=0 \
-	INT_NEAR_FIRST=$(INT_NEAR_FIRST) INT_CLEAR_STRICT=0 INT_AVOID=$(abspath eco/placement_hints.txt) \
-	INT_EXTRA_NETS=$(abspath eco/route_hints.txt) INT_MAX_WIRE_UM=$(INT_MAX_WIRE_UM) \
-	INT_LEG_DELAYS=$(if $(INT_LEG_DELAYS),$(abspath $(INT_LEG_DELAYS)))
+	INT_NEAR_FIRST=$(INT_NEAR_FIRST) INT_CLEAR_STRICT=0 INT_AVOID=$(if $(INT_PLACEMENT_HINTS),$(abspath $(INT_PLACEMENT_HINTS))) \
+	INT_EXTRA_NETS=$(if $(INT_ROUTE_HINTS),$(abspath $(INT_ROUTE_HINTS))) INT_MAX_WIRE_UM=$(INT_MAX_WIRE_UM) \
+	INT_LEG_DELAYS=$(if $(INT_LEG_DELAYS),$(abspath $(INT_LEG_DELAYS))) \
+	INT_PORT_BUFFERS=$(if $(INT_PORT_BUFFERS),$(abspath $(INT_PORT_BUFFERS)))
 # Repair rounds route again the nets of the violations that a route left, in sessions of their own
 INT_REPAIR = $(INT_MAKE) run RUN_SCRIPT=flow/integration_repair.tcl INT_ROUTE_ITERATIONS=$(INT_ROUTE_ITERATIONS)
 
@@ -81,7 +88,7 @@ INT_REPAIR = $(INT_MAKE) run RUN_SCRIPT=flow/integration_repair.tcl INT_ROUTE_IT
 # route of the touched nets, then the finishing stage. Redone only when the content of its inputs
 # or of release 1.0's stamps changed.
 integration: eco integration-synth macro-liberty
-	@stamp=$$(cat $(ECO_RESULTS)/eco.stamp $(INT_RTL_RESULTS)/synth.stamp $(INT_INPUTS) $(INT_LEG_DELAYS) | sha256sum | cut -c1-64); \
+	@stamp=$$(cat $(ECO_RESULTS)/eco.stamp $(INT_RTL_RESULTS)/synth.stamp $(INT_INPUTS) $(INT_LEG_DELAYS) $(INT_PORT_BUFFERS) | sha256sum | cut -c1-64); \
 	if [ "$$(cat $(INT_RESULTS)/integration.stamp 2>/dev/null)" = "$$stamp" ] && [ -f $(INT_RESULTS)/6_final.gds ]; then \
 		echo "stage integration: unchanged, kept"; exit 0; \
 	fi; \

@@ -393,6 +393,40 @@ if {[env_var_exists_and_non_empty INT_LEG_DELAYS]} {
     }
     if {[dict size $counts]} { error "integration ECO: no reset leg for [dict keys $counts]" }
 }
+
+# Port buffers (INT_PORT_BUFFERS: a port a line) beside the output's pin on the die's edge, so
+# that a long output net becomes a net inside the block, which the timing model reads as a wire
+# and not as a lumped load on the driver (axi_rready: about 100 um from its driver to its pin)
+if {[env_var_exists_and_non_empty INT_PORT_BUFFERS]} {
+    set handle [open $::env(INT_PORT_BUFFERS)]
+    foreach line [split [read $handle] \n] {
+        if {[llength $line] == 0 || [string index $line 0] eq "#"} continue
+        if {[llength $line] != 1} {
+            error "integration ECO: cannot read '$line' in $::env(INT_PORT_BUFFERS)"
+        }
+        set port [lindex $line 0]
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL" || [$bterm getIoType] ne "OUTPUT"} {
+            error "integration ECO: $port is not an output port"
+        }
+        set port_net [$bterm getNet]
+        set source [driver $port_net]
+        if {$source eq "" || [llength [$port_net getITerms]] != 1} {
+            error "integration ECO: the net of $port is not one driver and the port"
+        }
+        set box [$bterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set buffer [add_cell $::env(INT_DELAY_CELL) int_port_${port}_buf $x $y]
+        set inner [add_net int_port_${port}_net]
+        $source disconnect
+        $source connect $inner
+        join_pin $buffer A $inner
+        join_pin $buffer Y $port_net
+        puts "integration ECO: $port driven by int_port_${port}_buf beside its pin"
+    }
+    close $handle
+}
 foreach cell $added {
     foreach iterm [$cell getITerms] {
         if {[$iterm getNet] eq "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
@@ -566,7 +600,7 @@ foreach inst $added {
     # The second stage, the copied buffer chain and the delay buffers set the timing, so they take
     # a site under wires where it lies 2 um nearer.
     set best [expr {$best_clear ne "" ? $best_clear : $best_any}]
-    if {$::env(INT_NEAR_FIRST) && [regexp {second_stage|_leg_cell|_leg_delay|_gate$|int_hold} [$inst getName]] && $best_any ne "" &&
+    if {$::env(INT_NEAR_FIRST) && [regexp {second_stage|_leg_cell|_leg_delay|_gate$|int_hold|int_port_} [$inst getName]] && $best_any ne "" &&
         ($best_clear eq "" || [lindex $best_any 0] < [lindex $best_clear 0] - 2000)} {
         set best $best_any
     }

@@ -1022,6 +1022,61 @@ area without the 9,026.7 um2 of macros.
      - 72,918 placed
      - 
      - ``integration.rst``
+   * - int-eco-14
+     - patched
+     - ``make integration INT_PORT_BUFFERS=eco/port_buffers.txt`` (variant ``base-integration-port``): a BUFx2 beside ``axi_rready``'s pin after the reset-leg delays, route of 182 nets clean (886 151 71 0), 18 min
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``integration.rst``
+   * - views-int14
+     - patched, int-eco-14
+     - ``make views``: ``axi_rready``'s latest clock to output within 0.2 ps of flat timing at every corner (529.5 to 580.1 ps at SS, +41 ps); the check fails only on the nine's 20 ps bound (17, 15 and 6 figures at SS, TT and FF), 11 min
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``integration.rst``
+   * - int-port-full
+     - patched, int-eco-14
+     - whole sign-off with a scratch copy of the configuration carrying int-eco-14's except list (119 names), 7 jobs, 22 min: every check passes but record (no row for the scratch name)
+     - +14.6
+     - 0
+     - +6.2 FF
+     - 
+     - 0
+     - 72,919 placed
+     - 
+     - ``integration.rst``
+   * - int-eco-15
+     - patched
+     - ``make integration INT_PLACEMENT_HINTS= INT_ROUTE_HINTS=`` (variant ``base-integration-nohints``): route of 178 nets clean without the hints (785 109 55 11 7 7 0), 17 min
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``integration.rst``
+   * - int-nohints-full
+     - patched, int-eco-15
+     - whole sign-off with a scratch configuration carrying int-eco-15's except list (115 names), 7 jobs, 27 min: electrical fails (``net13285`` 393.7 ps of slew at SS at two pins, limit 320), record fails (no row for the scratch name), every other check passes
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``integration.rst``
 
 The bench's workload run decided ``PIN_DEPTH`` (``pin_depth.rst``):
 

@@ -575,6 +575,69 @@ hold +25.6, +15.0 and +6.2 ps at SS, TT and FF in both modes, shift setup
 +759.6, +871.6 and +934.2 ps, IR drop 2.62% at 44.0 mW, 72,918 placed
 cells, 0 router violations, DRC and LVS pass.
 
+A buffer beside ``axi_rready``'s pin (int-eco-14, not in a release)
+--------------------------------------------------------------------
+
+``axi_rready``'s driver (``place8388``, BUFx24) stands at (81.2, 38.6) um,
+about 100 um of wire from its pin at (20.6, 0.0), and the model reads that
+net as a lumped load (W-7). ``make integration
+INT_PORT_BUFFERS=eco/port_buffers.txt`` puts a BUFx2 (R flavour,
+``int_port_axi_rready_buf``) beside the pin, after the reset-leg delays,
+and the long wire becomes a net inside the block. Run int-eco-14 (variant
+``base-integration-port``, CPUs 8 to 14, 8 threads, working checkout of
+ab6c9c7 with the option added) placed it 0.85 um from the pin and routed
+182 nets clean (886 151 71 0, 8 minutes; the stage 18 minutes). Its
+``[frozen]`` except list is int-eco-13's with three more nets:
+``axi_rready``, and ``axi_rid0`` and ``net1087`` over the new cell. ``make
+views`` on it (run views-int14, 11 minutes):
+
+=======  ===========================  ===========================
+corner   views-int13: model, flat     views-int14: model, flat
+=======  ===========================  ===========================
+SS       533.6, 539.4 ps (fails)      580.0, 580.1 ps
+TT       386.0, 392.0 ps (fails)      420.3, 420.5 ps
+FF       303.4, 309.6 ps (fails)      329.4, 329.6 ps
+=======  ===========================  ===========================
+
+(``axi_rready``'s latest rising clock to output.) The model now agrees
+with flat timing within 0.2 ps, and the check's failures are the nine's
+20 ps bound alone (6, 17 and 15 figures at FF, SS and TT). The price is the
+buffer's own delay: the port changes 41 ps later at SS and 20 ps later at
+FF. The other eight outputs' spreads moved by up to 7 ps (``axi_arvalid``
+48.1 ps at SS against 41.0): its reset leg reaches the gate 13.2 ps before
+the flop leg's fall against 6.2 ps in views-int13, with the same cells in
+the same places, so from the route of the touched nets; this was not
+traced further.
+
+Sign-off of the port buffer (int-port-full)
+-------------------------------------------
+
+``signoff run`` on int-eco-14's database with a scratch copy of the
+integration configuration that carries int-eco-14's 119-name except list
+(run int-port-full, CPUs 8 to 14, 7 jobs, 22 minutes) passed every check
+but record, which failed only because ``runs/signoff.csv`` has no row for
+the scratch configuration's name: frozen 20 of 20, slack with setup +14.6,
++174.9 and +253.4 ps and hold +25.6, +15.2 and +6.2 ps at SS, TT and FF,
+electrical, drc, lvs, equiv and rtl all pass.
+
+The ECO without its hints (int-eco-15, int-nohints-full)
+--------------------------------------------------------
+
+``make integration INT_PLACEMENT_HINTS= INT_ROUTE_HINTS=`` leaves out both
+hand-made inputs (W-11). Run int-eco-15 (variant
+``base-integration-nohints``, CPUs 8 to 14, 8 threads) routed 178 nets to
+0 violations (785 109 55 11 7 7 0, 8 minutes) with 0 antenna violations.
+Its sign-off run with a scratch configuration carrying its own 115-name
+except list (int-nohints-full, 27 minutes) failed electrical: net
+``net13285`` (driver ``place13285``, BUFx3), which only this run routes
+again (the new cells take other sites without the placement hints; which
+cell put it on the list was not traced), reaches 393.7 ps of slew at SS at the B pins of
+``_064864_`` and ``_065147_``, over the 320 ps limit, at every corner and
+in both modes. Every other check but record (no row for the scratch name)
+passed. So the route no longer needs the hints to end clean, but without
+them a net's second route comes out too long for the slew limit, and W-11
+stays open.
+
 What was not run
 ----------------
 

@@ -18,12 +18,18 @@ FLAT_SESSION = taskset -c $(VIEWS_CPUS) $(MAKE) --no-print-directory -f $(FLOW_H
 	CHECK_GATED="$(VIEWS_GATED)"
 
 .PHONY: view-checks views-selftest selftest-abstract selftest-timing-model selftest-derived-tech \
-	check-abstract check-timing-model check-derived-tech
+	check-abstract check-timing-model check-derived-tech check-gds-layers check-netlist
 
-view-checks: check-derived-tech check-abstract check-timing-model
-	$(OWN_RUN) scripts/check_gds_layers.py $(VIEWS_DIR)/tamarack_sac.gds
-	cmp $(VIEWS_DIR)/tamarack_sac.v $(VIEWS_RESULTS)/6_final.v
+# The GDS and netlist checks come before the timing-model check, so that its failure leaves none
+# of them unrun.
+view-checks: check-derived-tech check-abstract check-gds-layers check-netlist check-timing-model
 	@echo "the views in $(VIEWS_DIR) passed their checks"
+
+check-gds-layers:
+	$(OWN_RUN) scripts/check_gds_layers.py $(VIEWS_DIR)/tamarack_sac.gds
+
+check-netlist:
+	cmp $(VIEWS_DIR)/tamarack_sac.v $(VIEWS_RESULTS)/6_final.v
 
 check-derived-tech:
 	$(OWN_RUN) scripts/check_derived_tech.py $(FLOW_PLATFORM)

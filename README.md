@@ -275,7 +275,7 @@ The project needs these tools and contains none of them:
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow stages into `build/flow`; a stage is redone only when the content of its inputs changed (`flow/stages.py`) |
 | `make eco` | the timing ECO on the routed database into the variant `NAME-eco`: sign-off's parasitics of the routed result, then swaps of cells on the missing paths to their twins of another threshold flavour, which move no cell and change no wire (`flow/eco_swap.tcl`); endpoints still under zero are listed in `eco_misses.txt`, and only with `ECO_INSERT=1` does `flow/eco.tcl` repair them with new cells and route the touched nets (its route does not yet end clean, and where it fails the swapped database goes on with `eco_failed.txt` saying so) |
 | `make integration-rtl`, `integration-synth` | the RTL change of release 1.1 (`eco/output_resets.patch`) applied to a copy in `build/eco`, and that copy synthesized for sign-off's equivalence checks |
-| `make integration` | the integration ECO of release 1.1 on release 1.0's routed database, into the variant `NAME-integration`: the equivalence reference (release 1.0's synthesized netlist with the patch's change, `flow/synth_eco.tcl`), threshold swaps for hold found and judged one corner and mode a session, then `flow/integration_eco.tcl` (the output synchronizers, the ports' own gates where a gate is shared with logic inside, the merged `ahb_hreadyout` gate, the delay buffers, the repeaters, and the route of the touched nets with every other wire held), repair rounds in sessions of their own (`flow/integration_repair.tcl`) while violations are left, and the finishing stage. The delay cells in the reset legs (`INT_LEG_DELAYS`, by default `eco/leg_delays.txt`) are release 1.2's; `INT_LEG_DELAYS=` leaves them out and builds release 1.1's ECO |
+| `make integration` | the integration ECO of release 1.1 on release 1.0's routed database, into the variant `NAME-integration`: the equivalence reference (release 1.0's synthesized netlist with the patch's change, `flow/synth_eco.tcl`), threshold swaps for hold found and judged one corner and mode a session, then `flow/integration_eco.tcl` (the output synchronizers, the ports' own gates where a gate is shared with logic inside, the merged `ahb_hreadyout` gate, the delay buffers, the repeaters, and the route of the touched nets with every other wire held), repair rounds in sessions of their own (`flow/integration_repair.tcl`) while violations are left, and the finishing stage. The delay cells in the reset legs (`INT_LEG_DELAYS`, by default `eco/leg_delays.txt`) are release 1.2's; `INT_LEG_DELAYS=` leaves them out and builds release 1.1's ECO. `INT_PORT_BUFFERS=eco/port_buffers.txt` puts a buffer beside `axi_rready`'s pin (run int-eco-14, in no release), and `INT_PLACEMENT_HINTS=` and `INT_ROUTE_HINTS=` leave out the hand-made hints (run int-eco-15) |
 | `make reset-offset` | the white-box run of the patched RTL that releases every output synchronizer one edge before and after the core's own (tb/README.rst, Reset offset run); `make selftest-reset-offset` must fail |
 | `make views` | the hand-off views of the integration ECO's result in `build/views` (GDS, abstract LEF, Liberty at SS, TT and FF from sign-off's SPEF of each corner, one session each, netlists, SPEF and each mode's SDC), then their checks; `make views-selftest` shows each view check failing on bad copies |
 | `make signoff` | release 1.0 (every stage to GDS and its timing ECO), the integration ECO, the whole sign-off run of `signoff/tamarack_sac_integration.toml` on its result (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`), then the own checks and their self-tests |
@@ -371,7 +371,11 @@ output, 5.7 to 6.3 ps over its named 5 ps bound (section Release 1.1).
 - `axi_rready`'s latest clock to output reads 5.7 to 6.3 ps later in flat
   timing than in the model, over the 5 ps of a named output, because the
   model reads its long output net (about 100 um from driver to pin) as a
-  lumped load (W-7).
+  lumped load (W-7). A buffer beside the pin brought it within 0.2 ps at
+  every corner and passed every sign-off check but record, which failed
+  only on the scratch configuration's name (runs int-eco-14, views-int14,
+  int-port-full), at the price of 41 ps more clock to output at SS; no
+  release carries it yet.
 - The equivalence reference of release 1.1 is release 1.0's synthesized
   netlist with the patch's change (`flow/synth_eco.tcl`), not a fresh
   synthesis of the patched RTL, against which equiv cannot decide six
@@ -380,10 +384,13 @@ output, 5.7 to 6.3 ps over its named 5 ps bound (section Release 1.1).
   in release 1.0.
 - The hold reserve of 6 ps holds at every corner in both modes, at FF by
   0.2 ps in release 1.2 (+6.214 ps; +6.034 ps in release 1.1).
-- The cell-inserting ECO routes clean only with two hand-made inputs from
-  earlier runs: `eco/placement_hints.txt` (sites where new cells failed) and
+- The cell-inserting ECO depends on two hand-made inputs from earlier runs:
+  `eco/placement_hints.txt` (sites where new cells failed) and
   `eco/route_hints.txt` (held nets routed again). A different release 1.0
-  database would need them found again (W-11).
+  database would need them found again (W-11). Without them the present
+  script still routes clean (int-eco-15), but a net that only that run
+  routes again reaches 393.7 ps of slew at SS, over the 320 ps limit, so
+  sign-off's electrical check fails (int-nohints-full).
 - The placed-instance count (72,850 in release 1.0, 72,908 in release 1.1,
   72,918 in release 1.2) stays open in `signoff/pending` against the
   requirements' estimate of about 50,000; the plan's corrected size of
