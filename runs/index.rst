@@ -1022,6 +1022,28 @@ area without the 9,026.7 um2 of macros.
      - 72,918 placed
      - 
      - ``integration.rst``
+   * - release-rel12
+     - patched, rel12's database, checkout of b3ad11f
+     - ``signoff run --release``, 8 jobs, 22 min: SIGNOFF PASS, 30 passed with lock and record
+     - +14.7
+     - 0
+     - +6.2 FF
+     - 
+     - 0
+     - 72,918 placed
+     - 
+     - ``integration.rst``
+   * - views-rel12
+     - patched, rel12
+     - ``make views`` in rel12's clone, 14 min: derived technology and abstract pass; the timing-model check fails at SS, TT and FF (19, 17 and 8 figures, as views-int13), after which the GDS layer check and the netlist ``cmp`` were run by hand and pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``integration.rst``
    * - int-eco-14
      - patched
      - ``make integration INT_PORT_BUFFERS=eco/port_buffers.txt`` (variant ``base-integration-port``): a BUFx2 beside ``axi_rready``'s pin after the reset-leg delays, route of 182 nets clean (886 151 71 0), 18 min

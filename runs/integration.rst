@@ -575,6 +575,24 @@ hold +25.6, +15.0 and +6.2 ps at SS, TT and FF in both modes, shift setup
 +759.6, +871.6 and +934.2 ps, IR drop 2.62% at 44.0 mW, 72,918 placed
 cells, 0 router violations, DRC and LVS pass.
 
+Release 1.2 is commit b3ad11f, which adds only records and documents to
+ab6c9c7. ``signoff run signoff/tamarack_sac_integration.toml --release -D
+variant=base-integration -D released=base-eco -j 8`` in the working
+checkout of b3ad11f, on rel12's database (run release-rel12, CPUs 0 to 7,
+22 minutes) ended::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tamarack_sac_integration: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``make views`` in rel12's clone (run views-rel12, CPUs 8 to 14, 14 minutes)
+wrote the views of the release database. The derived technology and
+abstract checks passed, and the timing-model check failed at SS, TT and FF
+(19, 17 and 8 figures) with every INFO and FAIL line equal to views-int13's.
+``make`` then stopped before the GDS layer check and the netlist ``cmp``,
+which were run by hand on the same files and passed (the views' checks now
+run those two first).
+
 A buffer beside ``axi_rready``'s pin (int-eco-14, not in a release)
 --------------------------------------------------------------------
 
