@@ -1044,6 +1044,17 @@ area without the 9,026.7 um2 of macros.
      - 
      - 
      - ``integration.rst``
+   * - ci12
+     - e46708d
+     - make check through .ci/run from a clean clone, empty HOME, CPUs 7-14, 8 threads: 655 s (10.9 min), 7 of 7 parts pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - int-eco-14
      - patched
      - ``make integration INT_PORT_BUFFERS=eco/port_buffers.txt`` (variant ``base-integration-port``): a BUFx2 beside ``axi_rready``'s pin after the reset-leg delays, route of 182 nets clean (886 151 71 0), 18 min

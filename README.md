@@ -401,7 +401,9 @@ output, 5.7 to 6.3 ps over its named 5 ps bound (section Release 1.1).
   platform's values (records Wire parasitics of the estimates against sign-off's extraction, and Release builds).
 - Static IR drop meets 3% only with the specified SRAM power. The SRAMs'
   real power decides the margin (Tamarack-SAC design plan, Power grid).
-- CI (`.ci/run`) took 18.2 minutes on 8 threads (CPUs 7 to 14) from a clean
+- CI (`.ci/run`) took 10.9 minutes on 8 threads (CPUs 7 to 14) from a clean
+  clone of e46708d with an empty HOME, with no other run on the machine
+  (ci12); earlier it took 18.2 minutes from a clean
   clone of cb2d61f with an empty HOME, with its parts side by side and the
   new reset cases in the bench (ci-final; 19.4 minutes for ci11-par), against
   29.5 minutes for the same parts one after another on the same machine that
