@@ -27,20 +27,28 @@ INT_SETUP_MARGIN ?= 4
 INT_DELAY_CELL ?= BUFx2_ASAP7_75t_R
 INT_ROUTE_ITERATIONS ?= 10
 INT_INPUTS = eco/output_resets.patch eco/patched_design.py eco/judge_swaps.py eco/timing_sessions.sh \
-	$(INT_PLACEMENT_HINTS) $(INT_ROUTE_HINTS) \
 	flow/integration_eco.tcl flow/integration_procs.tcl flow/integration_repair.tcl flow/integration_timing.tcl \
+	flow/integration_slew.tcl \
 	flow/synth_eco.tcl \
 	flow/connect_supplies.tcl constraints/func.sdc constraints/shift.sdc
 INT_THREADS ?= 2
-# Sites that new cells keep away from, and held nets routed again, both found in earlier routes
-# of these edits (empty leaves them out)
-INT_PLACEMENT_HINTS ?= eco/placement_hints.txt
-INT_ROUTE_HINTS ?= eco/route_hints.txt
+# What an attempt of the run learns for the next one, in the run's own results: sites of new cells
+# named in the violations that the route and its repair rounds left, held nets named there, and
+# held nets that a new cell's site sent back to the router and that came out over the slew bound
+INT_AVOID_FILE = $(INT_RESULTS)/integration_avoid.txt
+INT_EXTRA_FILE = $(INT_RESULTS)/integration_extra_nets.txt
+INT_KEEP_FILE = $(INT_RESULTS)/integration_keep.txt
+INT_ATTEMPTS ?= 3
+# The ECO's slew bound on the nets that it routes, at SS: the library's 320 ps limit less 10% for
+# the difference between the ECO's extraction and sign-off's
+INT_SLEW_BOUND_PS ?= 288
 # Delay cells in the output synchronizers' reset legs, a port and a count a line, so that a reset
 # leg arrives about with the output flop's leg (INT_LEG_DELAYS= leaves them out, as release 1.1 did)
 INT_LEG_DELAYS ?= eco/leg_delays.txt
-# Outputs that get a buffer beside their pin, a port a line (none by default)
-INT_PORT_BUFFERS ?=
+# Outputs that get a buffer beside their pin, a port a line, so that the timing model reads the
+# long wire to the pin as a net inside the block (INT_PORT_BUFFERS= leaves them out, as release 1.2
+# did)
+INT_PORT_BUFFERS ?= eco/port_buffers.txt
 
 .PHONY: integration-rtl integration-synth integration check-frozen-except selftest-frozen-except
 
@@ -73,16 +81,24 @@ INT_NEAR_FIRST ?= 1
 INT_REPAIR_ROUNDS ?= 2
 # Longest wire between repeaters on the long reset and set nets of the output synchronizers
 INT_MAX_WIRE_UM ?= 60
-INT_RUN = $(INT_MAKE) run RUN_SCRIPT=flow/integration_eco.tcl RUN_LOG_NAME_STEM=5_5_integration \
+INT_RUN = $(INT_MAKE) run RUN_SCRIPT=flow/integration_eco.tcl \
 	INT_START_DB=$(abspath $(ECO_RESULTS))/6_final.odb INT_SWAPS=$(abspath $(INT_WORK))/swaps.txt \
 	INT_HOLD=$(abspath $(INT_WORK))/hold.txt INT_DELAY_CELL=$(INT_DELAY_CELL) \
 	INT_ROUTE_ITERATIONS=$(INT_ROUTE_ITERATIONS) INT_SITE_GAP=$(INT_SITE_GAP) INT_CLEAR_ROWS=0 \
-	INT_NEAR_FIRST=$(INT_NEAR_FIRST) INT_CLEAR_STRICT=0 INT_AVOID=$(if $(INT_PLACEMENT_HINTS),$(abspath $(INT_PLACEMENT_HINTS))) \
-	INT_EXTRA_NETS=$(if $(INT_ROUTE_HINTS),$(abspath $(INT_ROUTE_HINTS))) INT_MAX_WIRE_UM=$(INT_MAX_WIRE_UM) \
+	INT_NEAR_FIRST=$(INT_NEAR_FIRST) INT_CLEAR_STRICT=0 INT_AVOID=$(abspath $(INT_AVOID_FILE)) \
+	INT_EXTRA_NETS=$(abspath $(INT_EXTRA_FILE)) INT_KEEP_NETS=$(abspath $(INT_KEEP_FILE)) INT_MAX_WIRE_UM=$(INT_MAX_WIRE_UM) \
 	INT_LEG_DELAYS=$(if $(INT_LEG_DELAYS),$(abspath $(INT_LEG_DELAYS))) \
 	INT_PORT_BUFFERS=$(if $(INT_PORT_BUFFERS),$(abspath $(INT_PORT_BUFFERS)))
 # Repair rounds route again the nets of the violations that a route left, in sessions of their own
-INT_REPAIR = $(INT_MAKE) run RUN_SCRIPT=flow/integration_repair.tcl INT_ROUTE_ITERATIONS=$(INT_ROUTE_ITERATIONS)
+INT_REPAIR = $(INT_MAKE) run RUN_SCRIPT=flow/integration_repair.tcl INT_ROUTE_ITERATIONS=$(INT_ROUTE_ITERATIONS) \
+	INT_AVOID=$(abspath $(INT_AVOID_FILE)) INT_EXTRA_NETS=$(abspath $(INT_EXTRA_FILE))
+# Slew repair of the routed nets at SS (flow/integration_slew.tcl), in a session of its own
+INT_SLEW = INT_WORK=$(INT_WORK) INT_SPEF=$(INT_SPEF) INT_SCRIPT=flow/integration_slew.tcl INT_ROUTED_DB=$(abspath $(INT_RESULTS))/5_route.odb \
+	INT_LAYER_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl INT_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	INT_NETS=$(abspath $(INT_RESULTS))/integration_nets.txt INT_CLEARED=$(abspath $(INT_RESULTS))/integration_cleared.txt \
+	INT_KEEP_NETS=$(abspath $(INT_KEEP_FILE)) INT_SLEW_BOUND_PS=$(INT_SLEW_BOUND_PS) \
+	INT_SLEW_RECORD=$(abspath $(INT_RESULTS))/integration_slew.txt INT_SLEW_SPEF=$(abspath $(INT_WORK))/slew_SS.spef \
+	INT_THREADS=$(INT_THREADS) FLOW_CPUS=$(FLOW_CPUS) eco/timing_sessions.sh slew none SS:func
 
 # The ECO: threshold swaps judged one corner a session, then the edits, the delay buffers and the
 # route of the touched nets, then the finishing stage. Redone only when the content of its inputs
@@ -106,12 +122,25 @@ integration: eco integration-synth macro-liberty
 	$(INT_TIMING) report swaps.txt FF:func FF:shift TT:func TT:shift && \
 	cat $(INT_WORK)/report_*.txt | cut -d' ' -f1 | sort -u > $(INT_WORK)/hold.txt && \
 	echo "stage integration: $$(grep -c '^keep' $(INT_WORK)/swaps.txt) swaps kept, $$(wc -l < $(INT_WORK)/hold.txt) hold endpoints for delay buffers" && \
-	{ $(INT_RUN) || for round in $$(seq $(INT_REPAIR_ROUNDS)); do \
-		[ -f $(INT_RESULTS)/5_5_integration_partial.odb ] || exit 1; \
-		echo "stage integration: repair round $$round"; \
-		$(INT_REPAIR) RUN_LOG_NAME_STEM=5_6_integration_repair$$round && break; \
-		[ $$round -lt $(INT_REPAIR_ROUNDS) ] || exit 1; \
-	done; } && \
+	hints="$(INT_AVOID_FILE) $(INT_EXTRA_FILE) $(INT_KEEP_FILE)"; touch $$hints && \
+	for attempt in $$(seq $(INT_ATTEMPTS)); do \
+		learned=$$(cat $$hints | sha256sum); suffix=$$([ $$attempt = 1 ] || echo _attempt$$attempt); \
+		echo "stage integration: attempt $$attempt, $$(cat $(INT_AVOID_FILE) | wc -l) sites to avoid, $$(cat $(INT_EXTRA_FILE) | wc -l) held nets to route again, $$(cat $(INT_KEEP_FILE) | wc -l) held nets to keep"; \
+		rm -f $(INT_RESULTS)/5_route.odb $(INT_RESULTS)/5_5_integration_partial.odb $(INT_RESULTS)/integration_slew.txt; \
+		routed=0; \
+		if $(INT_RUN) RUN_LOG_NAME_STEM=5_5_integration$$suffix; then routed=1; else \
+			for round in $$(seq $(INT_REPAIR_ROUNDS)); do \
+				[ -f $(INT_RESULTS)/5_5_integration_partial.odb ] || break; \
+				echo "stage integration: repair round $$round"; \
+				if $(INT_REPAIR) RUN_LOG_NAME_STEM=5_6_integration_repair$$round$$suffix; then routed=1; break; fi; \
+			done; \
+		fi; \
+		if [ $$routed = 1 ] && $(INT_SLEW); then break; fi; \
+		if [ "$$(cat $$hints | sha256sum)" = "$$learned" ]; then \
+			echo "stage integration: attempt $$attempt failed and left nothing new for another"; exit 1; fi; \
+		[ $$attempt -lt $(INT_ATTEMPTS) ] || { echo "stage integration: $(INT_ATTEMPTS) attempts failed"; exit 1; }; \
+	done && \
+	cp $(INT_WORK)/slew_SS_func.log $(INT_RESULTS)/integration_slew.log && \
 	$(INT_MAKE) do-finish && $(INT_MAKE) do-gds && \
 	echo $$stamp > $(INT_RESULTS)/integration.stamp && \
 	echo "stage integration: done in $$(( ($$(date +%s) - start) / 60 )) min"

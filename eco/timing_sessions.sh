@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # Timing sessions of the integration ECO, one corner and mode each, side by side
 # Usage: timing_sessions.sh TASK SWAPS CORNER:MODE...
+# INT_SCRIPT names another session script (by default flow/integration_timing.tcl), such as the
+# slew repair on the routed database.
 set -u
 task=$1
 swaps=$2
@@ -37,7 +39,7 @@ for spec in "$@"; do
     out=$INT_WORK/${task}_${corner}_${mode}
     INT_LIBS="$libs" INT_SPEF=$INT_SPEF/$corner.spef INT_SDC=constraints/$mode.sdc INT_TASK=$task \
         INT_OUT=$out.txt INT_SWAPS=$INT_WORK/$swaps \
-        taskset -c $FLOW_CPUS openroad -no_splash -no_init -threads $INT_THREADS -exit flow/integration_timing.tcl \
+        taskset -c $FLOW_CPUS openroad -no_splash -no_init -threads $INT_THREADS -exit ${INT_SCRIPT:-flow/integration_timing.tcl} \
         > $out.log 2>&1 &
     pids+=($!)
 done

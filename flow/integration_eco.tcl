@@ -529,9 +529,9 @@ foreach inst [$block getInsts] {
 # Each new cell takes the nearest site with one free site on either side: clear of held wires
 # within 20 um, else any within 8 um, whose wires are then routed again. Only the fillers under it
 # are removed, and no placed cell moves.
-# Sites where an earlier route of these edits left a violation at a new cell's pins
+# Sites where an earlier attempt of this run left a routing violation at a new cell's pins
 set avoid [dict create]
-if {[env_var_exists_and_non_empty INT_AVOID]} {
+if {[env_var_exists_and_non_empty INT_AVOID] && [file exists $::env(INT_AVOID)]} {
     set handle [open $::env(INT_AVOID)]
     foreach line [split [read $handle] \n] {
         if {[llength $line] != 3 || [string index $line 0] eq "#"} continue
@@ -539,6 +539,24 @@ if {[env_var_exists_and_non_empty INT_AVOID]} {
         dict lappend avoid [odb_name $name] [list [expr {round($x * 1000)}] [expr {round($y * 1000)}]]
     }
     close $handle
+}
+# Held nets that an earlier attempt of this run routed again over its slew bound: no new cell takes
+# a site under their wires, so they keep their wires as drawn.
+set keep [dict create]
+if {[env_var_exists_and_non_empty INT_KEEP_NETS] && [file exists $::env(INT_KEEP_NETS)]} {
+    set handle [open $::env(INT_KEEP_NETS)]
+    foreach name [split [read $handle] \n] {
+        set name [string trim $name]
+        if {$name ne "" && [string index $name 0] ne "#"} { dict set keep $name 1 }
+    }
+    close $handle
+}
+puts "integration ECO: [dict size $keep] held nets kept clear of new cells, [dict size $avoid] cells with sites to avoid"
+proc kept_over {names} {
+    foreach name $names {
+        if {[dict exists $::keep $name]} { return 1 }
+    }
+    return 0
 }
 proc avoided {name x y} {
     if {![dict exists $::avoid $name]} { return 0 }
@@ -551,6 +569,7 @@ proc avoided {name x y} {
 
 set cleared [dict create]
 set removed_fillers {}
+set cleared_by [open $::env(RESULTS_DIR)/integration_cleared.txt w]
 foreach inst $added {
     set width [[$inst getMaster] getWidth]
     set master [[$inst getMaster] getName]
@@ -580,6 +599,7 @@ foreach inst $added {
                         if {$name ni $over} { lappend over $name }
                     }
                 }
+                if {[kept_over $over]} continue
                 set near_rows {}
                 if {$::env(INT_CLEAR_STRICT) && [llength $over] == 0} {
                     foreach row [list [expr {$y - $row_height}] [expr {$y + $row_height}]] {
@@ -619,6 +639,9 @@ foreach inst $added {
     }
     lassign $best cost x y index over
     foreach name $over { dict set cleared $name 1 }
+    if {[llength $over] > 0} {
+        puts $cleared_by [list [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] {*}$over]
+    }
     set kept {}
     foreach filler [dict get $fillers $y] {
         set box [$filler getBBox]
@@ -656,6 +679,8 @@ foreach inst $added {
         [expr {$cost / 1000.0}] um from its target[expr {[llength $over] ? ", under [llength $over] nets" : ""}]"
 }
 
+close $cleared_by
+
 # Nets whose pins changed lose their wires and get guides from an incremental global route.
 set touched [dict create]
 foreach net [$block getNets] {
@@ -668,7 +693,7 @@ foreach net [$block getNets] {
 }
 puts "integration ECO: [dict size $cleared] nets over new cells routed again"
 
-# Held nets that an earlier route of these edits named in its violations are routed again too.
+# Held nets that an earlier attempt of this run named in its routing violations are routed again too.
 set extra 0
 if {[env_var_exists_and_non_empty INT_EXTRA_NETS] && [file exists $::env(INT_EXTRA_NETS)]} {
     set handle [open $::env(INT_EXTRA_NETS)]
@@ -682,7 +707,7 @@ if {[env_var_exists_and_non_empty INT_EXTRA_NETS] && [file exists $::env(INT_EXT
     }
     close $handle
 }
-puts "integration ECO: $extra nets named by an earlier route routed again"
+puts "integration ECO: $extra nets named by an earlier attempt routed again"
 set file [open $::env(RESULTS_DIR)/integration_nets.txt w]
 foreach name [lsort [dict keys $touched]] { puts $file $name }
 close $file

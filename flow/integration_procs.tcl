@@ -222,6 +222,7 @@ proc hand_on {block digests touched left} {
     foreach name [lsort [dict keys $touched]] { puts $handle $name }
     close $handle
     write_db $::env(RESULTS_DIR)/5_5_integration_partial.odb
+    learn_from_violations $block $digests
     error "integration ECO: $left routing violations left after $::env(INT_ROUTE_ITERATIONS) iterations"
 }
 
@@ -248,4 +249,34 @@ proc write_result {block digests touched} {
     write_db $::env(RESULTS_DIR)/5_route.odb
     write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
     puts "integration ECO: done in [elapsed]"
+}
+
+# What the next attempt of the run takes from this route's violations: the sites of the new cells
+# named there, which the new cells then keep 3 um away from (INT_AVOID), and the held nets named
+# there, which are then routed with the edits (INT_EXTRA_NETS). Both files only grow.
+proc learn_from_violations {block digests} {
+    if {![env_var_exists_and_non_empty INT_AVOID] || ![env_var_exists_and_non_empty INT_EXTRA_NETS]} return
+    set handle [open $::env(REPORTS_DIR)/5_5_integration_drc.rpt]
+    set report [read $handle]
+    close $handle
+    set sites {}
+    foreach {- name} [regexp -all -inline {inst:(\S+)} $report] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![regexp {^(int_|u_lookup_ready_rst|u_release_ready_rst|u_context_valid_rst|gen_axi_rst)} $name]} continue
+        lassign [$inst getLocation] x y
+        set line [list [string map {\\[ [ \\] ]} $name] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+        if {$line ni $sites} { lappend sites $line }
+    }
+    set nets {}
+    foreach {- name} [regexp -all -inline {net:(\S+)} $report] {
+        if {[dict exists $digests $name] && $name ni $nets} { lappend nets $name }
+    }
+    set handle [open $::env(INT_AVOID) a]
+    foreach line $sites { puts $handle $line }
+    close $handle
+    set handle [open $::env(INT_EXTRA_NETS) a]
+    foreach name $nets { puts $handle $name }
+    close $handle
+    puts "integration ECO: for the next attempt, [llength $sites] sites of new cells to avoid and [llength $nets] held nets to route\
+        again, from the violations left"
 }

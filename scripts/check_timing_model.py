@@ -15,13 +15,14 @@ CHECK_TOLERANCE_PS = 2.0
 NAMED_OUTPUT_TOLERANCE_PS = 5.0
 OUTPUT_TOLERANCE_PS = 15.0
 # The model keeps the longest path of each arc, so an output whose paths differ changes earlier
-# than the model says. The nine valid and ready outputs, whose reset gate once made that 200 ps,
-# must change no more than 20 ps earlier at either edge. At the other outputs the difference is
-# noted only. One register's path alone reads up to 47 ps earlier in its early timing than in its
-# late at SS, 25 ps at TT and 19 ps at FF (the Liberty's early and late pin capacitances and slews,
-# views-int), so the 20 ps bound can hold at FF only. The INFO lines split each gated output's
-# spread into its output flop's leg and the reset leg's offset.
-EARLY_TOLERANCE_PS = 20.0
+# than the model says; that difference is noted only. The nine valid and ready outputs are gated
+# with a synchronized reset, whose leg once reached the gate 200 ps ahead of the output flop's leg.
+# Their reset leg's earliest arrival at the output must be no more than 20 ps ahead of the output
+# flop leg's earliest arrival, at each edge. Their whole spread (latest against earliest clock to
+# output) is printed beside the largest whole spread among the other outputs, with no bound: it
+# holds the output flop leg's own early-against-late spread, which every output has (the Liberty's
+# early and late pin capacitances and slews, up to 47 ps at SS among the other outputs).
+RESET_LEAD_PS = 20.0
 GATED_OUTPUTS = ("lookup_ready", "release_ready", "context_valid", "axi_arvalid", "axi_rready", "axi_awvalid",
                  "axi_wvalid", "axi_bready", "ahb_hreadyout")
 # The asynchronous resets get their arcs from the SDC's delay bound, which the flat run does not carry.
@@ -213,6 +214,38 @@ def leg_spreads(legs):
     return result
 
 
+def other_spreads(rows):
+    """Latest against earliest flat clock to output of each output outside the gated nine, in ps."""
+    latest, earliest = {}, {}
+    for word, name, _, flat in rows:
+        if flat is None or name in GATED_OUTPUTS or name in RESETS:
+            continue
+        if word == "late":
+            latest[name] = max(latest.get(name, flat), flat)
+        elif word == "early":
+            earliest[name] = min(earliest.get(name, flat), flat)
+    return {name: latest[name] - earliest[name] for name in latest if name in earliest}
+
+
+def corrupt_leg(source, target, shift):
+    """A copy of the flat table with every reset leg's earliest arrival moved by shift ps, for the
+    self-test."""
+    if not Path(source).is_file():
+        raise CheckFailed(f"{source} not found")
+    lines, moved = [], 0
+    for line in Path(source).read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] == "leg" and len(fields) == 6 and fields[3] == "min" and RESET_LEG.search(fields[5]):
+            fields[4] = f"{float(fields[4]) + shift:.3f}"
+            moved += 1
+        lines.append("\t".join(fields))
+    if not moved:
+        raise CheckFailed(f"{source} has no reset leg rows")
+    Path(target).parent.mkdir(parents=True, exist_ok=True)
+    Path(target).write_text("\n".join(lines) + "\n")
+    print(f"wrote {target}: {moved} reset leg rows moved by {shift} ps")
+
+
 def read_latency(path):
     """{(clock, edge): (earliest, latest)} from report_clock_latency."""
     if not Path(path).is_file():
@@ -274,11 +307,22 @@ def main():
     parser.add_argument("--database", help="final database that the SPEF must come from")
     parser.add_argument("--named", default="", help="ports whose rise and fall are compared apart")
     parser.add_argument("--corrupt", metavar="PORT", help="write the model with PORT's rise setup moved to --out and stop")
+    parser.add_argument("--corrupt-leg", action="store_true",
+                        help="write the flat table with every reset leg's earliest arrival 25 ps earlier to --out and stop")
     parser.add_argument("--out")
     arguments = parser.parse_args()
     if arguments.parasitics_run and not arguments.database:
         parser.error("--parasitics-run needs --database")
 
+    if arguments.corrupt_leg:
+        try:
+            corrupt_leg(arguments.table, arguments.out, -25.0)
+            if Path(arguments.table + ".latency").is_file():
+                Path(arguments.out + ".latency").write_text(Path(arguments.table + ".latency").read_text())
+        except (CheckFailed, OSError, ValueError) as error:
+            print(f"FAIL  {error}")
+            return 1
+        return 0
     if arguments.corrupt:
         try:
             corrupt(arguments.lib, arguments.out, arguments.corrupt, 25.0)
@@ -327,9 +371,6 @@ def main():
         if word == "early":
             if name in GATED_OUTPUTS and name not in named:
                 failures.append(f"{name}: a gated output, but its rise and fall are not compared apart")
-            elif difference > EARLY_TOLERANCE_PS and name in GATED_OUTPUTS:
-                failures.append(f"{name} early {edge}: model {model:.1f} ps, shortest flat {flat:.1f} ps, "
-                                f"over {EARLY_TOLERANCE_PS} ps")
             elif difference > CHECK_TOLERANCE_PS:
                 waived.append((difference, name, edge, flat, model))
             continue
@@ -380,21 +421,33 @@ def main():
               f"{outputs} outputs can change earlier than it says, worst {name} {edge} by {difference:.1f} ps "
               f"(flat {flat:.1f}, model {model:.1f})")
 
-    # Where the gated outputs' spread comes from: the flop leg's own spread, which every output
-    # has (the Liberty's early and late pin capacitances and slews), and the reset leg's offset
+    # The gated outputs: the reset leg's lead on the output flop's leg, bound, and the whole spread
+    # beside the largest among the other outputs, noted
     try:
         spreads = leg_spreads(legs)
     except CheckFailed as error:
         spreads = {}
         failures.append(str(error))
+    others = other_spreads(rows)
+    if not others:
+        failures.append("no other output has both a latest and an earliest clock to output in the flat run")
+    else:
+        widest = max(others, key=others.get)
+        print(f"INFO  other outputs: largest spread {others[widest]:.1f} ps at {widest}, of {len(others)} outputs")
     for name in GATED_OUTPUTS:
         for edge in ("rise", "fall"):
             if (name, edge) not in spreads:
                 failures.append(f"{name} {edge}: no leg rows in the flat run")
                 continue
             flop, offset, whole = spreads[(name, edge)]
-            print(f"INFO  {name} {edge}: spread {whole:.1f} ps, flop leg alone {flop:.1f} ps, "
-                  f"reset leg earliest {offset:+.1f} ps from the flop leg's")
+            line = (f"{name} {edge}: reset leg earliest {offset:+.1f} ps from the flop leg's (bound "
+                    f"-{RESET_LEAD_PS:.0f}); spread {whole:.1f} ps, flop leg alone {flop:.1f} ps")
+            if others:
+                line += f", largest among the other outputs {others[widest]:.1f} ps"
+            if offset < -RESET_LEAD_PS:
+                failures.append(f"{line}: the reset leg leads by more than {RESET_LEAD_PS:.0f} ps")
+            else:
+                print(f"PASS  {line}")
 
     for failure in failures:
         print(f"FAIL  {failure}")

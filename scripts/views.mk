@@ -93,7 +93,18 @@ selftest-timing-model:
 		--corrupt axi_rready --out $(VIEWS_SELFTEST)/output_moved.lib
 	! $(OWN_RUN) scripts/check_timing_model.py --lib $(VIEWS_SELFTEST)/output_moved.lib \
 		--table $(VIEWS_CHECKS)/flat_FF.tsv --named "$(VIEWS_OUTPUTS)" > $(VIEWS_SELFTEST)/model_output.log 2>&1
-	grep -q "^FAIL  axi_rready early" $(VIEWS_SELFTEST)/model_output.log
+	grep -q "^FAIL  axi_rready late rise: .* over 5.0 ps" $(VIEWS_SELFTEST)/model_output.log
+	$(OWN_RUN) scripts/check_timing_model.py --lib none --table $(VIEWS_CHECKS)/flat_SS.tsv --corrupt-leg \
+		--out $(VIEWS_SELFTEST)/flat_legs_moved.tsv
+	! $(OWN_RUN) scripts/check_timing_model.py --lib $(VIEWS_DIR)/tamarack_sac_SS.lib \
+		--table $(VIEWS_SELFTEST)/flat_legs_moved.tsv --named "$(VIEWS_INPUTS) $(VIEWS_OUTPUTS)" \
+		> $(VIEWS_SELFTEST)/model_legs_moved.log 2>&1
+	grep -q "^FAIL  .*: the reset leg leads by more than 20 ps" $(VIEWS_SELFTEST)/model_legs_moved.log
+	grep -v "^early" $(VIEWS_CHECKS)/flat_SS.tsv > $(VIEWS_SELFTEST)/flat_no_early.tsv
+	cp $(VIEWS_CHECKS)/flat_SS.tsv.latency $(VIEWS_SELFTEST)/flat_no_early.tsv.latency
+	! $(OWN_RUN) scripts/check_timing_model.py --lib $(VIEWS_DIR)/tamarack_sac_SS.lib \
+		--table $(VIEWS_SELFTEST)/flat_no_early.tsv > $(VIEWS_SELFTEST)/model_no_early.log 2>&1
+	grep -q "^FAIL  no other output has both a latest and an earliest clock to output" $(VIEWS_SELFTEST)/model_no_early.log
 	grep -v "^leg" $(VIEWS_CHECKS)/flat_FF.tsv > $(VIEWS_SELFTEST)/flat_no_legs.tsv
 	cp $(VIEWS_CHECKS)/flat_FF.tsv.latency $(VIEWS_SELFTEST)/flat_no_legs.tsv.latency
 	! $(OWN_RUN) scripts/check_timing_model.py --lib $(VIEWS_DIR)/tamarack_sac_FF.lib \

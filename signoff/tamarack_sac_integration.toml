@@ -1,4 +1,4 @@
-# Tamarack-SAC release 1.1: the integration ECO on the routed database of release 1.0
+# Tamarack-SAC releases 1.1 to 1.3: the integration ECO on the routed database of release 1.0
 include = "signoff/tamarack_sac.limits.toml"
 design = "build/eco/design.json"
 patience = 4
@@ -42,29 +42,30 @@ except = ["int_*",
           "_001886_",
           "_001890_",
           "_001906_",
-          "_002284_",
           "_002602_",
           "_002607_",
           "_002609_",
           "_002626_",
-          "_007712_",
+          "_003030_",
           "_011817_",
           "_011853_",
           "_011856_",
           "_011882_",
           "_011888_",
           "_011889_",
-          "_011943_",
           "_012031_",
           "_012056_",
           "_012978_",
           "_013206_",
+          "_013831_",
           "_013955_",
+          "_014427_",
           "_014829_",
           "_014830_",
           "_014832_",
           "_014844_",
           "_016692_",
+          "_017501_",
           "_017548_",
           "_018079_",
           "_018081_",
@@ -72,19 +73,20 @@ except = ["int_*",
           "_018195_",
           "_018506_",
           "_040610_",
+          "_044132_",
           "_044906_",
           "_044908_",
           "_044909_",
           "_050482_",
-          "_062221_",
-          "_062231_",
+          "_061148_",
+          "axi_rid[0]",
+          "axi_rready",
           "clknet_1_0__leaf_u_ahb_regs.invalidate_clk",
           "clknet_1_0__leaf_u_miss_table.gen_entry[4].sa_clk",
           "clknet_3_2_0_u_fill_engine.u_clock_gate_write.gated_clk",
           "clknet_leaf_13_u_context_out.context_clk",
           "clknet_leaf_154_clk_core_regs",
           "clknet_leaf_160_clk_core_regs",
-          "clknet_leaf_17_u_context_out.context_clk",
           "clknet_leaf_183_clk_core_regs",
           "clknet_leaf_199_clk_core_regs",
           "clknet_leaf_208_clk_core_regs",
@@ -95,19 +97,21 @@ except = ["int_*",
           "context_data[218]",
           "net1003",
           "net1038",
+          "net1087",
           "net1090",
           "net1137",
           "net1138",
           "net1139",
           "net11583",
-          "net11751",
           "net11792",
           "net11877",
           "net11887",
           "net11889",
           "net11932",
           "net12904",
+          "net13144",
           "net1328",
+          "net13285",
           "net13550",
           "net13570",
           "net13576",
@@ -115,18 +119,16 @@ except = ["int_*",
           "net13779",
           "net13780",
           "net13781",
-          "net13845",
           "net1385",
           "net1444",
-          "net14559",
-          "net15101",
           "net15252",
           "net15256",
           "net15362",
           "net15421",
-          "net15521",
           "net15617",
+          "net16103",
           "net16146",
+          "net17622",
           "net18026",
           "net633",
           "net649",
@@ -138,7 +140,7 @@ except = ["int_*",
           "u_context_out.p4_context[185]",
           "u_context_out.p4_context[24]",
           "u_key_array.gen_way[1].u_sram.wdata[98]",
-          "u_key_array.gen_way[2].u_sram.rdata[78]",
+          "u_key_array.gen_way[2].u_sram.rdata[109]",
           "u_tag_array.gen_way[1].rdata[14]"]
 reason = "the integration ECO of release 1.1 adds the output synchronizers, the merged ahb_hreadyout gate, the delay buffers and their nets, rewires the gates of the nine outputs, removes the fillers that new cells replace, and routes again the nets whose pins changed, that cross a new cell or that an earlier route named in a violation"
 
