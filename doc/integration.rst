@@ -147,37 +147,80 @@ were checked against flat timing in the same way, run views-rel4).
 
 Three limits of the models need the chip's attention:
 
-* A clock-to-output arc holds one delay, the longest path. The nine valid
-  and ready outputs are gated with the synchronized reset after their flop,
-  and their own flop's path is much faster than the reset's, so the chip's
-  hold check sees them too late. In the release views the earliest change
-  of ``axi_rready`` comes 193.6 ps before the model's figure at FF, 244.3 ps
-  at TT and 328.2 ps at SS (run views-rel4). Flat timing at FF spreads the
-  clock-to-output of these outputs by 202.9 ps on ``axi_rready``, 189.6 on
-  ``axi_awvalid``, 171.1 on ``axi_arvalid``, 152.1 on ``axi_wvalid``, 150.8
-  on ``context_valid``, 122.0 on ``lookup_ready``, 89.4 on
-  ``release_ready``, 71.4 on ``axi_bready`` and 35.6 on ``ahb_hreadyout``,
-  and every other output by at most 18.8 ps. Time hold on these outputs
-  with the block's netlist and SPEF, or give each its margin. Release 1.1
-  gives each core output a synchronizer of its own beside its flop, which
-  brings these spreads to 31 to 124 ps at SS and 13 to 59 ps at FF (run
-  views-int12). Release 1.2 adds delay cells to the reset legs and brings
-  them to 30 to 49 ps at SS, 19 to 36 ps at TT and 13 to 28 ps at FF
-  (``lookup_ready`` the largest; runs views-int13 and views-rel12), still
-  above the 20 ps it aims at. What remains is the output flop's own path,
-  which spreads by 14 to 49 ps at SS between early and late timing, as every
-  output's does (the Liberty's low and high pin capacitances; up to 47.3 ps
-  at SS among the other outputs, 18.8 at FF), and a reset leg that lands up
-  to 16 ps off its flop's; the timing-model check prints the two apart for
-  each output and edge. Give these nine outputs a hold margin of their
-  spread, or time them flat.
+* A clock-to-output arc holds one delay, the longest path, so every output
+  can change earlier than the model says, by its spread between early and
+  late timing. The nine valid and ready outputs are gated with a
+  synchronized reset after their flop, so their spread also holds the
+  reset leg. In release 1.0 that leg made it up to 202.9 ps at FF and
+  346.2 ps at SS (``axi_rready``, run views-rel4). Since release 1.1 each
+  core output has a synchronizer of its own beside its flop, release 1.2
+  delays the reset legs, and the reset leg now reaches each output no
+  more than 20 ps ahead of the output flop's leg at any corner and edge,
+  which the timing-model check holds. The table gives, for release 1.3, the
+  reset leg's lead on the flop leg's earliest arrival at the rising and
+  falling edge (negative where the reset leg comes later) and the output's
+  whole spread, latest less earliest clock to output, in ps, with the
+  largest spread among the other outputs (``scripts/leg_table.py`` from the
+  check's logs of run views-int16, on the database of int-eco-17):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - output
+       - SS: lead rise / fall, spread
+       - TT: lead rise / fall, spread
+       - FF: lead rise / fall, spread
+     * - ``lookup_ready``
+       - 7.0 / 12.2, 50.6
+       - 5.4 / 10.1, 36.7
+       - 4.4 / 9.2, 28.6
+     * - ``release_ready``
+       - 7.1 / 13.7, 40.8
+       - 4.2 / 10.0, 27.9
+       - 3.5 / 8.0, 21.1
+     * - ``context_valid``
+       - 2.9 / 10.7, 46.7
+       - 3.3 / 8.5, 32.5
+       - 3.7 / 7.2, 24.9
+     * - ``axi_arvalid``
+       - -6.5 / 6.3, 41.1
+       - -1.8 / 4.3, 27.9
+       - -0.3 / 3.1, 20.1
+     * - ``axi_rready``
+       - -15.7 / -6.1, 46.4
+       - -8.5 / -4.0, 29.3
+       - -5.2 / -2.5, 20.1
+     * - ``axi_awvalid``
+       - -14.6 / -4.0, 44.5
+       - -7.3 / -2.4, 28.1
+       - -4.1 / -1.5, 19.2
+     * - ``axi_wvalid``
+       - -15.9 / 9.2, 45.4
+       - -7.5 / 4.2, 28.1
+       - -4.5 / 1.8, 19.6
+     * - ``axi_bready``
+       - -16.9 / -9.3, 49.3
+       - -8.2 / -5.1, 32.7
+       - -5.2 / -3.3, 24.1
+     * - ``ahb_hreadyout``
+       - -17.6 / -3.3, 32.5
+       - -10.1 / -2.3, 20.1
+       - -6.7 / -2.0, 13.6
+     * - largest spread among the other outputs
+       - 47.1 (``context_data[231]``)
+       - 24.9 (``scan_out[0]``)
+       - 18.8 (``scan_out[14]``)
+
+  Give each of the nine a hold margin of its spread, or time them flat
+  with the block's netlist and SPEF; give every other output the largest
+  spread of its corner.
 * An output net is read as a lumped load, so a long output net changes
   later than the model says, by up to 11.4 ps on ``scan_out[1]`` at FF
-  (10.7 ps at SS, 11.1 ps at TT, run views-rel4), and by 5.7 to 6.3 ps on
-  ``axi_rready``, whose driver stands about 100 um from its pin (W-7). A
-  buffer beside that pin brings ``axi_rready`` within 0.2 ps of flat
-  timing, for 41 ps more clock to output at SS (run views-int14); no
-  release carries it yet.
+  (10.7 ps at SS, 11.1 ps at TT, runs views-rel4 and views-int16), within
+  the check's 15 ps. ``axi_rready``'s driver stands about 100 um from its
+  pin; release 1.3 drives the pin from a buffer beside it, and its model
+  agrees with flat timing within 0.2 ps at every corner (W-7), where
+  release 1.2 was 5.7 to 6.3 ps off.
 * The models describe functional mode only. ``test_mode`` and ``scan_en``
   are held at 0 there and have no arcs, and neither do the 267 AXI4 outputs
   that the interface fixes or the 35 AXI4 and AHB-Lite inputs that the
@@ -211,7 +254,7 @@ Three rules bind the neighbours:
 * The AHB-Lite master sees ``ahb_hreadyout`` low while ``rst_fabric_n`` is
   low, and should be reset with it.
 
-In release 1.1, which is not signed off yet, each of the eight valid and
+Since release 1.1, each of the eight valid and
 ready outputs of the core domain is gated by a two-flop reset synchronizer
 of its own, placed beside the output flop, rather than by the domain's
 synchronized reset at the end of its buffer tree. The gate's reset input

@@ -278,6 +278,13 @@ postpone the gate's reset input by at most about 75 ps at SS, at assertion
 as at release, well inside a cycle, and sign-off's gate-level runs pass with
 them (gatesim, 24 of 24 in run int-legs-full).
 
+Release 1.3 states the target as what this structure controls: at each edge
+and corner, the reset leg's earliest arrival at the output at most 20 ps
+ahead of the output flop leg's earliest arrival. The output's whole spread
+also holds the output flop leg's own spread between early and late timing,
+which every output has, so it is given to the chip per output and corner
+without a bound (integration notes, section Timing models).
+
 Rules settled by the protocol models
 ------------------------------------
 
@@ -614,10 +621,18 @@ reads, and so agrees with sign-off to 0.01 ps (run int-swap-ff: +3.47 ps on
 each kept only where every path through the swapped cell keeps 4 ps of setup
 at SS and TT in both modes. Endpoints that no swap reaches get a BUFx2 delay
 buffer (R flavour) ahead of the pin, and from release 1.2 the reset legs of
-the gated outputs get the delay cells above. The new cells go to free filler sites
-without moving a placed cell, and only the nets whose pins changed or that
-cross a new cell are routed, with every other wire held as drawn (record
-Integration ECO). Where release 1.0's synthesis shares an output's gate with
+the gated outputs get the delay cells above. From release 1.3 ``axi_rready``,
+whose driver stands about 100 um from its pin, is driven from a BUFx2 beside
+the pin, so that the timing model reads the long wire as a net inside the
+block. The new cells go to free filler sites without moving a placed cell,
+and only the nets whose pins changed or that cross a new cell are routed,
+with every other wire held as drawn (record Integration ECO). Every net that
+the ECO routed is then read from the ECO's own extraction at SS, and a
+driver over a 288 ps slew bound, 10% under the library's limit, gets a
+faster threshold twin. A run that fails teaches its next attempt from its
+own reports: sites of new cells and held nets named in routing violations,
+and held nets that came out over the slew bound because a new cell took a
+site under them, which then keep their wires. Where release 1.0's synthesis shares an output's gate with
 logic inside, the gate keeps the domain's reset and the port gets a copy of
 it, so that the logic inside stays release 1.0's. Sign-off's rtl check proves
 the result against the patched RTL; its equiv check compares it with

@@ -1110,6 +1110,127 @@ area without the 9,026.7 um2 of macros.
      - 
      - 
      - ``integration.rst``
+   * - int-eco-16
+     - patched, working checkout of 821b453 with release 1.3's ECO script
+     - ``make integration INT_PORT_BUFFERS=eco/port_buffers.txt INT_PLACEMENT_HINTS= INT_ROUTE_HINTS=`` (variant ``base-integration-16``, release 1.2's make rules, CPUs 0 to 7, 8 threads): port buffer without the hint files, 182 nets routed clean (755 98 46 7 7 0), 23 min
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``integration.rst``
+   * - views-int16
+     - patched, int-eco-16
+     - ``make views`` (CPUs 0 to 6, 14 min), status 0: every view check passes; the restated timing-model check passes at SS, TT and FF (1,862 figures each), largest reset-leg lead 13.7 ps, ``axi_rready`` within 0.2 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``integration.rst``
+   * - int-eco-17
+     - patched, checkout of 44657ad's content
+     - ``make integration`` with release 1.3's defaults (CPUs 8 to 14, 8 threads, 25 min): one attempt, route 755 98 46 7 7 0, slew session swapped nothing (worst routed net 224.3 ps at SS); byte-identical to int-eco-16; 70 cells added, 181 nets with a changed wire, except list 118 names
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``integration.rst``
+   * - int17-full
+     - patched, int-eco-17
+     - whole sign-off with the committed integration configuration (CPUs 8 to 14, 7 jobs, 25 min): SIGNOFF PASS, 29 passed; ``axi_rready`` output setup +375.5 ps at SS (+424.0 in int-legs-full)
+     - +14.8
+     - 0
+     - +6.15 FF
+     - 
+     - 0
+     - 72,919 placed
+     - 
+     - ``integration.rst``
+   * - int-eco-18
+     - patched, checkout of 44657ad's content
+     - ``make integration INT_SLEW_BOUND_PS=200`` (forced bad input, CPUs 8 to 11, 4 threads, 62 min): each attempt's slew session kept one held net (``net11877``, then ``net13285``) for the next, the third found ``net15421`` at 206.1 ps; stopped after 3 attempts, status 2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``integration.rst``
+   * - int-eco-19
+     - patched, checkout of 44657ad's content
+     - ``make integration INT_ROUTE_ITERATIONS=4 INT_REPAIR_ROUNDS=0`` (forced bad input, CPUs 12 to 14, 3 threads, 46 min): 7, 3 and 8 violations left in three attempts, each learning held nets from the last (6, 3, 4) and no site; stopped, status 2
+     - 
+     - 
+     - 
+     - 
+     - 7, 3, 8
+     - 
+     - 
+     - ``integration.rst``
+   * - views16-selftest
+     - patched, views-int16
+     - ``make views-selftest`` on views-int16's views (working checkout of 44657ad's content): every view check fails on its bad inputs; the reset legs moved 25 ps early give 10 FAIL lines of the restated bound, flat timing without earliest rows fails on the other outputs' comparison
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``integration.rst``
+   * - rel13-diskfull
+     - patched, clean clone of 44657ad
+     - ``make signoff`` from an empty ``build/`` (CPUs 0 to 7, 8 threads): stopped after 84 min in release 1.0's detailed route, the machine's disk full (``No space left on device``); ci13's first try stopped on the same in 31 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release.rst``
+   * - ci13
+     - 44657ad
+     - make check through .ci/run from a clean clone, empty HOME, CPUs 7-14, 8 threads, beside the release build on CPUs 0 to 7: 809 s (13.5 min), 7 of 7 parts pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - rel13
+     - patched, clean clone of 44657ad
+     - ``make signoff`` from an empty ``build/`` (CPUs 0 to 7, 8 threads), 183 min in one piece, status 0: release 1.0 to GDS 106 and its ECO 11, the integration ECO 24 in one attempt (route 755 98 46 7 7 0, byte-identical to int-eco-17), sign-off 31, own checks and self-tests 8
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``release.rst``
+   * - rel13-int
+     - patched, rel13
+     - whole sign-off in rel13 with ``--record``: SIGNOFF PASS, 28 passed (lock and record N/A); ``axi_rready`` output setup +375.5 ps at SS
+     - +14.8
+     - 0
+     - +6.15 FF
+     - 
+     - 0
+     - 72,919 placed
+     - 
+     - ``release.rst``
 
 The bench's workload run decided ``PIN_DEPTH`` (``pin_depth.rst``):
 

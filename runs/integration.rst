@@ -656,6 +656,100 @@ passed. So the route no longer needs the hints to end clean, but without
 them a net's second route comes out too long for the slew limit, and W-11
 stays open.
 
+Release 1.3's ECO: the port buffer, no hand-made hints, slew repair
+-------------------------------------------------------------------
+
+Run int-eco-16 (variant ``base-integration-16``, working checkout of 821b453
+with release 1.3's ``flow/integration_eco.tcl`` but release 1.2's make
+rules, so without the slew session; CPUs 0 to 7, 8 threads, 23 minutes) ran
+``make integration INT_PORT_BUFFERS=eco/port_buffers.txt
+INT_PLACEMENT_HINTS= INT_ROUTE_HINTS=``: the port buffer of int-eco-14
+without either hint file. It routed 182 touched nets to 0 violations (755 98
+46 7 7 0, 10 minutes) with 0 antenna violations and a legal placement. The
+buffer ``int_port_axi_rready_buf`` sits 0.85 um from the pin.
+
+``make views`` on it (run views-int16, working checkout with the restated
+timing-model check, CPUs 0 to 6, 14 minutes) ended with status 0: the
+derived technology, abstract, GDS layer, netlist and timing-model checks
+pass, the last with 1,862 figures at each corner. ``axi_rready``'s latest
+clock to output agrees with flat timing within 0.2 ps (586.1 against
+586.3 ps rising at SS, 424.5 against 424.6 at TT, 332.7 against 332.9 at
+FF). Each gated output's reset leg reaches the output at most 13.7 ps ahead
+of its flop leg (``release_ready`` falling at SS); the whole spreads are
+32.5 to 50.6 ps at SS, 20.1 to 36.7 at TT and 13.6 to 28.6 at FF, against
+47.1, 24.9 and 18.8 ps at most among the 497 other outputs (integration
+notes, section Timing models, has the table). ``scan_out[1]`` reads 10.7 to
+11.4 ps early, within its 15 ps.
+``make views-selftest`` on those views (run views16-selftest) shows every
+view check failing on its bad inputs: with all nine reset legs moved 25 ps
+early the timing-model check gives 10 failures of the restated bound, and
+without the earliest clock-to-output rows it fails on the comparison with
+the other outputs.
+
+Run int-eco-17 (default variant ``base-integration`` in a checkout of
+44657ad's content, CPUs 8 to 14, 8 threads, 25 minutes) is ``make
+integration`` with the new defaults: the port buffer on, no hint files, the
+slew repair and the learning attempts. Attempt 1 routed clean as int-eco-16
+did, the slew session found every routed net within 288 ps at SS and
+swapped nothing, and no second attempt ran. Its ``5_route.odb``,
+``6_final.odb`` and ``6_final.v`` are byte-identical to int-eco-16's. The
+ECO's own extraction reads the worst routed net at 224.3 ps (``net11877``,
+sent back to the router by two reset-leg delay cells of ``axi_bready``),
+and ``net13285``, routed again because ``int_hold3`` took a site under it,
+at 168.9 ps (393.7 ps in int-eco-15). The ECO adds 70 cells (release 1.2's
+69 and the port buffer), removes 1, resizes 6 and moves none, and 181 nets
+have a changed wire; the ``[frozen]`` except list that
+``eco/frozen_except.py`` derives has 118 names.
+
+Its whole sign-off run with the committed configuration (int17-full, CPUs 8
+to 14, 7 jobs, 25 minutes) ended with **SIGNOFF PASS**, 29 passed (lock,
+antenna, rebuilt, levels and faults N/A): electrical with 0 pins over slew
+(worst 276.3 ps at SS, as in release 1.2) or capacitance, frozen 20 of 20,
+slack with setup +14.8, +174.8 and +253.4 ps and hold +25.5, +14.8 and
++6.15 ps at SS, TT and FF in both modes, routing with 0 violations and 0 of
+74,237 nets open. ``axi_rready``'s output setup slack at SS against its
+AXI4 budget (445 ps of output delay) falls from +424.0 ps in release 1.2
+(int-legs-full) to +375.5 ps, 48.5 ps for the buffer and its wire; its
+output hold at SS rises from +159.5 to +204.3 ps.
+
+The ECO's attempts on forced bad inputs (int-eco-18, int-eco-19)
+----------------------------------------------------------------
+
+The release build's ECO routes clean in its first attempt, so the learning
+between attempts was run on two forced bad inputs, each in a clone of its
+own with release 1.0's database copied in (checkout of 44657ad's content).
+
+int-eco-18 (``INT_SLEW_BOUND_PS=200``, CPUs 8 to 11, 4 threads, 62 minutes)
+lowers the slew bound under what the release's routed nets reach. Attempt 1
+routed as int-eco-17 did (755 98 46 7 7 0); its slew session swapped
+``place15421`` to its SL twin, which brought ``net15421`` under the bound,
+and ``place11877`` to SL, which left ``net11877`` at 214.2 ps, so the
+session wrote ``net11877``, sent back to the router by two of
+``axi_bready``'s reset-leg delay cells, to the keep list and stopped.
+Attempt 2 kept that net as drawn (the two delay cells took sites 0.81 and 0.92 um
+from their targets, against 0.38 and 0.76 um), routed
+to 1 violation in 10 iterations, learned 2 held nets from it, and its
+repair round routed clean (39 18 27 7 7 0); its slew session then found
+``net13285`` at 217.5 ps after the SL swap and kept it. Attempt 3 kept both,
+routed to 1 violation and clean after a repair round, and its slew session
+found ``net15421``, routed again under ``int_5_gate`` and
+``int_6_leg_delay1`` as in every attempt, at 206.1 ps with its SL driver
+(it had come under the bound with that swap in attempt 1, whose route of it
+was shorter). After three attempts the stage stopped with status
+2. So each attempt took up what the one before learned, and a bound this
+far under the release's own figures is not met by keeping nets one at a
+time: each new placement sends another held net back to the router.
+
+int-eco-19 (``INT_ROUTE_ITERATIONS=4 INT_REPAIR_ROUNDS=0``, CPUs 12 to 14,
+3 threads, 46 minutes) cuts the route short. Attempt 1 left 7 violations
+(755 98 46 7 7), all between held nets and none naming a new cell, so it
+learned 6 held nets to route with the edits and no site; attempt 2 left 3
+(765 86 47 3 3) and learned 3 more; attempt 3 left 8 (768 112 56 9 8), and
+the stage stopped with status 2. With four iterations the route does not
+settle whatever nets it takes along; the learned nets did not make the
+route converge sooner, so this path of the learning is shown to run and to
+feed the next attempt, not to repair a route.
+
 What was not run
 ----------------
 

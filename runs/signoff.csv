@@ -18,16 +18,16 @@ tamarack_sac,wire_length_um,756193
 tamarack_sac_integration,bench_cycles,12231
 tamarack_sac_integration,bench_hit_latency_cycles,5
 tamarack_sac_integration,bench_hit_lookups_per_kcycle,1000
-tamarack_sac_integration,cell_area_um2,11197.7
+tamarack_sac_integration,cell_area_um2,11197.8
 tamarack_sac_integration,core_area_um2,36888.7
 tamarack_sac_integration,die_area_um2,38071.4
 tamarack_sac_integration,excepted_endpoints,358
 tamarack_sac_integration,exceptions,24
-tamarack_sac_integration,hold_slack_ns,0.006214
+tamarack_sac_integration,hold_slack_ns,0.006147
 tamarack_sac_integration,max_delays_ns,1.111
 tamarack_sac_integration,period_ns,1.111
-tamarack_sac_integration,power_mw,44.0032
-tamarack_sac_integration,setup_slack_ns,0.014652
+tamarack_sac_integration,power_mw,44.0036
+tamarack_sac_integration,setup_slack_ns,0.01483
 tamarack_sac_integration,synth_cells,66286
 tamarack_sac_integration,timed_endpoints,61270
-tamarack_sac_integration,wire_length_um,757414
+tamarack_sac_integration,wire_length_um,757401
