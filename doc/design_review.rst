@@ -483,14 +483,14 @@ that shows it, and whether it is fixed.
        restates the target as what the reset structure controls (W-13): at
        each edge and corner, the reset leg's earliest arrival at the output
        at most 20 ps ahead of the output flop leg's earliest arrival. The
-       largest lead is 13.7 ps (``release_ready`` falling at SS; views-int16
-       on the database of int-eco-17). The whole spread, 32.5 to 50.6 ps at
+       largest lead is 13.7 ps (``release_ready`` falling at SS; views-rel13,
+       as views-int16 on the same database). The whole spread, 32.5 to 50.6 ps at
        SS, 20.1 to 36.7 at TT and 13.6 to 28.6 at FF against 47.1, 24.9 and
        18.8 ps among the other outputs, is printed beside them with no
        bound, and the integration notes (section Timing models) give it per
        output and corner for the chip's hold margin.
      - ``scripts/check_timing_model.py`` (views-rel4, views-int, legs-h,
-       views-int13, views-int16)
+       views-int13, views-int16, views-rel13)
    * - W-7
      - The timing model reads an output net as a lumped load, so on long
        output nets its clock-to-output is early, by up to 11.4 ps on
@@ -502,11 +502,11 @@ that shows it, and whether it is fixed.
        changed 5.7 to 6.3 ps later than the model said and failed it
        (views-int12, views-int13). Release 1.3 puts a buffer beside that pin
        (``eco/port_buffers.txt``, by default in ``make integration``): 0.2 ps
-       at every corner (views-int14, views-int16), for about 47 ps more clock
+       at every corner (views-int14, views-rel13), for about 47 ps more clock
        to output at SS. No other output misses its bound at any corner;
        ``scan_out[1]`` reads up to 11.4 ps early against its 15 ps.
      - ``scripts/check_timing_model.py`` (views-rel4, views-int14,
-       views-int16)
+       views-int16, views-rel13)
    * - W-8
      - The ECO's swap session loads the slow and the fast corner at once,
        and reads hold at FF on paths from input ports up to 8.6 ps below
@@ -608,10 +608,10 @@ that shows it, and whether it is fixed.
      - The target was misstated: it held the output flop leg's own spread,
        which no reset structure removes. Release 1.3 bounds what the reset
        structure controls, the reset leg's lead on the output flop leg's
-       earliest arrival, to 20 ps (W-6; largest 13.7 ps, views-int16), and
+       earliest arrival, to 20 ps (W-6; largest 13.7 ps, views-rel13), and
        prints the whole spread beside the largest among the other outputs
        with no bound.
-     - ``scripts/check_timing_model.py`` (views-int, legs-h, views-int16)
+     - ``scripts/check_timing_model.py`` (views-int, legs-h, views-rel13)
    * - W-14
      - Sign-off's equiv compares the final netlist with a reference netlist
        register by register. Against a fresh synthesis of the patched RTL

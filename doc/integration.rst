@@ -161,7 +161,8 @@ Three limits of the models need the chip's attention:
   falling edge (negative where the reset leg comes later) and the output's
   whole spread, latest less earliest clock to output, in ps, with the
   largest spread among the other outputs (``scripts/leg_table.py`` from the
-  check's logs of run views-int16, on the database of int-eco-17):
+  check's logs of run views-rel13, on release 1.3's database; views-int16
+  printed the same lines):
 
   .. list-table::
      :header-rows: 1
@@ -216,7 +217,7 @@ Three limits of the models need the chip's attention:
   spread of its corner.
 * An output net is read as a lumped load, so a long output net changes
   later than the model says, by up to 11.4 ps on ``scan_out[1]`` at FF
-  (10.7 ps at SS, 11.1 ps at TT, runs views-rel4 and views-int16), within
+  (10.7 ps at SS, 11.1 ps at TT, runs views-rel4 and views-rel13), within
   the check's 15 ps. ``axi_rready``'s driver stands about 100 um from its
   pin; release 1.3 drives the pin from a buffer beside it, and its model
   agrees with flat timing within 0.2 ps at every corner (W-7), where

@@ -1231,6 +1231,39 @@ area without the 9,026.7 um2 of macros.
      - 72,919 placed
      - 
      - ``release.rst``
+   * - views-rel13
+     - patched, rel13
+     - ``make views`` in rel13's clone after ``make signoff`` (CPUs 0 to 7), 21 min, status 0: derived technology, abstract, GDS layers, netlist and timing model (1,862 figures at SS, TT and FF) pass, every log line of the timing-model check as in views-int16; largest reset-leg lead 13.7 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release.rst``
+   * - views-rel13-selftest
+     - patched, views-rel13
+     - ``make views-selftest`` in rel13's clone: every view check fails on its bad inputs (10 failures of the reset-leg bound with the legs moved 25 ps early)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release.rst``
+   * - release-rel13
+     - patched, rel13's database, checkout of 216cd5a
+     - ``signoff run --release``, CPUs 8 to 14, 7 jobs, 34 min: SIGNOFF PASS, 30 passed with lock and record
+     - +14.8
+     - 0
+     - +6.15 FF
+     - 
+     - 0
+     - 72,919 placed
+     - 
+     - ``release.rst``
 
 The bench's workload run decided ``PIN_DEPTH`` (``pin_depth.rst``):
 

@@ -18,7 +18,7 @@ the release commit judges the lock and the record.
      - release build (commit built)
      - what it is
    * - 1.3
-     - records on 44657ad
+     - 216cd5a
      - rel13 (44657ad)
      - release 1.2 with a buffer beside ``axi_rready``'s pin, an ECO that
        learns its site and net hints from its own run, and the reset-leg
@@ -354,7 +354,7 @@ the reset leg's lead on the output flop's leg, at most 20 ps, which
 ``scripts/check_timing_model.py`` holds, with each whole spread printed
 beside the largest among the other outputs.
 
-Release 1.3 is the commit that adds rel13's records to 44657ad. It differs from commit 44657ad,
+Release 1.3 is commit 216cd5a. It differs from commit 44657ad,
 whose clean clone ran the release build, only in documents, records and
 ``scripts/leg_table.py``, which writes the leg tables of the records. The
 layout picture of the README, ``runs/release_layout.png``, is written by
@@ -386,6 +386,14 @@ layout picture of the README, ``runs/release_layout.png``, is written by
        0 to 7 with 8 threads
      - rel13 (its sign-off run rel13-int)
      - **183 minutes in one piece, status 0**: release 1.0 to GDS 106 (synthesis 3.2, floorplan 1.5, placement 9.8, clock tree 5.7, global route 21.7, detailed route 59.0, finishing 4.6) and its timing ECO 11, whose final database is byte-identical to rel12's; the integration ECO 24 in one attempt (route 755 98 46 7 7 0; ``5_route.odb``, ``6_final.odb`` and ``6_final.v`` byte-identical to int-eco-17's); the whole sign-off run 31 with **SIGNOFF PASS** (28 passed, lock and record N/A in the clone); then every own check and self-test in 8: scan flush (16 chains, 14,016 flops), four-state, GDS layers, floorplan (starting utilization 52.07%, SLVT 3,552 of 72,306 standard cells, +0.4% from the planned 72,000), frozen except (118 names) and reset offset (0 differing cycles in 25,589 core and 11,371 fabric cycles) pass, and each self-test fails on its bad input. The detailed route ran the same iterations as rel12's with the same violation counts, but took 59.0 minutes against 43.3: the machine was slower that night
+   * - ``make views`` in rel13's clone
+     - views-rel13
+     - 21 minutes, **status 0**, every view check run by make: derived technology, abstract (outline 275.94 x 137.97 um, 1,088 pins on the south edge and 124 on the north), GDS layers, netlist (``cmp``) and the timing models against flat timing (1,862 figures at SS, TT and FF; largest reset-leg lead 13.7 ps; ``axi_rready`` within 0.2 ps), every line of the timing-model check as in views-int16. ``make views-selftest`` in the same clone (views-rel13-selftest) shows every view check failing on its bad inputs
+   * - ``signoff run signoff/tamarack_sac_integration.toml --release -D
+       variant=base-integration -D released=base-eco`` in the checkout of
+       the release commit, on rel13's database
+     - release-rel13
+     - CPUs 8 to 14, 7 jobs, 34 minutes: **SIGNOFF PASS**, 30 passed (lock and record among them); antenna, rebuilt, levels and faults N/A
 
 Figures of rel13-int against release 1.2's rel12-int (sign-off's reports,
 ps):
@@ -430,7 +438,7 @@ ps):
 The nine gated outputs at SS / TT / FF, in ps: the reset leg's largest lead
 on the output flop leg's earliest arrival over both edges (negative where
 it comes later), and the whole spread, latest less earliest clock to
-output (views-int13 for release 1.2, views-int16 for release 1.3):
+output (views-int13 for release 1.2, views-rel13 for release 1.3):
 
 .. list-table::
    :header-rows: 1

@@ -11,13 +11,14 @@ The block is taken flat to layout in ASAP7 on a metal stack cut to M1-M7, at
 
 ![Routed signal wires of release 1.3's database (release build rel13)](runs/release_layout.png)
 
-The current release is **release 1.3**, whose release commit adds only
-records and documents to commit 44657ad, and it is **signed off**: its
-release build rel13 ran `make signoff` from a clean clone of 44657ad in one
-piece (183 minutes, status 0), with **SIGNOFF PASS** in its
-sign-off run rel13-int and every own check passing. The views' figures
-below come from views-int16, whose `make views` ended with status 0 on the
-database that rel13 rebuilt byte for byte. Release 1.3 is an ECO on release 1.0's routed database:
+The current release is **release 1.3** (commit 216cd5a, which adds records
+and documents to 44657ad), and it is **signed off**: its release build rel13 ran `make signoff` from a clean
+clone of 44657ad in one piece (183 minutes, status 0), with
+**SIGNOFF PASS** in its sign-off run rel13-int and every own check
+passing, and `make views` in that clone wrote the hand-off views and passed
+every view check (views-rel13, status 0). `signoff run --release` in the
+checkout of the release commit gave SIGNOFF PASS with lock and record
+(release-rel13). Release 1.3 is an ECO on release 1.0's routed database:
 release 1.0 is the block as the flow builds it, and the ECO gives each of the
 nine gated valid and ready outputs a reset synchronizer beside its flop,
 keeps 6 ps of hold in reserve for flat timing at the chip, and puts a buffer
@@ -50,13 +51,13 @@ design plan, RTL freeze); releases 1.1 to 1.3 are that RTL with
 | placed instances | about 50,000 (the plan's corrected 72,000 within 5%) | **72,919 placed**; 72,306 standard cells, +0.4% from the plan | rel13-int, rel13 |
 | DRC and LVS | clean | drc passes; lvs 0 opens of 74,239 nets, 0 shorts; router 0 violations | rel13-int, rel13 |
 | the ECO | changes on release 1.0's routed database only where needed | 70 cells added, 1 removed, 6 resized, none moved; 181 nets with a changed wire, every other wire on M1 to M7 as released (frozen, 118 except names); no hand-made input | rel13-int, rel13 |
-| gated outputs' reset leg | at most 20 ps ahead of the output flop's leg at each edge and corner (the ECO's own target) | at most 13.7 ps (`release_ready` falling at SS) | views-int16 |
-| gated outputs' whole spread | given to the chip, no bound | 32.5 to 50.6 ps at SS, 20.1 to 36.7 at TT, 13.6 to 28.6 at FF; other outputs at most 47.1, 24.9 and 18.8 ps | views-int16 |
-| timing models | setup, hold and insertion delay within 2 ps of flat timing; clock to output within 5 ps (named) and 15 ps | pass at SS, TT and FF (1,862 figures each); `axi_rready` within 0.2 ps | views-int16 |
-| M8, M9 and their vias | none in the GDS | sign-off's GDS checks and `scripts/check_gds_layers.py` pass | rel13-int, rel13, views-int16 |
+| gated outputs' reset leg | at most 20 ps ahead of the output flop's leg at each edge and corner (the ECO's own target) | at most 13.7 ps (`release_ready` falling at SS) | views-rel13 |
+| gated outputs' whole spread | given to the chip, no bound | 32.5 to 50.6 ps at SS, 20.1 to 36.7 at TT, 13.6 to 28.6 at FF; other outputs at most 47.1, 24.9 and 18.8 ps | views-rel13 |
+| timing models | setup, hold and insertion delay within 2 ps of flat timing; clock to output within 5 ps (named) and 15 ps | pass at SS, TT and FF (1,862 figures each); `axi_rready` within 0.2 ps | views-rel13 |
+| M8, M9 and their vias | none in the GDS | sign-off's GDS checks and `scripts/check_gds_layers.py` pass | rel13-int, rel13, views-rel13 |
 | testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 in control logic | 16 of 16, and 24 of 24 at gate level; 100% of lines and branches; 30 of 30 and 19 of 20 | rel13-int |
 | RTL and netlist equivalence | proved | rtl proves the final netlist against the patched RTL; equiv against release 1.0's synthesis carrying the change (W-14) | rel13-int |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** in rel13-int | rel13-int |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** in rel13-int and, with lock and record, in release-rel13 | rel13-int, release-rel13 |
 
 The placed-instance count is above the requirements' estimate, because the
 estimate left out about 6,700 flops and the cells that the flow inserts; the
@@ -77,7 +78,8 @@ empty `build/`, pinned:
 
 `build/` may be a link to a folder elsewhere. A stage is redone only when
 the content of its inputs changed. In release 1.3's build `make signoff`
-took 183 minutes (rel13). The test command of continuous integration is `make check`,
+took 183 minutes and `make views` 21 (rel13,
+views-rel13). The test command of continuous integration is `make check`,
 which `.ci/run` calls after installing what it uses (13.5 minutes from
 a clean clone with an empty HOME on 8 threads, ci13).
 
@@ -149,7 +151,7 @@ abstract LEF, a Liberty model for SS, TT and FF from sign-off's SPEF of
 each corner, the netlist (equal to the one that sign-off proves), the
 physical netlist, the SPEF and each mode's SDC, and the scan chains. The
 integration notes (section Timing models) tell the chip what the models
-leave out. In release 1.3's views (views-int16) every check passes:
+leave out. In release 1.3's views (views-rel13) every check passes:
 the derived technology, the abstract (outline 275.94 x 137.97 um, class
 BLOCK, 1,088 pins on the south edge and 124 on the north), the GDS layers,
 the netlist (`cmp`) and the three timing models against flat timing (1,862
@@ -171,7 +173,7 @@ spread, as the integration notes give it per output and corner.
   plan's corrected size of 72,000 is met within 0.4% (design review W-4).
 - The nine gated outputs' whole clock-to-output spread is up to 3.5 ps
   above the largest among the other outputs at SS, 11.8 ps at TT and 9.8 ps
-  at FF (`lookup_ready`, views-int16). It holds each output flop's own
+  at FF (`lookup_ready`, views-rel13). It holds each output flop's own
   spread between early and late timing, which no reset structure removes,
   so it carries no bound; the chip margins it from the table in the
   integration notes (section Timing models; design review W-6, W-13).
@@ -197,7 +199,7 @@ spread, as the integration notes give it per output and corner.
   platform's values (records Wire parasitics of the estimates against
   sign-off's extraction, and `runs/release.rst`).
 - Long output nets still read early in the models, within the check's
-  15 ps: `scan_out[1]` by 10.7 to 11.4 ps (views-int16).
+  15 ps: `scan_out[1]` by 10.7 to 11.4 ps (views-rel13).
 
 ## Layout of the repository
 
