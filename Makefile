@@ -8,17 +8,18 @@ SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?=
 
 .PHONY: help lint macro-liberty bench mutants coverage function early check check-selftest check-floorplan-selftest \
-	signoff signoff-release-1.0
+	signoff signoff-release-1.3 signoff-release-1.0
 
 help:
 	@echo "make lint | bench | mutants | coverage | model | synth | floorplan | place | cts | grt | route | eco | final |"
-	@echo "     integration | views | check | signoff | signoff-release-1.0"
+	@echo "     integration | spare | views | check | signoff | signoff-release-1.3 | signoff-release-1.0"
 
 include flow/flow.mk
 include model/model.mk
 include scripts/checks.mk
 include scripts/views.mk
 include eco/eco.mk
+include eco/spare.mk
 
 # RTL
 RTL_FILES = $(shell $(PYTHON_EXE) flow/design_json.py design.json files)
@@ -158,9 +159,18 @@ check-selftest:
 	@echo "make check failed with one failing part, as it must"
 
 # Full sign-off from a clean checkout: release 1.0 to GDS with its timing ECO, the integration ECO
-# on its routed database, the whole sign-off run on the integration ECO's result, then the
-# project's own checks of what the sign-off command does not measure
-signoff: integration macro-liberty
+# (release 1.3) on its routed database, the spare cells (release 1.4) on that, the whole sign-off
+# run on release 1.4, then the project's own checks of what the sign-off command does not measure
+signoff: spare macro-liberty
+	signoff run $(SPARE_CONFIG) -D variant=$(SPARE_VARIANT) -D released=$(INT_VARIANT) --out build/signoff/spare \
+		-j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); \
+	verdict=$$?; $(MAKE) own-checks own-checks-selftest check-spares selftest-spares spare-leakage check-frozen-except-spare \
+		selftest-frozen-except-spare FLOW_VARIANT=$(SPARE_VARIANT) SPARE_VARIANT=$(SPARE_VARIANT) \
+		INT_VARIANT=$(INT_VARIANT) DESIGN_JSON=$(INT_DESIGN_JSON) && \
+	$(MAKE) reset-offset selftest-reset-offset && exit $$verdict
+
+# Release 1.3's own whole sign-off run and own checks (the integration ECO)
+signoff-release-1.3: integration macro-liberty
 	signoff run $(INT_CONFIG) -D variant=$(INT_VARIANT) -D released=$(ECO_VARIANT) --out build/signoff/integration \
 		-j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); \
 	verdict=$$?; $(MAKE) own-checks own-checks-selftest check-frozen-except selftest-frozen-except \

@@ -626,3 +626,38 @@ that shows it, and whether it is fixed.
        netlist against the patched RTL, with the same nine XOR registers
        resting on its random runs as in release 1.0 (rel4-full, int-full3).
      - sign-off ``equiv`` and ``rtl`` (int-full3, int-equiv-se, rel11-int)
+   * - W-15
+     - The spare set's first placement held new sites clear on M2 only at
+       the pads of the connected pins' access points. The scan flop's pins
+       reach M2, and sign-off found 45 held nets shorted to spare flops' pins
+       and 103 routing markers on M2 (spare-full1); the ECO's own router
+       reported none, since it checks only what it draws.
+     - serious
+     - Fixed. A spare cell's own shapes on M2 keep the kit's end-to-end and
+       corner spacing from held shapes on M2. A scan flop site clear on M2 is
+       rare in the dense logic south of the centre memories, so there the
+       flop takes the site with the fewest held nets in its way and those
+       nets are routed again (named in the ``[frozen]`` except list); a
+       clock net is never routed again.
+     - sign-off ``lvs``, ``routing`` and ``frozen``; ``scripts/check_spares.py``
+   * - W-16
+     - A spare group is to hold its cells at the flavour of the design's
+       fast logic (SLVT), since a metal-only fix cannot swap a flavour. No SLVT scan flop or SLVT tie cell stands
+       in the design, and the spare route copies each cell's pin access from
+       a placed cell of its master and orientation, since the router's own
+       pin access on held nets crashes. The router's separate pin-access
+       step over the whole database took 10 minutes and gave the new cell no
+       access points.
+     - minor
+     - The flop is the design's own scan flop, SDFHx1 in LVT, like all
+       14,005 flops, so that a fix flop times as the flops around it; the
+       tie cells, which carry no timing, are LVT too. The gates are SLVT
+       (design plan, section Spare cells).
+     - ``scripts/check_spares.py`` (masters against ``eco/spare_mix.txt``)
+   * - W-17
+     - A fix that takes a spare flop joins its clock pin to the nearest leaf
+       net. The skew this costs is estimated from the leaf's load (1 to 2 ps
+       on a leaf of 17 flops driven by a BUFx12f), not from a run.
+     - minor
+     - None until a fix uses a flop; the fix's own timing run settles it.
+     - design plan, section Spare cells

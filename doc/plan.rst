@@ -353,7 +353,9 @@ database to it. Sign-off's own size check counts the synthesized cells
 against its locked limit, and its placement figure (72,266 in run
 full-base2) includes the 605 tie cells. The release build holds 72,245
 standard cells by this count, +0.3% from the plan (own checks of rel4), and
-72,850 placed cells by sign-off's (rel4-full).
+72,850 placed cells by sign-off's (rel4-full). From release 1.4 the spare
+cells are counted apart: the design's own cells stay held to 72,000, and the
+spare set to its own planned count (section Spare cells).
 
 RTL freeze
 ----------
@@ -639,3 +641,85 @@ the result against the patched RTL; its equiv check compares it with
 release 1.0's synthesized netlist carrying the same change
 (``flow/synth_eco.tcl``), since against a fresh synthesis it cannot decide
 the SEC-DED parity trees, which that synthesis pairs differently.
+
+Spare cells
+-----------
+
+From release 1.4 the block carries spare cells in its base layers, so that a
+functional fix after tape-out can be wired in metal and vias alone. Release
+1.4 is release 1.3 with the spare set added, and later releases may change
+only metal and vias on it.
+
+A group holds the cells that small fixes take, one of each function below,
+with its own tie-low and tie-high cells:
+
+=====================  =====  ==================================================
+function               count  kind of fix
+=====================  =====  ==================================================
+scan flop (SDFHx1)     1      a pipeline stage, a state or flag bit
+inverter (INVx1)       2      a polarity, or a buffer from two
+buffer (BUFx2)         1      a hold delay, or a long net split
+2-input NAND, NOR      2, 2   a term added to or taken from a condition, each
+                              with its inverted twin
+2-input XOR (XOR2x2)   1      a parity or comparison bit, a polarity under a
+                              control
+AOI22, OAI22           1, 1   a 2-to-1 multiplexer, an and-or or or-and term
+tie-low, tie-high      1, 1   the group's inputs, and a constant for a fix
+=====================  =====  ==================================================
+
+The gates are in SLVT, the flavour of the design's fast logic (3,552 cells of
+release 1.3), since a metal-only fix cannot swap a flavour later, and at the
+drive that the design uses for each function. The flop is the design's own
+scan flop type, SDFHx1 in LVT, as all 14,005 flops of release 1.3 are: a fix
+flop then has the clock-to-output, setup and hold of the flops around it, on
+which the clock tree and the hold repair were built. The tie cells carry no
+timing and are the design's own, in LVT. A further reason binds the flop and
+the tie cells: the route of the spare set copies each cell's pin access from
+a placed cell of its master and orientation (the router's own pin access on
+held nets crashes), and no SLVT flop or SLVT tie cell stands in the design.
+
+The inputs of the NAND and OAI gates are tied high, all others low; every
+output is left open. The spare flop's clock, scan enable, data and scan input
+are tied low, and it is on no clock net and no scan chain. A fix that takes
+it joins its clock pin to the nearest leaf net of ``clk_core`` or
+``clk_fabric``: the ``clk_core`` tree ends in 296 leaf nets, each driven by a
+BUFx12f with a median of 17 flops (release 1.3's netlist), and one more clock
+pin (0.49 fF at TT) and its few microns of wire add under a tenth to a leaf's
+load. By that estimate, not a run, the leaf's arrival moves by 1 to 2 ps,
+within the 30 ps setup uncertainty, and the fix's own timing run settles it.
+A fix flop is not scan-tested unless the fix also stitches it into a chain.
+
+Every standard cell of the design has a whole group within 25 um, measured
+from the cell's centre to the centre of each of the group's cells (Manhattan).
+A group's cells lie within 6 um of its flop (2.4 um on average, 3.7 um at
+most, in run spare-dev7), so groups start on a rotated square lattice of
+20 um Manhattan radius, one for each 800 um2 of placement area. With the
+core's 36,889 um2, less the macros, their halos and the channel mouths, that
+is about 33 groups in the open, and more where the lattice meets the macros
+and the core's edges. ``eco/spare_plan.py`` puts a group on each lattice
+point with a standard cell within 20 um, adds groups where a cell is still
+over 25 um, and drops groups that no cell needs. Free sites for the flop are
+the rarest, because its pins reach M2 (below), so a group's flop may lie up
+to 25 um from the group's target and the other cells gather within 6 um of
+it. In run spare-dev7, 54 groups on the lattice, 15 added and 9 dropped
+leave 60 groups, with the largest distance 24.33 um.
+The planned spare set is 780 cells (60 groups of 13).
+``make size`` holds release 1.4 to it, apart from the design's own cells.
+
+A spare cell stands on filler sites in a standard-cell row, outside the
+macros' keep-outs and the soft blockages, clear of held wires and vias on M1,
+with no held shape on M2 at the pads of its connected pins' access points or
+within the kit's M2 spacing of the cell's own shapes on M2 (the scan flop's
+pins reach M2: 31 nm end to end, kept as 40 nm along the track, 18 nm across
+it and 20 nm corner to corner, kept as 25), and two free sites from any other
+cell, as the integration ECO's new cells. The first trial held only the
+access points' pads clear on M2, and sign-off's lvs found 45 held nets on M2
+across spare flops' pins (run spare-full1); with 18 nm all round, 9
+end-of-line markers remained (spare-dev6-check). No placed cell moves, and
+only the groups' tie nets are routed, with one exception: where no flop site
+clear on M2 lies within 25 um of some standard cells, the flop takes the
+site with the fewest held nets in its way, never a clock net, and those nets
+are routed again. In run spare-dev7 that is two flops in the dense logic,
+``spare_9_sdff_0`` in the south band (``_009685_``) and ``spare_29_sdff_0``
+south of the centre memories (``_041379_`` and ``_052243_``). A group takes
+1.41 um2, the set 84.9 um2 (0.76% of the 11,198 um2 of cells of release 1.3).

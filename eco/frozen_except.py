@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""The [frozen] except list of the integration ECO, from the cells and nets that its run wrote,
-and the check that a configuration carries exactly that list."""
+"""The [frozen] except list of the integration ECO (release 1.1 to 1.3) or of the spare cells
+(release 1.4), from the cells and nets that its run wrote, and the check that a configuration
+carries exactly that list."""
 
 import argparse
 import re
@@ -8,18 +9,22 @@ import sys
 import tomllib
 from pathlib import Path
 
-# New cells and nets of the ECO all match one of these.
-PATTERNS = ["int_*", "u_lookup_ready_rst.*", "u_release_ready_rst.*", "u_context_valid_rst.*", "gen_axi_rst*"]
+# New cells and nets of each run all match one of its patterns.
+PATTERNS = {
+    "integration": ["int_*", "u_lookup_ready_rst.*", "u_release_ready_rst.*", "u_context_valid_rst.*", "gen_axi_rst*"],
+    "spare": ["spare_*"],
+}
 
 
-def covered(name):
-    return any(re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), name) for pattern in PATTERNS)
+def covered(name, patterns):
+    return any(re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), name) for pattern in patterns)
 
 
-def expected(results):
-    names = list(PATTERNS)
-    cells = Path(results) / "integration_cells.txt"
-    nets = Path(results) / "integration_nets.txt"
+def expected(results, record):
+    patterns = PATTERNS[record]
+    names = list(patterns)
+    cells = Path(results) / f"{record}_cells.txt"
+    nets = Path(results) / f"{record}_nets.txt"
     for path in (cells, nets):
         if not path.is_file():
             raise SystemExit(f"FAIL  {path} not found")
@@ -28,26 +33,28 @@ def expected(results):
         if len(fields) < 2 or fields[0] not in ("added", "removed", "rewired"):
             raise SystemExit(f"FAIL  {cells}: cannot read '{line}'")
         name = fields[1].replace("\\", "")
-        if fields[0] == "added" and not covered(name):
+        if fields[0] == "added" and not covered(name, patterns):
             raise SystemExit(f"FAIL  new cell {name} matches no pattern of the ECO")
         # Sign-off's placement item leaves fillers out, and the logic item is not kept for a
         # functional ECO, so fillers under new cells and rewired gates are recorded only.
-        if fields[0] == "removed" and not name.startswith("FILLER_"):
+        if fields[0] == "removed" and not name.startswith(("FILLER_", "int_fill_", "spare_fill_")):
             names.append(name)
     for line in nets.read_text().splitlines():
         name = line.strip().replace("\\", "")
-        if name and not covered(name):
+        if name and not covered(name, patterns):
             names.append(name)
     return names
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("results", help="results folder of the integration ECO")
+    parser.add_argument("results", help="results folder of the integration ECO or of the spare cells")
+    parser.add_argument("--record", choices=sorted(PATTERNS), default="integration",
+                        help="whose record: <record>_cells.txt and <record>_nets.txt")
     parser.add_argument("--config", help="sign-off configuration whose [frozen] except must equal the list")
     parser.add_argument("--without", help="leave this name out of the configuration's list, for the self-test")
     arguments = parser.parse_args()
-    names = expected(arguments.results)
+    names = expected(arguments.results, arguments.record)
     if not arguments.config:
         print("except = [" + ",\n          ".join(f'"{name}"' for name in names) + "]")
         return 0

@@ -114,7 +114,7 @@ foreach inst [$block getInsts] {
         }
         puts $out "macro {[$inst getName]} [$master getName] [$inst getOrient] [$inst getPlacementStatus] [box $b] $sides"
     } else {
-        puts $out "cell [$master getType] [$inst getPlacementStatus] [box [$inst getBBox]] [$master getName]"
+        puts $out "cell [$master getType] [$inst getPlacementStatus] [box [$inst getBBox]] [$master getName] [$inst getName]"
     }
     if {[string match SDFH* [$master getName]]} {
         puts $out "scan {[$inst getName]} {[source_of [[$inst findITerm SI] getNet]]} {[source_of [[$inst findITerm CLK] getNet]]}"
@@ -198,9 +198,9 @@ def dump(odb):
             sides = dict(zip(rest_words[4::2], (int(count) for count in rest_words[5::2])))
             facts[kind].append(dict(name=name, master=master, orient=orient, status=status, box=box, sides=sides))
         elif kind == "cell":
-            master_type, status, *box, master = rest.split()
+            master_type, status, *box, master, name = rest.split()
             facts[kind].append((master_type, status, [float(value) for value in box]))
-            facts["master"].append((master_type, master))
+            facts["master"].append((master_type, master, name))
         elif kind == "scan":
             name, source, clock = braced(rest)
             facts[kind].append((name, source, clock))
@@ -290,7 +290,7 @@ def check_outline(report, floorplan):
 
 
 def check_threshold_voltages(report, placed):
-    logic = [master for kind, master in placed["master"] if kind == "CORE"]
+    logic = [master for kind, master, _ in placed["master"] if kind == "CORE"]
     slvt = sum(master.endswith("_SL") for master in logic)
     share = 100 * slvt / max(len(logic), 1)
     report.check("cells/slvt", logic and share <= SLVT_CAP_PCT, f"{slvt} of {len(logic)} cells are SLVT, {share:.1f}% (cap {SLVT_CAP_PCT:.0f}%)")
@@ -422,7 +422,8 @@ def check_grid(report, placed):
 
 
 def check_scan(report, placed, chains):
-    scan = {name: (source, clock) for name, source, clock in placed["scan"]}
+    # Spare flops (release 1.4) are on no chain by design; scripts/check_spares.py holds them to that.
+    scan = {name: (source, clock) for name, source, clock in placed["scan"] if not is_spare(name)}
     report.check("scan/count", len(chains) == sum(CHAINS.values()) and [chain["index"] for chain in chains] == list(range(len(chains))),
                  f"{len(chains)} chains")
     by_clock = defaultdict(list)
@@ -459,6 +460,12 @@ def check_scan(report, placed, chains):
     report.check("scan/stitching", not wrong, f"{len(wrong)} faults {wrong[:3]}")
 
 
+def is_spare(name):
+    """A cell of the spare set of release 1.4 (spare_<group>_<function>_<n>); the fillers beside
+    them (spare_fill_*) are fillers like the others."""
+    return re.match(r"spare_\d+_", name) is not None
+
+
 def read_planned_size(path):
     text = Path(path).read_text()
     section = re.search(r"^Size\n-{4,}\n(.*?)(?=^[^\n]+\n-{4,}\n|\Z)", text, re.M | re.S)
@@ -473,12 +480,33 @@ def read_planned_size(path):
     return count, tolerance
 
 
+def read_planned_spares(path):
+    """The spare set's planned count, from the section Spare cells, or None without that section."""
+    text = Path(path).read_text()
+    section = re.search(r"^Spare cells\n-{4,}\n(.*?)(?=^[^\n]+\n-{4,}\n|\Z)", text, re.M | re.S)
+    if not section:
+        return None
+    found = re.findall(r"planned spare set is ([\d,]+) cells", " ".join(section.group(1).split()))
+    if len(found) != 1:
+        raise CheckFailed(f"the section Spare cells of {path} gives the planned spare set {len(found)} times instead of once")
+    return int(found[0].replace(",", ""))
+
+
 def check_size(report, placed, plan):
     planned, tolerance = read_planned_size(plan)
-    instances = sum(kind == "CORE" for kind, _ in placed["master"])
+    instances = sum(kind == "CORE" and not is_spare(name) for kind, _, name in placed["master"])
     deviation = 100 * (instances - planned) / planned
     report.check("size/placed_instances", abs(deviation) <= tolerance,
                  f"{instances} standard cells, {deviation:+.1f}% from the planned {planned} (tolerance {tolerance:g}%, {plan})")
+    # The spare set is held to its own planned count, exactly; a database without spare cells
+    # (releases 1.0 to 1.3) has none to hold.
+    spares = sum(is_spare(name) for _, _, name in placed["master"])
+    if spares:
+        planned_spares = read_planned_spares(plan)
+        if planned_spares is None:
+            raise CheckFailed(f"{spares} spare cells, and {plan} has no section Spare cells")
+        report.check("size/spare_cells", spares == planned_spares,
+                     f"{spares} spare cells, the plan's spare set is {planned_spares} ({plan})")
 
 
 def main():

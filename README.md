@@ -68,9 +68,9 @@ size`, and `signoff/pending` keeps the row open against the estimate.
 
 `make signoff` rebuilds every result from the committed files: release 1.0
 through every flow stage to GDS and its timing ECO, the integration ECO on
-its routed database, the whole sign-off run of
-`signoff/tamarack_sac_integration.toml` on the result, then the own checks
-and their self-tests. A release build runs it from a clean clone with an
+its routed database (release 1.3), the spare cells on that (release 1.4),
+the whole sign-off run of `signoff/tamarack_sac_spare.toml` on the result,
+then the own checks and their self-tests. A release build runs it from a clean clone with an
 empty `build/`, pinned:
 
     make signoff FLOW_CPUS=0-7 FLOW_THREADS=8 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record
@@ -90,9 +90,11 @@ a clean clone with an empty HOME on 8 threads, ci13).
 | `make synth` ... `make final` | the flow stages of release 1.0 into `build/flow` (`flow/stages.py`) |
 | `make eco` | release 1.0's timing ECO: threshold-flavour swaps on the routed database, which move no cell and change no wire |
 | `make integration` | the integration ECO on release 1.0's routed database (below) |
-| `make signoff` | all of the above and the sign-off run, own checks and self-tests |
-| `make signoff-release-1.0` | release 1.0's own whole sign-off run (`signoff/tamarack_sac.toml`) and own checks |
-| `make views` | the hand-off views of the integration ECO's result and their checks; `make views-selftest` shows each view check failing on bad copies |
+| `make spare` | the spare cells on release 1.3's routed database (below) |
+| `make signoff` | all of the above and the sign-off run of release 1.4, own checks and self-tests |
+| `make signoff-release-1.3`, `make signoff-release-1.0` | release 1.3's own whole sign-off run (`signoff/tamarack_sac_integration.toml`) and own checks; release 1.0's (`signoff/tamarack_sac.toml`) |
+| `make views` | the hand-off views of release 1.4 and their checks; `make views-selftest` shows each view check failing on bad copies |
+| `make spare-leakage` | the leakage at TT of the spare set and of the whole block, from the routed netlist in OpenSTA (a figure, no check) |
 | `make own-checks`, `make reset-offset` | the own checks below; the white-box run that releases every output synchronizer one edge early and late |
 
 The integration ECO (`eco/eco.mk`, `flow/integration_*.tcl`) applies the
@@ -109,6 +111,15 @@ named there, and held nets that went back to the router because of a new
 cell and came out over the slew bound, which then keep their wires. The
 files it learns are kept in the results folder. Release 1.3's build needed
 one attempt.
+
+The spare stage (`eco/spare.mk`, `flow/spare_cells.tcl`, `eco/spare_plan.py`)
+places groups of spare cells (`eco/spare_mix.txt`) on free filler sites of
+release 1.3's routed database, so that every standard cell has a whole group
+within 25 um, ties their inputs to each group's tie cells, leaves their
+outputs open, and routes only the tie nets, every other wire held; where no
+site for a group's flop is clear of held wires on M2 within reach, the flop
+takes the site with the fewest held nets in its way, and those are routed
+again (Tamarack-SAC design plan, Spare cells; `runs/spare.rst`).
 
 The project needs these tools and contains none of them:
 
@@ -131,11 +142,12 @@ them itself. Each check fails on a bad input in its self-test.
 
 | check | what it holds | self-test |
 |---|---|---|
-| `scripts/check_floorplan.py` | utilization and the 2:1 outline, SLVT share, strap shares, macros, pins and their order, routing layers, scan chains; with `--plan` (`make size`) the standard cells within 5% of the planned 72,000 | a flop moved to another chain; the plan saying 50,000 |
+| `scripts/check_floorplan.py` | utilization and the 2:1 outline, SLVT share, strap shares, macros, pins and their order, routing layers, scan chains; with `--plan` (`make size`) the design's standard cells within 5% of the planned 72,000 and the spare cells equal to the plan's spare set | a flop moved to another chain; the plan saying 50,000 |
 | `scripts/scan_flush.py` | a pattern through all 16 chains of the final netlist | two chain links swapped, a scan input moved |
 | `scripts/xcheck.py` | no control output unknown after reset of both domains | the context valid register without its reset |
 | `scripts/check_gds_layers.py` | no shape on M8, M9, V7, V8 or V9, shapes on M1 to M7 | a GDS with a shape on M8 |
-| `eco/frozen_except.py` | the `[frozen]` except list names exactly what the ECO run added, removed or routed | a name left out |
+| `eco/frozen_except.py` | the `[frozen]` except list names exactly what the integration ECO or the spare stage added, removed or routed | a name left out, for each |
+| `scripts/check_spares.py` | in the routed DEF: each group holds the whole mix at its masters; every spare input on its group's tie net, every spare output open; no spare flop on a clock net or in the chain list; every spare cell in a row, outside keep-outs and blockages; every standard cell within 25 um of a whole group (it prints the largest distance, the groups and the cells of each function) | an input left floating, an output joined to a design net, the flop's clock on a clock net, the flop in the chain list, a group removed; with `make size`, a plan one spare cell short |
 | `scripts/check_abstract.py` | the abstract: class BLOCK, outline, one M5 pin a port, the south pins in the cluster's order, VDD and VSS on M7 at all four edges, nothing above M7 | a pin out of order, an edge pin removed, an obstruction on M8 |
 | `scripts/check_timing_model.py` | each Liberty model against flat timing on the same SPEF: setup, hold and insertion delay within 2 ps, clock to output within 5 ps at the named outputs and 15 ps at the others, arcs on exactly the ports flat timing reaches; each gated output's reset leg at most 20 ps ahead of its flop leg, with its whole spread printed beside the other outputs' largest | a setup and a clock to output moved by 25 ps, the reset legs moved 25 ps early, no leg rows, no earliest clock-to-output rows, the wrong corner |
 | `scripts/check_derived_tech.py` | the flow's platform copy holds no M8, M9, V7, V8 or V9 | the kit's own platform, a missing one |
@@ -209,7 +221,7 @@ spread, as the integration notes give it per output and corner.
 | `tb/`, `tests/cases/`, `model/` | the testbenches; stimulus files; the Python reference model and Murphi models |
 | `constraints/` | SDC of the functional and scan-shift modes |
 | `flow/` | flow configuration, stage runner, technology derivation, hooks and the ECOs' scripts |
-| `eco/` | the integration ECO's RTL change, its make rules and its inputs |
+| `eco/` | the integration ECO's RTL change, its make rules and its inputs; the spare stage's make rules, planner and mix |
 | `scripts/` | own checks, the views' checks and the layout picture |
 | `signoff/` | sign-off configurations and the open items (`signoff/pending`) |
 | `doc/` | plan, interface specification, integration notes, design review record |
