@@ -1264,6 +1264,94 @@ area without the 9,026.7 um2 of macros.
      - 72,919 placed
      - 
      - ``release.rst``
+   * - spare-dev1 to spare-dev3
+     - patched, release 1.3's database
+     - spare stage, plan only: sites clear of held wires on M1 and M2; no group fits in the dense logic south of the centre memories (1,618 runs of free sites in the core take the scan flop)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``spare.rst``
+   * - spare-dev4
+     - patched, release 1.3's database
+     - spare stage: M2 clear only at the access points' pads; 52 groups, 676 cells, 24.62 um; route 155 18 12 2 2 0
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 72,919 + 676 spare
+     - 
+     - ``spare.rst``
+   * - spare-full1
+     - patched, spare-dev4
+     - sign-off of release 1.4: FAIL, lvs 45 shorts and routing 103 markers on M2 between held nets and spare flops' pins; equiv, rtl and gatesim pass
+     - +14.8
+     - 0
+     - +6.14 FF
+     - 
+     - 103 (routing)
+     - 73,595 placed
+     - 
+     - ``spare.rst``
+   * - spare-dev5
+     - patched, release 1.3's database
+     - spare stage: the spare cells' own M2 shapes 18 nm from held M2; stopped, no flop site within 12 um of 156.2, 61.2 um
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``spare.rst``
+   * - spare-dev6
+     - patched, release 1.3's database
+     - spare stage: the flop within 25 um of the target, else the site with the fewest held nets in its way; 59 groups, 767 cells, 24.79 um, 2 held nets routed again; route 165 24 18 5 5 0
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 72,919 + 767 spare
+     - 
+     - ``spare.rst``
+   * - spare-dev6-check
+     - patched, spare-dev6
+     - sign-off lvs and routing only: lvs passes; routing 9 end-of-line keep-out markers on M2 at spare flops' pins
+     - 
+     - 
+     - 
+     - 
+     - 9 (routing)
+     - 
+     - 
+     - ``spare.rst``
+   * - spare-dev7
+     - patched, release 1.3's database
+     - spare stage: the kit's M2 end-to-end (40 nm) and corner (25 nm) spacing, no clock net routed again; 60 groups, 780 cells, 24.33 um, 3 held nets routed again; route 170 26 24 7 7 0; 10 min
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 72,919 + 780 spare
+     - 
+     - ``spare.rst``
+   * - spare-full2
+     - patched, spare-dev7
+     - sign-off of release 1.4, CPUs 8 to 14, 7 jobs: SIGNOFF PASS, 28 passed; own checks and self-tests on the same database pass
+     - +14.8
+     - 0
+     - +6.14 FF
+     - 
+     - 0
+     - 73,699 placed
+     - 11,283
+     - ``spare.rst``
 
 The bench's workload run decided ``PIN_DEPTH`` (``pin_depth.rst``):
 

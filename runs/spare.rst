@@ -76,8 +76,125 @@ Runs
        nets routed again
      - 59 groups, 767 cells, 24.79 um, 2 held nets routed again; route
        165 24 18 5 5 0
+   * - spare-dev6-check
+     - sign-off's lvs and routing on spare-dev6's database
+     - lvs passes; routing fails with 9 end-of-line keep-out markers on M2
+       between held nets and spare flops' pins (``_000048_`` and
+       ``spare_5_low`` at 82.78, 2.74 um), the 18 nm clearance being short of
+       the kit's 31 nm end-to-end rule
    * - spare-dev7
      - the kit's M2 end-to-end spacing (31 nm, kept as 40 along the track)
        and corner spacing (20 nm, kept as 25) between a spare cell's shapes
        and held shapes on M2; a clock net is never routed again
-     - see below
+     - 60 groups, 780 cells, largest distance 24.33 um, 3 held nets routed
+       again; route 170 26 24 7 7 0; stage 6 minutes and 10 with the
+       finishing stage and the GDS
+   * - spare-full2
+     - sign-off of spare-dev7's database, 7 jobs on CPUs 8 to 14
+     - **SIGNOFF PASS**, 28 passed (lock N/A in a clone; record written)
+   * - own checks on spare-dev7's database
+     - what ``make signoff`` runs after the sign-off run
+     - all pass, and every self-test fails on its bad input: scan flush,
+       four-state, GDS layers, floorplan (72,306 standard cells, +0.4% from
+       the plan; 780 spare cells, the plan's spare set), spare set, frozen
+       except (4 names)
+
+The stage's lines in spare-dev7
+-------------------------------
+
+::
+
+    spare cells: 74202 routed signal nets recorded (0 min)
+    spare cells: 72919 standard cells, 1064881 wire shapes on M1 and M2 (0 min)
+    spare_plan: 60 groups, 780 cells, largest distance 24.33 um (54 on the lattice, 15 added, 9 dropped), 3 held nets routed again
+    spare cells: 780 cells in 60 groups, 746 fillers removed, 3 held nets to route again (0 min)
+    spare cells: 123 nets to route, 3 of them held nets (0 min)
+    integration ECO: 123 nets to route, 74199 held, 108476 fillers set aside (4 min)
+    integration ECO: router violations per iteration: 170 26 24 7 7 0 (5 min)
+    [INFO DPL-0001] Placed 1757 filler instances.
+    spare cells: done in 6 min
+
+The held nets routed again (``spare_cleared.txt``): ``_009685_`` for
+``spare_9_sdff_0`` at 81.97, 12.69 um in the south band, and ``_041379_``
+and ``_052243_`` for ``spare_29_sdff_0`` at 103.30, 59.67 um, south of the
+centre memories.
+
+``scripts/check_spares.py`` on spare-dev7's DEF::
+
+    spare groups: 60; cells: sdff 60, inv 120, buf 60, nand2 120, nor2 120, xor2 60, aoi22 60, oai22 60, tielo 60, tiehi 60, 780 in all
+    largest distance from a standard cell to a whole group: 24.33 um, at the cell centred at 173.85 1.22 um (72919 standard cells)
+    SPARE CHECK PASSED
+
+``make spare-leakage``::
+
+    spare_leakage: 780 spare cells leak 6.154 uW of the block's 102.180 uW at TT
+
+Before and after
+----------------
+
+Sign-off's figures of release 1.3 (rel13-int) and of the spare set on the
+same database (spare-full2); slack in ps, TNS 0 wherever the worst slack is
+positive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (rel13-int)
+     - with the spare set (spare-full2)
+   * - setup func SS / TT / FF
+     - +14.830 / +174.838 / +253.355
+     - +14.784 / +174.836 / +253.354
+   * - setup shift SS / TT / FF
+     - +759.556 / +871.577 / +934.187
+     - +759.556 / +871.577 / +934.187
+   * - hold func and shift SS / TT / FF
+     - +25.545 / +14.824 / +6.147
+     - +25.545 / +14.836 / +6.144
+   * - TNS, setup and hold, every corner and mode
+     - 0
+     - 0
+   * - placed cells (sign-off's count)
+     - 72,919
+     - 73,699 (780 spare cells)
+   * - standard cells of the design (own count, ties aside)
+     - 72,306
+     - 72,306
+   * - cell area
+     - 11,197.8 um2
+     - 11,282.6 um2
+   * - leakage at TT (``make spare-leakage``)
+     - 96.03 uW
+     - 102.18 uW, of which the spare set 6.15 uW (6.0%)
+   * - leakage at SS (sign-off's power corner)
+     - 0.889 mW
+     - 0.927 mW
+   * - power at SS on the workload
+     - 44.00 mW
+     - 44.04 mW
+   * - static IR drop VDD / VSS
+     - 2.62% / 2.39%
+     - 2.62% / 2.39%
+   * - wire length, vias
+     - 757,401 um, 876,789
+     - 758,138 um, 879,979
+   * - cells added, removed, resized, moved against the start
+     - 70, 1, 6, 0 (against release 1.0)
+     - 780, 0, 0, 0 (against release 1.3)
+   * - nets with a changed wire against the start
+     - 181 (against release 1.0)
+     - 123 (against release 1.3): 120 tie nets and 3 held nets
+   * - router violations, DRC, LVS
+     - 0, pass, pass
+     - 0, pass, pass (0 opens of 74,359 nets, 0 shorts)
+
+Setup at SS moved by 0.046 ps and hold at FF by 0.003 ps. The worst paths
+are the same as release 1.3's and the spare set is on none of them; the new
+tie wires and spare pins beside their nets change the coupling that the
+extraction adds: on the worst setup path at SS the load of
+``u_sequence.read_set_q[1]``'s output rose from 15.795 to 15.802 fF, and its
+delay by 0.1 ps (excerpts ``rel13-int_worst_paths.txt`` and
+``spare-full2_worst_paths.txt``). The hold reserve of +6 ps holds at every corner
+(+6.144 ps at FF). The block's leakage at TT without the spare set is its
+release 1.3 value (102.18 less 6.15 uW); the spare set's share is the price of
+SLVT gates and sits in the design plan's section Spare cells.
