@@ -656,8 +656,14 @@ that shows it, and whether it is fixed.
      - ``scripts/check_spares.py`` (masters against ``eco/spare_mix.txt``)
    * - W-17
      - A fix that takes a spare flop joins its clock pin to the nearest leaf
-       net. The skew this costs is estimated from the leaf's load (1 to 2 ps
-       on a leaf of 17 flops driven by a BUFx12f), not from a run.
+       net. Measured at TT with placement estimates, one flop at a time:
+       for the 36 spare flops within 10 um of a ``clk_core`` register-tree
+       clock pin, the leaf moves by at most 1.6 ps and the flop arrives at
+       most 2.4 ps after it; 17 spare flops stand in gate-clocked logic up to
+       75 um from an ungated leaf, where the leaf moves by up to 7.5 ps and
+       the flop arrives up to 17.5 ps late.
      - minor
-     - None until a fix uses a flop; the fix's own timing run settles it.
-     - design plan, section Spare cells
+     - None in the layout. A fix in gate-clocked logic takes a gated leaf of
+       its own domain or buffers the branch; the fix's own timing run
+       settles it (design plan, section Spare cells).
+     - ``scripts/spare_leaf_cost.tcl`` (spare-leaf-core, spare-leaf-fabric)

@@ -315,6 +315,22 @@ from ``scan_in`` to ``scan_out``, and ``scripts/scan_flush.py`` shifts a
 pattern through all 16 on the final netlist with the inversion of every
 stage. The clock gates are transparent while ``scan_en`` is 1.
 
+Spare cells
+-----------
+
+From release 1.4 the block carries 60 groups of spare cells in its base
+layers (780 cells, each named ``spare_<group>_<function>_<n>``), so that a
+functional fix after tape-out changes only metal and vias: a scan flop, two
+inverters, a buffer, two NAND2, two NOR2, an XOR2, an AOI22 and an OAI22
+with their own tie cells in each group, every input tied and every output
+open, within 25 um of every standard cell (Tamarack-SAC design plan, Spare
+cells). The spare flops are on no clock net and no scan chain, so the scan
+chains and their lengths above are release 1.3's. A fix is made in the
+block's database and comes to the chip as new views with the same outline,
+pins and base layers, so that the chip's fix needs new metal and via masks
+only.
+The spare set adds 6.15 uW of leakage at TT to the block's 102.2 uW.
+
 SRAM power
 ----------
 

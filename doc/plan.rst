@@ -682,12 +682,18 @@ The inputs of the NAND and OAI gates are tied high, all others low; every
 output is left open. The spare flop's clock, scan enable, data and scan input
 are tied low, and it is on no clock net and no scan chain. A fix that takes
 it joins its clock pin to the nearest leaf net of ``clk_core`` or
-``clk_fabric``: the ``clk_core`` tree ends in 296 leaf nets, each driven by a
-BUFx12f with a median of 17 flops (release 1.3's netlist), and one more clock
-pin (0.49 fF at TT) and its few microns of wire add under a tenth to a leaf's
-load. By that estimate, not a run, the leaf's arrival moves by 1 to 2 ps,
-within the 30 ps setup uncertainty, and the fix's own timing run settles it.
-A fix flop is not scan-tested unless the fix also stitches it into a chain.
+``clk_fabric``. What that costs was measured at TT with placement estimates
+of the wires, one spare flop at a time (``scripts/spare_leaf_cost.tcl``, runs
+spare-leaf-core and spare-leaf-fabric on spare-dev7's database): 36 of the
+60 spare flops lie within 10 um of a clock pin of ``clk_core``'s register
+tree, and joining one moves its leaf's own clock pins by at most 1.6 ps and
+arrives at most 2.4 ps after their mean; within 25 um (43 flops) at most
+3.4 and 3.6 ps. The other 17 stand in logic clocked through clock gates,
+up to 75 um from an ungated leaf: joining such a leaf moves it by up to
+7.5 ps and the flop arrives up to 17.5 ps late, so a fix there takes a gated
+leaf of its own domain or buffers the branch, and its own timing run settles
+it. Clock-pin slew and the 30 ps setup uncertainty leave room for the near
+cases. A fix flop is not scan-tested unless the fix also stitches it into a chain.
 
 Every standard cell of the design has a whole group within 25 um, measured
 from the cell's centre to the centre of each of the group's cells (Manhattan).

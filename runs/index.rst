@@ -1352,6 +1352,50 @@ area without the 9,026.7 um2 of macros.
      - 73,699 placed
      - 11,283
      - ``spare.rst``
+   * - views-spare4
+     - patched, spare-dev7
+     - the hand-off views and their checks on spare-dev7's database: status 0, 19 min, every check passes; 780 spare cells in the netlists
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``spare.rst``
+   * - int13-split
+     - patched, release 1.3's database (int-eco-17)
+     - release 1.3's own sign-off with its configuration split into the shared ``tamarack_sac_releases.toml``: SIGNOFF PASS, 29 passed with the record
+     - +14.8
+     - 0
+     - +6.15 FF
+     - 
+     - 0
+     - 72,919 placed
+     - 
+     - ``spare.rst``
+   * - spare-leaf-core
+     - patched, spare-dev7
+     - ``scripts/spare_leaf_cost.tcl``, each spare flop's clock joined to the nearest clk_core register-tree leaf at TT with placement estimates: 36 of 60 within 10 um (leaf moves at most 1.6 ps, flop at most 2.4 ps late), 17 beyond 25 um (up to 7.5 and 17.5 ps)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``spare.rst``
+   * - spare-leaf-fabric
+     - patched, spare-dev7
+     - the same for clk_fabric's four register-tree leaves: nearer than clk_core's for 3 spare flops
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``spare.rst``
 
 The bench's workload run decided ``PIN_DEPTH`` (``pin_depth.rst``):
 

@@ -92,6 +92,30 @@ Runs
    * - spare-full2
      - sign-off of spare-dev7's database, 7 jobs on CPUs 8 to 14
      - **SIGNOFF PASS**, 28 passed (lock N/A in a clone; record written)
+   * - views-spare4
+     - ``make`` view-parasitics, view-files and view-checks on spare-dev7's
+       database, CPUs 8 to 14
+     - 19 minutes, status 0, every view check passes (1,862 timing-model
+       figures at each corner; largest reset-leg lead 13.7 ps, as in
+       views-rel13); the netlist and the physical netlist hold the 780 spare
+       cells, and the GDS 60 more SDFHx1 (LVT) and 60 more OAI22x1 (SLVT)
+       than release 1.3's
+   * - int13-split
+     - release 1.3's own sign-off (``make signoff-release-1.3``'s run) with
+       its configuration now including ``tamarack_sac_releases.toml``, on
+       int-eco-17's database (release 1.3's), CPUs 8 to 14
+     - **SIGNOFF PASS**, 29 passed, the record within 2% of release 1.3's
+       rows: the split leaves release 1.3 judged as before
+   * - spare-leaf-core, spare-leaf-fabric
+     - ``scripts/spare_leaf_cost.tcl`` on spare-dev7's database, at TT with
+       placement estimates: each spare flop's clock joined in turn to the
+       nearest leaf of ``clk_core``'s and of ``clk_fabric``'s register tree
+     - 36 of 60 spare flops lie within 10 um of a ``clk_core`` leaf's clock
+       pin: the leaf moves by at most 1.55 ps, the flop arrives at most
+       2.44 ps after its mean; 43 within 25 um: 3.36 and 3.58 ps; the
+       farthest, 74.6 um away in gate-clocked logic: 7.48 and 17.50 ps.
+       ``clk_fabric``'s four leaves are nearer for 3 flops
+       (``excerpts/spare-leaf_cost.txt``)
    * - own checks on spare-dev7's database
      - what ``make signoff`` runs after the sign-off run
      - all pass, and every self-test fails on its bad input: scan flush,
