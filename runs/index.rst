@@ -1396,6 +1396,39 @@ area without the 9,026.7 um2 of macros.
      - 
      - 
      - ``spare.rst``
+   * - rel14
+     - patched, clean clone of e362ed3
+     - release build: ``make signoff``, CPUs 0 to 7, 8 threads, 213 min in one piece, status 0; integration ECO byte-identical to rel13's, spare stage byte-identical to spare-dev7's; every own check and self-test passes
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 73,699 placed
+     - 11,283
+     - ``release.rst``
+   * - rel14-spare
+     - patched, rel14
+     - its sign-off run of release 1.4: SIGNOFF PASS, 28 passed, every figure as in spare-full2
+     - +14.8
+     - 0
+     - +6.14 FF
+     - 
+     - 0
+     - 73,699 placed
+     - 11,283
+     - ``release.rst``
+   * - ci14
+     - clean clone of e362ed3
+     - ``.ci/run`` with an empty HOME, CPUs 7 to 14 beside rel14: 7 of 7 parts pass in 1,043 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release.rst``
 
 The bench's workload run decided ``PIN_DEPTH`` (``pin_depth.rst``):
 

@@ -17,6 +17,11 @@ the release commit judges the lock and the record.
      - commit
      - release build (commit built)
      - what it is
+   * - 1.4
+     - the commit that adds its records to e362ed3
+     - rel14 (e362ed3)
+     - release 1.3 with 60 spare groups (780 cells) in its base layers, the
+       base for metal-only fixes (section Release 1.4)
    * - 1.3
      - 216cd5a
      - rel13 (44657ad)
@@ -493,6 +498,48 @@ output (views-int13 for release 1.2, views-rel13 for release 1.3):
      - -3.3 / -2.3 / -2.0
      - 30.4 / 18.7 / 12.8
      - 32.5 / 20.1 / 13.6
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with a spare set in its base layers and no other
+change: 60 groups of 13 cells placed by ``make spare`` at free sites of
+release 1.3's routed database, every input tied to its group's tie cells and
+every output open, so that every standard cell has a whole group within
+25 um (design plan, section Spare cells; ``runs/spare.rst``). No placed cell
+of release 1.3 moves, changes or goes, and only the tie nets and three held
+nets across two spare flops' pins are routed. Release 1.4 is the base-layer
+database on which later releases change only metal and vias.
+
+Release 1.4 is the commit that adds its records to e362ed3, and differs from e362ed3, whose clean
+clone ran the release build, only in documents, records and
+``scripts/spare_leaf_cost.tcl``, which writes a record. The layout
+pictures of the README are written by ``scripts/layout_image.tcl`` from
+rel14's ``6_final.odb``: ``runs/release_layout.png`` with ``VIEW=routing``
+(signal wires) and ``runs/spare_groups.png`` with ``VIEW=spare`` (the spare
+cells in highlight).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - run
+     - result
+   * - sign-off of the same stage before the release build
+     - spare-full2 (spare-dev7's database, 7 jobs, 29 minutes)
+     - **SIGNOFF PASS**, 28 passed; own checks and self-tests on the same
+       database pass; its views (views-spare4) pass every check
+   * - ``make signoff`` from a clean clone of e362ed3, empty ``build/``, CPUs
+       0 to 7 with 8 threads
+     - rel14 (its sign-off run rel14-spare)
+     - **213 minutes in one piece, status 0**: release 1.0 to GDS 122 (synthesis 4.0, floorplan 0.8, global placement 8.8, clock tree 5.9, global route 26.0, detailed route 66.2, with ci14 and other runs on CPUs 7 to 14 beside it) and its timing ECO 11; the integration ECO 22 in one attempt (route 755 98 46 7 7 0; ``6_final.odb`` and ``6_final.v`` byte-identical to rel13's); the spare stage 13 (route 170 26 24 7 7 0; ``5_route.odb``, ``6_final.def`` and ``6_final.v`` byte-identical to spare-dev7's); the whole sign-off run 30 with **SIGNOFF PASS** (28 passed, lock and record N/A in the clone); then every own check and self-test in 11: scan flush (16 chains, 14,016 flops), four-state, GDS layers, floorplan and size (72,306 standard cells of the design, +0.4% from the planned 72,000; 780 spare cells, the plan's spare set), spare set (60 groups, largest distance 24.33 um), spare leakage, frozen except (4 names) and reset offset pass, and each self-test fails on its bad input
+   * - ``.ci/run`` (``make check``) from a clean clone of e362ed3 with an
+       empty HOME, CPUs 7 to 14, while rel14 ran on CPUs 0 to 7
+     - ci14
+     - 7 of 7 parts pass in 1,043 s (17.4 minutes)
+
+The figures before and after the spare set, rel13-int against rel14-spare,
+are in ``runs/spare.rst`` (section Before and after).
 
 rel1: the SDC after the scan swap
 ---------------------------------

@@ -31,3 +31,19 @@ tamarack_sac_integration,setup_slack_ns,0.01483
 tamarack_sac_integration,synth_cells,66286
 tamarack_sac_integration,timed_endpoints,61270
 tamarack_sac_integration,wire_length_um,757401
+tamarack_sac_spare,bench_cycles,12231
+tamarack_sac_spare,bench_hit_latency_cycles,5
+tamarack_sac_spare,bench_hit_lookups_per_kcycle,1000
+tamarack_sac_spare,cell_area_um2,11282.6
+tamarack_sac_spare,core_area_um2,36888.7
+tamarack_sac_spare,die_area_um2,38071.4
+tamarack_sac_spare,excepted_endpoints,358
+tamarack_sac_spare,exceptions,24
+tamarack_sac_spare,hold_slack_ns,0.006144
+tamarack_sac_spare,max_delays_ns,1.111
+tamarack_sac_spare,period_ns,1.111
+tamarack_sac_spare,power_mw,44.0424
+tamarack_sac_spare,setup_slack_ns,0.014784
+tamarack_sac_spare,synth_cells,66286
+tamarack_sac_spare,timed_endpoints,61270
+tamarack_sac_spare,wire_length_um,758138

@@ -156,16 +156,17 @@ centre memories.
 Before and after
 ----------------
 
-Sign-off's figures of release 1.3 (rel13-int) and of the spare set on the
-same database (spare-full2); slack in ps, TNS 0 wherever the worst slack is
-positive:
+Sign-off's figures of release 1.3 (rel13-int) and of release 1.4 (spare-full2
+on spare-dev7's database, and rel14-spare on the release build's, which is
+byte-identical to it and gave every figure alike); slack in ps, TNS 0
+wherever the worst slack is positive:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.3 (rel13-int)
-     - with the spare set (spare-full2)
+     - release 1.4 (spare-full2, rel14-spare)
    * - setup func SS / TT / FF
      - +14.830 / +174.838 / +253.355
      - +14.784 / +174.836 / +253.354
@@ -175,6 +176,12 @@ positive:
    * - hold func and shift SS / TT / FF
      - +25.545 / +14.824 / +6.147
      - +25.545 / +14.836 / +6.144
+   * - clock-pin slew at TT, worst
+     - 36.51 ps
+     - 36.73 ps
+   * - port-register skew, clk_core SS / TT / FF
+     - 47.1 / 34.1 / 27.9
+     - 47.1 / 34.1 / 27.9
    * - TNS, setup and hold, every corner and mode
      - 0
      - 0

@@ -9,60 +9,74 @@ one per cycle, protects keys with SEC-DED, and is configured over AHB-Lite.
 The block is taken flat to layout in ASAP7 on a metal stack cut to M1-M7, at
 900 MHz, with 13 SRAM macros.
 
-![Routed signal wires of release 1.3's database (release build rel13)](runs/release_layout.png)
+![Routed signal wires of release 1.4's database (release build rel14)](runs/release_layout.png)
 
-The current release is **release 1.3** (commit 216cd5a, which adds records
-and documents to 44657ad), and it is **signed off**: its release build rel13 ran `make signoff` from a clean
-clone of 44657ad in one piece (183 minutes, status 0), with
-**SIGNOFF PASS** in its sign-off run rel13-int and every own check
-passing, and `make views` in that clone wrote the hand-off views and passed
-every view check (views-rel13, status 0). `signoff run --release` in the
-checkout of the release commit gave SIGNOFF PASS with lock and record
-(release-rel13). Release 1.3 is an ECO on release 1.0's routed database:
-release 1.0 is the block as the flow builds it, and the ECO gives each of the
-nine gated valid and ready outputs a reset synchronizer beside its flop,
-keeps 6 ps of hold in reserve for flat timing at the chip, and puts a buffer
-beside `axi_rready`'s pin. Earlier releases, their builds and figures are in
-`runs/release.rst`.
+The current release is **release 1.4**, the commit that adds release 1.4's
+records and documents to e362ed3 (`runs/release.rst`), and it is **signed
+off**: its release build rel14 ran `make signoff` from a clean clone of
+e362ed3 in one piece (213 minutes, status 0), with **SIGNOFF PASS** in
+its sign-off run rel14-spare and every own check passing. The hand-off views
+(`make views` in that clone) and `signoff run --release` in the checkout of
+the release commit are recorded in `runs/release.rst` (views-rel14,
+release-rel14).
+
+Release 1.4 is release 1.3 with 60 groups of spare cells in its base layers,
+so that a functional fix after tape-out can be wired in metal and vias alone:
+**release 1.4 is the base-layer database on which later releases change only
+metal and vias**. Every standard cell has a whole group within 25 um; a
+group holds a scan flop, two inverters, a buffer, two NANDs, two NORs, an
+XOR, an AOI22 and an OAI22 with its own tie cells, every input tied and every
+output open (Tamarack-SAC design plan, Spare cells; `runs/spare.rst`).
+Release 1.3 is an ECO on release 1.0's routed database: release 1.0 is the
+block as the flow builds it, and the ECO gives each of the nine gated valid
+and ready outputs a reset synchronizer beside its flop, keeps 6 ps of hold in
+reserve for flat timing at the chip, and puts a buffer beside `axi_rready`'s
+pin. Earlier releases, their builds and figures are in `runs/release.rst`.
+
+![The spare cells of release 1.4 in highlight (release build rel14)](runs/spare_groups.png)
 
 ## Targets
 
-Every figure is release 1.3's, from the run named beside it (the table of
+Every figure is release 1.4's, from the run named beside it (the table of
 runs is `runs/index.rst`). The RTL is frozen at commit a71eb63 (Tamarack-SAC
-design plan, RTL freeze); releases 1.1 to 1.3 are that RTL with
+design plan, RTL freeze); releases 1.1 to 1.4 are that RTL with
 `eco/output_resets.patch`. Bold marks a miss or the verdict.
 
-| target | requirement | release 1.3 | run |
+| target | requirement | release 1.4 | run |
 |---|---|---|---|
-| core clock, setup | 900 MHz at SS with OCV and 30 ps uncertainty | +14.8 ps at SS, +174.8 at TT, +253.4 at FF; TNS 0 | rel13-int |
-| hold | no violation at SS, TT and FF with 8 ps uncertainty; since release 1.1, 6 ps kept in reserve | +25.5 ps at SS, +14.8 at TT, +6.15 at FF in both modes | rel13-int |
-| shift mode | setup and hold at 100 MHz | setup +759.6 ps at SS, +871.6 at TT, +934.2 at FF; hold as in func | rel13-int |
-| fabric clock and port budgets | 400 MHz with 75 ps setup uncertainty; lookup, release and context 500 ps, AXI4 445 ps, AHB-Lite 1,250 ps | met in the slack check; `axi_rready`'s output setup +375.5 ps at SS (+424.0 in release 1.2, before its port buffer) | rel13-int, int-legs-full |
-| port register skew | 55.6 ps from the mean arrival in mode func | clk_core 47.1 ps at SS, 34.1 at TT, 27.9 at FF; clk_fabric 4.4, 2.2, 1.9 ps | rel13-int |
-| clock-pin slew | at most 60 ps at TT | 36.5 ps; 0 of 14,048 pins over | rel13-int |
-| insertion delay (mean register arrival) | none set | clk_core 388 ps at SS, 281 at TT, 222 at FF; clk_fabric 146, 105, 82 ps | rel13-int |
-| slew and capacitance | 320 ps and the Liberty limits | 0 pins over (worst 276.3 ps at SS), 0 over capacitance; every net that the ECO routed within its 288 ps bound (worst 224.3 ps) | rel13-int, rel13 |
-| hit throughput and latency | 1000 lookups per 1,000 cycles with 16 misses outstanding; at most 6 cycles | 1000 and 5 | rel13-int (bench, goals) |
-| outline | 2:1 rectangle, die 37,300 to 38,075 um2 | die 275.94 x 137.97 um (38,071 um2) | rel13-int |
-| starting utilization | 52% | 52.07% | rel13 (own checks) |
-| SLVT share | at most 32% of cells | 4.9% (3,552 of 72,306 standard cells) | rel13 (own checks) |
-| M7 and M6 strap tracks | at most 20% and 12% in the core | 18.6% and 11.2% | rel13 (own checks) |
-| static IR drop | at most 3% per rail | VDD 2.62%, VSS 2.39% at 44.0 mW, an estimate with the specified SRAM power | rel13-int |
-| placed instances | about 50,000 (the plan's corrected 72,000 within 5%) | **72,919 placed**; 72,306 standard cells, +0.4% from the plan | rel13-int, rel13 |
-| DRC and LVS | clean | drc passes; lvs 0 opens of 74,239 nets, 0 shorts; router 0 violations | rel13-int, rel13 |
-| the ECO | changes on release 1.0's routed database only where needed | 70 cells added, 1 removed, 6 resized, none moved; 181 nets with a changed wire, every other wire on M1 to M7 as released (frozen, 118 except names); no hand-made input | rel13-int, rel13 |
-| gated outputs' reset leg | at most 20 ps ahead of the output flop's leg at each edge and corner (the ECO's own target) | at most 13.7 ps (`release_ready` falling at SS) | views-rel13 |
-| gated outputs' whole spread | given to the chip, no bound | 32.5 to 50.6 ps at SS, 20.1 to 36.7 at TT, 13.6 to 28.6 at FF; other outputs at most 47.1, 24.9 and 18.8 ps | views-rel13 |
-| timing models | setup, hold and insertion delay within 2 ps of flat timing; clock to output within 5 ps (named) and 15 ps | pass at SS, TT and FF (1,862 figures each); `axi_rready` within 0.2 ps | views-rel13 |
-| M8, M9 and their vias | none in the GDS | sign-off's GDS checks and `scripts/check_gds_layers.py` pass | rel13-int, rel13, views-rel13 |
-| testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 in control logic | 16 of 16, and 24 of 24 at gate level; 100% of lines and branches; 30 of 30 and 19 of 20 | rel13-int |
-| RTL and netlist equivalence | proved | rtl proves the final netlist against the patched RTL; equiv against release 1.0's synthesis carrying the change (W-14) | rel13-int |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** in rel13-int and, with lock and record, in release-rel13 | rel13-int, release-rel13 |
+| core clock, setup | 900 MHz at SS with OCV and 30 ps uncertainty | +14.8 ps at SS, +174.8 at TT, +253.4 at FF; TNS 0 | rel14-spare |
+| hold | no violation at SS, TT and FF with 8 ps uncertainty; since release 1.1, 6 ps kept in reserve | +25.5 ps at SS, +14.8 at TT, +6.14 at FF in both modes | rel14-spare |
+| shift mode | setup and hold at 100 MHz | setup +759.6 ps at SS, +871.6 at TT, +934.2 at FF; hold as in func | rel14-spare |
+| fabric clock and port budgets | 400 MHz with 75 ps setup uncertainty; lookup, release and context 500 ps, AXI4 445 ps, AHB-Lite 1,250 ps | met in the slack check; `axi_rready`'s output setup +375.5 ps at SS in release 1.3, whose outputs release 1.4 leaves as they are | rel14-spare, rel13-int |
+| port register skew | 55.6 ps from the mean arrival in mode func | clk_core 47.1 ps at SS, 34.1 at TT, 27.9 at FF; clk_fabric 4.4, 2.2, 1.9 ps | rel14-spare |
+| clock-pin slew | at most 60 ps at TT | 36.7 ps; 0 of 14,048 pins over (the spare flops' clock pins are tied low) | rel14-spare |
+| insertion delay (mean register arrival) | none set | clk_core 388 ps at SS, 281 at TT, 222 at FF; clk_fabric 146, 105, 82 ps | rel14-spare |
+| slew and capacitance | 320 ps and the Liberty limits | 0 pins over (worst 276.3 ps at SS), 0 over capacitance | rel14-spare |
+| hit throughput and latency | 1000 lookups per 1,000 cycles with 16 misses outstanding; at most 6 cycles | 1000 and 5 | rel14-spare (bench, goals) |
+| outline | 2:1 rectangle, die 37,300 to 38,075 um2 | die 275.94 x 137.97 um (38,071 um2) | rel14-spare |
+| starting utilization | 52% | 52.07% | rel14 (own checks) |
+| SLVT share | at most 32% of cells | 5.7% (4,152 of 72,966 cells, the spare gates among them) | rel14 (own checks) |
+| M7 and M6 strap tracks | at most 20% and 12% in the core | 18.6% and 11.2% | rel14 (own checks) |
+| static IR drop | at most 3% per rail | VDD 2.62%, VSS 2.39% at 44.0 mW, an estimate with the specified SRAM power | rel14-spare |
+| leakage | none set | 102.2 uW at TT, of which the spare set 6.15 uW (6.0%); 0.927 mW at SS (sign-off's power corner) | rel14 (`make spare-leakage`), rel14-spare |
+| placed instances | about 50,000 (the plan's corrected 72,000 within 5%) | **73,699 placed**; 72,306 standard cells of the design, +0.4% from the plan, and the spare set of 780, the plan's own count | rel14-spare, rel14 |
+| DRC and LVS | clean | drc passes; lvs 0 opens of 74,359 nets, 0 shorts; router 0 violations | rel14-spare, rel14 |
+| spare cells | every standard cell within 25 um of a whole group; inputs tied, outputs open, no spare flop on a clock net or chain | 60 groups, 780 cells; largest distance 24.33 um | rel14 (`scripts/check_spares.py`) |
+| the spare stage | on release 1.3's routed database, no placed cell moved, resized or removed, only the spare set's tie nets routed | 780 cells added, none removed, resized or moved; 123 nets routed: the 120 tie nets and 3 held nets across two spare flops' pins, for which no clear site lay within reach (frozen, 4 except names) | rel14-spare, rel14 |
+| the integration ECO (release 1.3) | changes on release 1.0's routed database only where needed | 70 cells added, 1 removed, 6 resized, none moved; 181 nets with a changed wire (frozen, 118 except names); no hand-made input | rel13-int |
+| gated outputs' reset leg | at most 20 ps ahead of the output flop's leg at each edge and corner (the ECO's own target) | at most 13.7 ps (`release_ready` falling at SS) | views-spare4 |
+| gated outputs' whole spread | given to the chip, no bound | 32.5 to 50.6 ps at SS, 20.1 to 36.7 at TT, 13.6 to 28.6 at FF; other outputs at most 47.1, 24.9 and 18.8 ps | views-spare4 |
+| timing models | setup, hold and insertion delay within 2 ps of flat timing; clock to output within 5 ps (named) and 15 ps | pass at SS, TT and FF (1,862 figures each) | views-spare4 |
+| M8, M9 and their vias | none in the GDS | sign-off's GDS checks and `scripts/check_gds_layers.py` pass | rel14-spare, rel14, views-spare4 |
+| testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 in control logic | 16 of 16, and 24 of 24 at gate level on release 1.4's netlist; 100% of lines and branches; 30 of 30 and 19 of 20 | rel14-spare |
+| RTL and netlist equivalence | proved | rtl proves the final netlist, spare cells present, against the patched RTL; equiv against release 1.0's synthesis carrying the change (W-14) | rel14-spare |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** in rel14-spare | rel14-spare |
 
 The placed-instance count is above the requirements' estimate, because the
 estimate left out about 6,700 flops and the cells that the flow inserts; the
 corrected planned size is derived in the plan (section Size), held by `make
-size`, and `signoff/pending` keeps the row open against the estimate.
+size` with the spare set apart, and `signoff/pending` keeps the row open
+against the estimate.
 
 ## Building and checking
 
@@ -77,11 +91,12 @@ empty `build/`, pinned:
     make views FLOW_CPUS=0-7 FLOW_THREADS=8
 
 `build/` may be a link to a folder elsewhere. A stage is redone only when
-the content of its inputs changed. In release 1.3's build `make signoff`
-took 183 minutes and `make views` 21 (rel13,
-views-rel13). The test command of continuous integration is `make check`,
-which `.ci/run` calls after installing what it uses (13.5 minutes from
-a clean clone with an empty HOME on 8 threads, ci13).
+the content of its inputs changed. In release 1.4's build `make signoff`
+took 213 minutes (rel14); `make views` of the same database took 19
+minutes (views-spare4). The test command of continuous integration is `make
+check`, which `.ci/run` calls after installing what it uses (17.4 minutes
+from a clean clone with an empty HOME on 8 threads, ci14, beside the release
+build).
 
 | command | what it does |
 |---|---|
@@ -163,7 +178,9 @@ abstract LEF, a Liberty model for SS, TT and FF from sign-off's SPEF of
 each corner, the netlist (equal to the one that sign-off proves), the
 physical netlist, the SPEF and each mode's SDC, and the scan chains. The
 integration notes (section Timing models) tell the chip what the models
-leave out. In release 1.3's views (views-rel13) every check passes:
+leave out. The netlist, the physical netlist and the GDS carry the spare
+cells. In the views of release 1.4's database (views-spare4, on spare-dev7's
+database, which the release build rebuilt byte for byte) every check passes:
 the derived technology, the abstract (outline 275.94 x 137.97 um, class
 BLOCK, 1,088 pins on the south edge and 124 on the north), the GDS layers,
 the netlist (`cmp`) and the three timing models against flat timing (1,862
@@ -179,17 +196,34 @@ spread, as the integration notes give it per output and corner.
 
 ## Open items
 
-- The placed-instance count, 72,919 in release 1.3 (rel13-int), stays open
-  in `signoff/pending` against the requirements' estimate of about 50,000,
-  which left out about 6,700 flops and the cells that the flow inserts. The
-  plan's corrected size of 72,000 is met within 0.4% (design review W-4).
+- The placed-instance count, 73,699 in release 1.4 with the 780 spare cells
+  (rel14-spare), stays open in `signoff/pending` against the requirements'
+  estimate of about 50,000, which left out about 6,700 flops and the cells
+  that the flow inserts. The plan's corrected size of 72,000 is met within
+  0.4% by the design's own cells, and the spare set equals the plan's spare
+  set (design review W-4).
+- Three held nets of release 1.3 are routed again by release 1.4
+  (`_009685_`, `_041379_`, `_052243_`): no site for the flops of two spare
+  groups is clear of held wires on M2 within reach of some standard cells in
+  the dense logic, so those flops take the sites with the fewest held nets in
+  their way (design plan, Spare cells; design review W-15).
+- The spare flop and tie cells are LVT, not the SLVT of the spare gates: the
+  flop is the design's own scan flop type, and the spare route copies pin
+  access from placed cells, of which none is an SLVT flop or tie cell
+  (W-16). The spare set leaks 6.0% of the block at TT.
+- A fix that joins a spare flop's clock to the nearest leaf net of clk_core's
+  register tree moves that leaf by at most 1.6 ps for the 36 spare flops
+  within 10 um of one, but by up to 7.5 ps, with the flop 17.5 ps late, for
+  the 17 that stand in gate-clocked logic up to 75 um from an ungated leaf;
+  such a fix takes a gated leaf of its domain or buffers the branch
+  (spare-leaf-core, placement estimates at TT; W-17).
 - The nine gated outputs' whole clock-to-output spread is up to 3.5 ps
   above the largest among the other outputs at SS, 11.8 ps at TT and 9.8 ps
-  at FF (`lookup_ready`, views-rel13). It holds each output flop's own
+  at FF (`lookup_ready`, views-spare4). It holds each output flop's own
   spread between early and late timing, which no reset structure removes,
   so it carries no bound; the chip margins it from the table in the
   integration notes (section Timing models; design review W-6, W-13).
-- The hold reserve of 6 ps holds at FF by 0.15 ps (+6.147 ps, rel13-int).
+- The hold reserve of 6 ps holds at FF by 0.14 ps (+6.144 ps, rel14-spare).
 - The ECO's learning between attempts, from its own routing violations
   and slew reports, was not needed by the release build, which routed clean
   in its first attempt; it ran only on forced bad inputs. There each attempt took up what the one
@@ -211,7 +245,7 @@ spread, as the integration notes give it per output and corner.
   platform's values (records Wire parasitics of the estimates against
   sign-off's extraction, and `runs/release.rst`).
 - Long output nets still read early in the models, within the check's
-  15 ps: `scan_out[1]` by 10.7 to 11.4 ps (views-rel13).
+  15 ps: `scan_out[1]` by 10.7 to 11.4 ps (views-spare4).
 
 ## Layout of the repository
 
