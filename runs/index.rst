@@ -1429,6 +1429,28 @@ area without the 9,026.7 um2 of macros.
      - 
      - 
      - ``release.rst``
+   * - views-rel14
+     - patched, rel14
+     - ``make views`` in rel14's clone: 17 min, status 0, every view check passes; netlists and models byte-identical to views-spare4's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release.rst``
+   * - release-rel14
+     - patched, rel14's database, checkout of 68a678b
+     - ``signoff run --release``, CPUs 8 to 14, 7 jobs, 31 min: SIGNOFF PASS, 30 passed with lock and record
+     - +14.8
+     - 0
+     - +6.14 FF
+     - 
+     - 0
+     - 73,699 placed
+     - 
+     - ``release.rst``
 
 The bench's workload run decided ``PIN_DEPTH`` (``pin_depth.rst``):
 

@@ -18,7 +18,7 @@ the release commit judges the lock and the record.
      - release build (commit built)
      - what it is
    * - 1.4
-     - the commit that adds its records to e362ed3
+     - 68a678b
      - rel14 (e362ed3)
      - release 1.3 with 60 spare groups (780 cells) in its base layers, the
        base for metal-only fixes (section Release 1.4)
@@ -511,7 +511,7 @@ of release 1.3 moves, changes or goes, and only the tie nets and three held
 nets across two spare flops' pins are routed. Release 1.4 is the base-layer
 database on which later releases change only metal and vias.
 
-Release 1.4 is the commit that adds its records to e362ed3, and differs from e362ed3, whose clean
+Release 1.4 is commit 68a678b. It differs from commit e362ed3, whose clean
 clone ran the release build, only in documents, records and
 ``scripts/spare_leaf_cost.tcl``, which writes a record. The layout
 pictures of the README are written by ``scripts/layout_image.tcl`` from
@@ -533,6 +533,14 @@ cells in highlight).
        0 to 7 with 8 threads
      - rel14 (its sign-off run rel14-spare)
      - **213 minutes in one piece, status 0**: release 1.0 to GDS 122 (synthesis 4.0, floorplan 0.8, global placement 8.8, clock tree 5.9, global route 26.0, detailed route 66.2, with ci14 and other runs on CPUs 7 to 14 beside it) and its timing ECO 11; the integration ECO 22 in one attempt (route 755 98 46 7 7 0; ``6_final.odb`` and ``6_final.v`` byte-identical to rel13's); the spare stage 13 (route 170 26 24 7 7 0; ``5_route.odb``, ``6_final.def`` and ``6_final.v`` byte-identical to spare-dev7's); the whole sign-off run 30 with **SIGNOFF PASS** (28 passed, lock and record N/A in the clone); then every own check and self-test in 11: scan flush (16 chains, 14,016 flops), four-state, GDS layers, floorplan and size (72,306 standard cells of the design, +0.4% from the planned 72,000; 780 spare cells, the plan's spare set), spare set (60 groups, largest distance 24.33 um), spare leakage, frozen except (4 names) and reset offset pass, and each self-test fails on its bad input
+   * - ``make views`` in rel14's clone
+     - views-rel14
+     - 17 minutes, **status 0**, every view check run by make: derived technology, abstract (outline 275.94 x 137.97 um, 1,088 pins on the south edge and 124 on the north), GDS layers, netlist (``cmp``) and the timing models against flat timing (1,862 figures at SS, TT and FF; largest reset-leg lead 13.7 ps). The netlist, the physical netlist, the abstract and the three Liberty models are byte-identical to views-spare4's; the netlists hold the 780 spare cells, and the GDS 60 more SDFHx1 (LVT) and 60 more OAI22x1 (SLVT) than release 1.3's
+   * - ``signoff run signoff/tamarack_sac_spare.toml --release -D
+       variant=base-spare -D released=base-integration`` in the checkout of
+       68a678b, on rel14's database
+     - release-rel14
+     - CPUs 8 to 14, 7 jobs, 31 minutes: **SIGNOFF PASS**, 30 passed (lock and record among them); antenna, rebuilt, levels and faults N/A
    * - ``.ci/run`` (``make check``) from a clean clone of e362ed3 with an
        empty HOME, CPUs 7 to 14, while rel14 ran on CPUs 0 to 7
      - ci14

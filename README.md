@@ -11,14 +11,13 @@ The block is taken flat to layout in ASAP7 on a metal stack cut to M1-M7, at
 
 ![Routed signal wires of release 1.4's database (release build rel14)](runs/release_layout.png)
 
-The current release is **release 1.4**, the commit that adds release 1.4's
-records and documents to e362ed3 (`runs/release.rst`), and it is **signed
-off**: its release build rel14 ran `make signoff` from a clean clone of
+The current release is **release 1.4** (commit 68a678b, which adds records
+and documents to e362ed3), and it is **signed off**: its release build rel14 ran `make signoff` from a clean clone of
 e362ed3 in one piece (213 minutes, status 0), with **SIGNOFF PASS** in
-its sign-off run rel14-spare and every own check passing. The hand-off views
-(`make views` in that clone) and `signoff run --release` in the checkout of
-the release commit are recorded in `runs/release.rst` (views-rel14,
-release-rel14).
+its sign-off run rel14-spare and every own check passing, and `make views`
+in that clone wrote the hand-off views and passed every view check
+(views-rel14, status 0). `signoff run --release` in the checkout of the
+release commit gave SIGNOFF PASS with lock and record (release-rel14).
 
 Release 1.4 is release 1.3 with 60 groups of spare cells in its base layers,
 so that a functional fix after tape-out can be wired in metal and vias alone:
@@ -32,8 +31,6 @@ block as the flow builds it, and the ECO gives each of the nine gated valid
 and ready outputs a reset synchronizer beside its flop, keeps 6 ps of hold in
 reserve for flat timing at the chip, and puts a buffer beside `axi_rready`'s
 pin. Earlier releases, their builds and figures are in `runs/release.rst`.
-
-![The spare cells of release 1.4 in highlight (release build rel14)](runs/spare_groups.png)
 
 ## Targets
 
@@ -64,13 +61,13 @@ design plan, RTL freeze); releases 1.1 to 1.4 are that RTL with
 | spare cells | every standard cell within 25 um of a whole group; inputs tied, outputs open, no spare flop on a clock net or chain | 60 groups, 780 cells; largest distance 24.33 um | rel14 (`scripts/check_spares.py`) |
 | the spare stage | on release 1.3's routed database, no placed cell moved, resized or removed, only the spare set's tie nets routed | 780 cells added, none removed, resized or moved; 123 nets routed: the 120 tie nets and 3 held nets across two spare flops' pins, for which no clear site lay within reach (frozen, 4 except names) | rel14-spare, rel14 |
 | the integration ECO (release 1.3) | changes on release 1.0's routed database only where needed | 70 cells added, 1 removed, 6 resized, none moved; 181 nets with a changed wire (frozen, 118 except names); no hand-made input | rel13-int |
-| gated outputs' reset leg | at most 20 ps ahead of the output flop's leg at each edge and corner (the ECO's own target) | at most 13.7 ps (`release_ready` falling at SS) | views-spare4 |
-| gated outputs' whole spread | given to the chip, no bound | 32.5 to 50.6 ps at SS, 20.1 to 36.7 at TT, 13.6 to 28.6 at FF; other outputs at most 47.1, 24.9 and 18.8 ps | views-spare4 |
-| timing models | setup, hold and insertion delay within 2 ps of flat timing; clock to output within 5 ps (named) and 15 ps | pass at SS, TT and FF (1,862 figures each) | views-spare4 |
-| M8, M9 and their vias | none in the GDS | sign-off's GDS checks and `scripts/check_gds_layers.py` pass | rel14-spare, rel14, views-spare4 |
+| gated outputs' reset leg | at most 20 ps ahead of the output flop's leg at each edge and corner (the ECO's own target) | at most 13.7 ps (`release_ready` falling at SS) | views-rel14 |
+| gated outputs' whole spread | given to the chip, no bound | 32.5 to 50.6 ps at SS, 20.1 to 36.7 at TT, 13.6 to 28.6 at FF; other outputs at most 47.1, 24.9 and 18.8 ps | views-rel14 |
+| timing models | setup, hold and insertion delay within 2 ps of flat timing; clock to output within 5 ps (named) and 15 ps | pass at SS, TT and FF (1,862 figures each) | views-rel14 |
+| M8, M9 and their vias | none in the GDS | sign-off's GDS checks and `scripts/check_gds_layers.py` pass | rel14-spare, rel14, views-rel14 |
 | testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 in control logic | 16 of 16, and 24 of 24 at gate level on release 1.4's netlist; 100% of lines and branches; 30 of 30 and 19 of 20 | rel14-spare |
 | RTL and netlist equivalence | proved | rtl proves the final netlist, spare cells present, against the patched RTL; equiv against release 1.0's synthesis carrying the change (W-14) | rel14-spare |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** in rel14-spare | rel14-spare |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** in rel14-spare and, with lock and record, in release-rel14 | rel14-spare, release-rel14 |
 
 The placed-instance count is above the requirements' estimate, because the
 estimate left out about 6,700 flops and the cells that the flow inserts; the
@@ -92,8 +89,7 @@ empty `build/`, pinned:
 
 `build/` may be a link to a folder elsewhere. A stage is redone only when
 the content of its inputs changed. In release 1.4's build `make signoff`
-took 213 minutes (rel14); `make views` of the same database took 19
-minutes (views-spare4). The test command of continuous integration is `make
+took 213 minutes (rel14) and `make views` 17 (views-rel14). The test command of continuous integration is `make
 check`, which `.ci/run` calls after installing what it uses (17.4 minutes
 from a clean clone with an empty HOME on 8 threads, ci14, beside the release
 build).
@@ -112,29 +108,17 @@ build).
 | `make spare-leakage` | the leakage at TT of the spare set and of the whole block, from the routed netlist in OpenSTA (a figure, no check) |
 | `make own-checks`, `make reset-offset` | the own checks below; the white-box run that releases every output synchronizer one edge early and late |
 
-The integration ECO (`eco/eco.mk`, `flow/integration_*.tcl`) applies the
-RTL change to a copy of `rtl/`, judges threshold swaps for hold one corner
-and mode a session, then adds the output synchronizers, the ports' own gates,
-the reset-leg delay cells (`eco/leg_delays.txt`), the port buffer
-(`eco/port_buffers.txt`) and hold delay buffers at free sites without moving
-a placed cell, and routes only the nets whose pins changed, every other wire
-held. It then reads the slew of every net that it routed from its own
-extraction at SS and gives a driver over its 288 ps bound a faster
-threshold twin. An attempt that fails teaches the next one from its own
-reports: the sites of new cells named in routing violations, the held nets
-named there, and held nets that went back to the router because of a new
-cell and came out over the slew bound, which then keep their wires. The
-files it learns are kept in the results folder. Release 1.3's build needed
-one attempt.
+The integration ECO (`eco/eco.mk`, `flow/integration_*.tcl`) adds the
+output synchronizers, the ports' own gates, delay cells and the port buffer
+at free sites without moving a placed cell, routes only the nets whose pins
+changed with every other wire held, repairs the slew of what it routed, and
+lets a failed attempt teach the next from its own reports (`runs/integration.rst`).
 
 The spare stage (`eco/spare.mk`, `flow/spare_cells.tcl`, `eco/spare_plan.py`)
 places groups of spare cells (`eco/spare_mix.txt`) on free filler sites of
-release 1.3's routed database, so that every standard cell has a whole group
-within 25 um, ties their inputs to each group's tie cells, leaves their
-outputs open, and routes only the tie nets, every other wire held; where no
-site for a group's flop is clear of held wires on M2 within reach, the flop
-takes the site with the fewest held nets in its way, and those are routed
-again (Tamarack-SAC design plan, Spare cells; `runs/spare.rst`).
+release 1.3's routed database and routes only their tie nets, every other
+wire held (Tamarack-SAC design plan, Spare cells; `runs/spare.rst`, with the
+picture of the groups, `runs/spare_groups.png`).
 
 The project needs these tools and contains none of them:
 
@@ -179,8 +163,7 @@ each corner, the netlist (equal to the one that sign-off proves), the
 physical netlist, the SPEF and each mode's SDC, and the scan chains. The
 integration notes (section Timing models) tell the chip what the models
 leave out. The netlist, the physical netlist and the GDS carry the spare
-cells. In the views of release 1.4's database (views-spare4, on spare-dev7's
-database, which the release build rebuilt byte for byte) every check passes:
+cells. In release 1.4's views (views-rel14) every check passes:
 the derived technology, the abstract (outline 275.94 x 137.97 um, class
 BLOCK, 1,088 pins on the south edge and 124 on the north), the GDS layers,
 the netlist (`cmp`) and the three timing models against flat timing (1,862
@@ -199,53 +182,33 @@ spread, as the integration notes give it per output and corner.
 - The placed-instance count, 73,699 in release 1.4 with the 780 spare cells
   (rel14-spare), stays open in `signoff/pending` against the requirements'
   estimate of about 50,000, which left out about 6,700 flops and the cells
-  that the flow inserts. The plan's corrected size of 72,000 is met within
-  0.4% by the design's own cells, and the spare set equals the plan's spare
-  set (design review W-4).
-- Three held nets of release 1.3 are routed again by release 1.4
-  (`_009685_`, `_041379_`, `_052243_`): no site for the flops of two spare
-  groups is clear of held wires on M2 within reach of some standard cells in
-  the dense logic, so those flops take the sites with the fewest held nets in
-  their way (design plan, Spare cells; design review W-15).
-- The spare flop and tie cells are LVT, not the SLVT of the spare gates: the
-  flop is the design's own scan flop type, and the spare route copies pin
-  access from placed cells, of which none is an SLVT flop or tie cell
-  (W-16). The spare set leaks 6.0% of the block at TT.
-- A fix that joins a spare flop's clock to the nearest leaf net of clk_core's
-  register tree moves that leaf by at most 1.6 ps for the 36 spare flops
-  within 10 um of one, but by up to 7.5 ps, with the flop 17.5 ps late, for
-  the 17 that stand in gate-clocked logic up to 75 um from an ungated leaf;
-  such a fix takes a gated leaf of its domain or buffers the branch
+  that the flow inserts; the design's own cells meet the plan's corrected
+  72,000 within 0.4% (design review W-4).
+- Release 1.4 routes three held nets of release 1.3 again (`_009685_`,
+  `_041379_`, `_052243_`): no site for two spare flops is clear of held
+  wires on M2 within reach of some cells in the dense logic (W-15).
+- The spare flop and tie cells are LVT, the gates SLVT (W-16); the spare set
+  leaks 6.0% of the block at TT.
+- Joining a spare flop's clock to the nearest register-tree leaf moves that
+  leaf by at most 1.6 ps for the 36 spare flops within 10 um of one, but by
+  up to 7.5 ps, the flop 17.5 ps late, for the 17 in gate-clocked logic
   (spare-leaf-core, placement estimates at TT; W-17).
-- The nine gated outputs' whole clock-to-output spread is up to 3.5 ps
-  above the largest among the other outputs at SS, 11.8 ps at TT and 9.8 ps
-  at FF (`lookup_ready`, views-spare4). It holds each output flop's own
-  spread between early and late timing, which no reset structure removes,
-  so it carries no bound; the chip margins it from the table in the
-  integration notes (section Timing models; design review W-6, W-13).
+- The nine gated outputs' whole clock-to-output spread is up to 3.5, 11.8
+  and 9.8 ps above the largest among the other outputs at SS, TT and FF
+  (`lookup_ready`, views-rel14): each output flop's own early-to-late
+  spread, which no reset structure removes; the chip margins it from the
+  integration notes (section Timing models; W-6, W-13).
 - The hold reserve of 6 ps holds at FF by 0.14 ps (+6.144 ps, rel14-spare).
-- The ECO's learning between attempts, from its own routing violations
-  and slew reports, was not needed by the release build, which routed clean
-  in its first attempt; it ran only on forced bad inputs. There each attempt took up what the one
-  before learned, but neither converged in three attempts: with the slew
-  bound lowered to 200 ps each placement sent another held net back to the
-  router (int-eco-18), and with the route cut to four iterations the held
-  nets learned from its violations did not make it settle (int-eco-19). No
-  route of the present script has left a violation naming a new cell, so
-  learning a site has not run (design review W-11).
+- The integration ECO's learning between attempts has run only on forced
+  bad inputs, where it did not converge in three attempts (int-eco-18,
+  int-eco-19); learning a site has never run (W-11).
 - The equivalence reference is release 1.0's synthesized netlist with the
-  patch's change (`flow/synth_eco.tcl`), since against a fresh synthesis of
-  the patched RTL equiv cannot decide six SEC-DED and tag XOR registers;
-  rtl proves the final netlist against the patched RTL but for nine XOR
-  registers, which rest on random runs, as in release 1.0 (W-14).
-- Static IR drop meets 3% only with the specified SRAM power; the SRAMs'
-  real power decides the margin (Tamarack-SAC design plan, Power grid).
-- The layer RC fitted to sign-off's extraction matches each layer's totals
-  but reads the delay of large nets optimistically, so the flow keeps the
-  platform's values (records Wire parasitics of the estimates against
-  sign-off's extraction, and `runs/release.rst`).
-- Long output nets still read early in the models, within the check's
-  15 ps: `scan_out[1]` by 10.7 to 11.4 ps (views-spare4).
+  patch's change, and rtl leaves nine XOR registers to random runs (W-14).
+- Static IR drop meets 3% only with the specified SRAM power (design plan,
+  Power grid). The flow keeps the platform's layer RC, since the fitted one
+  reads large nets' delay optimistically (`runs/release.rst`). Long output
+  nets read early in the models within the check's 15 ps (`scan_out[1]`
+  10.7 to 11.4 ps, views-rel14).
 
 ## Layout of the repository
 
