@@ -20,6 +20,7 @@ include scripts/checks.mk
 include scripts/views.mk
 include eco/eco.mk
 include eco/spare.mk
+include eco/fix.mk
 
 # RTL
 RTL_FILES = $(shell $(PYTHON_EXE) flow/design_json.py design.json files)
