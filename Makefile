@@ -8,11 +8,12 @@ SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?=
 
 .PHONY: help lint macro-liberty bench mutants coverage function early check check-selftest check-floorplan-selftest \
-	signoff signoff-release-1.3 signoff-release-1.0
+	signoff signoff-release-1.4 signoff-release-1.3 signoff-release-1.0
 
 help:
 	@echo "make lint | bench | mutants | coverage | model | synth | floorplan | place | cts | grt | route | eco | final |"
-	@echo "     integration | spare | views | check | signoff | signoff-release-1.3 | signoff-release-1.0"
+	@echo "     integration | spare | fix | views | check | signoff | signoff-release-1.4 | signoff-release-1.3 |"
+	@echo "     signoff-release-1.0"
 
 include flow/flow.mk
 include model/model.mk
@@ -21,6 +22,7 @@ include scripts/views.mk
 include eco/eco.mk
 include eco/spare.mk
 include eco/fix.mk
+include scripts/fix_checks.mk
 
 # RTL
 RTL_FILES = $(shell $(PYTHON_EXE) flow/design_json.py design.json files)
@@ -160,9 +162,20 @@ check-selftest:
 	@echo "make check failed with one failing part, as it must"
 
 # Full sign-off from a clean checkout: release 1.0 to GDS with its timing ECO, the integration ECO
-# (release 1.3) on its routed database, the spare cells (release 1.4) on that, the whole sign-off
-# run on release 1.4, then the project's own checks of what the sign-off command does not measure
-signoff: spare macro-liberty
+# (release 1.3) on its routed database, the spare cells (release 1.4) on that, the metal-only fix
+# (release 1.5) on release 1.4, the whole sign-off run on release 1.5, then the project's own checks
+# of what the sign-off command does not measure
+signoff: fix macro-liberty
+	signoff run $(FIX_CONFIG) -D variant=$(FIX_VARIANT) -D released=$(SPARE_VARIANT) --out $(FIX_SIGNOFF) \
+		-j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); \
+	verdict=$$?; $(MAKE) own-checks own-checks-selftest check-spares-fix selftest-spares-fix check-gds-diff \
+		selftest-gds-diff check-frozen-except-fix selftest-frozen-except-fix fix-paths \
+		FLOW_VARIANT=$(FIX_VARIANT) FIX_VARIANT=$(FIX_VARIANT) SPARE_VARIANT=$(SPARE_VARIANT) \
+		DESIGN_JSON=$(FIX_DESIGN_JSON) && \
+	$(MAKE) reset-offset selftest-reset-offset && exit $$verdict
+
+# Release 1.4's own whole sign-off run and own checks (the spare cells)
+signoff-release-1.4: spare macro-liberty
 	signoff run $(SPARE_CONFIG) -D variant=$(SPARE_VARIANT) -D released=$(INT_VARIANT) --out build/signoff/spare \
 		-j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); \
 	verdict=$$?; $(MAKE) own-checks own-checks-selftest check-spares selftest-spares spare-leakage check-frozen-except-spare \

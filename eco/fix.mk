@@ -36,3 +36,69 @@ fix-synth: fix-rtl flow-platform
 	rm -rf $(FIX_RTL_RESULTS) && \
 	$(FIX_RTL_MAKE) do-yosys-canonicalize do-yosys && \
 	echo $$stamp > $(FIX_RTL_RESULTS)/synth.stamp
+
+# The stage: spare cells wired to the design's nets in metal and vias, on release 1.4's routed
+# database, then the finishing stage. Release 1.4's results stay as they are.
+FIX_MAKE = $(subst FLOW_VARIANT=$(FLOW_VARIANT) ,FLOW_VARIANT=$(FIX_VARIANT) ,$(FLOW_MAKE))
+FIX_CONFIG = signoff/tamarack_sac_fix.toml
+FIX_GATES = eco/inject_double_gates.txt
+FIX_INPUTS = flow/metal_fix.tcl $(FIX_GATES) eco/spare_mix.txt flow/integration_procs.tcl flow/connect_supplies.tcl
+FIX_ROUTE_ITERATIONS ?= 10
+FIX_COPIED = 1_2_yosys.v 1_synth.sdc 2_floorplan.odb scan_chains.txt
+
+.PHONY: fix
+
+# Redone only when the content of its inputs, its settings or release 1.4's stamp changed
+fix: spare fix-synth
+	@stamp=$$( (cat $(SPARE_RESULTS)/spare.stamp $(FIX_INPUTS); echo $(FIX_ROUTE_ITERATIONS)) | sha256sum | cut -c1-64); \
+	if [ "$$(cat $(FIX_RESULTS)/fix.stamp 2>/dev/null)" = "$$stamp" ] && [ -f $(FIX_RESULTS)/6_final.gds ]; then \
+		echo "stage fix: unchanged, kept"; exit 0; \
+	fi; \
+	echo "stage fix: running"; start=$$(date +%s); \
+	rm -rf $(FIX_RESULTS) && mkdir -p $(FIX_RESULTS) && \
+	for file in $(FIX_COPIED); do cp $(SPARE_RESULTS)/$$file $(FIX_RESULTS)/ || exit 1; done && \
+	$(FIX_MAKE) run RUN_SCRIPT=flow/metal_fix.tcl RUN_LOG_NAME_STEM=5_5_fix \
+		FIX_START_DB=$(abspath $(SPARE_RESULTS))/6_final.odb FIX_GATES=$(abspath $(FIX_GATES)) FIX_GATES_NAME=$(FIX_GATES) \
+		FIX_MIX=$(abspath eco/spare_mix.txt) INT_ROUTE_ITERATIONS=$(FIX_ROUTE_ITERATIONS) && \
+	$(FIX_MAKE) do-finish && $(FIX_MAKE) do-gds && \
+	echo $$stamp > $(FIX_RESULTS)/fix.stamp && \
+	echo "stage fix: done in $$(( ($$(date +%s) - start) / 60 )) min"
+
+# Slack through the taken spare cells at every corner and mode (scripts/fix_paths.tcl), from the
+# layout and parasitics of the sign-off run, each in a session of its own
+FIX_SIGNOFF = build/signoff/fix
+FIX_PATHS_WORK = $(OWN_CHECKS_WORK)/fix_paths
+FIX_PATHS_CPUS ?= $(OWN_CHECKS_CPU)
+fix_paths_libs = $(foreach kind,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT LVT SLVT,\
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_$(1)_*.lib*))) \
+	$(foreach name,$(shell sed -n 's/^MACRO_NAMES = //p' flow/config.mk),$(abspath build/macro_liberty/$(name).lib))
+
+.PHONY: fix-paths
+
+define fix_paths_session
+	PATHS_LIBS="$(call fix_paths_libs,$(1))" PATHS_ODB=$(FIX_SIGNOFF)/layout/final.odb \
+		PATHS_SPEF=$(FIX_SIGNOFF)/parasitics/$(1).spef PATHS_SDC=constraints/$(2).sdc \
+		PATHS_RECORD=$(FIX_RESULTS)/fix_record.txt PATHS_OUT=$(FIX_PATHS_WORK)/$(1)_$(2).txt \
+		taskset -c $(FIX_PATHS_CPUS) openroad -no_splash -exit scripts/fix_paths.tcl \
+		> $(FIX_PATHS_WORK)/$(1)_$(2).log 2>&1 &
+endef
+
+fix-paths: macro-liberty
+	rm -rf $(FIX_PATHS_WORK) && mkdir -p $(FIX_PATHS_WORK)
+	$(foreach corner,SS TT FF,$(foreach mode,func shift,$(call fix_paths_session,$(corner),$(mode)))) \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	[ $$status -eq 0 ] || { tail -3 $(FIX_PATHS_WORK)/*.log; exit 1; }
+	$(PYTHON_EXE) eco/fix_paths_table.py $(FIX_PATHS_WORK) | tee $(FIX_PATHS_WORK)/table.txt
+
+# The configuration's [frozen] except list against the stage's record
+.PHONY: check-frozen-except-fix selftest-frozen-except-fix
+
+check-frozen-except-fix:
+	$(OWN_RUN) eco/frozen_except.py $(FIX_RESULTS) --record fix --config $(FIX_CONFIG)
+
+selftest-frozen-except-fix:
+	mkdir -p $(SELFTEST_WORK)
+	! $(OWN_RUN) eco/frozen_except.py $(FIX_RESULTS) --record fix --config $(FIX_CONFIG) --without fix_refused \
+		> $(SELFTEST_WORK)/frozen_except_fix.log 2>&1
+	grep -q "^FAIL  fix_refused: changed by the ECO, not under except" $(SELFTEST_WORK)/frozen_except_fix.log
+	@echo "frozen_except.py failed with fix_refused left out of the list, as it must"

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""The [frozen] except list of the integration ECO (release 1.1 to 1.3) or of the spare cells
-(release 1.4), from the cells and nets that its run wrote, and the check that a configuration
-carries exactly that list."""
+"""The [frozen] except list of the integration ECO (release 1.1 to 1.3), of the spare cells
+(release 1.4) or of the metal-only fix (release 1.5), from the cells and nets that its run wrote,
+and the check that a configuration carries exactly that list."""
 
 import argparse
 import re
@@ -20,7 +20,26 @@ def covered(name, patterns):
     return any(re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), name) for pattern in patterns)
 
 
+# The metal-only fix names each spare cell that it took and each net that it routed.
+def taken_and_routed(results):
+    path = Path(results) / "fix_record.txt"
+    if not path.is_file():
+        raise SystemExit(f"FAIL  {path} not found")
+    names = []
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        if fields[0] not in ("take", "cut", "connect", "route"):
+            raise SystemExit(f"FAIL  {path}: cannot read '{line}'")
+        if fields[0] in ("take", "route"):
+            names.append(fields[1].replace("\\", ""))
+    return names
+
+
 def expected(results, record):
+    if record == "fix":
+        return taken_and_routed(results)
     patterns = PATTERNS[record]
     names = list(patterns)
     cells = Path(results) / f"{record}_cells.txt"
@@ -49,8 +68,8 @@ def expected(results, record):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("results", help="results folder of the integration ECO or of the spare cells")
-    parser.add_argument("--record", choices=sorted(PATTERNS), default="integration",
-                        help="whose record: <record>_cells.txt and <record>_nets.txt")
+    parser.add_argument("--record", choices=sorted(PATTERNS) + ["fix"], default="integration",
+                        help="whose record: <record>_cells.txt and <record>_nets.txt, or fix_record.txt")
     parser.add_argument("--config", help="sign-off configuration whose [frozen] except must equal the list")
     parser.add_argument("--without", help="leave this name out of the configuration's list, for the self-test")
     arguments = parser.parse_args()

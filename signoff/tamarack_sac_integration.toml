@@ -1,5 +1,6 @@
 # Tamarack-SAC releases 1.1 to 1.3: the integration ECO on the routed database of release 1.0
 include = ["signoff/tamarack_sac.limits.toml", "signoff/tamarack_sac_releases.toml"]
+design = "build/eco/design.json"
 
 [vars]
 variant = "base-integration"
@@ -141,3 +142,6 @@ except = ["int_*",
           "u_key_array.gen_way[2].u_sram.rdata[109]",
           "u_tag_array.gen_way[1].rdata[14]"]
 reason = "the integration ECO of release 1.1 adds the output synchronizers, the merged ahb_hreadyout gate, the delay buffers and their nets, rewires the gates of the nine outputs, removes the fillers that new cells replace, and routes again the nets whose pins changed, that cross a new cell or that an earlier route named in a violation"
+
+[power]
+workload = "test=workload"

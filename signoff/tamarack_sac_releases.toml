@@ -1,6 +1,5 @@
-# Tamarack-SAC releases 1.1 to 1.4: what the sign-off configurations of the integration ECO (releases 1.1
-# to 1.3) and of the spare cells (release 1.4) share, included by both
-design = "build/eco/design.json"
+# Tamarack-SAC releases 1.1 to 1.5: what the sign-off configurations of the integration ECO (releases 1.1
+# to 1.3), of the spare cells (release 1.4) and of the metal-only fix (release 1.5) share
 patience = 4
 
 [[mode]]
@@ -173,9 +172,6 @@ reason = "a retry ends in wait_victim, wait_drain or fill_req, and only an insta
 module = "sac_miss_table"
 text = ["if (cmd.free_node && (new_slot || !slot_free[slot_pick])) begin"]
 reason = "a lookup and a replay never share P3, and the replay memory holds 64 words while at most PIN_DEPTH (48) lookups wait, so the word picked for the next lookup is always free"
-
-[power]
-workload = "test=workload"
 
 # Own targets of the integration ECO: hold reserve for flat timing at the chip, setup kept
 [[goal]]

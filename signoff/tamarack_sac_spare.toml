@@ -1,6 +1,7 @@
 # Tamarack-SAC release 1.4: the spare cells on the routed database of release 1.3, the base layers on
 # which later releases change only metal and vias
 include = ["signoff/tamarack_sac.limits.toml", "signoff/tamarack_sac_releases.toml"]
+design = "build/eco/design.json"
 
 [vars]
 variant = "base-spare"
@@ -26,3 +27,6 @@ keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
 except = ["spare_*", "_009685_", "_041379_", "_052243_"]
 reason = "release 1.4 adds the spare groups and their tie nets in free sites, removes the fillers under them, fills the gaps beside them again, and routes only the tie nets and the three held nets that lie across the pins of spare_9_sdff_0 and spare_29_sdff_0, for which no clear flop site lay within reach"
+
+[power]
+workload = "test=workload"
