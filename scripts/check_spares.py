@@ -14,6 +14,12 @@ Fails unless
   distance from the cell's centre to the centres of a group's cells.
 
 It prints the number of groups, the cells of each function and the largest distance.
+
+With --taken, the record of a metal fix (take, connect, cut and route lines), the cells that the
+fix took are listed and held to the record instead: each pin that a connect line names must be on
+that net, and every other pin of a taken cell must still be tied or open. A cut pin must be off its
+net, and a routed net must be in the DEF. Spare cells left unused are checked as before. The
+distance to a whole unused group is reported but not bound, since taken cells leave holes.
 """
 
 import argparse
@@ -43,6 +49,40 @@ def read_mix(path):
     if not mix:
         raise SystemExit(f"FAIL  {path} names no function")
     return mix
+
+
+def read_record(path):
+    """Taken cells, connected pins, cut pins and routed nets of a metal fix's record."""
+    fields_of = {"take": 4, "connect": 4, "cut": 4, "route": 2}
+    taken = {}
+    connects = {}
+    cuts = []
+    routes = []
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        raise SystemExit(f"FAIL  cannot read the record: {error}")
+    for number, line in enumerate(text.splitlines(), 1):
+        if line.lstrip().startswith("#") or not line.strip():
+            continue
+        fields = [field.replace("\\", "") for field in line.split()]
+        if fields[0] not in fields_of or len(fields) != fields_of[fields[0]]:
+            raise SystemExit(f"FAIL  cannot read line {number} of {path}: '{line}'")
+        if fields[0] == "take":
+            if fields[1] in taken:
+                raise SystemExit(f"FAIL  line {number} of {path} takes {fields[1]} a second time")
+            taken[fields[1]] = (fields[2], fields[3])
+        elif fields[0] == "connect":
+            if connects.get((fields[1], fields[2]), fields[3]) != fields[3]:
+                raise SystemExit(f"FAIL  line {number} of {path} connects {fields[1]}/{fields[2]} to a second net")
+            connects[(fields[1], fields[2])] = fields[3]
+        elif fields[0] == "cut":
+            cuts.append(tuple(fields[1:]))
+        else:
+            routes.append(fields[1])
+    if not taken:
+        raise SystemExit(f"FAIL  {path} takes no spare cell")
+    return taken, connects, cuts, routes
 
 
 def read_lef(paths):
@@ -136,8 +176,10 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files of every master")
     parser.add_argument("--bound-um", type=float, required=True, help="largest distance to a whole group")
     parser.add_argument("--halo-um", type=float, required=True, help="the macros' placement keep-out")
+    parser.add_argument("--taken", help="fix_record.txt of a metal fix that took spare cells")
     arguments = parser.parse_args()
 
+    taken, connects, cuts, routes = read_record(arguments.taken) if arguments.taken else ({}, {}, [], [])
     mix = read_mix(arguments.mix)
     masters = read_lef(arguments.lef)
     dbu, rows, components, nets, pins, blockages = read_def(arguments.def_file)
@@ -191,6 +233,33 @@ def main():
             if have.get(function, 0) != count:
                 failures += fail(f"group {group}: {have.get(function, 0)} {function} cells, the mix names {count}")
 
+    # Taken cells against the record
+    spares = {name: (group, master) for group, cells in groups.items() for name, _, master, *_ in cells}
+    if taken:
+        print(f"{'taken':20} {'cell':22} {'group':>5}  label")
+    for name, (master, label) in sorted(taken.items()):
+        if name not in spares:
+            failures += fail(f"{name}: taken by the record, but no spare cell of the DEF")
+            continue
+        print(f"{name:20} {spares[name][1]:22} {spares[name][0]:5d}  {label}")
+        if spares[name][1] != master:
+            failures += fail(f"{name}: master {spares[name][1]}, the record takes a {master}")
+    for (name, pin), net in sorted(connects.items()):
+        if name in spares and name not in taken:
+            failures += fail(f"{name}/{pin}: connected by the record, but not taken")
+        elif name not in components:
+            failures += fail(f"{name}/{pin}: connected by the record, but no instance of the DEF")
+        elif pins.get((name, pin)) != net:
+            failures += fail(f"{name}/{pin}: on {pins.get((name, pin)) or 'no net'}, the record connects {net}")
+    for name, pin, net in cuts:
+        if name not in components:
+            failures += fail(f"{name}/{pin}: cut by the record, but no instance of the DEF")
+        elif pins.get((name, pin)) == net:
+            failures += fail(f"{name}/{pin}: still on {net}, which the record cuts")
+    for net in routes:
+        if net not in nets:
+            failures += fail(f"{net}: routed by the record, but no net of the DEF")
+
     # Ties and open outputs
     for group, cells in sorted(groups.items()):
         members = {name for name, *_ in cells}
@@ -207,16 +276,20 @@ def main():
                 failures += fail(f"group {group}: no tie-{level} net")
                 continue
             for inst, pin in nets[net]:
+                if connects.get((inst, pin)) == net:
+                    continue
                 if inst == "PIN" or inst not in members:
                     failures += fail(f"{net}: the tie-{level} net of group {group} reaches {inst}/{pin}")
         for name, function, master, *_ in cells:
             if master.startswith("TIE") or function not in mix:
                 continue
             for pin, info in masters[master]["pins"].items():
-                if info["use"] in ("POWER", "GROUND"):
+                if info["use"] in ("POWER", "GROUND") or (name, pin) in connects:
                     continue
                 net = pins.get((name, pin))
-                if info["direction"] == "INPUT":
+                if name in taken and net is not None and net != tie_nets.get(mix[function][2]):
+                    failures += fail(f"{name}/{pin}: taken, on {net}, which no connect line names")
+                elif info["direction"] == "INPUT":
                     wanted = tie_nets.get(mix[function][2])
                     if net is None:
                         failures += fail(f"{name}/{pin}: input left floating")
@@ -249,7 +322,12 @@ def main():
     # The distance from each standard cell to its nearest whole group
     points = np.array(standard)
     nearest = np.full(len(points), np.inf)
-    for group, cells in groups.items():
+    unused = {group: cells for group, cells in groups.items() if not any(name in taken for name, *_ in cells)}
+    if not unused:
+        fail("no spare group is left whole")
+        print(f"SPARE CHECK FAILED: {failures + 1} failures")
+        return 1
+    for group, cells in unused.items():
         farthest = np.zeros(len(points))
         for name, *_ in cells:
             cx, cy = centres[name]
@@ -260,9 +338,10 @@ def main():
     over = int((nearest > arguments.bound_um * dbu + 1e-6).sum())
     print(f"spare groups: {len(groups)}; cells: " + ", ".join(f"{function} {count}" for function, count in counts.items())
           + f", {sum(counts.values())} in all")
-    print(f"largest distance from a standard cell to a whole group: {largest:.2f} um, at the cell centred at"
+    whole = f"whole unused group ({len(unused)} of {len(groups)} groups)" if taken else "whole group"
+    print(f"largest distance from a standard cell to a {whole}: {largest:.2f} um, at the cell centred at"
           f" {points[worst][0] / dbu:.2f} {points[worst][1] / dbu:.2f} um ({len(points)} standard cells)")
-    if over:
+    if over and not taken:
         failures += fail(f"{over} standard cells over {arguments.bound_um:g} um from a whole group, the largest {largest:.2f} um")
     if failures:
         print(f"SPARE CHECK FAILED: {failures} failures")
