@@ -42,14 +42,21 @@ fix-synth: fix-rtl flow-platform
 FIX_MAKE = $(subst FLOW_VARIANT=$(FLOW_VARIANT) ,FLOW_VARIANT=$(FIX_VARIANT) ,$(FLOW_MAKE))
 FIX_CONFIG = signoff/tamarack_sac_fix.toml
 FIX_GATES = eco/inject_double_gates.txt
-FIX_INPUTS = flow/metal_fix.tcl $(FIX_GATES) eco/spare_mix.txt flow/integration_procs.tcl flow/connect_supplies.tcl
+FIX_INPUTS = flow/metal_fix.tcl $(FIX_GATES) eco/spare_mix.txt flow/integration_procs.tcl flow/connect_supplies.tcl \
+	$(FIX_REFERENCE_INPUTS)
+# The reference of sign-off's equiv: release 1.4's reference with the change synthesized on its own
+# and spliced in (eco/reference_fix.py), since against a fresh synthesis of the patched RTL equiv
+# cannot decide seven SEC-DED and tag write-data registers (make fix-equiv-fresh)
+FIX_REFERENCE_INPUTS = eco/inject_double_reference.v eco/inject_double_reference.txt eco/reference_fix.py
+FIX_REFERENCE_WORK = $(FIX_DIR)/reference
+FIX_REFERENCE_LIBS = SIMPLE_RVT_TT_nldm_211120 INVBUF_RVT_TT_nldm_220122 AO_RVT_TT_nldm_211120 OA_RVT_TT_nldm_211120
 FIX_ROUTE_ITERATIONS ?= 10
 FIX_COPIED = 1_2_yosys.v 1_synth.sdc 2_floorplan.odb scan_chains.txt
 
 .PHONY: fix
 
 # Redone only when the content of its inputs, its settings or release 1.4's stamp changed
-fix: spare fix-synth
+fix: spare fix-rtl
 	@stamp=$$( (cat $(SPARE_RESULTS)/spare.stamp $(FIX_INPUTS); echo $(FIX_ROUTE_ITERATIONS)) | sha256sum | cut -c1-64); \
 	if [ "$$(cat $(FIX_RESULTS)/fix.stamp 2>/dev/null)" = "$$stamp" ] && [ -f $(FIX_RESULTS)/6_final.gds ]; then \
 		echo "stage fix: unchanged, kept"; exit 0; \
@@ -57,6 +64,15 @@ fix: spare fix-synth
 	echo "stage fix: running"; start=$$(date +%s); \
 	rm -rf $(FIX_RESULTS) && mkdir -p $(FIX_RESULTS) && \
 	for file in $(FIX_COPIED); do cp $(SPARE_RESULTS)/$$file $(FIX_RESULTS)/ || exit 1; done && \
+	rm -rf $(FIX_REFERENCE_WORK) && mkdir -p $(FIX_REFERENCE_WORK) && \
+	for lib in $(FIX_REFERENCE_LIBS); do \
+		zcat $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$$lib.lib.gz > $(FIX_REFERENCE_WORK)/$$lib.lib || exit 1; done && \
+	yosys -q -l $(FIX_REFERENCE_WORK)/yosys.log -p "read_verilog -sv eco/inject_double_reference.v; \
+		synth -flatten -top inject_double_reference; splitnets -ports; \
+		abc $(foreach lib,$(FIX_REFERENCE_LIBS),-liberty $(FIX_REFERENCE_WORK)/$(lib).lib); opt_clean; \
+		write_verilog -noattr -noexpr $(FIX_REFERENCE_WORK)/module.v" && \
+	$(PYTHON_EXE) eco/reference_fix.py $(SPARE_RESULTS)/1_2_synth_eco.v $(FIX_REFERENCE_WORK)/module.v \
+		eco/inject_double_reference.txt $(FIX_RESULTS)/1_2_synth_fix.v && \
 	$(FIX_MAKE) run RUN_SCRIPT=flow/metal_fix.tcl RUN_LOG_NAME_STEM=5_5_fix \
 		FIX_START_DB=$(abspath $(SPARE_RESULTS))/6_final.odb FIX_GATES=$(abspath $(FIX_GATES)) FIX_GATES_NAME=$(FIX_GATES) \
 		FIX_MIX=$(abspath eco/spare_mix.txt) INT_ROUTE_ITERATIONS=$(FIX_ROUTE_ITERATIONS) && \
@@ -102,3 +118,11 @@ selftest-frozen-except-fix:
 		> $(SELFTEST_WORK)/frozen_except_fix.log 2>&1
 	grep -q "^FAIL  fix_refused: changed by the ECO, not under except" $(SELFTEST_WORK)/frozen_except_fix.log
 	@echo "frozen_except.py failed with fix_refused left out of the list, as it must"
+
+# equiv against a fresh synthesis of the patched RTL, a listed miss: seven XOR-tree registers stay
+# undecided (fix-dev1-logic), as in release 1.1 (Tamarack-SAC design review, W-14)
+.PHONY: fix-equiv-fresh
+
+fix-equiv-fresh: fix fix-synth
+	signoff run $(FIX_CONFIG) --only equiv -D variant=$(FIX_VARIANT) -D released=$(SPARE_VARIANT) \
+		-D reference=../$(FIX_RTL_VARIANT)/1_2_yosys.v --out build/signoff/fix-equiv-fresh -j $(SIGNOFF_CORES)

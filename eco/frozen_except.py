@@ -20,7 +20,8 @@ def covered(name, patterns):
     return any(re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), name) for pattern in patterns)
 
 
-# The metal-only fix names each spare cell that it took and each net that it routed.
+# The metal-only fix names each net that it routed. The spare cells that it took keep their masters
+# and places, and sign-off's frozen check refuses a name that matches no change.
 def taken_and_routed(results):
     path = Path(results) / "fix_record.txt"
     if not path.is_file():
@@ -32,7 +33,7 @@ def taken_and_routed(results):
             continue
         if fields[0] not in ("take", "cut", "connect", "route"):
             raise SystemExit(f"FAIL  {path}: cannot read '{line}'")
-        if fields[0] in ("take", "route"):
+        if fields[0] == "route":
             names.append(fields[1].replace("\\", ""))
     return names
 

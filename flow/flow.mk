@@ -136,10 +136,10 @@ flow-ci: flow-platform
 	$(FLOW_CI_CHECK) RUN_LOG_NAME_STEM=ci_shift CI_SDC=constraints/shift.sdc CI_SETUP_CHECK=0 CI_PHYSICAL=0
 	$(PYTHON_EXE) scripts/check_floorplan.py --results $(FLOW_RESULTS) --placed $(FLOW_CI_DATABASE)
 
-# Hand-off views of release 1.4 (the spare cells), or of the variant that VIEWS_VARIANT names. Every model
+# Hand-off views of release 1.5 (the metal-only fix), or of the variant that VIEWS_VARIANT names. Every model
 # and every mode's SDC is written in a session of its own, from sign-off's SPEF of that corner,
 # and the checks in scripts/views.mk then read what was written.
-VIEWS_VARIANT ?= $(FLOW_VARIANT)-spare
+VIEWS_VARIANT ?= $(FLOW_VARIANT)-fix
 VIEWS_RESULTS = $(FLOW_WORK)/results/asap7/tamarack_sac/$(VIEWS_VARIANT)
 VIEWS_DIR ?= build/views
 VIEWS_SPEF_RUN ?= build/signoff/views-$(VIEWS_VARIANT)
@@ -153,7 +153,7 @@ VIEWS_SPEF = $(abspath $(VIEWS_SPEF_RUN))/parasitics
 
 .PHONY: view-parasitics view-files
 
-views: spare macro-liberty
+views: fix macro-liberty
 	$(MAKE) --no-print-directory view-parasitics
 	$(MAKE) --no-print-directory view-files
 	$(MAKE) --no-print-directory view-checks

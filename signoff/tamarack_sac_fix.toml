@@ -7,43 +7,28 @@ design = "build/eco15/design.json"
 variant = "base-fix"
 # The routed and signed-off database of release 1.4
 released = "base-spare"
+# Reference of equiv, in the variant's results
+reference = "1_2_synth_fix.v"
 
-# The reference of equiv is a fresh synthesis of the patched RTL (make fix-synth).
+# The reference of equiv is release 1.4's reference with the change synthesized from
+# eco/inject_double_reference.v and spliced in (eco/reference_fix.py). Against a fresh synthesis of
+# the patched RTL, equiv cannot decide seven SEC-DED and tag write-data registers, whose XOR trees
+# the new synthesis pairs differently (Tamarack-SAC design review, W-14); rtl proves the layout
+# against the patched RTL itself.
 [files]
-synth = "build/flow/results/asap7/tamarack_sac/$variant-rtl/1_2_yosys.v"
+synth = "build/flow/results/asap7/tamarack_sac/$variant/$reference"
 odb = "build/flow/results/asap7/tamarack_sac/$variant/6_final.odb"
 gds = "build/flow/results/asap7/tamarack_sac/$variant/6_final.gds"
 
-# Release 1.4 stays, base layers and fill included. Only the spare cells that the fix took and the
-# nets that it routed differ: the new nets fix_*, the design nets that they join, the nets whose
-# pins moved onto them and the spare groups' tie nets that the taken cells left.
+# Release 1.4 stays, base layers and fill included. Only the nets that the fix routed differ: the
+# new nets fix_*, the design nets that they join, the nets whose pins moved onto them and the spare
+# groups' tie nets that the taken cells left. The taken spare cells keep their masters and places.
 # eco/frozen_except.py holds this list to the stage's record (fix_record.txt).
 [frozen]
 start = "build/flow/results/asap7/tamarack_sac/$released/6_final.odb"
 keep = ["ports", "base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
-except = ["spare_47_xor2_0",
-          "spare_49_xor2_0",
-          "spare_43_xor2_0",
-          "spare_50_xor2_0",
-          "spare_46_xor2_0",
-          "spare_38_xor2_0",
-          "spare_48_xor2_0",
-          "spare_49_nor2_0",
-          "spare_43_nor2_0",
-          "spare_46_nor2_0",
-          "spare_47_nor2_1",
-          "spare_47_nand2_1",
-          "spare_47_nand2_0",
-          "spare_47_nor2_0",
-          "spare_36_nor2_1",
-          "spare_36_aoi22_0",
-          "spare_36_inv_0",
-          "spare_50_nand2_0",
-          "spare_50_inv_0",
-          "spare_41_xor2_0",
-          "spare_51_xor2_0",
-          "_009449_",
+except = ["_009449_",
           "_009452_",
           "_009453_",
           "_009454_",
