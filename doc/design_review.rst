@@ -667,3 +667,20 @@ that shows it, and whether it is fixed.
        its own domain or buffers the branch; the fix's own timing run
        settles it (design plan, section Spare cells).
      - ``scripts/spare_leaf_cost.tcl`` (spare-leaf-core, spare-leaf-fabric)
+   * - W-18
+     - The interface specification asked only that bits A and B of
+       ``ERR_INJECT`` differ for a double error, and left open what a
+       ``DOUBLE`` write with A equal to B does. Releases 1.0 to 1.4 take it
+       and build a mask with one bit set, so the next fill stores a
+       single-bit error. Its contexts say ``ok_corrected`` and
+       ``ECC_CORRECTED`` counts them, where software asked for an
+       uncorrectable key.
+     - minor
+     - Fixed in release 1.5 (``eco/inject_double.patch``). Such a write, with
+       or without ``SINGLE``, is answered ERROR and ignored, and ``ID`` reads
+       version 2. The interface specification (section Registers) gives the
+       outcome of every ``ERR_INJECT`` write by release, so the behaviour of
+       releases 1.0 to 1.4 is now stated as well.
+     - ``inject_double`` at version 1 on the RTL and at version 2 on release
+       1.5's RTL (tb15-v1, tb15-v2), ``make inject-mutants``
+       (inject-mutants-1)

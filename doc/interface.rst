@@ -425,7 +425,8 @@ clocks, depending on the phase of the two clocks).
 ========  ==================  ======  ===========  ===============================
 offset    name                access  reset        fields
 ========  ==================  ======  ===========  ===============================
-0x000     ``ID``              RO      0x5AC0_0001  block identifier and version
+0x000     ``ID``              RO      see below    31:16 block identifier
+                                                   (0x5AC0); 15:0 version
 0x004     ``CONFIG``          RO      see fields   7:0 ``PIN_DEPTH``; 15:8 miss
                                                    entries (16); 19:16 ways (4)
 0x008     ``CTRL``            RW      0            0 ``ENABLE``
@@ -467,10 +468,43 @@ offset    name                access  reset        fields
 RC is a read-only counter of 32 bits that wraps, and any write clears it. A counter that
 counts and is cleared in one cycle reads 0 afterwards.
 
+ID. The version field changes whenever the register interface does, so that
+software can tell the releases apart:
+
+============  =======  ===============
+release       version  ``ID`` reads
+============  =======  ===============
+1.0 to 1.4    1        0x5AC0_0001
+1.5           2        0x5AC0_0002
+============  =======  ===============
+
 ERR_INJECT. When a fill installs a key while ``SINGLE`` or ``DOUBLE`` is set,
 key bit A (and bit B too, for ``DOUBLE``) is inverted in the stored key after
 the check bits have been computed, and both arm bits clear. ``DOUBLE`` wins if
-both are set. A and B must differ for a double error.
+both are set. A write whose ``DOUBLE`` bit is set and whose bit numbers A and B
+are equal cannot ask for a double error. Up to release 1.4 it is taken and
+the next fill inverts bit A alone, so the key holds a single-bit error. From
+release 1.5 it is refused, as a write to ``INVALIDATE`` while busy is:
+
+=================================  ===================================  ===================================
+write                              releases 1.0 to 1.4                  release 1.5
+=================================  ===================================  ===================================
+``SINGLE`` alone, any B            OKAY, armed; the next fill stores    as before
+                                   bit A inverted (``ok_corrected``)
+``DOUBLE``, with or without        OKAY, armed; the next fill stores    as before
+``SINGLE``, A and B different      bits A and B inverted
+                                   (``key_uncorrectable``)
+``DOUBLE``, with or without        OKAY, armed; the next fill stores    ERROR, ignored: every field of
+``SINGLE``, A equal to B           bit A inverted, reported             ``ERR_INJECT`` keeps its value,
+                                   ``ok_corrected`` and counted in      and the next fill is not affected
+                                   ``ECC_CORRECTED``                    by the write
+=================================  ===================================  ===================================
+
+A and B are compared as the 7-bit fields above, so bits 7 and 15 play no part.
+For example, a write of 0x0002_2525 in release 1.5 is answered ERROR, and a
+read of ``ERR_INJECT`` afterwards returns what it held before the write. A
+write of 0x0002_2625 arms a double error at key bits 37 and 38 in every
+release.
 
 INVALIDATE. Software first stops sending lookups of the SA, then writes its
 index. ``INVALIDATE_BUSY`` stays 1 until the SA is gone from the cache: its
@@ -484,6 +518,8 @@ An access gets an ERROR response (the two-cycle AHB-Lite response) when:
 * the offset is not in the table, or ``ahb_hsize`` is not 2
 * it writes a read-only register other than a counter
 * it writes ``INVALIDATE`` while an invalidate is busy
+* from release 1.5, it writes ``ERR_INJECT`` with ``DOUBLE`` set and bit A
+  equal to bit B
 * it reaches a core-domain register while the core is in reset or sweeping
 
 A read of a core register during its own write-clear or count update returns
