@@ -267,8 +267,12 @@ task automatic close_windows(input bit [11:0] address, input bit [31:0] value, i
   end else
     case (address)
       R_CTRL: enable_shadow = value[0];
+      // a DOUBLE write with A equal to B that was taken (version 1) arms a single-bit error
       R_ERR_INJECT: begin
-        arm_mode = value[17] ? 2 : (value[16] ? 1 : 0);
+        if (value[17] && value[6:0] != value[14:8])
+          arm_mode = 2;
+        else
+          arm_mode = value[17:16] != 0 ? 1 : 0;
         arm_a = value[6:0];
         arm_b = value[14:8];
       end

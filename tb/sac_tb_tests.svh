@@ -154,6 +154,7 @@ task automatic test_smoke();
   bit [255:0] record;
   bit [11:0] bad_offsets [10];
   bit [11:0] rw_offsets [4];
+  bit [31:0] inject_kept;
 
   watchdog_ns = 60000.0;
   axi_defaults();
@@ -164,7 +165,7 @@ task automatic test_smoke();
   reset_checks = 1'b1;
   #(min_reset_ns());
   rst_fabric_n = 1'b1;
-  reg_expect(R_ID, ID_VALUE);
+  reg_expect(R_ID, id_value());
   if (ahb_waits != 0)
     fail($sformatf("ID read with %0d wait states", ahb_waits));
   reg_expect(R_CONFIG, CONFIG_VALUE);
@@ -186,11 +187,12 @@ task automatic test_smoke();
   if (exp_counter[C_LOOKUPS] != 0)
     fail("lookup accepted before CTRL.ENABLE was set");
 
-  // read-write registers keep exactly their fields
+  // read-write registers keep exactly their fields; a refused ERR_INJECT write keeps the old value
   rw_offsets[0] = R_BASE_LO;
   rw_offsets[1] = R_BASE_HI;
   rw_offsets[2] = R_AXI_ATTR;
   rw_offsets[3] = R_ERR_INJECT;
+  inject_kept = 32'd0;
   for (int r = 0; r < 4; r++)
     for (int p = 0; p < 4; p++) begin
       case (p)
@@ -199,8 +201,15 @@ task automatic test_smoke();
         2: pattern = 32'hAAAA_AAAA;
         default: pattern = rand32();
       endcase
-      reg_write(rw_offsets[r], pattern);
-      reg_expect(rw_offsets[r], pattern & reg_mask(rw_offsets[r]));
+      if (rw_offsets[r] == R_ERR_INJECT && inject_refused(pattern)) begin
+        reg_expect_error(1'b1, R_ERR_INJECT, 3'd2, pattern);
+        reg_expect(R_ERR_INJECT, inject_kept);
+      end else begin
+        reg_write(rw_offsets[r], pattern);
+        reg_expect(rw_offsets[r], pattern & reg_mask(rw_offsets[r]));
+        if (rw_offsets[r] == R_ERR_INJECT)
+          inject_kept = pattern & reg_mask(R_ERR_INJECT);
+      end
     end
   reg_write(R_ERR_INJECT, 32'd0);
 
@@ -228,7 +237,7 @@ task automatic test_smoke();
   reg_expect_error(1'b1, R_ID, 3'd2, 32'h1234_5678);
   reg_expect_error(1'b1, R_CONFIG, 3'd2, 32'h1234_5678);
   reg_expect_error(1'b1, R_STATUS, 3'd2, 32'hFFFF_FFFF);
-  reg_expect(R_ID, ID_VALUE);
+  reg_expect(R_ID, id_value());
   reg_expect(R_CONFIG, CONFIG_VALUE);
   reg_expect(R_BASE_HI, base_cur[39:32]);
   unselected_write(R_BASE_LO, 32'hFFFF_FFE0);
@@ -1240,7 +1249,7 @@ task automatic first_access(input int access, input bit core_down, input string 
   write = access == 0 || access >= 4;
   value = address == R_AXI_ATTR ? random_attr() : rand32();
   case (address)
-    R_ID:     expected = ID_VALUE;
+    R_ID:     expected = id_value();
     R_CONFIG: expected = CONFIG_VALUE;
     default:  expected = attr_cur;
   endcase
@@ -1334,12 +1343,12 @@ task automatic reset_case(input int scenario, input int access);
       reg_expect(R_AXI_ATTR, attr_cur);
       reg_write(R_AXI_ATTR, 32'd0);
     end else if (access >= 4)
-      reg_expect(address, address == R_ID ? ID_VALUE : CONFIG_VALUE);
+      reg_expect(address, address == R_ID ? id_value() : CONFIG_VALUE);
     check_core_reset_values();
     configure(random_base(), random_attr());
   end else begin
     case (address)
-      R_ID:     reg_expect(R_ID, ID_VALUE);
+      R_ID:     reg_expect(R_ID, id_value());
       R_CONFIG: reg_expect(R_CONFIG, CONFIG_VALUE);
       default:  reg_expect(R_AXI_ATTR, attr_cur);
     endcase
@@ -1356,7 +1365,7 @@ endtask
 
 // after rst_core_n: ERROR until the sweep ends, registers at reset, a release waiting from the first cycle
 task automatic after_core_reset(input bit full);
-  reg_expect(R_ID, ID_VALUE);
+  reg_expect(R_ID, id_value());
   push_stray(24'hBEEF55);
   wait_sweep();
   if (full)
@@ -1735,5 +1744,79 @@ task automatic test_soak();
     excluded_slot = -1;
   end
   wait_quiet(20000);
+  check_counters(-1);
+endtask
+
+// inject_double: ERR_INJECT writes with DOUBLE set and bit A equal to bit B, against their neighbours. Each case
+// writes a known value first, then the probe, reads the register back and fills a fresh SA.
+
+task automatic test_inject_double();
+  localparam int CASES = 11;
+  bit [31:0] prior [CASES];
+  bit [31:0] probe [CASES];
+  bit [2:0]  status_v1 [CASES];
+  bit [2:0]  status_v2 [CASES];
+  bit [31:0] kept;
+  bit [31:0] corrected_before;
+  bit [31:0] failed_before;
+  bit [31:0] corrected_after;
+  bit [31:0] failed_after;
+  bit [2:0]  expected;
+  bit [2:0]  status;
+  bit [23:0] sa;
+
+  // DOUBLE with A equal to B, on an idle and on an armed register
+  prior[0] = 32'h0000_0000; probe[0] = 32'h0002_2525; status_v1[0] = ST_CORRECTED; status_v2[0] = ST_OK;
+  prior[1] = 32'h0000_4A11; probe[1] = 32'h0003_0000; status_v1[1] = ST_CORRECTED; status_v2[1] = ST_OK;
+  prior[2] = 32'h0002_5A03; probe[2] = 32'h0002_7F7F; status_v1[2] = ST_CORRECTED; status_v2[2] = ST_UNCORRECTABLE;
+  prior[3] = 32'h0001_0040; probe[3] = 32'h0003_4040; status_v1[3] = ST_CORRECTED; status_v2[3] = ST_CORRECTED;
+  prior[4] = 32'h0000_0000; probe[4] = 32'hFFFE_25A5; status_v1[4] = ST_CORRECTED; status_v2[4] = ST_OK;
+
+  // writes that act alike in every version
+  prior[5] = 32'h0000_0000; probe[5] = 32'h0002_2625; status_v1[5] = ST_UNCORRECTABLE; status_v2[5] = ST_UNCORRECTABLE;
+  prior[6] = 32'h0000_0000; probe[6] = 32'h0002_7F00; status_v1[6] = ST_UNCORRECTABLE; status_v2[6] = ST_UNCORRECTABLE;
+  prior[7] = 32'h0000_0000; probe[7] = 32'h0002_0040; status_v1[7] = ST_UNCORRECTABLE; status_v2[7] = ST_UNCORRECTABLE;
+  prior[8] = 32'h0000_0000; probe[8] = 32'h0003_1E1F; status_v1[8] = ST_UNCORRECTABLE; status_v2[8] = ST_UNCORRECTABLE;
+  prior[9] = 32'h0000_0000; probe[9] = 32'h0001_2929; status_v1[9] = ST_CORRECTED; status_v2[9] = ST_CORRECTED;
+  prior[10] = 32'h0002_1408; probe[10] = 32'h0001_0C77; status_v1[10] = ST_CORRECTED; status_v2[10] = ST_CORRECTED;
+
+  watchdog_ns = 60000.0;
+  axi_defaults();
+  power_on(random_base(), random_attr());
+  reg_expect(R_ID, id_value());
+  clear_counters();
+
+  for (int i = 0; i < CASES; i++) begin
+    reg_write(R_ERR_INJECT, prior[i]);
+    if (inject_refused(probe[i])) begin
+      reg_expect_error(1'b1, R_ERR_INJECT, 3'd2, probe[i]);
+      kept = prior[i] & reg_mask(R_ERR_INJECT);
+    end else begin
+      reg_write(R_ERR_INJECT, probe[i]);
+      kept = probe[i] & reg_mask(R_ERR_INJECT);
+    end
+    reg_expect(R_ERR_INJECT, kept);
+
+    reg_read(R_COUNTERS + 12'(4 * C_ECC_CORRECTED), corrected_before);
+    reg_read(R_COUNTERS + 12'(4 * C_ECC_FAILED), failed_before);
+    sa = pool_sa(3, 40 + i);
+    send(sa, 1, 0);
+    wait_quiet(2000);
+    expect_fills(sa, 1);
+    status = last_context[sa_slot(sa)][231:229];
+    expected = block_version >= 2 ? status_v2[i] : status_v1[i];
+    if (status != expected)
+      fail($sformatf("case %0d, %08h written over %08h: fill of SA %06h gave status %0d, expected %0d", i, probe[i],
+                     prior[i], sa, status, expected));
+    reg_read(R_COUNTERS + 12'(4 * C_ECC_CORRECTED), corrected_after);
+    reg_read(R_COUNTERS + 12'(4 * C_ECC_FAILED), failed_after);
+    if (corrected_after - corrected_before != 32'(expected == ST_CORRECTED) ||
+        failed_after - failed_before != 32'(expected == ST_UNCORRECTABLE))
+      fail($sformatf("case %0d: ECC_CORRECTED went from %0d to %0d and ECC_FAILED from %0d to %0d", i,
+                     corrected_before, corrected_after, failed_before, failed_after));
+    reg_expect(R_ERR_INJECT, kept & 32'h0000_7F7F);
+  end
+
+  note($sformatf("%0d ERR_INJECT cases at version %0d", CASES, block_version));
   check_counters(-1);
 endtask

@@ -40,8 +40,19 @@ localparam int C_MALFORMED      = 10;
 localparam int C_MERGES         = 11;
 localparam int COUNTERS         = 12;
 
-localparam bit [31:0] ID_VALUE     = 32'h5AC0_0001;
 localparam bit [31:0] CONFIG_VALUE = {12'd0, 4'd4, 8'd16, 8'(PIN_DEPTH)};
+
+// block version under test (+version=N): 1 for releases 1.0 to 1.4, 2 for release 1.5
+int block_version = 1;
+
+function automatic bit [31:0] id_value();
+  return 32'h5AC0_0000 | 32'(block_version[15:0]);
+endfunction
+
+// From version 2 a DOUBLE write to ERR_INJECT with bit A equal to bit B is answered ERROR and ignored
+function automatic bit inject_refused(input bit [31:0] value);
+  return block_version >= 2 && value[17] && value[6:0] == value[14:8];
+endfunction
 
 // AXI response codes
 localparam bit [1:0] RESP_OKAY   = 2'b00;

@@ -298,6 +298,8 @@ module tamarack_sac_tb;
       test_name = "smoke";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("version=%d", block_version))
+      block_version = 1;
     rng_state = 64'(seed) * 64'h2545_F491_4F6C_DD1D;
     table_seed = 64'h5AC0_0001_0000_0000 ^ 64'(seed);
     bench_init();
@@ -306,20 +308,24 @@ module tamarack_sac_tb;
 
   // Test selection. Each test runs in a process of its own, which keeps every C++ function that Verilator
   // writes for the bench small enough to compile quickly.
-  string known_tests [12] = '{"smoke", "random", "order", "overflow", "victim", "errors", "invalidate", "core_reset",
-                              "reset_min", "workload", "soak", "model"};
+  string known_tests [13] = '{"smoke", "random", "order", "overflow", "victim", "errors", "invalidate", "core_reset",
+                              "reset_min", "workload", "soak", "model", "inject_double"};
 
   initial begin
     bit known;
     wait (bench_ready);
-    $display("Tamarack-SAC bench: test %s seed %0d core %0.3f ns fabric %0.3f ns", test_name, seed, core_period_ns,
-             fabric_period_ns);
+    $display("Tamarack-SAC bench: test %s seed %0d version %0d core %0.3f ns fabric %0.3f ns", test_name, seed,
+             block_version, core_period_ns, fabric_period_ns);
     known = 1'b0;
-    for (int i = 0; i < 12; i++)
+    for (int i = 0; i < 13; i++)
       if (known_tests[i] == test_name)
         known = 1'b1;
     if (!known) begin
       fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    if (block_version < 1 || block_version > 16'hFFFF) begin
+      fail($sformatf("version %0d outside 1 to 65535", block_version));
       finish_run();
     end
   end
@@ -416,6 +422,14 @@ module tamarack_sac_tb;
     wait (bench_ready);
     if (test_name == "model") begin
       test_model();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "inject_double") begin
+      test_inject_double();
       finish_run();
     end
   end
