@@ -26,6 +26,12 @@ STATUS_MALFORMED = 4
 
 SETS = 128
 
+# ID and ERR_INJECT
+ID_BASE = 0x5AC0_0000
+INJECT_SINGLE = 1 << 16
+INJECT_DOUBLE = 1 << 17
+INJECT_FIELDS = 0x0003_7F7F
+
 # tags of the SA pool that the bench draws from; sa_index = tag << 7 | set
 POOL_TAGS = [
     0x00000, 0x00001, 0x1FFFF, 0x0AAAA, 0x15555, 0x00006, 0x10000, 0x0F0F0,
@@ -120,12 +126,47 @@ class SacModel:
     """Per-SA behaviour of the cache.
 
     error_sas: SAs whose record reads are answered with SLVERR or DECERR.
+    version: the block version in ID, 1 for releases 1.0 to 1.4 and 2 for release 1.5.
     """
 
-    def __init__(self, seed, error_sas=()):
+    def __init__(self, seed, error_sas=(), version=1):
         self.seed = seed
         self.error_sas = set(error_sas)
+        self.version = version
         self.states = {}
+        self.err_inject = 0
+
+    def id_value(self):
+        return ID_BASE | self.version
+
+    def inject_refused(self, value):
+        """From version 2 a DOUBLE write with bit A equal to bit B is answered ERROR and ignored."""
+        return self.version >= 2 and bool(value & INJECT_DOUBLE) and (value & 0x7F) == ((value >> 8) & 0x7F)
+
+    def write_err_inject(self, value):
+        """The AHB response to a write of ERR_INJECT, "OKAY" or "ERROR"."""
+        if self.inject_refused(value):
+            return "ERROR"
+        self.err_inject = value & INJECT_FIELDS
+        return "OKAY"
+
+    def read_err_inject(self):
+        return self.err_inject
+
+    def fill(self, sa_index):
+        """A read of the SA's record is answered and its key installed with the armed error, if any.
+
+        A read answered with an error installs nothing, so the arm bits wait for the next install.
+        """
+        if sa_index in self.error_sas:
+            return
+        value = self.err_inject
+        bit_a, bit_b = value & 0x7F, (value >> 8) & 0x7F
+        if value & (INJECT_SINGLE | INJECT_DOUBLE):
+            self.inject_key_error(sa_index, bit_a, bit_b if value & INJECT_DOUBLE else None)
+        else:
+            self.state(sa_index).key_error = None
+        self.err_inject &= ~(INJECT_SINGLE | INJECT_DOUBLE)
 
     def state(self, sa_index):
         if sa_index not in self.states:
@@ -137,8 +178,11 @@ class SacModel:
                                         | (record.policy << 224) | (record.direction << 232))
 
     def inject_key_error(self, sa_index, bit_a, bit_b=None):
-        """A fill of the SA installed its key with bit A (and B) inverted."""
-        self.state(sa_index).key_error = (bit_a, bit_b)
+        """A fill of the SA installed its key with bit A (and B) inverted.
+
+        With B equal to A only bit A is inverted, which is a single-bit error.
+        """
+        self.state(sa_index).key_error = (bit_a, None if bit_b == bit_a else bit_b)
 
     def lookup(self, word):
         sa_index, tag, outbound, reserved = split_lookup(word)

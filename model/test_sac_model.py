@@ -89,6 +89,70 @@ class Statuses(unittest.TestCase):
         self.assertEqual(failed["sequence"], corrected["sequence"] + 1)
 
 
+class ErrorInjectionByRelease(unittest.TestCase):
+    """ERR_INJECT writes of the interface specification, section Registers, at versions 1 and 2."""
+
+    def fill_status(self, model, sa_index):
+        model.fill(sa_index)
+        return m.split_context(model.lookup(m.lookup_word(sa_index, 1, 1)))
+
+    def test_id_by_version(self):
+        self.assertEqual(m.SacModel(seed=1).id_value(), 0x5AC0_0001)
+        self.assertEqual(m.SacModel(seed=1, version=2).id_value(), 0x5AC0_0002)
+
+    def test_double_with_equal_bits_up_to_release_1_4(self):
+        model = m.SacModel(seed=3)
+        key = model.state(0x000300).record.key
+        self.assertEqual(model.write_err_inject(0x0002_2525), "OKAY")
+        self.assertEqual(model.read_err_inject(), 0x0002_2525)
+        context = self.fill_status(model, 0x000300)
+        self.assertEqual((context["status"], context["key"]), (m.STATUS_CORRECTED, key))
+        self.assertEqual(model.read_err_inject(), 0x0000_2525)
+        self.assertEqual(model.write_err_inject(0x0003_0000), "OKAY")
+        self.assertEqual(self.fill_status(model, 0x000301)["status"], m.STATUS_CORRECTED)
+
+    def test_double_with_equal_bits_refused_from_release_1_5(self):
+        model = m.SacModel(seed=3, version=2)
+        model.write_err_inject(0x0000_4A11)
+        self.assertEqual(model.write_err_inject(0x0002_2525), "ERROR")
+        self.assertEqual(model.write_err_inject(0x0003_0000), "ERROR")
+        self.assertEqual(model.read_err_inject(), 0x0000_4A11)
+        self.assertEqual(self.fill_status(model, 0x000300)["status"], m.STATUS_OK)
+
+        # an armed double error survives the refused write, bit numbers and all
+        key = model.state(0x000301).record.key
+        model.write_err_inject(0x0002_5A03)
+        self.assertEqual(model.write_err_inject(0x0002_7F7F), "ERROR")
+        self.assertEqual(model.read_err_inject(), 0x0002_5A03)
+        context = self.fill_status(model, 0x000301)
+        self.assertEqual(context["status"], m.STATUS_UNCORRECTABLE)
+        self.assertEqual(context["key"], key ^ (1 << 3) ^ (1 << 90))
+
+    def test_bits_7_and_15_play_no_part(self):
+        self.assertEqual(m.SacModel(seed=1).write_err_inject(0xFFFE_25A5), "OKAY")
+        self.assertEqual(m.SacModel(seed=1, version=2).write_err_inject(0xFFFE_25A5), "ERROR")
+
+    def test_writes_alike_in_every_release(self):
+        for version in (1, 2):
+            model = m.SacModel(seed=5, version=version)
+            key = model.state(0x000400).record.key
+            self.assertEqual(model.write_err_inject(0x0002_2625), "OKAY")
+            context = self.fill_status(model, 0x000400)
+            self.assertEqual(context["status"], m.STATUS_UNCORRECTABLE)
+            self.assertEqual(context["key"], key ^ (1 << 37) ^ (1 << 38))
+            self.assertEqual(model.write_err_inject(0x0001_2929), "OKAY")
+            self.assertEqual(self.fill_status(model, 0x000401)["status"], m.STATUS_CORRECTED)
+
+    def test_failed_fill_keeps_the_arm_bits(self):
+        model = m.SacModel(seed=5, error_sas=[0x000500], version=2)
+        model.write_err_inject(0x0001_0005)
+        model.fill(0x000500)
+        self.assertEqual(model.read_err_inject(), 0x0001_0005)
+        self.assertEqual(self.fill_status(model, 0x000501)["status"], m.STATUS_CORRECTED)
+        self.assertEqual(model.read_err_inject(), 0x0000_0005)
+        self.assertEqual(self.fill_status(model, 0x000502)["status"], m.STATUS_OK)
+
+
 class RecordLayout(unittest.TestCase):
     def test_fields_and_reserved_bits(self):
         value = (0x0F << 232) | (0xAB << 224) | (0xCAFEF00D << 192) | (0x1122334455667788 << 128) | 0x99
