@@ -58,7 +58,8 @@ check-floorplan-selftest:
 	grep -q "FAIL" build/selftest/check_floorplan.log
 	@echo "check_floorplan.py failed on the corrupted chain list, as it must"
 
-# Continuous integration: design, bench, coverage and mutants, the four-state run, the flow through global
+# Continuous integration: design, bench, coverage and mutants, release 1.5's mutants of the refused
+# ERR_INJECT write (make inject-mutants, in the function part), the four-state run, the flow through global
 # placement with its checks, the early sign-off run, and the self-tests of the quick own checks. The parts
 # run side by side on the CPUs of FLOW_CPUS, with FLOW_THREADS threads (two or more) in use together:
 #   synthesis to IO placement (1 thread)           | function checks (the other threads)
@@ -69,7 +70,7 @@ check-floorplan-selftest:
 # among the quick checks reads the flow's platform copy, so the quick checks run after the flow has made it.
 CHECK_WORK = build/check
 CHECK_PARTS = synth-to-io function place flow-ci early check-floorplan-selftest quick-checks
-CHECK_QUICK_GOALS = xcheck selftest-xcheck selftest-gds selftest-derived-tech
+CHECK_QUICK_GOALS = xcheck selftest-xcheck selftest-gds selftest-derived-tech selftest-inject-mutants
 
 # CPU numbers of FLOW_CPUS, such as 7-14 or 0,2-5, and their split
 comma := ,
@@ -112,7 +113,8 @@ check-part-synth-to-io:
 	$(call check_part,synth-to-io,$(CHECK_CPUS_FRONT),flow-ci-front FLOW_CPUS=$(CHECK_CPUS_FRONT) FLOW_THREADS=1)
 
 check-part-function:
-	$(call check_part,function,$(CHECK_CPUS_FUNCTION),function SIGNOFF_CORES=$(CHECK_THREADS_FUNCTION))
+	$(call check_part,function,$(CHECK_CPUS_FUNCTION),function inject-mutants SIGNOFF_CORES=$(CHECK_THREADS_FUNCTION) \
+		INJECT_MUTANTS_CPUS=$(call cpu_list,$(CHECK_CPUS_FUNCTION)) INJECT_MUTANTS_THREADS=$(CHECK_THREADS_FUNCTION))
 
 check-part-place: check-part-synth-to-io check-part-function
 	$(call check_part,place,$(CHECK_CPUS),flow-ci-place)
@@ -125,7 +127,8 @@ check-part-check-floorplan-selftest: check-part-flow-ci
 	$(call check_part,check-floorplan-selftest,$(CHECK_CPUS_FLOW_CI),check-floorplan-selftest)
 
 check-part-quick-checks: check-part-check-floorplan-selftest
-	$(call check_part,quick-checks,$(CHECK_CPUS_FLOW_CI),$(CHECK_QUICK_GOALS) OWN_CHECKS_CPU=$(CHECK_CPUS_FRONT))
+	$(call check_part,quick-checks,$(CHECK_CPUS_FLOW_CI),$(CHECK_QUICK_GOALS) OWN_CHECKS_CPU=$(CHECK_CPUS_FRONT) \
+		INJECT_MUTANTS_CPUS=$(call cpu_list,$(CHECK_CPUS_FLOW_CI)) INJECT_MUTANTS_THREADS=$(CHECK_THREADS_FLOW_CI))
 
 check-part-early: check-part-place
 	$(call check_part,early,$(CHECK_CPUS_EARLY),early SIGNOFF_CORES=$(CHECK_THREADS_EARLY))

@@ -11,7 +11,8 @@ SCAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
 PLAN_DOCUMENT ?= doc/plan.rst
 
 .PHONY: scan-flush xcheck gds-layers size own-checks own-checks-selftest selftest-scan-flush selftest-xcheck selftest-gds \
-	selftest-size reset-offset-build reset-offset reset-offset-run selftest-reset-offset
+	selftest-size reset-offset-build reset-offset reset-offset-run selftest-reset-offset inject-mutants \
+	selftest-inject-mutants
 
 scan-flush:
 	$(OWN_RUN) scripts/scan_flush.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) \
@@ -118,3 +119,23 @@ selftest-reset-offset: reset-offset-build
 		RESET_OFFSET_LOG=$(SELFTEST_WORK)/reset_offset.log
 	grep -q "^BENCH FAIL .* late run: axi_bready is 0, unforced 1" $(SELFTEST_WORK)/reset_offset.log
 	@echo "the reset offset run failed with the axi_bready synchronizer released two edges late, as it must"
+
+# Mutants of the refused ERR_INJECT write of release 1.5 (inject_refused in build/eco15/rtl/sac_ahb_regs.sv), each
+# built with Verilator and run with +test=inject_double +version=2, which must catch every one while the unmutated
+# design passes. A build is kept while its inputs are unchanged. The self-test runs workload instead, which writes
+# no ERR_INJECT, so every mutant survives and the check must fail.
+INJECT_MUTANTS_WORK ?= build/inject-mutants
+INJECT_MUTANTS_CPUS ?= $(FLOW_CPUS)
+INJECT_MUTANTS_THREADS ?= 4
+INJECT_MUTANTS = taskset -c $(INJECT_MUTANTS_CPUS) $(PYTHON_EXE) scripts/inject_mutants.py --design $(FIX_DESIGN_JSON) \
+	--work $(INJECT_MUTANTS_WORK) --threads $(INJECT_MUTANTS_THREADS) --flow-home $(FLOW_HOME)
+
+inject-mutants: fix-rtl
+	$(INJECT_MUTANTS)
+
+selftest-inject-mutants: fix-rtl
+	mkdir -p $(SELFTEST_WORK)
+	! $(INJECT_MUTANTS) --run "+test=workload +version=2" > $(SELFTEST_WORK)/inject_mutants.log 2>&1
+	grep -q "^PASS     original " $(SELFTEST_WORK)/inject_mutants.log
+	grep -q "^INJECT MUTANTS FAIL: 0 of 5 mutants caught" $(SELFTEST_WORK)/inject_mutants.log
+	@echo "inject_mutants.py failed with every mutant surviving the workload run, as it must"
