@@ -10,9 +10,11 @@ FIX_RTL_VARIANT = $(FIX_VARIANT)-rtl
 FIX_RTL_RESULTS = $(FLOW_WORK)/results/asap7/tamarack_sac/$(FIX_RTL_VARIANT)
 FIX_DIR = build/eco15
 FIX_DESIGN_JSON = $(FIX_DIR)/design.json
-# Block version in ID that release 1.5's bench expects, and its directed test of the refused write
+# Block version in ID that release 1.5's bench expects, and its directed cases of the refused write at the
+# end of the errors run (sign-off allows twelve runs)
 FIX_VERSION = 2
-FIX_RUNS = +test=inject_double
+FIX_RUNS =
+FIX_WITH = errors=+with_inject_double
 FIX_RTL_MAKE = $(subst FLOW_VARIANT=$(FLOW_VARIANT) ,FLOW_VARIANT=$(FIX_RTL_VARIANT) ,$(subst \
 	DESIGN_JSON=$(DESIGN_JSON) ,DESIGN_JSON=$(FIX_DESIGN_JSON) ,$(FLOW_MAKE)))
 
@@ -24,7 +26,8 @@ fix-rtl:
 	patch -s -d $(FIX_DIR) -p1 < eco/output_resets.patch
 	patch -s -d $(FIX_DIR) -p1 < eco/inject_double.patch
 	$(PYTHON_EXE) eco/patched_design.py design.json $(FIX_DIR)/rtl | \
-		$(PYTHON_EXE) eco/bench_version.py --version $(FIX_VERSION) $(addprefix --run ,$(FIX_RUNS)) > $(FIX_DESIGN_JSON)
+		$(PYTHON_EXE) eco/bench_version.py --version $(FIX_VERSION) $(addprefix --run ,$(FIX_RUNS)) \
+		$(addprefix --with ,$(FIX_WITH)) > $(FIX_DESIGN_JSON)
 
 # Fresh synthesis of the patched RTL, the reference of sign-off's equivalence check
 fix-synth: fix-rtl flow-platform
@@ -103,7 +106,7 @@ fix-paths: macro-liberty
 	rm -rf $(FIX_PATHS_WORK) && mkdir -p $(FIX_PATHS_WORK)
 	$(foreach corner,SS TT FF,$(foreach mode,func shift,$(call fix_paths_session,$(corner),$(mode)))) \
 	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
-	[ $$status -eq 0 ] || { tail -3 $(FIX_PATHS_WORK)/*.log; exit 1; }
+	[ $$status -eq 0 ] || { tail -n 3 $(FIX_PATHS_WORK)/*.log; exit 1; }
 	$(PYTHON_EXE) eco/fix_paths_table.py $(FIX_PATHS_WORK) | tee $(FIX_PATHS_WORK)/table.txt
 
 # The configuration's [frozen] except list against the stage's record

@@ -6,6 +6,11 @@
 # another gate, a design net, or a design pin (INSTANCE/PIN) standing for the net on it in
 # release 1.4. The register flops give QN only, so their bits come inverted.
 
+# Spare cells that no gate takes. The M2 wire of the clock leaf net
+# clknet_1_1__leaf_u_tag_array.gen_row[54].row_clk crosses spare_51_xor2_0 along its Y pin; with
+# that spare as differ_3 the router left one M2 short there after ten iterations (run fix-dev3).
+avoid spare_51_xor2_0
+
 # Refused write: command_write, index ERR_INJECT, DOUBLE, bit A equal to bit B
 differ_0     xor2   u_ahb_regs.u_cdc.command_wdata[0]$_DFF_P_/QN  u_ahb_regs.u_cdc.command_wdata[8]$_DFF_P_/QN
 differ_1     xor2   u_ahb_regs.u_cdc.command_wdata[1]$_DFF_P_/QN  u_ahb_regs.u_cdc.command_wdata[9]$_DFF_P_/QN
@@ -27,9 +32,11 @@ inject_write nor2   u_ahb_regs.u_cdc.command_write$_DFF_P_/QN  _073494_/Y
 refused_n    aoi22  inject_write  double_same  _100409_/Y  _100409_/Y
 refused      inv    refused_n  to place11550/A
 
-# ID version 2: bits 1:0 read 2'b10. _093773_ is high when an ID read loads the read data, and
-# _093749_ when the fabric side is out of reset; an ID load then turns both bits over.
+# ID version 2: bits 1:0 load 2'b10 instead of 2'b01. _093773_ is high when an ID read loads the
+# read data, and _093749_ when the fabric side is out of reset.
 id_load_n    nand2  _093773_/Y  _093749_/Y
 id_load      inv    id_load_n
-id_bit_0     xor2   u_ahb_regs.ahb_hrdata[0]$_SDFFE_PN0P_/D  id_load  to u_ahb_regs.ahb_hrdata[0]$_SDFFE_PN0P_/D
-id_bit_1     xor2   u_ahb_regs.ahb_hrdata[1]$_SDFFE_PN0P_/D  id_load  to u_ahb_regs.ahb_hrdata[1]$_SDFFE_PN0P_/D
+id_old_0_n   inv    u_ahb_regs.ahb_hrdata[0]$_SDFFE_PN0P_/D
+id_bit_0     nor2   id_old_0_n  id_load  to u_ahb_regs.ahb_hrdata[0]$_SDFFE_PN0P_/D
+id_old_1_n   inv    u_ahb_regs.ahb_hrdata[1]$_SDFFE_PN0P_/D
+id_bit_1     nand2  id_old_1_n  id_load_n  to u_ahb_regs.ahb_hrdata[1]$_SDFFE_PN0P_/D

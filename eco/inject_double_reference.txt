@@ -25,30 +25,8 @@ input command_wdata_n[14]       u_ahb_regs.u_cdc.command_wdata[14]$_DFF_P_/QN
 input command_wdata_n[15]       u_ahb_regs.u_cdc.command_wdata[15]$_DFF_P_/QN
 input command_wdata_n[16]       u_ahb_regs.u_cdc.command_wdata[16]$_DFF_P_/QN
 input command_wdata_n[17]       u_ahb_regs.u_cdc.command_wdata[17]$_DFF_P_/QN
-input idle_n                   u_ahb_regs.ahb_state[0]$_DFF_P_/QN
-input ahb_hsel                 ahb_hsel
-input ahb_htrans[0]            ahb_htrans[0]
-input ahb_htrans[1]            ahb_htrans[1]
-input ahb_hready               ahb_hready
-input ahb_hwrite               ahb_hwrite
-input ahb_hsize[0]             ahb_hsize[0]
-input ahb_hsize[1]             ahb_hsize[1]
-input ahb_hsize[2]             ahb_hsize[2]
-input ahb_haddr[0]           ahb_haddr[0]
-input ahb_haddr[1]           ahb_haddr[1]
-input ahb_haddr[2]           ahb_haddr[2]
-input ahb_haddr[3]           ahb_haddr[3]
-input ahb_haddr[4]           ahb_haddr[4]
-input ahb_haddr[5]           ahb_haddr[5]
-input ahb_haddr[6]           ahb_haddr[6]
-input ahb_haddr[7]           ahb_haddr[7]
-input ahb_haddr[8]           ahb_haddr[8]
-input ahb_haddr[9]           ahb_haddr[9]
-input ahb_haddr[10]           ahb_haddr[10]
-input ahb_haddr[11]           ahb_haddr[11]
-input test_mode                test_mode
-input rst_fabric_n             rst_fabric_n
-input reset_second_stage_n     u_reset_sync_fabric.second_stage$_DFF_PN0_/QN
+input id_read                  _093773_/Y
+input fabric_rst_n             _093749_/Y
 between command_error command_error_old                   u_ahb_regs.command_error
 between hrdata_next[0] hrdata_next_old[0]                 u_ahb_regs.ahb_hrdata[0]$_SDFFE_PN0P_/D
 between hrdata_next[1] hrdata_next_old[1]                 u_ahb_regs.ahb_hrdata[1]$_SDFFE_PN0P_/D

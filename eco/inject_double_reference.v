@@ -1,21 +1,15 @@
-// Release 1.5's change (eco/inject_double.patch) on the registers and ports of release 1.4's
+// Release 1.5's change (eco/inject_double.patch) on the registers and nets of release 1.4's
 // equivalence reference, synthesized on its own and spliced into that netlist by
-// eco/reference_fix.py. The register flops give QN only, so their bits come in inverted.
+// eco/reference_fix.py. The register flops give QN only, so their bits come in inverted. The ID
+// read takes the reference's own decode of an ID read that loads the read data, since the
+// registers of the recoded AHB state machine also hold codes that no run reaches.
 module inject_double_reference (
   input  logic        command_write_n,
   input  logic [4:0]  command_index_n,
   input  logic [17:0] command_wdata_n,
   input  logic        command_error_old,
-  input  logic        idle_n,
-  input  logic        ahb_hsel,
-  input  logic [1:0]  ahb_htrans,
-  input  logic        ahb_hready,
-  input  logic        ahb_hwrite,
-  input  logic [2:0]  ahb_hsize,
-  input  logic [11:0] ahb_haddr,
-  input  logic        test_mode,
-  input  logic        rst_fabric_n,
-  input  logic        reset_second_stage_n,
+  input  logic        id_read,
+  input  logic        fabric_rst_n,
   input  logic [1:0]  hrdata_next_old,
   output logic        command_error,
   output logic [1:0]  hrdata_next
@@ -31,12 +25,6 @@ module inject_double_reference (
   assign command_error  = command_error_old || inject_refused;
 
   // ID version 2: an ID read loads 2'b10 into bits 1:0 instead of 2'b01
-  logic fabric_rst_n;
-  logic id_load;
-
-  assign fabric_rst_n = test_mode ? rst_fabric_n : !reset_second_stage_n;
-  assign id_load      = fabric_rst_n && !idle_n && ahb_hsel && ahb_htrans[1] && ahb_hready && !ahb_hwrite &&
-                        (ahb_hsize == 3'd2) && (ahb_haddr == 12'd0);
-  assign hrdata_next  = id_load ? 2'b10 : hrdata_next_old;
+  assign hrdata_next = (id_read && fabric_rst_n) ? 2'b10 : hrdata_next_old;
 
 endmodule

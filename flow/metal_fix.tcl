@@ -58,13 +58,19 @@ proc center {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The gate file: inputs resolve on release 1.4's netlist, before any pin moves.
+# The gate file: inputs resolve on release 1.4's netlist, before any pin moves. A line "avoid" names
+# spare cells that no gate may take.
 set gates {}
+set avoided [dict create]
 set handle [open $::env(FIX_GATES)]
 foreach line [split [read $handle] \n] {
     set line [string trim [lindex [split $line #] 0]]
     if {$line eq ""} continue
     set fields [regexp -all -inline {\S+} $line]
+    if {[lindex $fields 0] eq "avoid"} {
+        foreach reference [lrange $fields 1 end] { dict set avoided [[find_inst $reference] getName] 1 }
+        continue
+    }
     set name [lindex $fields 0]
     set function [lindex $fields 1]
     set rest [lrange $fields 2 end]
@@ -105,6 +111,10 @@ set free [dict create]
 foreach inst [$block getInsts] {
     if {![regexp {^spare_(\d+)_([a-z0-9]+)_\d+$} [$inst getName] - group function]} continue
     if {![dict exists $input_pins $function]} continue
+    if {[dict exists $avoided [$inst getName]]} {
+        puts "metal fix: [$inst getName] avoided"
+        continue
+    }
     set unused 1
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]

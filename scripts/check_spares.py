@@ -15,7 +15,8 @@ Fails unless
 
 It prints the number of groups, the cells of each function and the largest distance.
 
-With --taken, the record of a metal fix (take, connect, cut and route lines), the cells that the
+With --taken, the record of a metal fix (take lines with instance, master, gate and centre in um;
+connect, cut and route lines as flow/metal_fix.tcl writes them), the cells that the
 fix took are listed and held to the record instead: each pin that a connect line names must be on
 that net, and every other pin of a taken cell must still be tied or open. A cut pin must be off its
 net, and a routed net must be in the DEF. Spare cells left unused are checked as before. The
@@ -53,7 +54,7 @@ def read_mix(path):
 
 def read_record(path):
     """Taken cells, connected pins, cut pins and routed nets of a metal fix's record."""
-    fields_of = {"take": 4, "connect": 4, "cut": 4, "route": 2}
+    fields_of = {"take": 6, "connect": 4, "cut": 4, "route": 2}
     taken = {}
     connects = {}
     cuts = []

@@ -64,26 +64,27 @@ except = ["_009449_",
           "fix_id_bit_1",
           "fix_id_load",
           "fix_id_load_n",
+          "fix_id_old_0_n",
+          "fix_id_old_1_n",
           "fix_inject_write",
           "fix_refused",
           "fix_refused_n",
           "fix_same_01",
           "fix_same_23",
           "fix_same_45",
-          "spare_36_low",
-          "spare_38_low",
-          "spare_41_low",
-          "spare_43_low",
-          "spare_46_low",
-          "spare_47_high",
-          "spare_47_low",
+          "spare_45_low",
           "spare_48_low",
-          "spare_49_low",
           "spare_50_high",
           "spare_50_low",
           "spare_51_low",
+          "spare_54_low",
+          "spare_55_high",
+          "spare_55_low",
+          "spare_56_low",
+          "spare_57_high",
+          "spare_57_low",
           "u_ahb_regs.command_error"]
-reason = "release 1.5 wires 21 spare cells of release 1.4 to the design's nets in metal and vias, and routes only the nets whose pins changed"
+reason = "release 1.5 wires 23 spare cells of release 1.4 to the design's nets in metal and vias, and routes only the nets whose pins changed"
 
 [power]
 workload = "test=workload,version=2"

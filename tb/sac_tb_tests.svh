@@ -1751,6 +1751,17 @@ endtask
 // writes a known value first, then the probe, reads the register back and fills a fresh SA.
 
 task automatic test_inject_double();
+  watchdog_ns = 60000.0;
+  axi_defaults();
+  power_on(random_base(), random_attr());
+  clear_counters();
+  inject_double_cases();
+endtask
+
+// The cases on a running block, also at the end of the errors run with +with_inject_double (release 1.5's
+// list, since sign-off allows twelve runs). They fill SAs of pool slot 3 in rounds 40 to 50, which no other
+// test sends, and read the ECC counters before and after each fill.
+task automatic inject_double_cases();
   localparam int CASES = 11;
   bit [31:0] prior [CASES];
   bit [31:0] probe [CASES];
@@ -1780,12 +1791,7 @@ task automatic test_inject_double();
   prior[9] = 32'h0000_0000; probe[9] = 32'h0001_2929; status_v1[9] = ST_CORRECTED; status_v2[9] = ST_CORRECTED;
   prior[10] = 32'h0002_1408; probe[10] = 32'h0001_0C77; status_v1[10] = ST_CORRECTED; status_v2[10] = ST_CORRECTED;
 
-  watchdog_ns = 60000.0;
-  axi_defaults();
-  power_on(random_base(), random_attr());
   reg_expect(R_ID, id_value());
-  clear_counters();
-
   for (int i = 0; i < CASES; i++) begin
     reg_write(R_ERR_INJECT, prior[i]);
     if (inject_refused(probe[i])) begin

@@ -374,6 +374,10 @@ module tamarack_sac_tb;
     wait (bench_ready);
     if (test_name == "errors") begin
       test_errors();
+      if ($test$plusargs("with_inject_double")) begin
+        watchdog_ns = $realtime + 60000.0;
+        inject_double_cases();
+      end
       finish_run();
     end
   end
