@@ -625,7 +625,15 @@ that shows it, and whether it is fixed.
        layout ECO (int-equiv-se: equiv passes). rtl still proves the final
        netlist against the patched RTL, with the same nine XOR registers
        resting on its random runs as in release 1.0 (rel4-full, int-full3).
-     - sign-off ``equiv`` and ``rtl`` (int-full3, int-equiv-se, rel11-int)
+       Release 1.5 meets the same: against a fresh synthesis of its patched
+       RTL, seven of these registers stay undecided (fix-dev1-logic, kept
+       as the listed miss ``make fix-equiv-fresh``), so its reference is
+       release 1.4's with the change synthesized from
+       ``eco/inject_double_reference.v`` and spliced in by
+       ``eco/reference_fix.py``, and rtl proves the layout against the
+       patched RTL.
+     - sign-off ``equiv`` and ``rtl`` (int-full3, int-equiv-se, rel11-int,
+       fix-dev4)
    * - W-15
      - The spare set's first placement held new sites clear on M2 only at
        the pads of the connected pins' access points. The scan flop's pins
@@ -682,5 +690,23 @@ that shows it, and whether it is fixed.
        outcome of every ``ERR_INJECT`` write by release, so the behaviour of
        releases 1.0 to 1.4 is now stated as well.
      - ``inject_double`` at version 1 on the RTL and at version 2 on release
-       1.5's RTL (tb15-v1, tb15-v2), ``make inject-mutants``
-       (inject-mutants-1)
+       1.5's RTL (tb15-v1, tb15-v2); the same cases at the end of ``errors``
+       in release 1.5's bench (``+with_inject_double``, run im-errors, and
+       sign-off's bench and gatesim on release 1.5); ``make
+       inject-mutants`` in continuous integration (five mutants of the new
+       term, all caught)
+   * - W-19
+     - The spare set keeps held M2 shapes clear of the scan flop's pins, but
+       not of the gates' pins on M1. Held M2 wires may cross a spare gate
+       along a pin, and the metal fix's router must then reach the pin
+       through the gap that they leave. With ``spare_51_xor2_0`` as
+       ``differ_3``, whose Y pin lies under the M2 wire of the clock leaf
+       net ``clknet_1_1__leaf_u_tag_array.gen_row[54].row_clk``, one M2
+       short stayed after ten iterations (fix-dev3).
+     - minor
+     - A gate file may name spare cells that no gate takes (``avoid``);
+       release 1.5 avoids ``spare_51_xor2_0`` and routes clean (fix-dev4).
+       The next fix reads the router's last markers and avoids the spare at
+       the marker in the same way (design plan, section Metal-only fixes).
+     - the stage's own router check (``flow/metal_fix.tcl``), sign-off
+       ``lvs`` and ``routing``

@@ -729,3 +729,111 @@ are routed again. In run spare-dev7 that is two flops in the dense logic,
 ``spare_9_sdff_0`` in the south band (``_009685_``) and ``spare_29_sdff_0``
 south of the centre memories (``_041379_`` and ``_052243_``). A group takes
 1.41 um2, the set 84.9 um2 (0.76% of the 11,198 um2 of cells of release 1.3).
+
+Metal-only fixes
+----------------
+
+A metal-only fix changes the block's function on the routed database of a
+released base-layer database, release 1.4 or a later metal fix on it, with
+metal and vias alone: no cell is added, removed, moved, resized or swapped
+to another flavour, fillers included, and every wire that the fix does not
+need is held as drawn. Release 1.5 is the first. Its stage, ``make fix``
+(``eco/fix.mk``, ``flow/metal_fix.tcl``), is a flow variant of its own,
+``base-fix``, started from release 1.4's ``6_final.odb``. A fix follows
+these steps.
+
+1. The RTL change is a patch of its own under ``eco/``, applied after those
+   of the releases before it, so that ``rtl/`` stays frozen and every
+   earlier release still builds as it did (``eco/inject_double.patch``
+   after ``eco/output_resets.patch``). ``make fix-rtl`` writes the patched
+   RTL and its ``design.json``, whose bench runs expect the new ``ID``
+   version (``eco/bench_version.py``). The interface specification, the
+   model and the bench follow by release, and a mutation check of the new
+   term runs in continuous integration (``make inject-mutants``).
+2. The gate-level form of the change is written once by hand, as a short
+   file of gates (``eco/inject_double_gates.txt``): each line names a gate,
+   its spare function from ``eco/spare_mix.txt``, its inputs (another gate,
+   or a design pin or net of the base netlist) and the design pins that
+   move onto its output. The register flops give QN only, so their bits
+   come inverted. The file is an input of the stage, not the proof:
+   sign-off's equiv and rtl are.
+3. The stage picks for each gate the free spare cell of its function (every
+   input on its group's tie nets, every output open) nearest to the pins
+   it joins, then picks each gate again with both sides known, four passes
+   in all. It cuts the spare's inputs from the tie nets, connects them and
+   the moved pins, writes every take, cut and connect line into
+   ``fix_record.txt`` (a generated record), and routes only the nets whose
+   pins changed, with the integration ECO's route (every other wire held).
+   Any router marker left after ten iterations, or any antenna violation,
+   stops the stage. An ``avoid`` line in the gate file names a spare cell
+   that no gate may take: held M2 wires may cross a spare gate along a pin
+   (the spare set keeps M2 clear only at the flop, design review W-19), and
+   where the router's last marker lies on such a pin, the fix avoids that
+   spare and runs again.
+4. ``eco/frozen_except.py --record fix`` derives the ``[frozen]`` except
+   list of the fix's sign-off configuration from the record: the new nets,
+   the design nets that the gates join, the nets that moved pins left and
+   the groups' tie nets that the taken cells left. Taken spare cells keep
+   their masters and places, so no cell is named. ``make
+   check-frozen-except-fix`` holds the configuration to the record.
+5. The equivalence reference is the base release's reference with the
+   change synthesized from a small module of its own
+   (``eco/inject_double_reference.v``, its ports mapped to the base
+   netlist's nets in ``eco/inject_double_reference.txt``) and spliced in by
+   ``eco/reference_fix.py``, since equiv cannot decide the SEC-DED XOR
+   trees against a fresh synthesis (W-14); ``make fix-equiv-fresh`` runs
+   that comparison and is a listed miss. rtl proves the layout against the
+   patched RTL.
+6. Timing is closed by wiring alone: the choice of spares, a spare buffer
+   to split a long net, and the layers of the new wires. ``make fix-paths``
+   reports the worst setup and hold slack through each taken cell at SS, TT
+   and FF in both modes, on sign-off's parasitics.
+7. The sign-off configuration (``signoff/tamarack_sac_fix.toml``) keeps
+   ports, base layers, placement, clock tree, pins, pin order and outline
+   and every wire on M1 to M7 of the base release, apart from the except
+   list. The own checks of the mask data and the spare set run after it:
+   ``make check-gds-diff`` compares the two GDS files layer by layer and
+   fails on any difference below M1, and ``make check-spares-fix`` lists the
+   taken cells against the record and checks that every unused spare stays
+   tied and open.
+
+Release 1.5 refuses a ``DOUBLE`` write to ``ERR_INJECT`` with bit A equal to
+bit B and reads version 2 in ``ID`` (design review W-18). Its 23 gates take
+spare cells of eight groups in run fix-dev4:
+
+=====  ============================================  =======================
+group  cells taken                                   gates
+=====  ============================================  =======================
+45     XOR2, NOR2 (both), AOI22, INV                 ``differ_6``,
+                                                     ``double_6``,
+                                                     ``inject_write``,
+                                                     ``refused_n``,
+                                                     ``refused``
+48     XOR2                                          ``differ_5``
+50     XOR2, NOR2 (both), NAND2                      ``differ_4``,
+                                                     ``same_45``,
+                                                     ``double_same``,
+                                                     ``differ_high``
+51     INV                                           ``id_old_1_n``
+54     XOR2                                          ``differ_3``
+55     XOR2, NOR2 (both), NAND2                      ``differ_0``,
+                                                     ``same_01``,
+                                                     ``same_23``,
+                                                     ``differ_low``
+56     XOR2                                          ``differ_1``
+57     XOR2, NAND2 (both), NOR2, INV (both)          ``differ_2``,
+                                                     ``id_load_n``,
+                                                     ``id_bit_1``,
+                                                     ``id_bit_0``,
+                                                     ``id_load``,
+                                                     ``id_old_0_n``
+=====  ============================================  =======================
+
+That is 7 XOR2, 7 NOR2, 4 NAND2, 4 INV and 1 AOI22; no flop, buffer or
+OAI22. Three design pins move: the command-error buffer's input
+(``place11550/A``) onto ``refused`` and the D pins of ``ahb_hrdata[0]`` and
+``[1]`` onto ``id_bit_0`` and ``id_bit_1``. The router left one M2 short at
+``spare_51_xor2_0`` (fix-dev3), which the gate file now avoids. The 52
+groups left whole keep every standard cell within 67.8 um of a whole group
+(reported, not bound); the next fix takes the nearest free cell of each
+function in the groups that this one used in part.

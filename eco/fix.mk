@@ -84,18 +84,15 @@ fix: spare fix-rtl
 	echo "stage fix: done in $$(( ($$(date +%s) - start) / 60 )) min"
 
 # Slack through the taken spare cells at every corner and mode (scripts/fix_paths.tcl), from the
-# layout and parasitics of the sign-off run, each in a session of its own
+# layout, parasitics and Liberty files of the sign-off run, each in a session of its own
 FIX_SIGNOFF = build/signoff/fix
 FIX_PATHS_WORK = $(OWN_CHECKS_WORK)/fix_paths
 FIX_PATHS_CPUS ?= $(OWN_CHECKS_CPU)
-fix_paths_libs = $(foreach kind,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT LVT SLVT,\
-	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_$(1)_*.lib*))) \
-	$(foreach name,$(shell sed -n 's/^MACRO_NAMES = //p' flow/config.mk),$(abspath build/macro_liberty/$(name).lib))
 
 .PHONY: fix-paths
 
 define fix_paths_session
-	PATHS_LIBS="$(call fix_paths_libs,$(1))" PATHS_ODB=$(FIX_SIGNOFF)/layout/final.odb \
+	PATHS_STA=$(FIX_SIGNOFF)/timing/$(2)/$(1)/sta.tcl PATHS_ODB=$(FIX_SIGNOFF)/layout/final.odb \
 		PATHS_SPEF=$(FIX_SIGNOFF)/parasitics/$(1).spef PATHS_SDC=constraints/$(2).sdc \
 		PATHS_RECORD=$(FIX_RESULTS)/fix_record.txt PATHS_OUT=$(FIX_PATHS_WORK)/$(1)_$(2).txt \
 		taskset -c $(FIX_PATHS_CPUS) openroad -no_splash -exit scripts/fix_paths.tcl \

@@ -1,6 +1,7 @@
 # Worst setup and hold slack through each spare cell that the metal-only fix took, at one corner and
 # mode, from sign-off's layout and parasitics (openroad -exit scripts/fix_paths.tcl)
-#   PATHS_LIBS    Liberty files of the corner
+#   PATHS_STA     sign-off's timing script of the corner and mode, whose Liberty list is read: its
+#                 copies of the flops' Liberty keep their D checks with scan enable high
 #   PATHS_ODB     sign-off's copy of the routed database
 #   PATHS_SPEF    sign-off's parasitics of the corner
 #   PATHS_SDC     the mode's constraints
@@ -8,7 +9,14 @@
 #   PATHS_OUT     one line a cell: cell, gate, setup slack and hold slack in ps, and the endpoints
 
 suppress_message STA 1212
-foreach lib $::env(PATHS_LIBS) { read_liberty $lib }
+set handle [open $::env(PATHS_STA)]
+set libs {}
+foreach line [split [read $handle] \n] {
+    if {[string match {set ::so::libs *} $line]} { set libs [string range $line 16 end-1] }
+}
+close $handle
+if {![regexp {^list } $libs]} { error "fix paths: no Liberty list in $::env(PATHS_STA)" }
+foreach lib [lrange $libs 1 end] { read_liberty $lib }
 read_db $::env(PATHS_ODB)
 sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(PATHS_SPEF)] 1]
 read_spef $::env(PATHS_SPEF)
@@ -24,10 +32,15 @@ foreach line [split [read $handle] \n] {
 close $handle
 if {[llength $cells] == 0} { error "fix paths: no taken cell in $::env(PATHS_RECORD)" }
 
+# The worst path of every path group through the pin (clocks, and the crossings' max and min
+# delays), and of those the one with the least slack
 proc worst {side pin} {
-    set path [lindex [find_timing_paths -through $pin -path_delay $side -group_path_count 1] 0]
-    if {$path eq ""} { return [list - -] }
-    return [list [format %.1f [expr {[$path slack] * 1e12}]] [get_full_name [$path pin]]]
+    set best {}
+    foreach path [find_timing_paths -through $pin -path_delay $side -group_path_count 1] {
+        if {$best eq "" || [$path slack] < [$best slack]} { set best $path }
+    }
+    if {$best eq ""} { return [list - -] }
+    return [list [format %.1f [expr {[$best slack] * 1e12}]] [get_full_name [$best pin]]]
 }
 
 set out [open $::env(PATHS_OUT) w]
