@@ -694,7 +694,7 @@ that shows it, and whether it is fixed.
        in release 1.5's bench (``+with_inject_double``, run im-errors, and
        sign-off's bench and gatesim on release 1.5); ``make
        inject-mutants`` in continuous integration (five mutants of the new
-       term, all caught)
+       term, all caught in im-cold and im-errors)
    * - W-19
      - The spare set keeps held M2 shapes clear of the scan flop's pins, but
        not of the gates' pins on M1. Held M2 wires may cross a spare gate

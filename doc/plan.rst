@@ -787,7 +787,11 @@ these steps.
 6. Timing is closed by wiring alone: the choice of spares, a spare buffer
    to split a long net, and the layers of the new wires. ``make fix-paths``
    reports the worst setup and hold slack through each taken cell at SS, TT
-   and FF in both modes, on sign-off's parasitics.
+   and FF in both modes, on sign-off's parasitics. The picking cost weighs
+   every pin that a gate joins alike; a gate put into an existing path with
+   little slack belongs beside that path's driver, which the gate order or
+   an ``avoid`` line can force. Release 1.5's refused write lost 144 ps at
+   SS that way (``runs/fix.rst``) and still meets timing by +10.1 ps.
 7. The sign-off configuration (``signoff/tamarack_sac_fix.toml``) keeps
    ports, base layers, placement, clock tree, pins, pin order and outline
    and every wire on M1 to M7 of the base release, apart from the except

@@ -1451,6 +1451,182 @@ area without the 9,026.7 um2 of macros.
      - 73,699 placed
      - 
      - ``release.rst``
+   * - rel15
+     - release 1.5, clean clone of 4aeef77
+     - ``make signoff``, CPUs 0 to 7, 8 threads: 226 min in one piece, status 0; releases 1.0 to 1.4 byte-identical to rel14's (GDS apart from header dates); metal fix route 131 11 5 0; every own check and self-test passes
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 73,699 placed
+     - 
+     - ``release.rst``
+   * - rel15-fix
+     - release 1.5, rel15's database
+     - its sign-off run: SIGNOFF PASS, 28 passed (lock and record N/A in the clone)
+     - +10.1
+     - 0
+     - +6.48 FF
+     - 
+     - 0
+     - 73,699 placed
+     - 11,283
+     - ``release.rst``
+   * - fix-paths-rel15
+     - release 1.5, rel15-fix
+     - the release commit's ``make fix-paths`` on rel15's database: the same table as on fix-dev4; worst +10.1 ps setup at SS, +34.0 ps hold at FF
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``fix.rst``
+   * - ci15
+     - clean clone of b1f0c57
+     - ``.ci/run`` with an empty HOME, CPUs 7 to 14 beside rel15: 7 of 7 parts in 1,001 s (16.7 min), ``make inject-mutants`` among them
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release.rst``
+   * - fix-dev1
+     - release 1.5 (patched twice), the development build's ``base-spare``
+     - metal fix, first gate file (21 spare cells): route 120 4 2 0, 7 min; the start database was spare-full1's failing one
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``fix.rst``
+   * - fix-dev1-logic, fix-dev1-layout
+     - release 1.5, fix-dev1
+     - sign-off in two halves: rtl passes; equiv fails against a fresh synthesis (seven XOR-tree registers undecided) and against the spliced reference on ``ahb_hrdata[0]``, ``[1]``; lvs and routing fail on the wrong start database
+     - +14.8
+     - 0
+     - +6.19 FF
+     - 
+     - 
+     - 
+     - 
+     - ``fix.rst``
+   * - fix-dev2
+     - release 1.5, rel14's ``base-spare``
+     - metal fix: route 120 4 2 0, stopped by hand once the ID gates were rewritten
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``fix.rst``
+   * - fix-dev3
+     - release 1.5, rel14's ``base-spare``
+     - metal fix, 23 gates: route 162 15 12 6 2 1 1 1 1, one M2 short left at ``spare_51_xor2_0``'s Y pin against a held clock leaf wire; the stage stops
+     - 
+     - 
+     - 
+     - 
+     - 1 short
+     - 
+     - 
+     - ``fix.rst``
+   * - fix-dev4
+     - release 1.5, rel14's ``base-spare``
+     - metal fix with ``avoid spare_51_xor2_0``: route 131 11 5 0, 10.6 min; 23 spare cells, 56 nets routed
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 73,699 placed
+     - 
+     - ``fix.rst``
+   * - signoff fix-dev4
+     - release 1.5, fix-dev4
+     - sign-off of release 1.5, CPUs 8 to 14, 7 jobs, 31 min: 27 passed; design fails on 13 bench runs (at most 12), record on no row before ``--record``
+     - +10.1
+     - 0
+     - +6.48 FF
+     - 
+     - 0
+     - 73,699 placed
+     - 11,283
+     - ``fix.rst``
+   * - fix-paths on fix-dev4
+     - release 1.5, signoff fix-dev4
+     - slack through the 23 taken cells per corner and mode; worst +10.1 ps setup at SS (``refused_n``, ``refused``), +34.0 ps hold at FF (``id_load_n``, ``id_bit_1``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``fix.rst``
+   * - views-fix-dev4
+     - release 1.5, fix-dev4
+     - ``make views`` on fix-dev4's database, CPUs 8 to 14, 7 threads: 15.8 min, status 0; every view check passes (timing models 1,862 figures at each corner, largest reset-leg lead 13.7 ps)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``fix.rst``
+   * - fix-equiv-fresh4
+     - release 1.5, fix-dev4
+     - ``make fix-equiv-fresh``: equiv against a fresh synthesis of the patched RTL fails, 7 of 14,048 registers undecided (``u_key_array.u_dec.parity_error_q``, ``syndrome_q[0..2]``, ``u_tag_array.tag_wdata_q[54]`` and 2 more), 94 s; the listed miss
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``fix.rst``
+   * - tb15-v1, tb15-v2
+     - frozen RTL with ``eco/output_resets.patch``; release 1.5's RTL
+     - the bench's thirteen runs then in the list (``inject_double`` a run of its own) at version 1 and 2: all pass, 26.2 and 26.7 s of processor time; ``inject_double`` fails at version 2 on the former and at version 1 on the latter
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``tb/README.rst``
+   * - im-cold
+     - release 1.5 RTL
+     - ``make inject-mutants`` from an empty work folder, 4 threads: six builds of 73 to 80 s, the unmutated design passes ``+test=inject_double +version=2``, 5 of 5 mutants caught, 2.6 min; its self-test on the workload run fails with 0 of 5 caught
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``fix.rst``
+   * - im-errors
+     - release 1.5 RTL
+     - ``scripts/inject_mutants.py`` on the errors run with ``+with_inject_double``: unmutated passes in 7.2 s, 5 of 5 mutants caught
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``fix.rst``
 
 The bench's workload run decided ``PIN_DEPTH`` (``pin_depth.rst``):
 

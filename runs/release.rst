@@ -17,6 +17,12 @@ the release commit judges the lock and the record.
      - commit
      - release build (commit built)
      - what it is
+   * - 1.5
+     - the commit that adds release 1.5's records
+     - rel15 (4aeef77)
+     - release 1.4 with the refused ``ERR_INJECT`` write and ``ID`` version
+       2, wired from 23 of its spare cells in metal and vias alone (section
+       Release 1.5)
    * - 1.4
      - 68a678b
      - rel14 (e362ed3)
@@ -548,6 +554,87 @@ cells in highlight).
 
 The figures before and after the spare set, rel13-int against rel14-spare,
 are in ``runs/spare.rst`` (section Before and after).
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with a functional fix in metal and vias alone:
+a ``DOUBLE`` write to ``ERR_INJECT`` with bit A equal to bit B is answered
+ERROR and ignored, and ``ID`` reads 0x5AC0_0002 (interface specification,
+Registers; design review W-18). ``make fix`` wires 23 of release 1.4's spare
+cells to the design's nets on release 1.4's routed database and routes only
+the 56 nets whose pins changed; no cell is added, removed, moved or resized,
+and release 1.4's base layers stand (design plan, Metal-only fixes;
+``runs/fix.rst``).
+
+Release 1.5 is the commit that adds these records. It differs from commit 4aeef77, whose
+clean clone ran the release build, only in documents, records,
+``scripts/gds_same.py`` (which compares two GDS files apart from their
+header dates), the layout view ``VIEW=fix`` and ``scripts/fix_paths.tcl``
+with its make rule, which writes a report: the release build's own ``make fix-paths`` read the kit's
+Liberty and the first path group, so its shift-mode column is superseded by
+fix-paths-rel15, the corrected script on rel15's database. The layout
+picture of the README is written by ``scripts/layout_image.tcl`` with
+``VIEW=routing`` from rel15's ``6_final.odb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - run
+     - result
+   * - the stage and its sign-off before the release build
+     - fix-dev4, signoff fix-dev4 (``runs/fix.rst``)
+     - route 131 11 5 0; 27 passed, design failed on 13 bench runs (at
+       most 12), which 4aeef77 answers by running the refused-write cases
+       at the end of the errors run; own checks of the fix pass on the same
+       database; its views (views-fix-dev4) pass every check
+   * - ``make signoff`` from a clean clone of 4aeef77, empty ``build/``, CPUs
+       0 to 7 with 8 threads
+     - rel15 (its sign-off run rel15-fix)
+     - **226 minutes in one piece, status 0**: release 1.0 to GDS (synthesis
+       2.7, floorplan 1.3, global placement 9.3, clock tree 6.2, global
+       route 24.4, detailed route 57.9, finishing 5.3, with ci15 on CPUs 7
+       to 14 beside it) and its timing ECO 11; the integration ECO 24 in one
+       attempt (route 755 98 46 7 7 0); the spare stage 12 (route 170 26 24
+       7 7 0); the metal fix 10 (route 131 11 5 0); the whole sign-off run
+       30 with **SIGNOFF PASS** (28 passed, lock and record N/A in the
+       clone); then every own check and self-test in 28: scan flush (16
+       chains, 14,016 flops), four-state, GDS layers, floorplan and size
+       (72,306 standard cells, 780 spare cells), spare set after the fix
+       (23 taken, 757 unused tied and open, 67.80 um to a whole unused
+       group), GDS against release 1.4's (M1 to M7 and V1 to V6 differ,
+       nothing below M1), frozen except (56 names), the slack through the
+       taken cells and reset offset pass, and each self-test fails on its
+       bad input
+   * - the releases before, rebuilt in rel15
+     - rel15 against rel14 (md5 of the files, ``scripts/gds_same.py``)
+     - ``6_final.odb``, ``6_final.v`` and ``6_final.def`` of release 1.0
+       (``base``), its timing ECO (``base-eco``), the integration ECO
+       (``base-integration``) and the spare stage (``base-spare``) are
+       byte-identical to rel14's (``base-spare/6_final.odb`` md5
+       473adda8dd11 in both). The GDS files differ only in the dates that
+       the writer stamps into the library and structure headers (223 or 225
+       of about 12.5 million records): every other record is the same byte
+       for byte (``excerpts/rel15_gds_same.txt``; the script fails on the
+       self-test copy with one cell moved). ``base-fix`` is byte-identical
+       to fix-dev4's in its database, netlist and DEF, and sign-off gave
+       the same figures but the RTL simulation time
+   * - ``make fix-paths`` in the release build
+     - rel15
+     - written with 4aeef77's script, which read the kit's Liberty and the
+       first path group through each cell: its shift-mode setup column
+       reads +8,080.7 ps at SS through the ID gates, where sign-off's own
+       worst shift setup is +681.3 ps; the release commit's script reads
+       sign-off's Liberty list and takes the least slack of every group
+       (table in ``runs/fix.rst``, from fix-paths-rel15 on rel15's
+       database)
+   * - ``.ci/run`` (``make check``) from a clean clone of b1f0c57 with an
+       empty HOME, CPUs 7 to 14, while rel15 ran on CPUs 0 to 7
+     - ci15
+     - 7 of 7 parts pass in 1,001 s (16.7 minutes); the function part runs
+       ``make inject-mutants`` (5 of 5 caught) beside the sign-off
+       command's function checks, and the quick checks its self-test
 
 rel1: the SDC after the scan swap
 ---------------------------------

@@ -15,6 +15,22 @@ tamarack_sac,setup_slack_ns,0.01443
 tamarack_sac,synth_cells,66229
 tamarack_sac,timed_endpoints,61237
 tamarack_sac,wire_length_um,756193
+tamarack_sac_fix,bench_cycles,12231
+tamarack_sac_fix,bench_hit_latency_cycles,5
+tamarack_sac_fix,bench_hit_lookups_per_kcycle,1000
+tamarack_sac_fix,cell_area_um2,11282.6
+tamarack_sac_fix,core_area_um2,36888.7
+tamarack_sac_fix,die_area_um2,38071.4
+tamarack_sac_fix,excepted_endpoints,358
+tamarack_sac_fix,exceptions,24
+tamarack_sac_fix,hold_slack_ns,0.006479
+tamarack_sac_fix,max_delays_ns,1.111
+tamarack_sac_fix,period_ns,1.111
+tamarack_sac_fix,power_mw,44.0445
+tamarack_sac_fix,setup_slack_ns,0.010095
+tamarack_sac_fix,synth_cells,66309
+tamarack_sac_fix,timed_endpoints,61270
+tamarack_sac_fix,wire_length_um,759161
 tamarack_sac_integration,bench_cycles,12231
 tamarack_sac_integration,bench_hit_latency_cycles,5
 tamarack_sac_integration,bench_hit_lookups_per_kcycle,1000
