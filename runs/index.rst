@@ -1473,6 +1473,28 @@ area without the 9,026.7 um2 of macros.
      - 73,699 placed
      - 11,283
      - ``release.rst``
+   * - views-rel15
+     - release 1.5, rel15
+     - ``make views`` in rel15's clone: 16 min, status 0, every view check passes; netlists, abstract, SDC and models byte-identical to views-fix-dev4's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release.rst``
+   * - release-rel15
+     - release 1.5, rel15's database, checkout of 3efc2f9
+     - ``signoff run --release``, CPUs 8 to 14, 7 jobs, 27 min: SIGNOFF PASS, 30 passed with lock and record
+     - +10.1
+     - 0
+     - +6.48 FF
+     - 
+     - 0
+     - 73,699 placed
+     - 
+     - ``release.rst``
    * - fix-paths-rel15
      - release 1.5, rel15-fix
      - the release commit's ``make fix-paths`` on rel15's database: the same table as on fix-dev4; worst +10.1 ps setup at SS, +34.0 ps hold at FF

@@ -18,7 +18,7 @@ the release commit judges the lock and the record.
      - release build (commit built)
      - what it is
    * - 1.5
-     - the commit that adds release 1.5's records
+     - 3efc2f9
      - rel15 (4aeef77)
      - release 1.4 with the refused ``ERR_INJECT`` write and ``ID`` version
        2, wired from 23 of its spare cells in metal and vias alone (section
@@ -567,7 +567,7 @@ the 56 nets whose pins changed; no cell is added, removed, moved or resized,
 and release 1.4's base layers stand (design plan, Metal-only fixes;
 ``runs/fix.rst``).
 
-Release 1.5 is the commit that adds these records. It differs from commit 4aeef77, whose
+Release 1.5 is commit 3efc2f9. It differs from commit 4aeef77, whose
 clean clone ran the release build, only in documents, records,
 ``scripts/gds_same.py`` (which compares two GDS files apart from their
 header dates), the layout view ``VIEW=fix`` and ``scripts/fix_paths.tcl``
@@ -629,6 +629,20 @@ picture of the README is written by ``scripts/layout_image.tcl`` with
        sign-off's Liberty list and takes the least slack of every group
        (table in ``runs/fix.rst``, from fix-paths-rel15 on rel15's
        database)
+   * - ``make views`` in rel15's clone
+     - views-rel15
+     - 16 minutes, **status 0**, every view check run by make: derived
+       technology, abstract, GDS layers, netlist (``cmp``) and the timing
+       models against flat timing (1,862 figures at SS, TT and FF; largest
+       reset-leg lead 13.7 ps). The netlist, the physical netlist, the
+       abstract, the SDC and the three Liberty models are byte-identical to
+       views-fix-dev4's; the SPEF files differ only in their date line and
+       the GDS only in its header dates (``scripts/gds_same.py``)
+   * - ``signoff run signoff/tamarack_sac_fix.toml --release -D
+       variant=base-fix -D released=base-spare`` in the checkout of
+       3efc2f9, on rel15's database
+     - release-rel15
+     - CPUs 8 to 14, 7 jobs, 27 minutes: **SIGNOFF PASS**, 30 passed (lock and record among them); antenna, rebuilt, levels and faults N/A
    * - ``.ci/run`` (``make check``) from a clean clone of b1f0c57 with an
        empty HOME, CPUs 7 to 14, while rel15 ran on CPUs 0 to 7
      - ci15

@@ -11,14 +11,15 @@ The block is taken flat to layout in ASAP7 on a metal stack cut to M1-M7, at
 
 ![Routed signal wires of release 1.5's database (release build rel15)](runs/release_layout.png)
 
-The current release is **release 1.5**, the commit that adds its records
-and documents to 4aeef77, and it is **signed off**: its release build rel15
-ran `make signoff` from a clean clone of 4aeef77 in one piece (226
-minutes, status 0), with **SIGNOFF PASS** in its sign-off run rel15-fix and
-every own check passing. Releases 1.0 to 1.4 rebuilt in it byte for byte
-(`runs/release.rst`, section Release 1.5). `make views` in that clone and
-`signoff run --release` in the checkout of the release commit are recorded
-in `runs/release.rst`.
+The current release is **release 1.5** (commit 3efc2f9, which adds records
+and documents to 4aeef77), and it is **signed off**: its release build rel15
+ran `make signoff` from a clean clone of 4aeef77 in one piece (226 minutes,
+status 0), with **SIGNOFF PASS** in its sign-off run rel15-fix and every own
+check passing, and releases 1.0 to 1.4 rebuilt in it byte for byte; `make
+views` in that clone wrote the hand-off views and passed every view check
+(views-rel15, 16 minutes, status 0). `signoff run --release` in the
+checkout of the release commit gave **SIGNOFF PASS** with lock and record
+(release-rel15).
 
 **Release 1.5 changes only metal and vias on release 1.4.** It wires 23 of
 release 1.4's spare cells to the design's nets and routes only the 56 nets
@@ -79,11 +80,11 @@ Bold marks a miss or the verdict.
 | spare cells | taken cells as the record says; every unused spare tied and open | 23 taken (7 XOR2, 7 NOR2, 4 NAND2, 4 INV, 1 AOI22) in groups 45, 48, 50, 51, 54, 55, 56, 57; 757 unused, all tied and open; a whole unused group within 67.8 um of every standard cell (52 whole groups; reported, not bound) | rel15 (`make check-spares-fix`) |
 | DRC and LVS | clean | drc passes; lvs passes; router 0 violations | rel15-fix, rel15 |
 | testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 in control logic | release 1.5's twelve runs at version 2, the refused-write cases in the errors run, pass on the RTL and at gate level on release 1.5's netlist; 100% of lines and branches; 30 of 30 and 19 of 20; the five mutants of the new term caught (`make inject-mutants`, in CI) | rel15-fix, ci15 |
-| gated outputs' reset leg | at most 20 ps ahead of the output flop's leg at each edge and corner (the integration ECO's own target) | at most 13.7 ps, as in release 1.4 | views-fix-dev4 (fix-dev4's database, byte-identical to rel15's) |
-| timing models | setup, hold and insertion delay within 2 ps of flat timing; clock to output within 5 ps (named) and 15 ps | pass at SS, TT and FF (1,862 figures each) | views-fix-dev4 |
-| M8, M9 and their vias | none in the GDS | sign-off's GDS checks and `scripts/check_gds_layers.py` pass | rel15-fix, rel15, views-fix-dev4 |
+| gated outputs' reset leg | at most 20 ps ahead of the output flop's leg at each edge and corner (the integration ECO's own target) | at most 13.7 ps, as in release 1.4 | views-rel15 |
+| timing models | setup, hold and insertion delay within 2 ps of flat timing; clock to output within 5 ps (named) and 15 ps | pass at SS, TT and FF (1,862 figures each) | views-rel15 |
+| M8, M9 and their vias | none in the GDS | sign-off's GDS checks and `scripts/check_gds_layers.py` pass | rel15-fix, rel15, views-rel15 |
 | RTL and netlist equivalence | proved; equiv against a fresh synthesis of the patched RTL | rtl proves the final netlist against the patched RTL; equiv passes against release 1.4's reference with the change spliced in; **against a fresh synthesis, seven XOR-tree registers stay undecided** (W-14) | rel15-fix, fix-equiv-fresh4 |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** in rel15-fix (28 passed; lock N/A in the clone, record written) | rel15-fix |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** in rel15-fix and, with lock and record, **SIGNOFF PASS** (30 passed) in release-rel15 | rel15-fix, release-rel15 |
 
 Release 1.4's own figures (rel14-spare, views-rel14) are in
 `runs/release.rst` (section Release 1.4) and `runs/spare.rst`; release
@@ -108,7 +109,7 @@ empty `build/`, pinned:
 
 `build/` may be a link to a folder elsewhere. A stage is redone only when
 the content of its inputs changed. In release 1.5's build `make signoff`
-took 226 minutes (rel15), and `make views` 16 on fix-dev4's database (views-fix-dev4). The test command of continuous integration is `make
+took 226 minutes (rel15) and `make views` 16 (views-rel15). The test command of continuous integration is `make
 check`, which `.ci/run` calls after installing what it uses (16.7 minutes
 from a clean clone with an empty HOME on 8 threads, ci15, beside the release
 build).
@@ -196,8 +197,7 @@ each corner, the netlist (equal to the one that sign-off proves), the
 physical netlist, the SPEF and each mode's SDC, and the scan chains. The
 integration notes (section Timing models) tell the chip what the models
 leave out. The netlist, the physical netlist and the GDS carry the spare
-cells. In release 1.5's views, made from fix-dev4's database, which is
-byte-identical to rel15's (views-fix-dev4), every check passes:
+cells. In release 1.5's views (views-rel15) every check passes:
 the derived technology, the abstract (outline 275.94 x 137.97 um, class
 BLOCK, 1,088 pins on the south edge and 124 on the north), the GDS layers,
 the netlist (`cmp`) and the three timing models against flat timing (1,862
@@ -229,7 +229,7 @@ spread, as the integration notes give it per output and corner.
   (spare-leaf-core, placement estimates at TT; W-17).
 - The nine gated outputs' whole clock-to-output spread is up to 3.5, 11.8
   and 9.8 ps above the largest among the other outputs at SS, TT and FF
-  (`lookup_ready`, views-fix-dev4): each output flop's own early-to-late
+  (`lookup_ready`, views-rel15): each output flop's own early-to-late
   spread, which no reset structure removes; the chip margins it from the
   integration notes (section Timing models; W-6, W-13).
 - The hold reserve of 6 ps holds at FF by 0.48 ps (+6.479 ps, rel15-fix).
