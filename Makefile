@@ -8,12 +8,12 @@ SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?=
 
 .PHONY: help lint macro-liberty bench mutants coverage function early check check-selftest check-floorplan-selftest \
-	signoff signoff-release-1.4 signoff-release-1.3 signoff-release-1.0
+	signoff signoff-release-1.5 signoff-release-1.4 signoff-release-1.3 signoff-release-1.0
 
 help:
 	@echo "make lint | bench | mutants | coverage | model | synth | floorplan | place | cts | grt | route | eco | final |"
-	@echo "     integration | spare | fix | views | check | signoff | signoff-release-1.4 | signoff-release-1.3 |"
-	@echo "     signoff-release-1.0"
+	@echo "     integration | spare | fix | views | check | signoff | signoff-release-1.5 | signoff-release-1.4 |"
+	@echo "     signoff-release-1.3 | signoff-release-1.0 | ghz-GOAL (any goal for release 2.0, the 1 GHz grade)"
 
 include flow/flow.mk
 include model/model.mk
@@ -23,6 +23,7 @@ include eco/eco.mk
 include eco/spare.mk
 include eco/fix.mk
 include scripts/fix_checks.mk
+include flow/ghz.mk
 
 # RTL
 RTL_FILES = $(shell $(PYTHON_EXE) flow/design_json.py design.json files)
@@ -60,7 +61,7 @@ check-floorplan-selftest:
 	grep -q "FAIL" build/selftest/check_floorplan.log
 	@echo "check_floorplan.py failed on the corrupted chain list, as it must"
 
-# Continuous integration: design, bench, coverage and mutants, release 1.5's mutants of the refused
+# Continuous integration, on release 2.0's variant: design, bench, coverage and mutants, release 1.5's mutants of the refused
 # ERR_INJECT write (make inject-mutants, in the function part), the four-state run, the flow through global
 # placement with its checks, the early sign-off run, and the self-tests of the quick own checks. The parts
 # run side by side on the CPUs of FLOW_CPUS, with FLOW_THREADS threads (two or more) in use together:
@@ -71,6 +72,8 @@ check-floorplan-selftest:
 # Each part writes its own log in build/check, and no part starts once one has failed. The GDS self-test
 # among the quick checks reads the flow's platform copy, so the quick checks run after the flow has made it.
 CHECK_WORK = build/check
+# The grade that the parts build and judge: release 2.0's variant
+CHECK_GRADE ?= ghz
 CHECK_PARTS = synth-to-io function place flow-ci early check-floorplan-selftest quick-checks
 CHECK_QUICK_GOALS = xcheck selftest-xcheck selftest-gds selftest-derived-tech selftest-inject-mutants
 
@@ -92,7 +95,7 @@ CHECK_THREADS_EARLY = $(call at_least_one,$(FLOW_THREADS) - $(CHECK_THREADS_FLOW
 # -j1, so that the flow's make does not take jobs from the make that runs the parts.
 define check_part
 @cpus=$(call cpu_list,$(2)); start=$$(date +%s); offset=$$(cat $(CHECK_WORK)/start); \
-command="taskset -c $$cpus $(MAKE) --no-print-directory -j1 $(strip $(3))"; \
+command="taskset -c $$cpus $(MAKE) --no-print-directory -j1 $(strip $(3)) GRADE=$(CHECK_GRADE)"; \
 echo "$$command" > $(CHECK_WORK)/$(1).log; \
 $$command >> $(CHECK_WORK)/$(1).log 2>&1; status=$$?; end=$$(date +%s); \
 echo "$$status $$((start - offset)) $$((end - offset))" > $(CHECK_WORK)/$(1).status; \
@@ -138,7 +141,8 @@ check-part-early: check-part-place
 # A part that never started after a failure counts as skipped.
 check:
 	@rm -rf $(CHECK_WORK) && mkdir -p $(CHECK_WORK) && date +%s > $(CHECK_WORK)/start
-	@echo "make check: $(words $(CHECK_PARTS)) parts on CPUs $(FLOW_CPUS) with $(FLOW_THREADS) threads, logs in $(CHECK_WORK)"
+	@echo "make check: $(words $(CHECK_PARTS)) parts of the grade $(CHECK_GRADE) on CPUs $(FLOW_CPUS) with $(FLOW_THREADS) threads, logs in $(CHECK_WORK)"
+	@$(MAKE) --no-print-directory ghz-rtl > $(CHECK_WORK)/ghz-rtl.log 2>&1 || { tail -n 20 $(CHECK_WORK)/ghz-rtl.log; exit 1; }
 	@$(MAKE) --no-print-directory -j $(words $(CHECK_PARTS)) $(addprefix check-part-,$(CHECK_PARTS)); \
 	status=$$?; passed=0; failed=0; skipped=0; \
 	for part in $(CHECK_PARTS); do \
@@ -164,11 +168,22 @@ check-selftest:
 	grep -q "^check: [0-9]* passed, 1 failed, [0-9]* skipped" build/selftest/check.log
 	@echo "make check failed with one failing part, as it must"
 
-# Full sign-off from a clean checkout: release 1.0 to GDS with its timing ECO, the integration ECO
-# (release 1.3) on its routed database, the spare cells (release 1.4) on that, the metal-only fix
-# (release 1.5) on release 1.4, the whole sign-off run on release 1.5, then the project's own checks
-# of what the sign-off command does not measure
-signoff: fix macro-liberty
+# Full sign-off from a clean checkout: release 2.0, the 1 GHz grade, from synthesis to GDS with its
+# spare set and timing ECO, the whole sign-off run, then the project's own checks of what the
+# sign-off command does not measure
+GHZ_SIGNOFF = build/signoff/ghz
+GHZ_OWN_SETTINGS = GRADE=ghz FLOW_VARIANT=$(GHZ_VARIANT)-eco
+
+signoff: ghz-eco macro-liberty
+	signoff run $(GHZ_CONFIG) --out $(GHZ_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); \
+	verdict=$$?; $(MAKE) --no-print-directory own-checks own-checks-selftest check-spares selftest-spares \
+		ghz-stamps selftest-ghz-stamps $(GHZ_OWN_SETTINGS) && \
+	$(MAKE) --no-print-directory reset-offset selftest-reset-offset $(GHZ_OWN_SETTINGS) && exit $$verdict
+
+# Release 1.5's own whole sign-off run and own checks: release 1.0 to GDS with its timing ECO, the
+# integration ECO (release 1.3) on its routed database, the spare cells (release 1.4) on that and the
+# metal-only fix (release 1.5) on release 1.4
+signoff-release-1.5: fix macro-liberty
 	signoff run $(FIX_CONFIG) -D variant=$(FIX_VARIANT) -D released=$(SPARE_VARIANT) --out $(FIX_SIGNOFF) \
 		-j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); \
 	verdict=$$?; $(MAKE) own-checks own-checks-selftest check-spares-fix selftest-spares-fix check-gds-diff \

@@ -1,7 +1,14 @@
 # Tamarack-SAC functional mode (ps, fF)
 
+# Core clock period (ps): release 2.0, the 1 GHz grade, sets CORE_PERIOD_PS to 1000 in its flow and
+# its sign-off modes; without it the period is 1111, the 900 MHz grade of releases 1.0 to 1.5. The
+# crossings' bounds and the reset's bound are one core period, and the idle scan pins' budgets half
+# of one (Tamarack-SAC design plan, sections Timing margins and Speed grades).
+set core_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 1111}]
+set core_half_period [expr {$core_period / 2}]
+
 # Clocks
-create_clock -name clk_core -period 1111 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_fabric -period 2500 [get_ports clk_fabric]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -setup 75 [get_clocks clk_fabric]
@@ -75,9 +82,9 @@ set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] sca
     scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
     scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay {*}$core_outside -max 555 $core_scan_inputs
+set_input_delay {*}$core_outside -max $core_half_period $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_output_delay {*}$core_outside -max 555 $core_scan_outputs
+set_output_delay {*}$core_outside -max $core_half_period $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 set_input_delay {*}$fabric_outside -max 1250 [get_ports {scan_in[15]}]
 set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[15]}]
@@ -87,7 +94,7 @@ set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[15]}]
 # Asynchronous resets
 # Each reset enters a synchronizer that asserts asynchronously and releases on its own clock,
 # so only the wire into its flops needs a bound, and hold against a clock is meaningless.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
 
 # Clock-domain crossings
@@ -95,9 +102,9 @@ set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
 # empty in the SDC that each stage writes, so the flow bounds whole clock pairs instead. Sign-off
 # reads the register lists, and no path between the clocks outside them exists (run cons-query).
 if {[info exists ::flow_scan_free]} {
-    set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
     set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
-    set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
     set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 } else {
     # The register block crosses with a four-phase request and acknowledge through 2-flop synchronizers,
@@ -113,15 +120,15 @@ if {[info exists ::flow_scan_free]} {
     set ahb_response [get_cells {u_ahb_regs.ahb_hrdata* u_ahb_regs.ahb_hresp* u_ahb_regs.ahb_state* u_ahb_regs.hreadyout_q*}]
 
     # A synchronizer's first stage may go metastable, so its input gets one core period and no hold check.
-    set_max_delay 1111 -ignore_clock_latency -from $request -to $request_sync
+    set_max_delay $core_period -ignore_clock_latency -from $request -to $request_sync
     set_false_path -hold -from $request -to $request_sync
-    set_max_delay 1111 -ignore_clock_latency -from $acknowledge -to $acknowledge_sync
+    set_max_delay $core_period -ignore_clock_latency -from $acknowledge -to $acknowledge_sync
     set_false_path -hold -from $acknowledge -to $acknowledge_sync
 
     # Held command and response are stable for at least two cycles of the receiving clock when sampled.
     # One core period keeps them ahead of the synchronized request or acknowledge, and hold does not apply.
-    set_max_delay 1111 -ignore_clock_latency -from $held_command -to $command
+    set_max_delay $core_period -ignore_clock_latency -from $held_command -to $command
     set_false_path -hold -from $held_command -to $command
-    set_max_delay 1111 -ignore_clock_latency -from $response -to $ahb_response
+    set_max_delay $core_period -ignore_clock_latency -from $response -to $ahb_response
     set_false_path -hold -from $response -to $ahb_response
 }

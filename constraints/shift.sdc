@@ -1,5 +1,11 @@
 # Tamarack-SAC scan shift mode (ps, fF)
 
+# Core clock period (ps): release 2.0 sets CORE_PERIOD_PS to 1000 in its flow and sign-off modes,
+# and without it the period is 1111. Shift runs both clocks at 10 ns, and only the crossings' bounds
+# follow the core period, as in functional mode.
+set core_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 1111}]
+set core_half_period [expr {$core_period / 2}]
+
 # Clocks
 create_clock -name clk_core -period 10000 [get_ports clk_core]
 create_clock -name clk_fabric -period 10000 [get_ports clk_fabric]
@@ -86,13 +92,13 @@ set response [get_cells {u_ahb_regs.u_cdc.response_*}]
 set ahb_response [get_cells {u_ahb_regs.ahb_hrdata* u_ahb_regs.ahb_hresp* u_ahb_regs.ahb_state* u_ahb_regs.hreadyout_q*}]
 
 # A synchronizer's first stage may go metastable, so its input gets a bound and no hold check.
-set_max_delay 1111 -ignore_clock_latency -from $request -to $request_sync
+set_max_delay $core_period -ignore_clock_latency -from $request -to $request_sync
 set_false_path -hold -from $request -to $request_sync
-set_max_delay 1111 -ignore_clock_latency -from $acknowledge -to $acknowledge_sync
+set_max_delay $core_period -ignore_clock_latency -from $acknowledge -to $acknowledge_sync
 set_false_path -hold -from $acknowledge -to $acknowledge_sync
 
 # Held command and response are stable when sampled, so they take the same bound without hold.
-set_max_delay 1111 -ignore_clock_latency -from $held_command -to $command
+set_max_delay $core_period -ignore_clock_latency -from $held_command -to $command
 set_false_path -hold -from $held_command -to $command
-set_max_delay 1111 -ignore_clock_latency -from $response -to $ahb_response
+set_max_delay $core_period -ignore_clock_latency -from $response -to $ahb_response
 set_false_path -hold -from $response -to $ahb_response

@@ -841,3 +841,161 @@ OAI22. Three design pins move: the command-error buffer's input
 groups left whole keep every standard cell within 67.8 um of a whole group
 (reported, not bound); the next fix takes the nearest free cell of each
 function in the groups that this one used in part.
+
+Speed grades
+------------
+
+Release 2.0 is the 1 GHz grade of the block: release 1.5's function,
+implemented again from synthesis, with ``clk_core`` at 1.000 ns and every
+other target of the requirements as for release 1.5. It is a flow variant of
+its own, ``ghz`` (``flow/ghz.mk``, ``flow/config_ghz.mk``), whose every goal
+is ``make ghz-GOAL``; its sign-off configuration is
+``signoff/tamarack_sac_ghz.toml``. Releases 1.0 to 1.5 keep their stages
+and inputs, and stay the 900 MHz grade.
+
+Constraints. Both grades read the same constraint files. The core period
+comes from ``CORE_PERIOD_PS``, which the grade's flow configuration and each
+of its sign-off modes set to 1000; without it the period is 1111. Every
+figure that the plan derives from the core period follows it:
+
+======================================  ==================  ========  ========
+constraint                              derivation          900 MHz   1 GHz
+======================================  ==================  ========  ========
+``clk_core`` period                     the grade           1,111     1,000
+crossing into a synchronizer's first    one core period     1,111     1,000
+stage, held command and response
+reset ports into their synchronizers    one core period     1,111     1,000
+idle scan pins in functional mode       half a period       555       500
+port register from the mean arrival     5% of the period    55.55     50
+(sign-off's bound)
+port register moved by the flow after   the bound less      45        38
+the tree, beyond                        about 12 ps
+======================================  ==================  ========  ========
+
+The figures are in ps. A synchronized request or acknowledge reaches the
+logic that samples the held words at least two receiving cycles after it
+left, 2.0 ns on ``clk_core`` and 5.0 ns on ``clk_fabric``, so one core
+period keeps the held words ahead at either grade (section Clock domains and
+resets). Scan shift keeps its 10 ns clocks, and only its crossing bounds
+follow the core period. The port budgets stay in ns as the requirements give them, so the
+share inside the block shrinks by 111 ps on every ``clk_core`` port: 470 ps
+for lookup, release and context, 525 ps for AXI4. The uncertainties (30 ps
+setup, 8 ps hold), the 5% derates and the crossings' register lists do not
+change. A stage's stamp reads each constraint file as its grade reads it,
+with the period put in for the variable and the lines that set it left out
+(``flow/stages.py``). For the 900 MHz grade that text is release 1.5's file
+byte for byte, so the stamps of releases 1.0 to 1.5 are unchanged.
+
+Outline and pins. The chip places release 2.0 where release 1.5 sits, so
+the die (275.94 x 137.97 um) and the core (271.62 x 135.81 um) are release
+1.5's, fixed in the configuration rather than sized from the netlist
+(``flow/floorplan_ghz.tcl``). The starting utilization is then reported,
+not set: release 2.0's synthesis after the scan swap gives 10,179 um2 of
+cells and 9,027 um2 of macros, which start at 52.06% of the fixed core
+(run ghz1), against the requirements' 52%. The pin script and the M5 strap geometry that
+it reads are unchanged, so every signal pin lands on the same M5 track and
+edge in the same order. ``scripts/compare_abstract.py`` holds release 2.0's
+abstract to release 1.5's in outline and signal pins and reports whether a
+supply pin moved.
+
+Paths near the period at 900 MHz. Release 1.5's sign-off at SS (rel15-fix)
+has 992 setup endpoints with less than 111 ps of slack, the amount that the
+period loses. They fall into these families, each by its worst slack:
+
+=====================================  =====  ==========  =====================================
+family                                 ends   worst (ps)  what it needs at 1.000 ns
+=====================================  =====  ==========  =====================================
+AHB command to a register's clock      6      +10.1       about 100 ps: the start register sits
+gate (``command_index`` to                                behind the capture gate and the end is
+``u_clock_gate_base_low``)                                a gate enable, timed against the
+                                                          gate's early clock; the decode in a
+                                                          faster flavour and beside the gate
+read set and sequence loop             53     +14.8       about 95 ps: the read-set register
+(``read_set_q`` to ``p2_*``, the hit                      fans out to every way's line-state
+way to ``hit_seq_q``)                                     bits; SLVT and buffering of that fanout
+key write and ECC (``p2_op`` to the    104    +15.9       about 95 ps: the ECC encode of the
+key memories' write data,                                 install data into four key memories
+``tag_wdata_q``)                                          under the SRAMs' 10% derate; SLVT on
+                                                          the XOR trees, short wires to the pins
+pin-table loop (``p3_same_set_q`` to   59     +19.3       about 92 ps: the bypass compare into
+the entries' clock gates)                                 48 entry gates, again gate enables;
+                                                          SLVT on the compare and select
+context output (``context_ready`` to   274    +21.3       about 90 ps: a port with 470 ps left
+``context_data``)                                         inside selects 288 bits of queue or
+                                                          P4 data; a buffer tree of high drive
+                                                          and the select in SLVT
+miss table (``p3_same_set_q``,         284    +27.4       about 84 ps: SLVT on the slot and list
+``p3_op`` to slot gates and lists)                        updates and the slot gate enables
+write-back and fill engine             150    +31.7       about 80 ps: SLVT on the sequence
+                                                          number's select
+lookup input (``lookup_valid`` to      52     +44.9       about 66 ps: a port with 470 ps inside
+``lookup_q``)
+other                                  10     +80.1       about 31 ps
+=====================================  =====  ==========  =====================================
+
+Synthesis maps for 1,000 ps (``ABC_CLOCK_PERIOD_IN_PS``). The rest is the
+work of placement, sizing and threshold flavour; an RTL change comes only
+where a report shows that a family cannot close by those (the requirements,
+and a patch under ``eco/`` after release 1.5's two).
+
+Threshold flavours. Flops, tie cells and clock buffers stay LVT, the first
+flavour named, which keeps the tree's insertion delay and the flops' leakage
+where they were. Logic is mapped from all three flavours, and placement,
+the repairs after the tree and at global route, and the timing ECO swap
+cells on missing paths to SLVT. At SS an SLVT inverter switches about 15%
+faster than its LVT twin and 33% faster than its RVT twin (INVx1, rise at
+mid-table), and leaks 6.3 and 40 times as much (38.8 nW, 6.2 nW and
+0.96 nW). Release 1.5 has 4,152 SLVT logic cells, 600 of them in the spare
+set, against 23,198 LVT and 46,349 RVT (sign-off's power report of
+rel15-fix, fillers and decaps aside). The ceiling of 32% is about 23,600 of
+release 2.0's cells. We plan for at most 20% (about 14,700), since the 992
+near endpoints have cones of ten to fifteen cells, many of them shared.
+
+Power and IR drop. Sign-off analyses power at SS. Release 1.5 draws
+44.0 mW there (rel15-fix): 25.7 mW in the SRAMs as sign-off counts them
+(the specification's figures add to 25.0 mW), 17.4 mW of cell switching
+and internal power, and 0.93 mW of leakage. SLVT cells leak 66 nW each on
+average at SS, LVT 25 nW and RVT 1.5 nW. At 1 GHz the cells' dynamic power
+scales with the clock to 19.3 mW. About 10,500 more SLVT cells, replacing
+LVT and RVT ones, add about 0.5 mW of leakage (1.0 mW at the 32% ceiling),
+so release 2.0 should draw about 46.5 mW at SS, 6% more. The static drop on
+the same grid scales with the current drawn: release 1.5's 2.62% on VDD and
+2.39% on VSS become about 2.77% and 2.52%, under the 3% limit. Every drop
+figure is an estimate, since the SRAMs have no characterized power. With
+the SRAM figures also scaled to the full rate of 1 GHz (28.6 mW), the
+block would draw about 49.4 mW and drop about 2.94% on VDD and 2.69% on
+VSS. That figure scales release 1.5's worst drop by the ratio of total
+power, which assumes that the worst point's share of current follows the
+total, and it was not run through the drop analysis. Repair buffers beyond
+release 1.5's would add to it. The grid's straps stay as in release 1.5
+(M7 18.6%, M6 11.2% of their 20% and 12%), since the M5 straps fix the free
+tracks of the signal pins, and the measured drop decides whether M6 takes
+the rest of its budget.
+
+Reset legs. The output gates' reset synchronizers are kept apart in the
+RTL (release 1.1's patch). Release 1.2's delay cells go into the same seven
+legs at the end of the clock tree stage (``flow/reset_legs.tcl``, with
+``eco/leg_delays.txt``), beside each gate and dont_touch, so that routing
+and repair see them. The views check holds each lead to 20 ps as for
+release 1.5, and the counts are sized again from release 2.0's own layout
+where it misses.
+
+Spare cells. Release 2.0 carries release 1.4's spare mix, with every
+standard cell within 25 um of a whole group, placed by the same planner
+(``eco/spare_plan.py``) on the free sites of the database with its clock
+tree, at the start of the global route stage (``flow/spare_place.tcl``).
+Every spare cell is FIRM and dont_touch, so that later repairs and
+legalization leave it as placed, and its tie nets are dont_touch. Nothing
+is routed yet, so the router sees the spare cells like any other and no
+wire is held around them. ``scripts/check_spares.py`` checks the set on the
+final database.
+
+Closure. The first run is judged at placement and global route with scan
+flops, clock gates, OCV and uncertainty in. Each family is read in the worst
+paths, the congestion map and the layout picture, fixed at its cause, and
+detailed routing starts only with timing nearly met and no overflow. The
+last misses are fixed by the timing ECO on the routed database (threshold
+swaps, as in release 1.0). If 1.000 ns is not met after three different,
+well-founded attempts, the best figure and its limit go into the pending
+list and the README, with the period at which release 2.0 closes at SS, and
+the release goes on from the best routed database.

@@ -104,7 +104,7 @@ INT_SLEW = INT_WORK=$(INT_WORK) INT_SPEF=$(INT_SPEF) INT_SCRIPT=flow/integration
 # route of the touched nets, then the finishing stage. Redone only when the content of its inputs
 # or of release 1.0's stamps changed.
 integration: eco integration-synth macro-liberty
-	@stamp=$$(cat $(ECO_RESULTS)/eco.stamp $(INT_RTL_RESULTS)/synth.stamp $(INT_INPUTS) $(INT_LEG_DELAYS) $(INT_PORT_BUFFERS) | sha256sum | cut -c1-64); \
+	@stamp=$$($(STAMP_CAT) $(ECO_RESULTS)/eco.stamp $(INT_RTL_RESULTS)/synth.stamp $(INT_INPUTS) $(INT_LEG_DELAYS) $(INT_PORT_BUFFERS) | sha256sum | cut -c1-64); \
 	if [ "$$(cat $(INT_RESULTS)/integration.stamp 2>/dev/null)" = "$$stamp" ] && [ -f $(INT_RESULTS)/6_final.gds ]; then \
 		echo "stage integration: unchanged, kept"; exit 0; \
 	fi; \

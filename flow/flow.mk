@@ -5,6 +5,13 @@ FLOW_VARIANT ?= base
 FLOW_THREADS ?= 8
 FLOW_CPUS ?= 7-14
 DESIGN_JSON ?= design.json
+# The flow's configuration, the core period in ps that the constraints read, and the options that give
+# a grade's stages stamps of their own (flow/stages.py); the defaults are the 900 MHz grade's
+FLOW_CONFIG ?= flow/config.mk
+CORE_PERIOD_PS ?= 1111
+FLOW_STAGE_OPTIONS ?=
+# Committed inputs as a stamp reads them, each constraint file as the grade reads it
+STAMP_CAT = $(PYTHON_EXE) flow/stamp_cat.py --period $(CORE_PERIOD_PS)
 
 # The platform's config.mk overwrites DONT_USE_CELLS, so the full list goes on make's command line.
 # DFFHQx4 has no scan twin.
@@ -13,7 +20,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 FLOW_PLATFORM = $(FLOW_WORK)/platform/asap7
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/tamarack_sac/$(FLOW_VARIANT)
 FLOW_MAKE = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
 	DESIGN_JSON=$(DESIGN_JSON) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 .PHONY: flow-platform synth floorplan place cts grt route eco final views flow-check flow-ci flow-clean
@@ -27,7 +34,7 @@ flow-platform:
 
 # Stages in order; each is redone only when the content of its inputs changed (flow/stages.py)
 FLOW_STAGES = $(PYTHON_EXE) flow/stages.py --results $(FLOW_RESULTS) --make '$(FLOW_MAKE)' \
-	--settings '$(FLOW_DONT_USE)'
+	--settings '$(FLOW_DONT_USE)' --period $(CORE_PERIOD_PS) $(FLOW_STAGE_OPTIONS)
 
 synth floorplan place cts grt route final: flow-platform
 	$(FLOW_STAGES) $@
@@ -64,7 +71,7 @@ ECO_RUN = $(ECO_MAKE) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_
 	ECO_SPEF_DIR=$(abspath $(ECO_SPEF_RUN))/parasitics
 
 eco: final macro-liberty
-	@stamp=$$(cat $(ECO_INPUTS) | sha256sum | cut -c1-64); \
+	@stamp=$$($(STAMP_CAT) $(ECO_INPUTS) | sha256sum | cut -c1-64); \
 	if [ "$$(cat $(ECO_RESULTS)/eco.stamp 2>/dev/null)" = "$$stamp" ] && [ -f $(ECO_RESULTS)/6_final.gds ]; then \
 		echo "stage eco: unchanged, kept"; exit 0; \
 	fi; \
@@ -136,24 +143,32 @@ flow-ci: flow-platform
 	$(FLOW_CI_CHECK) RUN_LOG_NAME_STEM=ci_shift CI_SDC=constraints/shift.sdc CI_SETUP_CHECK=0 CI_PHYSICAL=0
 	$(PYTHON_EXE) scripts/check_floorplan.py --results $(FLOW_RESULTS) --placed $(FLOW_CI_DATABASE)
 
-# Hand-off views of release 1.5 (the metal-only fix), or of the variant that VIEWS_VARIANT names. Every model
+# Hand-off views of release 2.0 (make views) or of release 1.5 (make views-release-1.5), or of the variant that
+# VIEWS_VARIANT names after the goal VIEWS_RELEASE. Every model
 # and every mode's SDC is written in a session of its own, from sign-off's SPEF of that corner,
 # and the checks in scripts/views.mk then read what was written.
 VIEWS_VARIANT ?= $(FLOW_VARIANT)-fix
+VIEWS_RELEASE ?= fix
 VIEWS_RESULTS = $(FLOW_WORK)/results/asap7/tamarack_sac/$(VIEWS_VARIANT)
 VIEWS_DIR ?= build/views
 VIEWS_SPEF_RUN ?= build/signoff/views-$(VIEWS_VARIANT)
 VIEWS_CPUS ?= $(FLOW_CPUS)
 VIEWS_THREADS ?= 2
 VIEWS_SESSION = taskset -c $(VIEWS_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VIEWS_VARIANT) \
+	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VIEWS_VARIANT) \
 	DESIGN_JSON=$(DESIGN_JSON) NUM_CORES=$(VIEWS_THREADS) LOG_DIR=$(abspath $(VIEWS_DIR))/logs \
 	run RUN_SCRIPT=flow/views.tcl VIEWS_DIR=$(abspath $(VIEWS_DIR))
 VIEWS_SPEF = $(abspath $(VIEWS_SPEF_RUN))/parasitics
 
-.PHONY: view-parasitics view-files
+.PHONY: views views-release-1.5 views-build view-parasitics view-files
 
-views: fix macro-liberty
+views:
+	$(MAKE) --no-print-directory views-build GRADE=ghz
+
+views-release-1.5:
+	$(MAKE) --no-print-directory views-build VIEWS_DIR=build/views-release-1.5
+
+views-build: $(VIEWS_RELEASE) macro-liberty
 	$(MAKE) --no-print-directory view-parasitics
 	$(MAKE) --no-print-directory view-files
 	$(MAKE) --no-print-directory view-checks

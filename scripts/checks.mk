@@ -87,7 +87,8 @@ selftest-size:
 # Output gate resets of the patched RTL (eco/output_resets.patch on a copy of rtl/ in build/eco), each released one
 # clk_core edge before and one after the core's synchronized reset, against an instance left alone. Every top-level
 # output must match in every cycle. The self-test releases the axi_bready synchronizer two edges late, which must show.
-RESET_OFFSET_RTL = build/eco
+RESET_OFFSET_RTL ?= build/eco
+RESET_OFFSET_PERIOD_NS ?= 1.111
 RESET_OFFSET_WORK ?= build/reset-offset
 RESET_OFFSET_CPUS ?= $(OWN_CHECKS_CPU)
 RESET_OFFSET_THREADS ?= 1
@@ -105,7 +106,7 @@ reset-offset-build: integration-rtl
 
 reset-offset-run:
 	mkdir -p $(dir $(RESET_OFFSET_LOG))
-	taskset -c $(RESET_OFFSET_CPUS) $(RESET_OFFSET_SIM) +period_ns=1.111 $(RESET_OFFSET_FLAGS) > $(RESET_OFFSET_LOG) 2>&1 \
+	taskset -c $(RESET_OFFSET_CPUS) $(RESET_OFFSET_SIM) +period_ns=$(RESET_OFFSET_PERIOD_NS) $(RESET_OFFSET_FLAGS) > $(RESET_OFFSET_LOG) 2>&1 \
 		|| { tail -20 $(RESET_OFFSET_LOG); exit 1; }
 	grep -E "FAIL|self-test|releases, |^RESET OFFSET" $(RESET_OFFSET_LOG) | head -30
 	grep -q "^RESET OFFSET PASS" $(RESET_OFFSET_LOG) && ! grep -q "FAIL" $(RESET_OFFSET_LOG)

@@ -12,7 +12,7 @@ VIEWS_OUTPUTS = lookup_ready context_valid context_data[0] context_data[287] rel
 VIEWS_GATED = lookup_ready release_ready context_valid axi_arvalid axi_rready axi_awvalid axi_wvalid axi_bready \
 	ahb_hreadyout
 FLAT_SESSION = taskset -c $(VIEWS_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VIEWS_VARIANT) \
+	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VIEWS_VARIANT) \
 	DESIGN_JSON=$(DESIGN_JSON) NUM_CORES=$(VIEWS_THREADS) LOG_DIR=$(abspath $(VIEWS_CHECKS)) \
 	run RUN_SCRIPT=scripts/check_timing_model.tcl CHECK_INPUTS="$(VIEWS_INPUTS)" CHECK_OUTPUTS="$(VIEWS_OUTPUTS)" \
 	CHECK_GATED="$(VIEWS_GATED)"
@@ -22,11 +22,17 @@ FLAT_SESSION = taskset -c $(VIEWS_CPUS) $(MAKE) --no-print-directory -f $(FLOW_H
 
 # The GDS and netlist checks come before the timing-model check, so that its failure leaves none
 # of them unrun.
-view-checks: check-derived-tech check-abstract check-gds-layers check-netlist check-timing-model
+view-checks: check-derived-tech check-abstract check-gds-layers check-netlist check-view-period check-timing-model
 	@echo "the views in $(VIEWS_DIR) passed their checks"
 
 check-gds-layers:
 	$(OWN_RUN) scripts/check_gds_layers.py $(VIEWS_DIR)/tamarack_sac.gds
+
+# The SDC views carry the grade's core period, written out as numbers: clk_core in functional mode, and
+# every crossing's and the reset's bound in both modes
+check-view-period:
+	$(OWN_RUN) scripts/check_view_period.py --period-ps $(CORE_PERIOD_PS) $(VIEWS_DIR)/tamarack_sac_func.sdc \
+		$(VIEWS_DIR)/tamarack_sac_shift.sdc
 
 check-netlist:
 	cmp $(VIEWS_DIR)/tamarack_sac.v $(VIEWS_RESULTS)/6_final.v
