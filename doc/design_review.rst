@@ -405,6 +405,106 @@ beside every output, fed from the domain's first stage.
        (sign-off ``gatesim``, int-full), ``reset_min`` (fabric reset with
        ``test_mode`` high)
 
+Review of the 1 GHz grade
+-------------------------
+
+Before the first run of release 2.0, the design plan's section Speed grades
+and the flow changes were reviewed against the requirements and the plan
+alone, for faults across budgets, corners and mode changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G-1
+     - Sign-off holds a port register within 5% of the period of the mean
+       arrival, 50 ps at 1 GHz against 55.55 ps. The flow moved registers
+       only beyond 45 ps after the tree, and release 1.0's worst register
+       came out at 49.0 ps after routing.
+     - serious
+     - The grade's tree stage moves port registers beyond 38 ps once more
+       (``flow/cts_post_ghz.tcl``). The bound is in the plan's table of
+       period-derived figures.
+     - sign-off ``clocks`` on release 2.0 (RUNTBD)
+   * - G-2
+     - A new implementation loses what releases 1.1 to 1.3 added in ECOs:
+       the reset legs' delay cells and the buffer beside ``axi_rready``'s
+       pin. Without the cells a leg leads the flop's by up to 75 ps against
+       the 20 ps target.
+     - serious
+     - Release 1.2's delay cells go into the same legs at the end of the
+       tree stage, dont_touch (``flow/reset_legs.tcl``). The synchronizers
+       are kept apart by the RTL patch. The views check holds the lead and
+       the port's model against flat timing.
+     - ``make views`` on release 2.0 (RUNTBD)
+   * - G-3
+     - The spare set placed before global route covers the cells of that
+       moment to 24.65 um, and the repairs after it add cells, so a cell at
+       the edge of a group's reach can end over the 25 um bound.
+     - serious
+     - The grade plans the groups to 23 um on an 18 um lattice, 2 um inside
+       the check's bound.
+     - ``make check-spares`` on release 2.0 (RUNTBD)
+   * - G-4
+     - The constraint files fall back to 1,111 ps without the period
+       variable, so release 2.0's SDC views could carry 900 MHz
+       constraints without notice.
+     - serious
+     - The SDC views are written from sessions that set the variable, and
+       ``scripts/check_view_period.py`` holds each view's clock and bounds
+       to the grade's period in ``make views``.
+     - ``make views`` (check fails on release 1.5's views at 1,000 ps)
+   * - G-5
+     - With the grade's settings on a command line, a goal that reaches the
+       900 MHz stages would rebuild them at 1,000 ps on the grade's
+       databases.
+     - serious
+     - ``make signoff`` builds release 2.0 through ``GRADE=ghz``, and
+       ``make signoff-release-1.5`` release 1.5 without it. Under
+       ``GRADE=ghz`` the 900 MHz goals stop with an error.
+     - ``make ghz-stamps`` (release 1.5's stamps unchanged) and the
+       grade's goal check in ``flow/ghz.mk``
+   * - G-6
+     - The stage stamps took the period from the grade's options, while the
+       run read it from the environment, so a run at 1,000 ps could carry
+       900 MHz stamps.
+     - minor
+     - Every stage stamp reads ``CORE_PERIOD_PS``, and the stamping stops
+       where the environment gives another period.
+     - ``flow/stages.py``
+   * - G-7
+     - Scan shift kept the 1,111 ps crossing bounds.
+     - minor
+     - ``constraints/shift.sdc`` reads the same period variable.
+     - ``scripts/check_view_period.py`` on the shift view
+   * - G-8
+     - The fixed outline and the 52% starting utilization can disagree.
+     - minor
+     - The outline wins, since the chip places the block where release 1.5
+       sits. The plan gives the starting utilization that it yields.
+     - design plan, section Speed grades (52.06% in run ghz1)
+   * - G-9
+     - The requirements give the SRAM figures at full rate, which is 1 GHz
+       for this grade, while sign-off analyses the 900 MHz figures. The
+       plan also gave 25.7 mW for SRAMs whose figures add to 25.0 mW.
+     - minor
+     - The plan gives the SRAM power as sign-off counts it beside the
+       specification's sum, and the drop with the figures scaled to 1 GHz,
+       marked as an estimate.
+     - design plan, section Speed grades
+   * - G-10
+     - The plan counted 9,461 SLVT cells in release 1.5, fillers and decaps
+       included, and so underestimated the leakage of each SLVT cell.
+     - minor
+     - Release 1.5 has 4,152 SLVT logic cells, 66 nW each at SS on average.
+       The plan's leakage and power figures follow from those.
+     - design plan, section Speed grades
+
 Weaknesses found since
 ----------------------
 
@@ -710,3 +810,18 @@ that shows it, and whether it is fixed.
        the marker in the same way (design plan, section Metal-only fixes).
      - the stage's own router check (``flow/metal_fix.tcl``), sign-off
        ``lvs`` and ``routing``
+   * - W-20
+     - At 1 GHz the eight context queue gates, whose enable came from
+       ``context_ready``, missed setup by up to 33.8 ps after the tree
+       (ghz1). The port's 500 ps budget counts from the mean clock arrival,
+       a gate's clock arrives about 215 ps earlier, and the 196 ps of logic
+       from the port was already SLVT in adjacent cells.
+     - serious
+     - Release 2.0's RTL patch ``eco/context_queue_gate.patch``: each
+       dispatch writes the entry at the write pointer, pushed or not, so
+       the gates no longer read ``context_ready``. An entry written without
+       a push lies outside the queue, which is empty at that moment. Gates
+       with less than 30 ps of enable slack after the tree take the SLVT
+       twin (design plan, section Speed grades).
+     - the locked testbench on the patched RTL (ghz2-function); sign-off
+       ``rtl`` and ``equiv`` on release 2.0 (RUNTBD)

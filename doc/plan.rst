@@ -933,10 +933,15 @@ lookup input (``lookup_valid`` to      52     +44.9       about 66 ps: a port wi
 other                                  10     +80.1       about 31 ps
 =====================================  =====  ==========  =====================================
 
-Synthesis maps for 1,000 ps (``ABC_CLOCK_PERIOD_IN_PS``). The rest is the
-work of placement, sizing and threshold flavour; an RTL change comes only
-where a report shows that a family cannot close by those (the requirements,
-and a patch under ``eco/`` after release 1.5's two).
+Synthesis maps for 800 ps (``ABC_CLOCK_PERIOD_IN_PS``), the period less
+the lead of a clock gate's clock (below), since its delay model sees a gate
+enable as an ordinary end. Mapped for 1,000 ps, the 48-input OR of the pin
+table's hit came out as a chain of eight OR gates into the 48 entry gates,
+500 ps of SLVT logic, and the worst of them missed by 35.5 ps after the
+tree (run ghz2). The rest is the
+work of placement, sizing and threshold flavour. An RTL change comes only
+where a report shows that a family cannot close by those, as a patch under
+``eco/`` after release 1.5's two.
 
 Threshold flavours. Flops, tie cells and clock buffers stay LVT, the first
 flavour named, which keeps the tree's insertion delay and the flops' leakage
@@ -971,6 +976,48 @@ release 1.5's would add to it. The grid's straps stay as in release 1.5
 (M7 18.6%, M6 11.2% of their 20% and 12%), since the M5 straps fix the free
 tracks of the signal pins, and the measured drop decides whether M6 takes
 the rest of its budget.
+
+Clock gate enables. A clock gate sits high in the tree, ahead of its
+registers by its own delay and its gated branch, so its clock reaches it
+about 200 ps before the mean arrival at SS, from which the port budgets
+count. In run ghz1, after the tree and its repair, every path that still
+missed ended at a gate's enable: ``context_ready`` into the eight context
+queue gates (-33.8 ps), the context register's gate (-10.7 ps) and
+``axi_awready`` into the write-back gate (-25.7 ps). The worst of them
+had 196 ps of logic from the port to the enable, all SLVT and in adjacent
+cells, against 180 ps left by the period, the 500 ps budget, the 30 ps
+uncertainty, the gate's 75 ps setup and its 215 ps lead:
+
+============================================  ========
+context_ready to queue gate 3 (ghz1, SS)      ps
+============================================  ========
+clock at the mean arrival, reference pin      432.6
+input delay                                   500.0
+input buffer and six gates to the enable      212.9
+enable arrival                                1,145.5
+gate's clock, next edge                       1,217.2
+uncertainty and gate setup                    -105.6
+slack                                         -33.8
+============================================  ========
+
+Two fixes follow, beside the synthesis target above. First, every clock
+gate whose enable has less than 15 ps of slack after the tree (the repair
+margin at global route) takes its SLVT twin (``flow/gate_flavour.tcl``),
+whose setup is 34 ps at SS against 57 ps for the R gate that the RTL
+instantiates. That closed the context register's gate (+30.7 ps in the
+same session) and brought the write-back gate close. A gate's registers
+then take their clock a few ps earlier, which matters where they are port
+registers, so gates with more slack keep the R flavour. Second, the queue
+gates cannot close by flavour alone, and the grade's one RTL change
+takes ``context_ready`` off them (``eco/context_queue_gate.patch``, after
+release 1.5's two patches): every dispatch now writes the entry at the
+write pointer, pushed or not. A dispatch that is not pushed goes straight
+to the context register, which needs an empty queue, so the entry written
+is outside the queue and is written again before it is read. The ports do
+not change, the hit latency and throughput do not change, and the locked
+testbench passes on the patched RTL (run ghz2-function). The queue's
+registers take the dispatch's data once more for each direct dispatch,
+which costs a little switching power.
 
 Reset legs. The output gates' reset synchronizers are kept apart in the
 RTL (release 1.1's patch). Release 1.2's delay cells go into the same seven

@@ -85,7 +85,7 @@ selftest-spares:
 	sed -E 's/(planned spare set is )[0-9,]+ /\1675 /' $(PLAN_DOCUMENT) > $(SPARE_SELFTEST)/plan_675.rst
 	grep -q "planned spare set is 675 cells" $(SPARE_SELFTEST)/plan_675.rst
 	! $(OWN_RUN) scripts/check_floorplan.py --results $(SPARE_RESULTS) --placed $(FINAL_DATABASE) \
-		--plan $(SPARE_SELFTEST)/plan_675.rst --size-only > $(SPARE_SELFTEST)/size_675.log 2>&1
+		--plan $(SPARE_SELFTEST)/plan_675.rst --spare-section "$(SPARE_PLAN_SECTION)" --size-only > $(SPARE_SELFTEST)/size_675.log 2>&1
 	grep -q "^FAIL  size/spare_cells: " $(SPARE_SELFTEST)/size_675.log
 	@echo "check_spares.py failed on each of the five bad inputs, and the size check on a spare count one short, as they must"
 

@@ -8,7 +8,10 @@ include $(dir $(DESIGN_CONFIG))config.mk
 export CORE_PERIOD_PS = 1000
 
 # Synthesis
-export ABC_CLOCK_PERIOD_IN_PS = 1000
+# Synthesis cannot see that a clock gate takes its clock about 200 ps before the registers (design
+# plan, section Speed grades), so it maps for the period less that lead: at 1,000 ps it left a
+# 48-input OR into the pin table's gates as a chain of eight gates (ghz2).
+export ABC_CLOCK_PERIOD_IN_PS = 800
 
 # Floorplan
 # Release 1.5's die and core, so that the outline and the signal pins stay as the chip has them
@@ -20,6 +23,8 @@ export GRADE_CORE_AREA = 2.160 1.080 273.780 136.890
 export POST_CTS_TCL = $(DESIGN_DIR)/cts_post_ghz.tcl
 export LEG_DELAYS = $(abspath eco/leg_delays.txt)
 export LEG_DELAY_CELL = BUFx2_ASAP7_75t_R
+# Clock gates whose enable has less setup slack after the tree take the SLVT twin
+export GATE_SLACK_PS = 15
 
 # Global route
 # The spare set goes in on the database with its clock tree, before global and detailed routing.
@@ -28,8 +33,9 @@ export SPARE_MIX = $(abspath eco/spare_mix.txt)
 export SPARE_PLANNER = $(abspath eco/spare_plan.py)
 export SPARE_PYTHON = $(PYTHON_EXE)
 export SPARE_WORK = $(abspath $(WORK_HOME))/spare/$(FLOW_VARIANT)
-export SPARE_BOUND_UM = 25
-export SPARE_LATTICE_UM = 20
+# Planned to 23 um, 2 um inside the check's 25, since repairs after it add cells beside the groups
+export SPARE_BOUND_UM = 23
+export SPARE_LATTICE_UM = 18
 export SPARE_REACH_UM = 6
 export SPARE_FIRST_REACH_UM = 25
 export SPARE_SITE_GAP = 1

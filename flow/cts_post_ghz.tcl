@@ -9,6 +9,8 @@ source $::env(DESIGN_DIR)/reset_legs.tcl
 # that routing and extraction took at 900 MHz, and a few ps beside.
 estimate_parasitics -placement
 centre_port_registers 38.0 25.0 20.0
+
+source $::env(DESIGN_DIR)/gate_flavour.tcl
 detailed_placement
 check_placement -verbose
 source $::env(DESIGN_DIR)/connect_supplies.tcl

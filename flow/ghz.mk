@@ -11,7 +11,7 @@ GHZ_DESIGN_JSON = $(GHZ_DIR)/design.json
 GHZ_CONFIG = signoff/tamarack_sac_ghz.toml
 GHZ_PERIOD_PS = 1000
 GHZ_STAGE_OPTIONS = --config flow/config.mk --config flow/config_ghz.mk --design $(GHZ_DESIGN_JSON) \
-	--input floorplan:flow/floorplan_ghz.tcl --input cts:flow/cts_post_ghz.tcl --input cts:flow/reset_legs.tcl --input cts:eco/leg_delays.txt \
+	--input floorplan:flow/floorplan_ghz.tcl --input cts:flow/cts_post_ghz.tcl --input cts:flow/reset_legs.tcl --input cts:flow/gate_flavour.tcl --input cts:eco/leg_delays.txt \
 	--input grt:flow/spare_place.tcl --input grt:eco/spare_plan.py --input grt:eco/spare_mix.txt
 
 ifeq ($(GRADE),ghz)
@@ -26,6 +26,7 @@ RESET_OFFSET_PERIOD_NS = $(GHZ_PERIOD_PS)e-3
 SPARE_RESULTS = $(FLOW_RESULTS)
 VIEWS_VARIANT = $(GHZ_VARIANT)-eco
 VIEWS_RELEASE = eco
+SPARE_PLAN_SECTION = Speed grades
 # The 900 MHz grade's later releases build on base's stages, never on the grade's
 ifneq ($(filter integration spare fix views-release-% signoff-release-%,$(MAKECMDGOALS)),)
 $(error the goals $(filter integration spare fix views-release-% signoff-release-%,$(MAKECMDGOALS)) belong to the 900 MHz grade)
@@ -36,9 +37,11 @@ endif
 
 .PHONY: ghz-rtl
 
-# Release 1.5's patched RTL in a copy of the grade's own, and its design file with clk_core at 1.000 ns
+# Release 1.5's patched RTL in a copy of the grade's own, with the grade's own patch after release 1.5's two
+# (the context queue's clock gates without context_ready), and its design file with clk_core at 1.000 ns
 ghz-rtl:
 	$(MAKE) --no-print-directory fix-rtl FIX_DIR=$(GHZ_DIR)
+	patch -s -d $(GHZ_DIR) -p1 < eco/context_queue_gate.patch
 	$(PYTHON_EXE) eco/grade_design.py $(GHZ_DESIGN_JSON) --clock clk_core --period-ns $(GHZ_PERIOD_PS)e-3
 
 ghz-%: ghz-rtl

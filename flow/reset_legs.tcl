@@ -42,6 +42,7 @@ proc leg_depth {iterm limit} {
 
 set handle [open $::env(LEG_DELAYS)]
 set added 0
+set leg_cells {}
 foreach line [split [read $handle] \n] {
     if {[llength $line] == 0 || [string index $line 0] eq "#"} continue
     lassign $line port count
@@ -75,15 +76,26 @@ foreach line [split [read $handle] \n] {
         set cell [odb::dbInst_create $leg_block $leg_master leg_${port}_delay$step]
         $cell setLocation $x $y
         $cell setPlacementStatus PLACED
-        $cell setDoNotTouch 1
         [$cell findITerm A] connect $net
         set net [odb::dbNet_create $leg_block leg_${port}_delay${step}_net]
-        $net setDoNotTouch 1
         [$cell findITerm Y] connect $net
+        lappend leg_cells $cell
         incr added
     }
     $reset_pin connect $net
     puts "reset legs: $port, [$gate getName]/[[$reset_pin getMTerm] getName] after $count delay cells"
 }
 close $handle
+
+# Connected first, supplies too: odb refuses a new connection to a dont_touch cell, and
+# global_connect skips one.
+source $::env(DESIGN_DIR)/connect_supplies.tcl
+foreach cell $leg_cells {
+    $cell setDoNotTouch 1
+    foreach iterm [$cell getITerms] {
+        if {[$iterm getNet] ne "NULL" && [string match leg_* [[$iterm getNet] getName]]} {
+            [$iterm getNet] setDoNotTouch 1
+        }
+    }
+}
 puts "reset legs: $added delay cells"

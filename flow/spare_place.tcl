@@ -35,13 +35,14 @@ set rows [$spare_block getRows]
 set site_width [[[lindex $rows 0] getSite] getWidth]
 set row_height [[[lindex $rows 0] getSite] getHeight]
 puts $out "site $site_width $row_height $::env(SPARE_SITE_GAP)"
+# Rows stop at the macros, so a height can hold several rows.
 set orients [dict create]
-set row_span [dict create]
+set row_spans {}
 foreach row $rows {
     set box [$row getBBox]
     lassign [$row getOrigin] - y
     dict set orients $y [$row getOrient]
-    dict set row_span $y [list [$box xMin] [$box xMax]]
+    lappend row_spans [list $y [$box xMin] [$box xMax]]
     puts $out "row $y [$row getOrient] [$box xMin] [$box xMax]"
 }
 set spare_masters [dict create]
@@ -91,12 +92,15 @@ foreach inst [$spare_block getInsts] {
     incr standard
 }
 set free_sites 0
-dict for {y span} $row_span {
-    lassign $span low high
+foreach span $row_spans {
+    lassign $span y low high
     set edge $low
     set stretches [expr {[dict exists $taken $y] ? [lsort -integer -index 0 [dict get $taken $y]] : {}}]
     foreach stretch $stretches {
         lassign $stretch from to
+        if {$to <= $low || $from >= $high} continue
+        set from [expr {max($from, $low)}]
+        set to [expr {min($to, $high)}]
         if {$from > $edge} {
             puts $out "fill $y $edge $from"
             incr free_sites [expr {($from - $edge) / $site_width}]
@@ -139,7 +143,6 @@ foreach line [split [read $handle] \n] {
     $inst setOrient [dict get $orients $y]
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
-    $inst setDoNotTouch 1
     set box [$inst getBBox]
     if {[$box xMin] != $x || [$box yMin] != $y || [$box xMax] != $x + $width} {
         error "spare cells: $name lies at [$box xMin] [$box yMin], not at $x $y"
@@ -170,10 +173,16 @@ dict for {group cells} $spare_groups {
     }
     foreach net [list $low $high] {
         if {[llength [$net getITerms]] < 2} { error "spare cells: [$net getName] has no load" }
-        $net setDoNotTouch 1
     }
 }
+
+# Connected first, supplies too: odb refuses a new connection to a dont_touch cell, and
+# global_connect skips one.
 source $::env(DESIGN_DIR)/connect_supplies.tcl
+foreach inst $spare_added { $inst setDoNotTouch 1 }
+foreach net [$spare_block getNets] {
+    if {[string match spare_*_low [$net getName]] || [string match spare_*_high [$net getName]]} { $net setDoNotTouch 1 }
+}
 check_placement -verbose
 set handle [open $::env(RESULTS_DIR)/spare_cells.txt w]
 foreach cell $spare_added { puts $handle "added [$cell getName] [[$cell getMaster] getName]" }

@@ -176,6 +176,9 @@ def main():
             print(f"stage {name}: running {' '.join(targets)}", flush=True)
             if not args.dry_run:
                 start = time.time()
+                if name == "synth":
+                    # ORFS writes the period that synthesis maps for only when the SDC's date is newer.
+                    (args.results / "clock_period.txt").unlink(missing_ok=True)
                 for target in targets:
                     if subprocess.run(shlex.split(f"{args.make} {target}"), cwd=ROOT).returncode != 0:
                         done.pop(name, None)

@@ -480,19 +480,19 @@ def read_planned_size(path):
     return count, tolerance
 
 
-def read_planned_spares(path):
-    """The spare set's planned count, from the section Spare cells, or None without that section."""
+def read_planned_spares(path, heading="Spare cells"):
+    """The spare set's planned count, from the section of that heading, or None without it."""
     text = Path(path).read_text()
-    section = re.search(r"^Spare cells\n-{4,}\n(.*?)(?=^[^\n]+\n-{4,}\n|\Z)", text, re.M | re.S)
+    section = re.search(rf"^{re.escape(heading)}\n-{{4,}}\n(.*?)(?=^[^\n]+\n-{{4,}}\n|\Z)", text, re.M | re.S)
     if not section:
         return None
     found = re.findall(r"planned spare set is ([\d,]+) cells", " ".join(section.group(1).split()))
     if len(found) != 1:
-        raise CheckFailed(f"the section Spare cells of {path} gives the planned spare set {len(found)} times instead of once")
+        raise CheckFailed(f"the section {heading} of {path} gives the planned spare set {len(found)} times instead of once")
     return int(found[0].replace(",", ""))
 
 
-def check_size(report, placed, plan):
+def check_size(report, placed, plan, spare_section="Spare cells"):
     planned, tolerance = read_planned_size(plan)
     instances = sum(kind == "CORE" and not is_spare(name) for kind, _, name in placed["master"])
     deviation = 100 * (instances - planned) / planned
@@ -502,9 +502,9 @@ def check_size(report, placed, plan):
     # (releases 1.0 to 1.3) has none to hold.
     spares = sum(is_spare(name) for _, _, name in placed["master"])
     if spares:
-        planned_spares = read_planned_spares(plan)
+        planned_spares = read_planned_spares(plan, spare_section)
         if planned_spares is None:
-            raise CheckFailed(f"{spares} spare cells, and {plan} has no section Spare cells")
+            raise CheckFailed(f"{spares} spare cells, and {plan} has no section {spare_section}")
         report.check("size/spare_cells", spares == planned_spares,
                      f"{spares} spare cells, the plan's spare set is {planned_spares} ({plan})")
 
@@ -517,6 +517,8 @@ def main():
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--chains", default=None, help="scan chain list (default: scan_chains.txt in the results folder)")
     parser.add_argument("--plan", default=None, help="document whose section Size gives the planned size (routed database)")
+    parser.add_argument("--spare-section", default="Spare cells",
+                        help="the plan's section that gives the planned spare set (Speed grades for release 2.0)")
     parser.add_argument("--size-only", action="store_true", help="hold only the size, to the document of --plan")
     arguments = parser.parse_args()
     if arguments.size_only and not arguments.plan:
@@ -540,7 +542,7 @@ def main():
             check_grid(report, placed)
             check_scan(report, placed, chains)
         if arguments.plan:
-            check_size(report, placed, arguments.plan)
+            check_size(report, placed, arguments.plan, arguments.spare_section)
     except (CheckFailed, OSError, ValueError, IndexError, KeyError) as error:
         print(f"FAIL  {type(error).__name__}: {error}")
         return 1

@@ -9,6 +9,8 @@ FINAL_DATABASE ?= 6_final.odb
 FINAL_GDS ?= $(FLOW_RESULTS)/6_final.gds
 SCAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
 PLAN_DOCUMENT ?= doc/plan.rst
+# The plan's section that gives the planned spare set
+SPARE_PLAN_SECTION ?= Spare cells
 
 .PHONY: scan-flush xcheck gds-layers size own-checks own-checks-selftest selftest-scan-flush selftest-xcheck selftest-gds \
 	selftest-size reset-offset-build reset-offset reset-offset-run selftest-reset-offset inject-mutants \
@@ -26,13 +28,14 @@ gds-layers:
 
 size:
 	$(OWN_RUN) scripts/check_floorplan.py --results $(FLOW_RESULTS) --placed $(FINAL_DATABASE) \
-		--plan $(PLAN_DOCUMENT) --size-only
+		--plan $(PLAN_DOCUMENT) --spare-section "$(SPARE_PLAN_SECTION)" --size-only
 
 # On the final database the floorplan check judges again what routing and the repairs can change,
 # such as the SLVT share, cells in macro halos and the chain stitching. Its stitching check passes
 # through buffers and inverters alike, so the inversion of each link is left to the scan flush.
 own-checks: scan-flush xcheck gds-layers
-	$(OWN_RUN) scripts/check_floorplan.py --results $(FLOW_RESULTS) --placed $(FINAL_DATABASE) --plan $(PLAN_DOCUMENT)
+	$(OWN_RUN) scripts/check_floorplan.py --results $(FLOW_RESULTS) --placed $(FINAL_DATABASE) --plan $(PLAN_DOCUMENT) \
+		--spare-section "$(SPARE_PLAN_SECTION)"
 
 # Each check must fail on a bad copy of its input
 SELFTEST_WORK = $(OWN_CHECKS_WORK)/selftest

@@ -62,8 +62,8 @@ check-timing-model:
 	if [ -n "$$failed" ]; then echo "timing model check failed at$$failed"; exit 1; fi
 
 # Each check must fail on a bad copy of its input, and on a missing one
-views-selftest: selftest-derived-tech selftest-abstract selftest-timing-model selftest-gds
-	@echo "check_derived_tech.py, check_abstract.py, check_timing_model.py and check_gds_layers.py failed on their bad inputs, as they must"
+views-selftest: selftest-derived-tech selftest-abstract selftest-timing-model selftest-gds selftest-view-period
+	@echo "check_derived_tech.py, check_abstract.py, check_timing_model.py, check_gds_layers.py and check_view_period.py failed on their bad inputs, as they must"
 
 selftest-derived-tech:
 	mkdir -p $(SELFTEST_WORK)
@@ -122,3 +122,33 @@ selftest-timing-model:
 	! $(OWN_RUN) scripts/check_timing_model.py --lib $(VIEWS_SELFTEST)/none.lib \
 		--table $(VIEWS_CHECKS)/flat_SS.tsv > $(VIEWS_SELFTEST)/model_missing.log 2>&1
 	grep -q "^TIMING MODEL CHECK FAILED" $(VIEWS_SELFTEST)/model_missing.log
+
+# Release 2.0's abstract against a released one (release 1.5's, RELEASED_LEF): outline and every signal
+# pin alike, supply pins reported. Release 1.5's views are not built in release 2.0's clone, so this runs
+# on request; its self-test moves one signal pin of the released abstract by one M5 track.
+RELEASED_LEF ?= build/views-release-1.5/tamarack_sac.lef
+
+.PHONY: compare-abstract selftest-compare-abstract selftest-view-period
+
+compare-abstract:
+	$(OWN_RUN) scripts/compare_abstract.py --lef $(VIEWS_DIR)/tamarack_sac.lef --released $(RELEASED_LEF)
+
+selftest-compare-abstract:
+	mkdir -p $(VIEWS_SELFTEST)
+	$(PYTHON_EXE) -c "import re, sys; text = open(sys.argv[1]).read(); \
+		start = text.index('PIN lookup_valid'); match = re.compile(r'RECT\s+([\d.]+)').search(text, start); \
+		moved = f'RECT  {float(match.group(1)) + 0.048:.3f}'; \
+		open(sys.argv[2], 'w').write(text[:match.start()] + moved + text[match.end():])" \
+		$(RELEASED_LEF) $(VIEWS_SELFTEST)/pin_moved.lef
+	! $(OWN_RUN) scripts/compare_abstract.py --lef $(VIEWS_SELFTEST)/pin_moved.lef --released $(RELEASED_LEF) \
+		> $(VIEWS_SELFTEST)/compare_abstract.log 2>&1
+	grep -q "^FAIL  lookup_valid: " $(VIEWS_SELFTEST)/compare_abstract.log
+	@echo "compare_abstract.py failed with one signal pin moved by a track, as it must"
+
+# The SDC views read at the other grade's period must fail
+selftest-view-period:
+	mkdir -p $(VIEWS_SELFTEST)
+	! $(OWN_RUN) scripts/check_view_period.py --period-ps $(if $(filter 1000,$(CORE_PERIOD_PS)),1111,1000) \
+		$(VIEWS_DIR)/tamarack_sac_func.sdc $(VIEWS_DIR)/tamarack_sac_shift.sdc > $(VIEWS_SELFTEST)/view_period.log 2>&1
+	grep -q "^FAIL  tamarack_sac_func.sdc: clk_core at " $(VIEWS_SELFTEST)/view_period.log
+	@echo "check_view_period.py failed at the other grade's period, as it must"

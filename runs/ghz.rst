@@ -1,0 +1,104 @@
+Release 2.0, the 1 GHz grade
+============================
+
+Release 2.0 builds release 1.5's function anew from synthesis with
+``clk_core`` at 1.000 ns, on release 1.5's outline and pins (design plan,
+section Speed grades). This record gives the development runs of the
+variant ``ghz``, each judged at placement and after the clock tree before
+detailed routing, and what each one changed.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what changed
+     - result
+   * - ghz1
+     - first run: release 1.5's flow at 1,000 ps, release 1.5's die and
+       core, synthesis mapped for 1,000 ps
+     - placement: 33 endpoints under zero before repair, -18.5 ps, none
+       after (+0.8 ps, ideal clocks). After the tree: 505 endpoints, -199.4
+       ps before repair and 9 at -33.8 ps after it, every one a clock
+       gate's enable from a port or next to one. The stage then stopped
+       (``ODB-0369``: the reset legs' delay cells were made dont_touch
+       before they were connected)
+   * - ghz1 (second tree)
+     - delay cells connected, and supplies joined, before dont_touch; the
+       spare planner given every row segment of a height (rows stop at the
+       macros, and the first version kept one segment a height, so the
+       planner found no room under the north memories)
+     - tree as before; global route's repair stood at -44.4 ps with its
+       15 ps margin (-29.4 ps) on the context queue's gates and was
+       stopped, since its cause was known
+   * - ghz2
+     - the context queue's gates without ``context_ready``
+       (``eco/context_queue_gate.patch``); gates with less than 30 ps of
+       enable slack after the tree take the SLVT twin
+     - the locked testbench, coverage and mutants pass on the patched RTL
+       (ghz2-function: hit latency 5 cycles, 1000 lookups a kcycle).
+       After the tree: 4 endpoints at -68.5 ps before the swaps, -35.5 ps
+       after, on the pin table's entry gates: a 48-input OR mapped as a
+       chain of eight SLVT OR gates. Stopped in global route
+   * - ghz3
+     - synthesis mapped for 800 ps, the period less a gate's clock lead;
+       gate swaps below 15 ps of enable slack only
+     - (running)
+   * - ci20a
+     - ``.ci/run`` from a clean clone of the first flow commit, empty HOME,
+       CPUs 7-14, on the grade's variant
+     - 7 of 7 parts passed in 1,134 s
+
+Clock gate enables
+------------------
+
+ghz1's worst path after the tree, in an analysis session on its database
+with placement parasitics at SS:
+
+::
+
+    clock clk_core at the reference pin              432.56
+    input external delay                    500.00   932.56 v
+    context_ready (in)                       17.12   949.68 v
+    input936/Y (BUFx12f_ASAP7_75t_SL)        22.57   972.25 v
+    ...six SLVT gates...
+    _100544_/Y (NOR2x2_ASAP7_75t_SL)         31.71  1135.96 ^
+    u_context_out.gen_entry[3].u_gate.u_icg/ENA     1145.48 ^
+    clkbuf_leaf_64_clk_core/Y                       1216.37 ^
+    u_context_out.gen_entry[3].u_gate.u_icg/CLK     1217.21 ^
+    clock uncertainty                       -30.00  1187.21
+    library setup time                      -75.56  1111.66
+    slack (VIOLATED)                                 -33.82
+
+The port budget counts from the mean arrival (432.6 ps), while the gate
+takes its clock at 217.2 ps, ahead of its own registers (403.9 ps) by its
+delay and a three-level gated branch. The queue's registers had 218 ps of
+setup slack out and 277 ps in, but only 16.7 to 19.0 ps of hold in, so
+delaying the gate's clock was no fix. The context register's gate (-10.7
+ps) and the write-back gate (``axi_awready``, -25.7 ps) had the same cause.
+With the SLVT twin on the gates under 30 ps, the context register's gate
+read +30.7 ps in the same session.
+
+ghz2's worst path after the tree:
+
+::
+
+    u_tag_array.p3_same_set_q/CLK                    446.15 ^
+    ...six gates of the match...
+    _094956_/Y (OA21x2_ASAP7_75t_SL)         43.67   729.70 v
+    _094966_/Y (OR5x2_ASAP7_75t_SL)          99.10   828.80 v
+    _094968_/Y (OR4x2_ASAP7_75t_SL)          61.68   890.48 v
+    _094969_/Y (OR5x1_ASAP7_75t_SL)          57.42   947.90 v
+    _094970_/Y (OR4x1_ASAP7_75t_SL)          47.89   995.79 v
+    _094971_/Y (OR3x2_ASAP7_75t_SL)          49.42  1045.21 v
+    _094972_/Y (OR4x2_ASAP7_75t_SL)          67.72  1112.92 v
+    _094973_/Y (OR3x1_ASAP7_75t_SL)          47.07  1159.99 v
+    _101035_/Y (OR3x2_ASAP7_75t_SL)          38.02  1198.02 v
+    u_pin_table.gen_entry[47].u_gate.u_icg/ENA      1217.22 ^
+    u_pin_table.gen_entry[47].u_gate.u_icg/CLK      1252.24 ^
+    slack (VIOLATED)                                 -35.46
+
+Synthesis maps for the period at every end, so it saw this chain as fast
+enough, and a clock gate's enable has about 200 ps less.
