@@ -811,17 +811,21 @@ that shows it, and whether it is fixed.
      - the stage's own router check (``flow/metal_fix.tcl``), sign-off
        ``lvs`` and ``routing``
    * - W-20
-     - At 1 GHz the eight context queue gates, whose enable came from
-       ``context_ready``, missed setup by up to 33.8 ps after the tree
-       (ghz1). The port's 500 ps budget counts from the mean clock arrival,
-       a gate's clock arrives about 215 ps earlier, and the 196 ps of logic
-       from the port was already SLVT in adjacent cells.
+     - At 1 GHz a clock gate's enable has about 200 ps less than a
+       register's input, since the gate takes its clock ahead of its
+       registers and the port budgets count from the mean arrival. The
+       eight context queue gates, whose enable came from
+       ``context_ready``, missed by up to 33.8 ps after the tree (ghz1),
+       and the 48 pin-table entry gates, which waited for a 48-input OR
+       that synthesis mapped as a chain, by 35.5 ps (ghz2), both on SLVT
+       logic in adjacent cells.
      - serious
-     - Release 2.0's RTL patch ``eco/context_queue_gate.patch``: each
-       dispatch writes the entry at the write pointer, pushed or not, so
-       the gates no longer read ``context_ready``. An entry written without
-       a push lies outside the queue, which is empty at that moment. Gates
-       with less than 30 ps of enable slack after the tree take the SLVT
-       twin (design plan, section Speed grades).
-     - the locked testbench on the patched RTL (ghz2-function); sign-off
-       ``rtl`` and ``equiv`` on release 2.0 (RUNTBD)
+     - Release 2.0's RTL patch ``eco/gate_enables.patch``: each dispatch
+       writes the entry at the context queue's write pointer, pushed or
+       not, and loads the pin table's lowest free entry, hit or not. An
+       entry written so is outside the queue, or invalid, and is never
+       read. Gates with less than 15 ps of enable slack after the tree
+       take the SLVT twin (design plan, section Speed grades).
+     - the locked testbench, coverage and mutants on the patched RTL
+       (ghz4-function); sign-off ``rtl`` and ``equiv`` on release 2.0
+       (RUNTBD)

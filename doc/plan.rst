@@ -933,12 +933,13 @@ lookup input (``lookup_valid`` to      52     +44.9       about 66 ps: a port wi
 other                                  10     +80.1       about 31 ps
 =====================================  =====  ==========  =====================================
 
-Synthesis maps for 800 ps (``ABC_CLOCK_PERIOD_IN_PS``), the period less
-the lead of a clock gate's clock (below), since its delay model sees a gate
-enable as an ordinary end. Mapped for 1,000 ps, the 48-input OR of the pin
-table's hit came out as a chain of eight OR gates into the 48 entry gates,
-500 ps of SLVT logic, and the worst of them missed by 35.5 ps after the
-tree (run ghz2). The rest is the
+Synthesis maps for 1,000 ps (``ABC_CLOCK_PERIOD_IN_PS``). Its delay model
+sees a clock gate's enable as an ordinary end, which has about 200 ps less
+(below), and the delay target does not change what the speed script maps:
+at 800 ps the netlist was identical to the one at 1,000 ps (run ghz3).
+Mapped so, the 48-input OR of the pin table's hit came out as a chain of
+eight SLVT OR gates into the 48 entry gates, and the worst of them missed
+by 35.5 ps after the tree (run ghz2). The rest is the
 work of placement, sizing and threshold flavour. An RTL change comes only
 where a report shows that a family cannot close by those, as a patch under
 ``eco/`` after release 1.5's two.
@@ -1000,24 +1001,32 @@ uncertainty and gate setup                    -105.6
 slack                                         -33.8
 ============================================  ========
 
-Two fixes follow, beside the synthesis target above. First, every clock
-gate whose enable has less than 15 ps of slack after the tree (the repair
-margin at global route) takes its SLVT twin (``flow/gate_flavour.tcl``),
-whose setup is 34 ps at SS against 57 ps for the R gate that the RTL
-instantiates. That closed the context register's gate (+30.7 ps in the
-same session) and brought the write-back gate close. A gate's registers
-then take their clock a few ps earlier, which matters where they are port
-registers, so gates with more slack keep the R flavour. Second, the queue
-gates cannot close by flavour alone, and the grade's one RTL change
-takes ``context_ready`` off them (``eco/context_queue_gate.patch``, after
-release 1.5's two patches): every dispatch now writes the entry at the
-write pointer, pushed or not. A dispatch that is not pushed goes straight
-to the context register, which needs an empty queue, so the entry written
-is outside the queue and is written again before it is read. The ports do
-not change, the hit latency and throughput do not change, and the locked
-testbench passes on the patched RTL (run ghz2-function). The queue's
-registers take the dispatch's data once more for each direct dispatch,
-which costs a little switching power.
+Two fixes follow. First, every clock gate whose enable has less than 15 ps
+of slack after the tree (the repair margin at global route) takes its SLVT
+twin (``flow/gate_flavour.tcl``), whose setup is 34 ps at SS against 57 ps
+for the R gate that the RTL instantiates. That closed the context
+register's gate (+30.7 ps in an analysis of ghz1's tree) and brought the
+write-back gate close. A gate's registers then take their clock a few ps
+earlier, which matters where they are port registers, so gates with more
+slack keep the R flavour. Second, where a gate's enable waits for a late
+term that its registers do not need, the grade's one RTL change,
+``eco/gate_enables.patch`` after release 1.5's two patches, takes that term
+off:
+
+- The context queue's gates no longer read ``context_ready``. Every
+  dispatch writes the entry at the write pointer, pushed or not. A
+  dispatch that is not pushed goes straight to the context register, which
+  needs an empty queue, so the entry written is outside the queue and is
+  written again before it is read.
+- The pin table's entry gates no longer wait for the hit. A dispatch loads
+  the lowest free entry's SA and way whether or not it hits, and only the
+  allocation sets the valid bit. Every read of an entry's SA and way is
+  masked by that bit, so a free entry's contents are never seen.
+
+The ports, the hit latency and the throughput do not change, and the
+locked testbench, coverage and mutants pass on the patched RTL (run
+ghz4-function). The registers behind those gates take data once more for
+each direct dispatch and each hit, which costs a little switching power.
 
 Reset legs. The output gates' reset synchronizers are kept apart in the
 RTL (release 1.1's patch). Release 1.2's delay cells go into the same seven
@@ -1035,7 +1044,10 @@ Every spare cell is FIRM and dont_touch, so that later repairs and
 legalization leave it as placed, and its tie nets are dont_touch. Nothing
 is routed yet, so the router sees the spare cells like any other and no
 wire is held around them. ``scripts/check_spares.py`` checks the set on the
-final database.
+final database. On ghz4's database with its clock tree the planner takes 55
+groups (57 on the lattice, 2 added for the bound, 4 dropped), with every
+standard cell within 22.82 um of a whole group: release 2.0's planned spare
+set is 715 cells (55 groups of 13).
 
 Closure. The first run is judged at placement and global route with scan
 flops, clock gates, OCV and uncertainty in. Each family is read in the worst

@@ -8,10 +8,7 @@ include $(dir $(DESIGN_CONFIG))config.mk
 export CORE_PERIOD_PS = 1000
 
 # Synthesis
-# Synthesis cannot see that a clock gate takes its clock about 200 ps before the registers (design
-# plan, section Speed grades), so it maps for the period less that lead: at 1,000 ps it left a
-# 48-input OR into the pin table's gates as a chain of eight gates (ghz2).
-export ABC_CLOCK_PERIOD_IN_PS = 800
+export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # Floorplan
 # Release 1.5's die and core, so that the outline and the signal pins stay as the chip has them

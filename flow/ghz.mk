@@ -38,10 +38,10 @@ endif
 .PHONY: ghz-rtl
 
 # Release 1.5's patched RTL in a copy of the grade's own, with the grade's own patch after release 1.5's two
-# (the context queue's clock gates without context_ready), and its design file with clk_core at 1.000 ns
+# (the clock gates of the context queue and the pin table without their late terms), and its design file with clk_core at 1.000 ns
 ghz-rtl:
 	$(MAKE) --no-print-directory fix-rtl FIX_DIR=$(GHZ_DIR)
-	patch -s -d $(GHZ_DIR) -p1 < eco/context_queue_gate.patch
+	patch -s -d $(GHZ_DIR) -p1 < eco/gate_enables.patch
 	$(PYTHON_EXE) eco/grade_design.py $(GHZ_DESIGN_JSON) --clock clk_core --period-ns $(GHZ_PERIOD_PS)e-3
 
 ghz-%: ghz-rtl

@@ -34,8 +34,8 @@ Runs
        15 ps margin (-29.4 ps) on the context queue's gates and was
        stopped, since its cause was known
    * - ghz2
-     - the context queue's gates without ``context_ready``
-       (``eco/context_queue_gate.patch``); gates with less than 30 ps of
+     - the context queue's gates without ``context_ready`` (the first half
+       of what is now ``eco/gate_enables.patch``); gates with less than 30 ps of
        enable slack after the tree take the SLVT twin
      - the locked testbench, coverage and mutants pass on the patched RTL
        (ghz2-function: hit latency 5 cycles, 1000 lookups a kcycle).
@@ -45,6 +45,15 @@ Runs
    * - ghz3
      - synthesis mapped for 800 ps, the period less a gate's clock lead;
        gate swaps below 15 ps of enable slack only
+     - stopped in the tree stage: the netlist at 800 ps was identical to
+       ghz2's at 1,000 ps (same md5), since the speed script's mapping
+       does not read the target. Its first start mapped for 1,000 ps
+       anyway, because ORFS writes the period file only when the SDC's
+       date changes; the stage runner now removes it before synthesis
+   * - ghz4
+     - synthesis back at 1,000 ps; the pin table's entry gates load the
+       lowest free entry on every dispatch, hit or not (second half of
+       ``eco/gate_enables.patch``)
      - (running)
    * - ci20a
      - ``.ci/run`` from a clean clone of the first flow commit, empty HOME,

@@ -1650,6 +1650,84 @@ area without the 9,026.7 um2 of macros.
      - 
      - ``fix.rst``
 
+   * - ghz1
+     - release 1.5 RTL
+     - clock tree (stopped by ODB-0369), then global route (stopped by hand)
+     - -33.8 after the tree
+     - -163.8 (9 ends)
+     - repaired after the tree
+     - 
+     - 
+     - 
+     - 
+     - ``ghz.rst``
+   * - ghz2-function
+     - release 2.0 RTL, first half of the patch
+     - sign-off function checks: lock, design, bench, coverage, mutants pass; hit latency 5, 1000 lookups a kcycle
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``ghz.rst``
+   * - ghz2
+     - release 2.0 RTL, first half of the patch
+     - global route (stopped by hand)
+     - -35.5 after the tree (analysis session)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``ghz.rst``
+   * - ghz3
+     - same, mapped for 800 ps
+     - clock tree (stopped by hand: netlist identical to ghz2's)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``ghz.rst``
+   * - ghz4-function
+     - release 2.0 RTL
+     - sign-off function checks: 5 of 5 pass; hit latency 5, 1000 lookups a kcycle
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``ghz.rst``
+   * - ghz4
+     - release 2.0 RTL
+     - GHZ4STAGE
+     - +1.8 after the tree
+     - 0
+     - repaired after the tree (1,956 buffers)
+     - 
+     - 
+     - 
+     - 
+     - ``ghz.rst``
+   * - ci20a
+     - release 2.0 flow, first commit
+     - ``.ci/run``: 7 of 7 parts pass in 1,134 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``ghz.rst``
+
 The bench's workload run decided ``PIN_DEPTH`` (``pin_depth.rst``):
 
 =============  =====================================
