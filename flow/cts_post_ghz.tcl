@@ -1,14 +1,24 @@
-# Release 2.0's tree edits: release 1.5's, then the port registers once more for the 1 GHz bound
+# Release 2.0's tree edits: release 1.5's, with the scan-out paths cut off shared repeaters first,
+# then the slew of the nets behind test_mode, the reset legs, and the port registers once more for
+# the 1 GHz bound
 
+source $::env(DESIGN_DIR)/scan_out_cut.tcl
 source $::env(DESIGN_DIR)/cts_post.tcl
+foreach net [[ord::get_db_block] getNets] {
+    if {[string match scan_out_cut_* [$net getName]] && [llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
+source $::env(DESIGN_DIR)/case_slew.tcl
 source $::env(DESIGN_DIR)/reset_legs.tcl
 
 # Port registers
 # Sign-off holds a port register within 50 ps of the mean arrival at 1 GHz (5% of the period), against
-# 55.55 ps at 900 MHz, so a register more than 38 ps from the mean moves again. That keeps the 10 ps
-# that routing and extraction took at 900 MHz, and a few ps beside.
+# 55.55 ps at 900 MHz. With registers moved beyond 38 ps within 20 um, 21 stayed over 38 ps (up to
+# 46.3) and after routing 5 of 888 were over 50 ps at SS (ghz4: 50.3 ps). A register beyond 34 ps
+# now moves, to a leaf within 30 um.
 estimate_parasitics -placement
-centre_port_registers 38.0 25.0 20.0
+centre_port_registers 34.0 25.0 30.0
 
 source $::env(DESIGN_DIR)/gate_flavour.tcl
 detailed_placement

@@ -11,8 +11,8 @@ GHZ_DESIGN_JSON = $(GHZ_DIR)/design.json
 GHZ_CONFIG = signoff/tamarack_sac_ghz.toml
 GHZ_PERIOD_PS = 1000
 GHZ_STAGE_OPTIONS = --config flow/config.mk --config flow/config_ghz.mk --design $(GHZ_DESIGN_JSON) \
-	--input floorplan:flow/floorplan_ghz.tcl --input cts:flow/cts_post_ghz.tcl --input cts:flow/reset_legs.tcl --input cts:flow/gate_flavour.tcl --input cts:eco/leg_delays.txt \
-	--input grt:flow/spare_place.tcl --input grt:eco/spare_plan.py --input grt:eco/spare_mix.txt
+	--input floorplan:flow/floorplan_ghz.tcl --input cts:flow/cts_post_ghz.tcl --input cts:flow/scan_out_cut.tcl --input cts:flow/case_slew.tcl --input cts:flow/reset_legs.tcl --input cts:flow/gate_flavour.tcl --input cts:eco/leg_delays.txt \
+	--input grt:flow/spare_place.tcl --input grt:flow/grt_post_ghz.tcl --input grt:eco/spare_plan.py --input grt:eco/spare_mix.txt
 
 ifeq ($(GRADE),ghz)
 FLOW_VARIANT = $(GHZ_VARIANT)
@@ -27,6 +27,11 @@ SPARE_RESULTS = $(FLOW_RESULTS)
 VIEWS_VARIANT = $(GHZ_VARIANT)-eco
 VIEWS_RELEASE = eco
 SPARE_PLAN_SECTION = Speed grades
+# The timing ECO's swaps aim at the 6 ps hold reserve with the 4 ps by which its session can read
+# under sign-off, and 2 ps beside (ghz4: sign-off +4.4 ps at FF after swaps to 4 ps)
+ECO_HOLD_MARGIN = 12
+ECO_MAX_SWAPS = 200
+ECO_INPUTS += flow/ghz.mk
 # The 900 MHz grade's later releases build on base's stages, never on the grade's
 ifneq ($(filter integration spare fix views-release-% signoff-release-%,$(MAKECMDGOALS)),)
 $(error the goals $(filter integration spare fix views-release-% signoff-release-%,$(MAKECMDGOALS)) belong to the 900 MHz grade)
@@ -69,3 +74,28 @@ selftest-ghz-stamps:
 	! $(RELEASE_STAMPS) --period $(GHZ_PERIOD_PS) --against flow/release15_stamps.json > $(SELFTEST_WORK)/stamps.log 2>&1
 	grep -q "^FAIL  inputs eco: " $(SELFTEST_WORK)/stamps.log
 	@echo "release_stamps.py failed with the constraints read at the 1 GHz grade's period, as it must"
+
+# Standard-cell power of a signed-off database at TT and SS (scripts/corner_power.tcl), with the
+# workload's activity and each corner's parasitics from that sign-off run: the records' before-and-after
+# figures, no check. POWER_RUN is the sign-off run's folder, POWER_PERIOD_PS the grade's core period
+# (make corner-power POWER_RUN=build/signoff/fix POWER_PERIOD_PS=1111 for release 1.5).
+POWER_RUN ?= $(GHZ_SIGNOFF)
+POWER_PERIOD_PS ?= $(GHZ_PERIOD_PS)
+POWER_WORK ?= $(OWN_CHECKS_WORK)/power_$(notdir $(POWER_RUN))
+corner_power_libs = $(foreach kind,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT LVT SLVT,\
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_$(1)_*.lib*))) \
+	$(foreach name,$(shell sed -n 's/^MACRO_NAMES = //p' flow/config.mk),$(abspath build/macro_liberty/$(name).lib))
+
+.PHONY: corner-power
+
+corner-power: macro-liberty
+	mkdir -p $(POWER_WORK)
+	for corner in TT SS; do \
+		libs="$(call corner_power_libs,TT)"; [ $$corner = SS ] && libs="$(call corner_power_libs,SS)"; \
+		CORE_PERIOD_PS=$(POWER_PERIOD_PS) POWER_LIBS="$$libs" POWER_ODB=$(POWER_RUN)/layout/final.odb \
+		POWER_SDC=constraints/func.sdc POWER_SPEF=$(POWER_RUN)/parasitics/$$corner.spef \
+		POWER_ACTIVITY=$(POWER_RUN)/activity/activity.tcl POWER_CORNER=$$corner \
+		POWER_OUT=$(POWER_WORK)/$$corner.txt taskset -c $(OWN_CHECKS_CPU) openroad -no_init -exit \
+		scripts/corner_power.tcl > $(POWER_WORK)/$$corner.log 2>&1 || { tail -5 $(POWER_WORK)/$$corner.log; exit 1; }; \
+		tail -1 $(POWER_WORK)/$$corner.log; \
+	done

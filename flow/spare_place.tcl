@@ -91,6 +91,15 @@ foreach inst [$spare_block getInsts] {
     puts $out "cell [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]"
     incr standard
 }
+# Free stretches of the rows count as cells for the bound too, every 2.16 um: the repairs after the
+# spare set put buffers where no cell stood, and in ghz4 the long-wire buffers of the global route's
+# repair at the west edge ended 49.4 um from a whole group (34 cells over 25 um, check_spares.py).
+proc free_points {out y low high height} {
+    set step 2160
+    for {set x [expr {$low + $step / 2}]} {$x < $high} {incr x $step} {
+        puts $out "cell $x [expr {$y + $height / 2}]"
+    }
+}
 set free_sites 0
 foreach span $row_spans {
     lassign $span y low high
@@ -104,12 +113,14 @@ foreach span $row_spans {
         if {$from > $edge} {
             puts $out "fill $y $edge $from"
             incr free_sites [expr {($from - $edge) / $site_width}]
+            free_points $out $y $edge $from $row_height
         }
         set edge [expr {max($edge, $to)}]
     }
     if {$high > $edge} {
         puts $out "fill $y $edge $high"
         incr free_sites [expr {($high - $edge) / $site_width}]
+        free_points $out $y $edge $high $row_height
     }
 }
 foreach blockage [$spare_block getBlockages] {

@@ -54,7 +54,17 @@ Runs
      - synthesis back at 1,000 ps; the pin table's entry gates load the
        lowest free entry on every dispatch, hit or not (second half of
        ``eco/gate_enables.patch``)
-     - (running)
+     - the locked bench, coverage and mutants pass on the patched RTL
+       (ghz4-function: 5 of 5, hit latency 5 cycles). After the tree and
+       its repair: setup +1.8 ps with no violation, 1,956 hold buffers,
+       7 gates on the SLVT twin, port registers within 46.3 ps (bound 50),
+       10 reset-leg delay cells, and the spare set of 715 cells in 55 groups.
+       Global route: no overflow (M3 at 44.7% of its derated tracks, the
+       most), 623 setup endpoints at -121.8 ps before repair and none after
+       it with its 15 ps margin, 544 hold endpoints at -35.6 ps (the key and
+       tag SRAMs' write data) and none after 835 buffers with its 10 ps
+       margin (``runs/excerpts/ghz4-grt.txt``). Detailed routing started
+       from this database (ghz4-signoff)
    * - ci20a
      - ``.ci/run`` from a clean clone of the first flow commit, empty HOME,
        CPUs 7-14, on the grade's variant

@@ -1707,7 +1707,7 @@ area without the 9,026.7 um2 of macros.
      - ``ghz.rst``
    * - ghz4
      - release 2.0 RTL
-     - GHZ4STAGE
+     - global route: no overflow, setup and hold repaired with their margins
      - +1.8 after the tree
      - 0
      - repaired after the tree (1,956 buffers)

@@ -1,0 +1,16 @@
+# Release 2.0's repair against the global routes: release 1.5's, then hold once more
+#
+# Release 1.5's repair leaves every endpoint 10 ps over its hold check on the global routes. In
+# ghz4 routing and extraction took up to 6 ps of that: sign-off read +4.4 ps at FF (fill_data into
+# tag_wdata_q), under the 6 ps kept in reserve, and the timing ECO's swaps found no slower twin for
+# two endpoints at +2.1 ps in its own session. A second pass takes hold to 14 ps here, setup kept
+# 15 ps clear as in the first.
+
+source $::env(DESIGN_DIR)/grt_post.tcl
+global_route -start_incremental
+repair_timing -hold -setup_margin 15 -hold_margin 14 -verbose
+detailed_placement -max_displacement {60 60}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
+estimate_parasitics -global_routing
+check_placement -verbose
+source $::env(DESIGN_DIR)/connect_supplies.tcl
