@@ -429,8 +429,10 @@ alone, for faults across budgets, corners and mode changes.
      - serious
      - The grade's tree stage moves port registers beyond 38 ps once more
        (``flow/cts_post_ghz.tcl``). The bound is in the plan's table of
-       period-derived figures.
-     - sign-off ``clocks`` on release 2.0 (RUNTBD)
+       period-derived figures. In ghz4, 5 of 888 registers still ended over
+       50 ps at SS (50.3 ps), so from ghz5 a register beyond 34 ps moves, to
+       a leaf within 30 um.
+     - sign-off ``clocks`` on release 2.0 (ghz4-signoff: 50.3 ps, a miss; ghz5)
    * - G-2
      - A new implementation loses what releases 1.1 to 1.3 added in ECOs:
        the reset legs' delay cells and the buffer beside ``axi_rready``'s
@@ -441,15 +443,16 @@ alone, for faults across budgets, corners and mode changes.
        tree stage, dont_touch (``flow/reset_legs.tcl``). The synchronizers
        are kept apart by the RTL patch. The views check holds the lead and
        the port's model against flat timing.
-     - ``make views`` on release 2.0 (RUNTBD)
+     - ``make views`` on release 2.0 (views-ghz5)
    * - G-3
      - The spare set placed before global route covers the cells of that
        moment to 24.65 um, and the repairs after it add cells, so a cell at
        the edge of a group's reach can end over the 25 um bound.
      - serious
      - The grade plans the groups to 23 um on an 18 um lattice, 2 um inside
-       the check's bound.
-     - ``make check-spares`` on release 2.0 (RUNTBD)
+       the check's bound, and from ghz5 over the free stretches of the rows
+       as well (W-23).
+     - ``make check-spares`` on release 2.0 (ghz4-signoff: 49.4 um, a miss; ghz5)
    * - G-4
      - The constraint files fall back to 1,111 ps without the period
        variable, so release 2.0's SDC views could carry 900 MHz
@@ -828,4 +831,46 @@ that shows it, and whether it is fixed.
        take the SLVT twin (design plan, section Speed grades).
      - the locked testbench, coverage and mutants on the patched RTL
        (ghz4-function); sign-off ``rtl`` and ``equiv`` on release 2.0
-       (RUNTBD)
+       (ghz5)
+   * - W-21
+     - The scan reorder walks back from each ``scan_out`` port through
+       buffers and inverters and joins the pin it reaches to the chain's new
+       tail. It does not stop where a repeater on that walk also drives
+       logic, so the join moves that logic to the new tail's output. In
+       ghz4 three chains ended behind such repeaters, and the miss table's
+       entry-7 gates came to read ``p4_dispatch`` in place of
+       ``entry_count[7][2]``: sign-off equiv and rtl found 15 registers
+       different and gatesim failed 6 runs (ghz4-signoff). Equivalence
+       passed on the placed database and failed on the tree stage's, and
+       probes in the tree stage's hook showed the change at the reorder.
+       Releases 1.0 to 1.5 pass equiv and gatesim, so their chains met no
+       such repeater.
+     - serious
+     - The 1 GHz grade cuts each scan-out path off the first net with
+       another sink before the reorder (``flow/scan_out_cut.tcl``): the
+       path's pin moves to a net of its own, where the walk stops. The
+       900 MHz chain's stage inputs stay unchanged.
+     - sign-off ``equiv`` on ghz5's tree database (equiv-ghz5-cts: 6 of 6);
+       sign-off ``equiv``, ``rtl`` and ``gatesim`` on release 2.0 (ghz5)
+   * - W-22
+     - The functional constraints hold ``test_mode`` at 0, so the flow's
+       repairs see no slew on the nets that it feeds, while sign-off holds
+       their slew. In ghz4 the output gates of a new placement lay up to
+       50 um apart on ``test_mode`` and on one NAND2x1 behind it: 25 pins
+       over 320 ps at SS, the worst 447 ps. Release 1.1's integration ECO
+       met the same case on its set net.
+     - serious
+     - The grade repairs the nets behind ``test_mode`` after the tree with
+       the case analysis lifted and every other net dont_touch for it
+       (``flow/case_slew.tcl``).
+     - sign-off ``electrical`` on release 2.0 (ghz5)
+   * - W-23
+     - The spare planner holds every standard cell of the database with its
+       tree within the bound, but the global route's repair adds long-wire
+       and hold buffers where no cell stood. In ghz4, 34 cells at the west
+       edge ended up to 49.4 um from a whole group (``check_spares.py``).
+     - serious
+     - The planner counts the free stretches of every row as cells too, one
+       point each 2.16 um (``flow/spare_place.tcl``), so a cell placed
+       later anywhere in a row has a whole group within the bound.
+     - ``make check-spares`` on release 2.0 (ghz5)

@@ -868,8 +868,8 @@ reset ports into their synchronizers    one core period     1,111     1,000
 idle scan pins in functional mode       half a period       555       500
 port register from the mean arrival     5% of the period    55.55     50
 (sign-off's bound)
-port register moved by the flow after   the bound less      45        38
-the tree, beyond                        about 12 ps
+port register moved by the flow after   the bound less      45        34
+the tree, beyond                        about 16 ps
 ======================================  ==================  ========  ========
 
 The figures are in ps. A synchronized request or acknowledge reaches the
@@ -1044,10 +1044,35 @@ Every spare cell is FIRM and dont_touch, so that later repairs and
 legalization leave it as placed, and its tie nets are dont_touch. Nothing
 is routed yet, so the router sees the spare cells like any other and no
 wire is held around them. ``scripts/check_spares.py`` checks the set on the
-final database. On ghz4's database with its clock tree the planner takes 55
-groups (57 on the lattice, 2 added for the bound, 4 dropped), with every
-standard cell within 22.82 um of a whole group: release 2.0's planned spare
-set is 715 cells (55 groups of 13).
+final database. The repairs of the global route stage add buffers where no
+cell stood (ghz4: long-wire buffers at the west edge 49.4 um from a whole
+group), so the planner also counts the free stretches of every row, one
+point each 2.16 um, as cells to cover. On ghz5's database with its clock
+tree the planner takes 63 groups (65 on the lattice, 2 added for the bound,
+4 dropped), with every standard cell and free point within 22.68 um of a
+whole group: release 2.0's planned spare set is 819 cells (63 groups of
+13).
+
+Test-mode nets. The functional constraints hold ``test_mode`` at 0, so the
+flow's repairs see no slew on the nets behind it, which sign-off still
+holds (ghz4: 25 pins over 320 ps at SS on the output gates). After the tree
+the grade repairs those nets with the case analysis lifted and every other
+net dont_touch (``flow/case_slew.tcl``), as release 1.1's integration ECO
+did for its set net.
+
+Scan-out paths. The scan reorder joins the pin that it reaches from each
+``scan_out`` port, back through repeaters, to the chain's new tail. Before
+it, the grade moves each path's pin off the first net that drives anything
+else (``flow/scan_out_cut.tcl``), since in ghz4 the walk passed a repeater
+that also fed the miss table and moved that logic (design review W-21).
+
+Hold reserve. The 6 ps reserve at every corner is the grade's own, with no
+integration ECO after the flow. Release 1.5's global route repair leaves 10
+ps of hold, and routing with extraction took up to 6 ps of it (ghz4: +4.4 ps
+at FF after the swaps), so a second pass takes hold to 14 ps on the global
+routes (``flow/grt_post_ghz.tcl``) and the timing ECO swaps to 12 ps, the
+reserve with the 4 ps by which its session reads under sign-off and 2 ps
+beside.
 
 Closure. The first run is judged at placement and global route with scan
 flops, clock gates, OCV and uncertainty in. Each family is read in the worst

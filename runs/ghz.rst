@@ -65,6 +65,26 @@ Runs
        tag SRAMs' write data) and none after 835 buffers with its 10 ps
        margin (``runs/excerpts/ghz4-grt.txt``). Detailed routing started
        from this database (ghz4-signoff)
+   * - ghz4-signoff
+     - ``make signoff`` in the working checkout of 764998a on ghz4's global
+       route database (CPUs 8-14, 8 threads), beside the release build
+       rel20 of the same commit on CPUs 0-7
+     - 128 minutes, status 2. Routing: 0 violations after 70 minutes. The
+       timing ECO swapped 16 cells (setup +4.5 ps, hold +2.1 ps in its
+       session). Sign-off: SIGNOFF FAIL, 23 passed; setup +4.5 ps at SS,
+       hold +4.4 ps at FF against the 6 ps reserve (goals), equiv and rtl
+       15 registers, gatesim 6 runs, slew 25 pins over 320 ps at SS, port
+       register skew 50.3 ps against 50 (5 of 888); the spare check failed
+       with 34 cells over 25 um (49.4 um). rel20 had written the same
+       placed and tree databases (same md5) and was stopped in routing
+       (``runs/excerpts/ghz4-signoff.txt``, section Sign-off of ghz4)
+   * - ghz5
+     - the scan-out paths cut off shared nets before the reorder; the nets
+       behind ``test_mode`` repaired for slew with the case lifted; port
+       registers beyond 34 ps moved to a leaf within 30 um; the spare plan
+       over the free row stretches too; a second hold pass to 14 ps after
+       global route, and ECO swaps to 12 ps of hold
+     - GHZ5RESULT
    * - ci20a
      - ``.ci/run`` from a clean clone of the first flow commit, empty HOME,
        CPUs 7-14, on the grade's variant
@@ -121,3 +141,35 @@ ghz2's worst path after the tree:
 
 Synthesis maps for the period at every end, so it saw this chain as fast
 enough, and a clock gate's enable has about 200 ps less.
+
+Sign-off of ghz4
+----------------
+
+ghz4's first sign-off (``runs/excerpts/ghz4-signoff.txt``) found five
+causes, each fixed at its stage in ghz5:
+
+- Function. Sign-off's equiv and rtl found 15 registers whose next state
+  differs (the miss table's entry 7, its wake and overflow flags, the tag
+  array's same-set and last-owner registers), and gatesim failed six runs.
+  ``signoff run --only equiv`` with each stage's database as the final one
+  passed on the placed database and failed on the tree, global route and
+  final ones. Probes in a copy of the tree stage's hook on the placed
+  database showed the pin ``wire16361/A`` leaving ``entry_count[7][2]``'s
+  net for ``p4_dispatch``'s at the scan reorder: the buffer also drove the
+  chain's old ``scan_out`` path, the reorder's walk back from the port
+  passed it, and the join to the new tail moved its two logic loads with
+  it. ``flow/scan_out_cut.tcl`` now cuts all 16 paths off their shared nets
+  first, and sign-off's equiv passes on ghz5's tree database
+  (equiv-ghz5-cts: 6 of 6).
+- Slew. ``test_mode`` is 0 under the functional constraints, so no repair
+  saw its nets; it drove 14 pins and a NAND2x1 behind it drove 11 output
+  gates, up to 50 um apart, 447 ps at SS. ``flow/case_slew.tcl`` repairs
+  them with the case lifted (ghz5: 15 nets, 9 buffers).
+- Port register skew, 50.3 ps at SS against 50: the tree stage had left
+  21 registers over its 38 ps bound with no leaf within 20 um. ghz5 moves
+  registers beyond 34 ps to a leaf within 30 um.
+- Hold reserve, +4.4 ps at FF on ``fill_data`` into ``tag_wdata_q``: see
+  the design plan, section Speed grades, Hold reserve.
+- Spare reach: the global route stage's long-wire buffers at the west edge
+  (``wire18456`` and seven more within 10 um of it) stood 49.4 um from a
+  whole group; the planner now covers the free row stretches as well.
