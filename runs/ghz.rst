@@ -89,6 +89,10 @@ Runs
      - ``.ci/run`` from a clean clone of the first flow commit, empty HOME,
        CPUs 7-14, on the grade's variant
      - 7 of 7 parts passed in 1,134 s
+   * - ci20b
+     - ``.ci/run`` from a clean clone of 363b394, empty HOME, CPUs 7-14,
+       beside ghz5's tree and global route stages on CPUs 0-7
+     - 7 of 7 parts passed in 978 s (16.3 minutes)
 
 Clock gate enables
 ------------------

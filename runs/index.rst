@@ -1711,7 +1711,7 @@ area without the 9,026.7 um2 of macros.
      - +1.8 after the tree
      - 0
      - repaired after the tree (1,956 buffers)
-     - 
+     - 0
      - 
      - 
      - 
@@ -1719,6 +1719,61 @@ area without the 9,026.7 um2 of macros.
    * - ci20a
      - release 2.0 flow, first commit
      - ``.ci/run``: 7 of 7 parts pass in 1,134 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``ghz.rst``
+   * - equiv-ghz4 (bisect)
+     - release 2.0 RTL
+     - sign-off equiv on each stage's database of ghz4: passes on the placed one, fails on the tree, global route and final ones
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``ghz.rst``
+   * - ghz4-signoff
+     - release 2.0 RTL
+     - ``make signoff`` on ghz4: SIGNOFF FAIL (equiv, rtl, gatesim, electrical, clocks, goals); status 2
+     - +4.5
+     - 0
+     - +4.4 (under the 6 ps reserve)
+     - 0
+     - 0
+     - 
+     - 
+     - ``ghz.rst``
+   * - equiv-ghz5-cts
+     - release 2.0 RTL
+     - sign-off equiv on ghz5's tree database: 6 of 6
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``ghz.rst``
+   * - ci20b
+     - release 2.0 flow, commit 363b394
+     - ``.ci/run``: 7 of 7 parts pass in 978 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``ghz.rst``
+   * - ghz5
+     - release 2.0 RTL
+     - GHZ5STAGE
      - 
      - 
      - 
