@@ -36,5 +36,5 @@ export SPARE_LATTICE_UM = 18
 export SPARE_REACH_UM = 6
 export SPARE_FIRST_REACH_UM = 25
 export SPARE_SITE_GAP = 1
-# Release 1.5's repair, then a second hold pass to 14 ps
+# A hold pass to 14 ps, then release 1.5's repair
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/grt_post_ghz.tcl
