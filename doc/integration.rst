@@ -103,6 +103,22 @@ plan, section Clock tree). The registers at the ports stay within 47.5 ps
 of the mean at SS, 34.3 ps at TT and 28.2 ps at FF, against sign-off's bar
 of 55.6 ps (rel4-full).
 
+Release 2.0, the 1 GHz grade
+----------------------------
+
+Release 2.0 runs ``clk_core`` at 1.000 ns (1 GHz) and is otherwise the
+same block to the chip: the same die of 275.94 x 137.97 um, core and
+outline, and every signal pin at the same place, layer and order, so that
+it drops in where release 1.5 sits. The port budgets above are the same in
+nanoseconds. Its power grid is built by the same scripts on the same die
+(``flow/pdn.tcl`` and ``flow/power_pins.tcl``, which the grade does not
+change), so the M7 straps and their pins are planned at the same places;
+``make compare-abstract`` compares the grade's abstract with release 1.5's
+and reports any supply pin that moved, and its result is recorded with
+release 2.0's views. Release 2.0's insertion delays, skew and IR drop are
+its own and come with its release build; until then the figures in these
+notes are release 1.5's, at 900 MHz.
+
 Port budgets
 ------------
 
