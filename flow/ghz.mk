@@ -42,11 +42,16 @@ endif
 
 .PHONY: ghz-rtl
 
-# Release 1.5's patched RTL in a copy of the grade's own, with the grade's own patch after release 1.5's two
-# (the clock gates of the context queue and the pin table without their late terms), and its design file with clk_core at 1.000 ns
+# Release 1.5's patched RTL in a copy of the grade's own, with the grade's own patches after release 1.5's two
+# (the clock gates of the context queue and the pin table without their late terms, then the wake-up of
+# waiting misses by their own set and the invalidate's wait on the overflow list), and its design file
+# with clk_core at 1.000 ns and the bench cases of the second patch at the end of two runs
+GHZ_WITH = errors=+with_inject_double invalidate=+with_inv_overflow victim=+with_hit_slots
+
 ghz-rtl:
-	$(MAKE) --no-print-directory fix-rtl FIX_DIR=$(GHZ_DIR)
+	$(MAKE) --no-print-directory fix-rtl FIX_DIR=$(GHZ_DIR) FIX_WITH="$(GHZ_WITH)"
 	patch -s -d $(GHZ_DIR) -p1 < eco/gate_enables.patch
+	patch -s -d $(GHZ_DIR) -p1 < eco/wake_invalidate.patch
 	$(PYTHON_EXE) eco/grade_design.py $(GHZ_DESIGN_JSON) --clock clk_core --period-ns $(GHZ_PERIOD_PS)e-3
 
 ghz-%: ghz-rtl
