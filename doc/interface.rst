@@ -39,7 +39,9 @@ Clocks and resets
 ==================  ===  ======================================================
 port                dir  description
 ==================  ===  ======================================================
-``clk_core``        in   core clock, 900 MHz (1.111 ns), 100 MHz in scan shift
+``clk_core``        in   core clock, 900 MHz (1.111 ns) up to release 1.5 and
+                         1 GHz (1.000 ns) in release 2.0, 100 MHz in scan
+                         shift
 ``clk_fabric``      in   fabric clock, 400 MHz (2.5 ns), asynchronous to the
                          core clock, 100 MHz in scan shift
 ``rst_core_n``      in   core reset, active low, asynchronous assertion, and
@@ -221,7 +223,8 @@ SA record and AXI4 master
 -------------------------
 
 The SA table in memory holds one 32-byte record per SA at
-``SA_BASE + 32 * sa_index`` (40-bit byte address, little-endian).
+``SA_BASE + 32 * sa_index``, taken modulo 2^40 (40-bit byte address,
+little-endian).
 
 ========  ==================================================================
 bytes     content
@@ -233,6 +236,8 @@ bytes     content
 29        bit 0 T1 direction; bits 7:1 reserved
 30-31     reserved
 ========  ==================================================================
+
+The block ignores the reserved bits.
 
 The record is read as one 256-bit beat and the sequence number is written back
 as one beat with 8 byte strobes. On the 256-bit data bus, record byte k is
@@ -319,7 +324,15 @@ Victim choice. An invalid way is taken first. Otherwise the way named by the
 set's pseudo-LRU tree is taken if it may be evicted, else the lowest-numbered
 way that may be. A line may not be evicted while it is pinned (a context
 holding a reference to its SA is in flight), while a fill is pending for it,
-while it is being written back, or while an earlier miss owns it.
+while it is being written back, or while an earlier miss owns it. A line
+dropped by an invalidate is free once its tag is cleared; its write-back goes
+on from the queue.
+
+The tree has three bits a set, cleared by a core reset. The first names a
+half (0 for ways 0 and 1, 1 for ways 2 and 3) and the second or third the way
+within that half (0 for the lower), and every context sent from a resident
+line points the first bit at the other half and its half's bit at the other
+way.
 
 Fully pinned set. If all four ways of the set are pinned, the miss marks the
 pseudo-LRU way as draining. Lookups of the SA in a draining line no longer
@@ -338,8 +351,8 @@ Outcomes where requests meet
 =============================================  ===============================
 case                                           outcome
 =============================================  ===============================
-two lookups of one SA, any distance            contexts leave in lookup order;
-                                               outbound numbers consecutive
+two lookups of one SA, any distance,           contexts leave in lookup order;
+malformed ones included                        outbound numbers consecutive
 lookups of different SAs                       order between them is free
 two misses of one SA                           one read; both wait in one
                                                list and leave in order
@@ -368,12 +381,12 @@ write response with an error                   counted in ``WB_ERRORS``; the
 invalidate of a resident, unpinned, clean SA   line dropped, done
 invalidate of a dirty SA                       written back, then dropped;
                                                done after the write response
-invalidate of a pinned SA                      waits until every reference is
-                                               released
+invalidate of an SA with contexts in flight,   waits until every reference is
+of any status                                  released
 invalidate of an SA with a fill pending or     waits until those lookups have
 lookups waiting                                been served
-invalidate of an SA that is not resident       done at once, once no
-                                               write-back of the SA is
+invalidate of an SA that is not resident,      done at once, once no
+with no context in flight                      write-back of the SA is
                                                waiting for its response
 invalidate while a lookup of the SA is still   waits until that lookup has
 between the port and the pipeline              been served
@@ -398,9 +411,13 @@ Slot cost. The pipeline takes one operation per cycle. A lookup and a replay
 take one slot each, and the replays of a filled miss entry can follow each
 other in consecutive cycles. Installing a fill takes two slots, the second
 left empty while the merged key row is written. An invalidate takes one slot,
-and one more when it finds its SA. A retried miss (one that found no victim)
-takes one slot per retry. The tag sweep after a core reset takes 128 slots.
-Installs, replays and retries go ahead of new lookups.
+and one more when it finds its SA. A miss that waits for a victim or for a
+draining line takes one slot per retry, and it retries only after an event
+that can change its outcome: a pin count of its set reaching zero, a line of
+its set released, left or installed, or room in the write-back queue when a
+full queue held it. Events in other sets don't wake it, so misses waiting in
+a few sets take no slots from the hits. The tag sweep after a core reset
+takes 128 slots. Installs, replays and retries go ahead of new lookups.
 
 Key protection
 --------------
@@ -420,7 +437,12 @@ The AHB-Lite slave decodes ``ahb_haddr[11:0]``. Only 32-bit accesses
 in the fabric domain with no wait state. Every other register lives in the
 core domain and is reached through the clock crossing, which adds wait states
 (4 to 6 fabric cycles for a read and 5 to 6 for a write at the functional
-clocks, depending on the phase of the two clocks).
+clocks, depending on the phase of the two clocks). An access whose address
+phase falls in the last cycle of the previous core-register access, as
+AHB-Lite pipelining allows, takes 6 to 7 wait states, read or write, because
+the crossing raises its request only once the previous acknowledge has
+fallen. From 2 fabric cycles after the previous access the first figures
+hold.
 
 ========  ==================  ======  ===========  ===============================
 offset    name                access  reset        fields
@@ -434,7 +456,11 @@ offset    name                access  reset        fields
                                                    ``INVALIDATE_BUSY``; 15:8
                                                    miss entries in use; 31:24
                                                    packets in flight (saturates
-                                                   at 255)
+                                                   at 255), which counts a
+                                                   release 2 cycles after it
+                                                   is accepted and is also the
+                                                   credit behind
+                                                   ``lookup_ready``
 0x010     ``SA_BASE_LO``      RW      0            31:5 base address bits 31:5;
                                                    4:0 read as 0
 0x014     ``SA_BASE_HI``      RW      0            7:0 base address bits 39:32
@@ -465,6 +491,7 @@ offset    name                access  reset        fields
                                                    list (miss entry or overflow)
 ========  ==================  ======  ===========  ===============================
 
+Bits outside the listed fields read as 0, and writes to them are ignored.
 RC is a read-only counter of 32 bits that wraps, and any write clears it. A counter that
 counts and is cleared in one cycle reads 0 afterwards.
 
@@ -476,6 +503,7 @@ release       version  ``ID`` reads
 ============  =======  ===============
 1.0 to 1.4    1        0x5AC0_0001
 1.5           2        0x5AC0_0002
+2.0           2        0x5AC0_0002
 ============  =======  ===============
 
 ERR_INJECT. When a fill installs a key while ``SINGLE`` or ``DOUBLE`` is set,
@@ -542,7 +570,8 @@ AHB accesses to core registers get ERROR. ``ID`` and ``CONFIG`` still read
 normally. After its release the cache clears its tags in a sweep of 128 cycles,
 with ``lookup_ready`` and ``release_ready`` still low, and then sets
 ``STATUS.SWEEP_DONE``. ``release_ready`` rises then, and ``lookup_ready``
-once software has written ``SA_BASE`` and set ``CTRL.ENABLE``.
+once ``CTRL.ENABLE`` is set (software writes ``SA_BASE`` and ``AXI_ATTR``
+first).
 
 A core reset drops dirty sequence numbers. Before setting ``CTRL.ENABLE`` after
 a core reset, software must give each outbound SA that may have been cached

@@ -53,9 +53,10 @@ clear         1      second step of an invalidate that found its SA: writes
                      the tag word invalid
 invalidate    1      from the INVALIDATE register; retried every 16 cycles
                      while the SA is pinned or has lookups waiting
-retry         1      a miss entry that found no victim tries again after a
-                     release brought a count to zero, a write response
-                     arrived or a line was freed
+retry         1      a waiting miss entry tries again after an event in its
+                     own set (a pin entry freed, a line released, left or
+                     installed), or once the write-back queue has room if a
+                     full queue held it
 replay        1      the next lookup of a filled miss entry's list; the
                      entry's replay cursor advances at issue, so one list
                      replays at up to one a cycle
@@ -135,6 +136,14 @@ P2:
    read in P2) is queued if it is dirty, and the entry asks the fill engine
    for the record.
 
+A waiting entry retries only when something that decides its outcome may
+have changed: a pin entry of its set freed, a line of its set released, left
+or installed in P3, or room in the write-back queue when a full queue held
+it. The events of the last five cycles are kept with their sets, and an
+entry that starts to wait is armed at once if its set had one, since its P2
+and P3 view may predate it. Hits and releases in other sets never wake it,
+so a few waiting entries don't take the hits' slots.
+
 The fill engine holds the read while its write-back queue holds the same SA,
 and issues it otherwise. The read data goes to the arbiter as an install, which
 writes the tag word (with the check bits and any injected error), the
@@ -147,10 +156,16 @@ Invalidate
 ----------
 
 The invalidate operation checks in P3 whether the SA has a miss entry or a
-pin entry, or the overflow list is not empty. If so, it is retried 16 cycles
-later. If the tag misses, the invalidate is done. If it hits, the line is
-marked leaving and owned, a dirty S is queued for write-back, and a clear
-operation writes the tag invalid. The invalidate is done when the clear has
+pin entry, or whether the overflow list may still hold a lookup of the SA.
+If so, it is retried 16 cycles later. Software stops the SA's lookups before
+it writes ``INVALIDATE``, so only lookups already in the block can be of the
+SA. We keep a count of the list elements up to the last such lookup: at the
+write it is the list's length, an append of the SA later (a lookup that was
+still in the pipeline) sets it to the new length, and every pop lowers it.
+The invalidate waits only while the count is not zero, so lookups of other
+SAs that keep the list busy don't hold it. If the tag misses, the invalidate
+is done. If it hits, the line is marked leaving and owned, a dirty S is
+queued for write-back, and a clear operation writes the tag invalid. The invalidate is done when the clear has
 passed and no write-back of the SA is queued or unanswered.
 
 Credits
@@ -868,11 +883,17 @@ reset ports into their synchronizers    one core period     1,111     1,000
 idle scan pins in functional mode       half a period       555       500
 port register from the mean arrival     5% of the period    55.55     50
 (sign-off's bound)
-port register moved by the flow after   the bound less      45        34
-the tree, beyond                        about 16 ps
+port register moved by the flow after   the bound less the  45        34
+the tree, beyond                        grade's allowance
+                                        for routing
 ======================================  ==================  ========  ========
 
-The figures are in ps. A synchronized request or acknowledge reaches the
+The figures are in ps. The allowance for routing covers what a port register
+gains between the tree and sign-off, as each grade's runs showed it. At
+900 MHz it is 10.5 ps, which held with 6.5 ps to spare: the worst register
+after routing was 49.0 ps from the mean (full-base2). At 1 GHz it is 16 ps,
+since with registers moved beyond 38 ps the worst still ended at 50.3 ps
+(ghz4), 12.3 ps above the threshold. A synchronized request or acknowledge reaches the
 logic that samples the held words at least two receiving cycles after it
 left, 2.0 ns on ``clk_core`` and 5.0 ns on ``clk_fabric``, so one core
 period keeps the held words ahead at either grade (section Clock domains and
