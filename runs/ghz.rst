@@ -84,7 +84,21 @@ Runs
        registers beyond 34 ps moved to a leaf within 30 um; the spare plan
        over the free row stretches too; a second hold pass to 14 ps after
        global route, and ECO swaps to 12 ps of hold
-     - GHZ5RESULT
+     - Two global route stages stopped with EST-0104 (inconsistent
+       parasitics state; ghz5a, ghz5b) when the hold pass came after
+       release 1.5's repair, which ends with the supplies joined again; it
+       now comes first. Tree stage: all 16 scan-out paths cut off shared
+       nets, 15 nets behind ``test_mode`` repaired with 9 buffers, setup
+       +1.8 ps after repair, 63 port registers moved and 27 left over
+       34 ps (the worst +43.0 ps against ghz4's +46.3), sign-off equiv on
+       its database 6 of 6 (equiv-ghz5-cts). Global route: no overflow,
+       the spare set of 819 cells in 63 groups within 22.68 um, the hold
+       pass 678 buffers to +14.0 ps, release 1.5's repair 675 setup
+       endpoints to none with its 15 ps margin and 493 hold buffers
+       (``runs/excerpts/ghz5-grt.txt``). Detailed routing started from
+       this database and was stopped by the end of the session; the
+       machine was replaced before the next one, so no routed database or
+       sign-off of ghz5 exists
    * - ci20a
      - ``.ci/run`` from a clean clone of the first flow commit, empty HOME,
        CPUs 7-14, on the grade's variant

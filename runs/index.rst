@@ -1773,11 +1773,11 @@ area without the 9,026.7 um2 of macros.
      - ``ghz.rst``
    * - ghz5
      - release 2.0 RTL
-     - GHZ5STAGE
-     - 
-     - 
-     - 
-     - 
+     - global route: no overflow, setup and hold repaired with their margins; detailed routing stopped by the end of the session, and the databases were lost with the machine
+     - +1.8 after the tree
+     - 0
+     - +14.0 after the hold pass
+     - 0
      - 
      - 
      - 
