@@ -1,6 +1,6 @@
-diff -ru a/rtl/sac_fill_engine.sv b/rtl/sac_fill_engine.sv
+diff -ru a/rtl/sac_fill_engine.sv d/rtl/sac_fill_engine.sv
 --- a/rtl/sac_fill_engine.sv
-+++ b/rtl/sac_fill_engine.sv
++++ d/rtl/sac_fill_engine.sv
 @@ -47,7 +47,6 @@
    output logic         ev_fill_error,
    output logic         ev_wb,
@@ -17,18 +17,18 @@ diff -ru a/rtl/sac_fill_engine.sv b/rtl/sac_fill_engine.sv
    logic                      wb_answered;
    logic                      wb_resend;
    logic                      wb_done;
-diff -ru a/rtl/sac_miss_table.sv b/rtl/sac_miss_table.sv
+diff -ru a/rtl/sac_miss_table.sv d/rtl/sac_miss_table.sv
 --- a/rtl/sac_miss_table.sv
-+++ b/rtl/sac_miss_table.sv
++++ d/rtl/sac_miss_table.sv
 @@ -19,6 +19,7 @@
    output logic        p3_miss_hit,
    output logic        p3_entry_available,
    output logic        p3_overflow_busy,
-+  output logic [6:0]  overflow_length,
++  output logic        overflow_holds_target,
    output miss_state_e p3_entry_state,
    output logic        p3_entry_drain_valid,
    output logic [1:0]  p3_entry_drain_way,
-@@ -62,7 +63,8 @@
+@@ -62,16 +63,23 @@
  
    // Events that let a waiting miss find a victim
    input  logic        pin_freed,
@@ -38,7 +38,11 @@ diff -ru a/rtl/sac_miss_table.sv b/rtl/sac_miss_table.sv
    input  logic        line_released,
    input  logic        line_left,
  
-@@ -70,8 +72,10 @@
++  // Invalidate
++  input  logic        inv_begin,
++  input  logic [23:0] inv_target,
++
+   output logic [6:0]  free_slots,
    output logic [7:0]  status_miss_used
  );
  
@@ -51,7 +55,7 @@ diff -ru a/rtl/sac_miss_table.sv b/rtl/sac_miss_table.sv
  
    // Entries
    miss_state_e entry_state       [ENTRIES];
-@@ -87,6 +91,7 @@
+@@ -87,6 +95,7 @@
    logic [6:0]  entry_pending     [ENTRIES];
    logic [ENTRIES-1:0] retry_armed;
    logic [ENTRIES-1:0] retry_busy;
@@ -59,15 +63,7 @@ diff -ru a/rtl/sac_miss_table.sv b/rtl/sac_miss_table.sv
  
    logic [ENTRIES-1:0] entry_valid;
    logic [ENTRIES-1:0] entry_waiting;
-@@ -164,6 +169,7 @@
-   assign p3_match         = (p3_match_q & entry_valid) | p3_alloc_match_q;
-   assign p3_miss_hit      = (p3_match != '0);
-   assign p3_overflow_busy = (overflow_count != '0);
-+  assign overflow_length  = overflow_count;
- 
-   // Entry of the operation in P3. Only its own retry changes a waiting
-   // entry, and a replaying entry keeps its way and error flag, so these are
-@@ -227,27 +233,59 @@
+@@ -227,27 +236,59 @@
  
    assign entry_freed = (freed_now != '0);
  
@@ -141,7 +137,7 @@ diff -ru a/rtl/sac_miss_table.sv b/rtl/sac_miss_table.sv
  
    // Retries
    logic [ENTRIES-1:0] retry_ready;
-@@ -389,6 +427,7 @@
+@@ -389,6 +430,7 @@
        end
        retry_armed <= '0;
        retry_busy  <= '0;
@@ -149,7 +145,7 @@ diff -ru a/rtl/sac_miss_table.sv b/rtl/sac_miss_table.sv
      end else begin
        for (int e = 0; e < ENTRIES; e++) begin
          // Allocation
-@@ -404,6 +443,7 @@
+@@ -404,6 +446,7 @@
            entry_pending[e]     <= '0;
            retry_armed[e]       <= wake_recent;
            retry_busy[e]        <= 1'b0;
@@ -157,7 +153,7 @@ diff -ru a/rtl/sac_miss_table.sv b/rtl/sac_miss_table.sv
          end
  
          // Retry result
-@@ -423,12 +463,12 @@
+@@ -423,12 +466,12 @@
            end
            retry_busy[e]  <= 1'b0;
            retry_armed[e] <= wake_recent;
@@ -172,40 +168,145 @@ diff -ru a/rtl/sac_miss_table.sv b/rtl/sac_miss_table.sv
              retry_armed[e] <= 1'b1;
            end
          end
-diff -ru a/rtl/sac_pipeline.sv b/rtl/sac_pipeline.sv
+@@ -592,14 +635,96 @@
+     end
+   end
+ 
++  // Lookups of the invalidate's SA in the overflow list. Software stops the
++  // SA's lookups before it writes INVALIDATE, so only the elements in the list
++  // then and lookups of the SA still in the pipeline can be its own. We read
++  // the older elements in the replay memory's idle read cycles and hold the
++  // invalidate while one of its SA, or one not yet read, is left. Positions
++  // count from the list head and drop with every pop.
++  logic       scan_start;
++  logic [6:0] scan_left;
++  logic [6:0] scan_issued;
++  logic [5:0] scan_node;
++  logic       scan_issue;
++  logic [1:0] scan_read_valid;
++  logic [6:0] scan_read_position [2];
++  logic [6:0] target_ahead;
++  logic [6:0] target_kept;
++  logic [6:0] target_found;
++  logic [6:0] target_appended;
++  logic       pop;
++  logic       fetch_start;
++  logic [63:0] read_word;
++
++  assign pop        = cmd.overflow_pop;
++  assign scan_issue = !scan_start && (scan_issued < scan_left) && !replay_grant && !fetch_start && !new_slot;
++
++  always_comb begin
++    target_kept = target_ahead - ((pop && (target_ahead != '0)) ? 7'd1 : 7'd0);
++    if (scan_start) begin
++      target_kept = '0;
++    end
++
++    target_found = '0;
++    if (scan_read_valid[1] && (read_word[23:0] == inv_target) && (scan_read_position[1] != '0)) begin
++      target_found = scan_read_position[1] - (pop ? 7'd1 : 7'd0);
++    end
++
++    target_appended = '0;
++    if (cmd.overflow_append && (p3_op.sa == inv_target)) begin
++      target_appended = overflow_count + 7'd1;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      scan_start            <= 1'b0;
++      scan_left             <= '0;
++      scan_issued           <= '0;
++      scan_node             <= '0;
++      scan_read_valid       <= '0;
++      scan_read_position[0] <= '0;
++      scan_read_position[1] <= '0;
++      target_ahead          <= '0;
++    end else begin
++      scan_start <= inv_begin;
++
++      if (scan_start) begin
++        scan_left   <= overflow_count - (pop ? 7'd1 : 7'd0);
++        scan_issued <= '0;
++        scan_node   <= pop ? next_node[overflow_head] : overflow_head;
++      end else begin
++        scan_left   <= scan_left - ((pop && (scan_left != '0)) ? 7'd1 : 7'd0);
++        scan_issued <= scan_issued + (scan_issue ? 7'd1 : 7'd0)
++                       - ((pop && ((scan_issued != '0) || scan_issue)) ? 7'd1 : 7'd0);
++        if (scan_issue || (pop && (scan_issued == '0) && (scan_left != '0))) begin
++          scan_node <= next_node[scan_node];
++        end
++      end
++
++      scan_read_valid       <= {scan_read_valid[0], scan_issue};
++      scan_read_position[0] <= scan_issued + 7'd1 - (pop ? 7'd1 : 7'd0);
++      scan_read_position[1] <= scan_read_position[0] - ((pop && (scan_read_position[0] != '0)) ? 7'd1 : 7'd0);
++
++      target_ahead <= target_kept;
++      if (target_found > target_kept) begin
++        target_ahead <= target_found;
++      end
++      if (target_appended != '0) begin
++        target_ahead <= target_appended;
++      end
++    end
++  end
++
++  assign overflow_holds_target = scan_start || (scan_issued < scan_left) || (scan_read_valid != '0)
++                                 || (target_ahead != '0);
++
+   // Replay memory
+   logic        read_q;
+   logic [5:0]  read_node_q;
+   logic        write_q;
+   logic [5:0]  write_node_q;
+   logic [63:0] write_word_q;
+-  logic [63:0] read_word;
+-  logic        fetch_start;
+ 
+   // The head of the overflow list is read when no replay needs the port
+   assign fetch_start = (overflow_count != '0) && !head_word_valid && !fetch_q && !fetch_data_q
+@@ -614,8 +739,8 @@
+       write_q      <= 1'b0;
+       write_node_q <= '0;
+     end else begin
+-      read_q       <= replay_grant || fetch_start;
+-      read_node_q  <= replay_grant ? replay_node : overflow_head;
++      read_q       <= replay_grant || fetch_start || scan_issue;
++      read_node_q  <= replay_grant ? replay_node : (fetch_start ? overflow_head : scan_node);
+       fetch_q      <= fetch_start;
+       fetch_data_q <= fetch_q;
+       write_q      <= new_slot;
+diff -ru a/rtl/sac_pipeline.sv d/rtl/sac_pipeline.sv
 --- a/rtl/sac_pipeline.sv
-+++ b/rtl/sac_pipeline.sv
++++ d/rtl/sac_pipeline.sv
 @@ -42,6 +42,7 @@
    input  logic        p3_miss_hit,
    input  logic        p3_entry_available,
    input  logic        p3_overflow_busy,
-+  input  logic [6:0]  overflow_length,
++  input  logic        overflow_holds_target,
    input  miss_state_e p3_entry_state,
    input  logic        p3_entry_drain_valid,
    input  logic [1:0]  p3_entry_drain_way,
-@@ -206,8 +207,10 @@
- 
-   // Invalidate. A lookup of the SA that was accepted before software wrote
-   // INVALIDATE may still sit in the skid buffer, P1 or P2, so we wait for it.
--  logic inv_lookup_behind;
--  logic inv_blocked;
-+  // In the overflow list we wait only up to the last lookup of the SA.
-+  logic       inv_lookup_behind;
-+  logic [6:0] inv_overflow_ahead;
-+  logic       inv_blocked;
-   logic inv_retry;
-   logic inv_hit;
-   logic inv_miss;
-@@ -215,7 +218,7 @@
+@@ -78,6 +79,7 @@
+   // Invalidate
+   input  logic        inv_start,
+   input  logic [23:0] inv_sa,
++  output logic        inv_begin,
+   output logic        inv_request,
+   output logic [23:0] inv_target,
+   input  logic        inv_grant,
+@@ -215,7 +217,7 @@
    assign inv_lookup_behind = lookup_holds_target
                               || ((p2_op.kind == OP_LOOKUP) && (p2_op.sa == p3_op.sa))
                               || ((p1_op.kind == OP_LOOKUP) && (p1_op.sa == p3_op.sa));
 -  assign inv_blocked       = p3_pin_hit || p3_miss_hit || p3_overflow_busy
-+  assign inv_blocked       = p3_pin_hit || p3_miss_hit || (inv_overflow_ahead != '0)
++  assign inv_blocked       = p3_pin_hit || p3_miss_hit || overflow_holds_target
                               || inv_lookup_behind || wb_query_hit;
    assign inv_retry         = is_invalidate && (inv_blocked
                                                 || (hit && (p3_hit_draining || (p3_hit_dirty && !wb_room))));
-@@ -239,6 +242,7 @@
+@@ -239,6 +241,7 @@
      miss_cmd.victim_way      = victim_way;
      miss_cmd.drain_set       = mark_drain;
      miss_cmd.drain_way       = drain_way;
@@ -213,37 +314,21 @@ diff -ru a/rtl/sac_pipeline.sv b/rtl/sac_pipeline.sv
      if ((allocate && p3_hit_draining) || retry_draining) begin
        miss_cmd.state = MISS_WAIT_DRAIN;
      end else if (commit) begin
-@@ -400,6 +404,27 @@
+@@ -400,7 +403,10 @@
      end
    end
  
-+  // Overflow elements up to the last lookup of the SA. Software stops the SA's
-+  // lookups before it writes INVALIDATE, so at the write every element in the
-+  // list may be one, and later only a lookup of the SA that was already in the
-+  // pipeline moves the mark to the new tail.
-+  logic [6:0] overflow_next;
-+
-+  assign overflow_next = overflow_length + (miss_cmd.overflow_append ? 7'd1 : 7'd0)
-+                         - (miss_cmd.overflow_pop ? 7'd1 : 7'd0);
-+
-+  always_ff @(posedge clk) begin
-+    if (!rst_n) begin
-+      inv_overflow_ahead <= '0;
-+    end else if ((inv_state == INV_IDLE) && inv_start) begin
-+      inv_overflow_ahead <= overflow_next;
-+    end else if (miss_cmd.overflow_append && (p3_op.sa == inv_sa_q)) begin
-+      inv_overflow_ahead <= overflow_next;
-+    end else if (miss_cmd.overflow_pop && (inv_overflow_ahead != '0)) begin
-+      inv_overflow_ahead <= inv_overflow_ahead - 7'd1;
-+    end
-+  end
-+
-   assign inv_request     = (inv_state == INV_REQUEST);
+-  assign inv_request     = (inv_state == INV_REQUEST);
++  assign inv_begin       = (inv_state == INV_IDLE) && inv_start;
++  // The request waits while the overflow list may hold a lookup of the SA, so
++  // the first pass normally finds the list clear
++  assign inv_request     = (inv_state == INV_REQUEST) && !overflow_holds_target;
    assign inv_target      = inv_sa_q;
    assign clear_request   = (inv_state == INV_CLEAR);
-diff -ru a/rtl/sac_pkg.sv b/rtl/sac_pkg.sv
+   assign clear_way       = inv_way_q;
+diff -ru a/rtl/sac_pkg.sv d/rtl/sac_pkg.sv
 --- a/rtl/sac_pkg.sv
-+++ b/rtl/sac_pkg.sv
++++ d/rtl/sac_pkg.sv
 @@ -72,6 +72,7 @@
      logic [1:0]  victim_way;
      logic        drain_set;       // the entry now owns a draining way
@@ -252,9 +337,9 @@ diff -ru a/rtl/sac_pkg.sv b/rtl/sac_pkg.sv
    } miss_cmd_t;
  
    // Line-state change in P3, for the set of the operation in P3
-diff -ru a/rtl/tamarack_sac.sv b/rtl/tamarack_sac.sv
+diff -ru a/rtl/tamarack_sac.sv d/rtl/tamarack_sac.sv
 --- a/rtl/tamarack_sac.sv
-+++ b/rtl/tamarack_sac.sv
++++ d/rtl/tamarack_sac.sv
 @@ -195,7 +195,6 @@
    logic        ev_fill_error;
    logic        ev_wb;
@@ -271,36 +356,47 @@ diff -ru a/rtl/tamarack_sac.sv b/rtl/tamarack_sac.sv
      .axi_arvalid   (axi_arvalid),
      .axi_arready   (axi_arready),
      .axi_arid      (axi_arid),
-@@ -451,6 +449,7 @@
+@@ -451,6 +449,8 @@
    logic        p3_miss_hit;
    logic        p3_entry_available;
    logic        p3_overflow_busy;
-+  logic [6:0]  overflow_length;
++  logic        overflow_holds_target;
++  logic        inv_begin;
    miss_state_e p3_entry_state;
    logic        p3_entry_drain_valid;
    logic [1:0]  p3_entry_drain_way;
-@@ -498,6 +497,7 @@
+@@ -498,6 +498,7 @@
      .p3_miss_hit          (p3_miss_hit),
      .p3_entry_available   (p3_entry_available),
      .p3_overflow_busy     (p3_overflow_busy),
-+    .overflow_length      (overflow_length),
++    .overflow_holds_target (overflow_holds_target),
      .p3_entry_state       (p3_entry_state),
      .p3_entry_drain_valid (p3_entry_drain_valid),
      .p3_entry_drain_way   (p3_entry_drain_way),
-@@ -656,6 +656,7 @@
+@@ -524,6 +525,7 @@
+     .ev_merge             (ev_merge),
+     .inv_start            (inv_start),
+     .inv_sa               (inv_sa),
++    .inv_begin            (inv_begin),
+     .inv_request          (inv_request),
+     .inv_target           (inv_target),
+     .inv_grant            (inv_grant),
+@@ -656,6 +658,7 @@
      .p3_miss_hit          (p3_miss_hit),
      .p3_entry_available   (p3_entry_available),
      .p3_overflow_busy     (p3_overflow_busy),
-+    .overflow_length      (overflow_length),
++    .overflow_holds_target (overflow_holds_target),
      .p3_entry_state       (p3_entry_state),
      .p3_entry_drain_valid (p3_entry_drain_valid),
      .p3_entry_drain_way   (p3_entry_drain_way),
-@@ -688,7 +689,8 @@
+@@ -688,7 +691,10 @@
      .rd_req_entry         (rd_req_entry),
      .rd_req_sa            (rd_req_sa),
      .pin_freed            (pin_freed),
 -    .wb_done              (ev_wb_done),
 +    .pin_freed_set        (release_q_sa[6:0]),
++    .inv_begin            (inv_begin),
++    .inv_target           (inv_target),
 +    .wb_full              (wb_full),
      .line_released        (line_released),
      .line_left            (line_left),

@@ -1826,3 +1826,258 @@ task automatic inject_double_cases();
   note($sformatf("%0d ERR_INJECT cases at version %0d", CASES, block_version));
   check_counters(-1);
 endtask
+
+// inv_overflow: invalidates while 16 held misses fill the miss table and a 17th waits in the overflow list
+
+task automatic test_inv_overflow();
+  watchdog_ns = 60000.0;
+  axi_defaults();
+  power_on(random_base(), random_attr());
+  inv_overflow_cases();
+endtask
+
+// Also at the end of the invalidate run with +with_inv_overflow. The misses are SAs of pool tag 6, which the
+// invalidate run never sends: sets 0 to 16 in the first case, 20 to 35 and 40 in the second.
+task automatic inv_overflow_cases();
+  bit [23:0] absent;
+  bit [23:0] x;
+  bit [31:0] data;
+  longint written_at;
+  longint released_at;
+  longint invalidate_clear;
+  longint status_clear;
+  int slot;
+
+  // 17 misses one a cycle with every read held
+  rd_hold_all = 1'b1;
+  for (int i = 0; i < 17; i++)
+    send(pool_sa(6, i), 1, 0);
+  wait_reads(16, 400);
+  wait_cycles(200);
+  reg_read(R_STATUS, data);
+  if (rd_count != 16 || pend_total != 17 || data[15:8] != 16)
+    fail($sformatf("%0d reads and %0d lookups waiting, STATUS %08h, expected 16 reads and 17 lookups", rd_count,
+                   pend_total, data));
+
+  // An SA with no line, lookup, reference or write-back. The 50 cycles run from the write's completion on
+  // AHB-Lite to the completion of the first read that shows the bit clear, so about 20 of them are the read.
+  absent = 24'h0ABCDE;
+  start_invalidate(absent);
+  written_at = cycle;
+  invalidate_clear = -1;
+  status_clear = -1;
+  while ((invalidate_clear < 0 || status_clear < 0) && cycle - written_at < 600) begin
+    reg_read(R_INVALIDATE, data);
+    if (data[23:0] != absent || data[30:24] != 0)
+      fail($sformatf("INVALIDATE reads %08h during an invalidate of %06h", data, absent));
+    if (!data[31] && invalidate_clear < 0)
+      invalidate_clear = cycle - written_at;
+    reg_read(R_STATUS, data);
+    if (!data[1] && status_clear < 0)
+      status_clear = cycle - written_at;
+  end
+  if (invalidate_clear < 0 || status_clear < 0)
+    note($sformatf("invalidate of %06h still busy %0d cycles after the write, reads held", absent,
+                   cycle - written_at));
+  else
+    note($sformatf("invalidate of %06h: INVALIDATE clear after %0d cycles, STATUS.INVALIDATE_BUSY after %0d",
+                   absent, invalidate_clear, status_clear));
+  if (invalidate_clear < 0 || invalidate_clear > 50 || status_clear < 0 || status_clear > 50)
+    fail($sformatf("invalidate of %06h, which has nothing to wait for, not clear within 50 cycles of the write",
+                   absent));
+  if (rd_count != 16)
+    fail($sformatf("%0d of the 16 held reads answered", 16 - rd_count));
+
+  // every lookup completes once the reads are answered
+  released_at = cycle;
+  release_reads();
+  rd_hold_all = 1'b0;
+  if (invalidate_clear < 0 || status_clear < 0) begin
+    wait_invalidate(absent, 3000);
+    note($sformatf("invalidate of %06h clear %0d cycles after the write, %0d after the reads were released", absent,
+                   cycle - written_at, cycle - released_at));
+  end
+  wait_quiet(3000);
+  for (int i = 0; i < 17; i++)
+    expect_fills(pool_sa(6, i), 1);
+
+  // X's own lookups wait in the overflow list, their releases held
+  x = pool_sa(6, 40);
+  slot = sa_slot(x);
+  rd_hold_all = 1'b1;
+  for (int i = 0; i < 16; i++)
+    send(pool_sa(6, 20 + i), 1, 0);
+  hold_next[slot] = 2;
+  send(x, 1, 0);
+  send(x, 1, 0);
+  wait_reads(16, 400);
+  wait_cycles(40);
+  if (sa_waiting[slot] != 2 || fills_of[slot] != 0)
+    fail($sformatf("SA %06h: %0d lookups waiting and %0d reads behind 16 held misses, expected 2 and 0", x,
+                   sa_waiting[slot], fills_of[slot]));
+  start_invalidate(x);
+  written_at = cycle;
+  while (cycle - written_at < 200) begin
+    reg_read(R_INVALIDATE, data);
+    if (!data[31]) begin
+      fail($sformatf("INVALIDATE clear while lookups of SA %06h wait in the overflow list", x));
+      break;
+    end
+    reg_read(R_STATUS, data);
+    if (!data[1]) begin
+      fail($sformatf("STATUS.INVALIDATE_BUSY clear while lookups of SA %06h wait in the overflow list", x));
+      break;
+    end
+  end
+
+  // busy until both contexts are released and the dirty number is written back
+  fork
+    timed_invalidate(x, 3000);
+    begin
+      release_reads();
+      rd_hold_all = 1'b0;
+      wait_held(2, 1000);
+      wait_cycles(100);
+      for (int i = 0; i < ENG; i++)
+        if (eng_used[i] && eng_held[i] && eng_sa[i] == x) begin
+          eng_held[i] = 1'b0;
+          eng_due[i] = cycle;
+          break;
+        end
+      wait_cycles(100);
+      release_held(slot);
+      while (sa_unreleased[slot] != 0)
+        @(posedge clk_core);
+      released_at = cycle;
+    end
+  join
+  // 120 cycles leave room for the write-back, its response after up to 12 cycles, and two reads of INVALIDATE
+  note($sformatf("invalidate of %06h clear %0d cycles after its last release", x, invalidate_done_cycle - released_at));
+  if (invalidate_done_cycle < released_at)
+    fail($sformatf("invalidate of SA %06h finished before its last reference was released", x));
+  else if (invalidate_done_cycle - released_at > 120)
+    fail($sformatf("invalidate of SA %06h finished %0d cycles after its last release, 120 allowed", x,
+                   invalidate_done_cycle - released_at));
+  wait_quiet(3000);
+
+  // the line is gone, so the next lookup reads the record again
+  send(x, 1, 0);
+  wait_quiet(2000);
+  expect_fills(x, 2);
+  check_counters(-1);
+endtask
+
+// hit_slots: hits of other sets at full rate while misses wait for a victim or for a draining line
+
+task automatic test_hit_slots();
+  watchdog_ns = 80000.0;
+  axi_defaults();
+  power_on(random_base(), random_attr());
+  hit_slots_cases();
+endtask
+
+// Also at the end of the victim run with +with_hit_slots. The hits are SAs of tag 0 in sets 100 to 107. The SAs
+// that must miss in sets 7 to 14 are of pool tags 8, 9 and 13 to 15, which the victim run sends only to set 50.
+task automatic hit_slots_cases();
+  for (int i = 0; i < 8; i++)
+    send(pool_sa(0, 100 + i), 1, 0);
+  wait_quiet(2000);
+  hit_slots_round(4, 5, 9, 1'b0);
+  hit_slots_round(8, 10, 14, 1'b0);
+  hit_slots_round(4, 1, 15, 1'b1);
+  check_counters(-1);
+endtask
+
+// In each of the given sets from set 7 on, three ways are pinned and a fourth SA's fill is held, or all four
+// ways are pinned (draining). Tags from first_tag are pinned, the fourth takes the way left, and an SA of
+// miss_tag finds no victim. Hits are then offered in every cycle and counted over 500 cycles.
+task automatic hit_slots_round(input int sets, input int first_tag, input int miss_tag, input bit draining);
+  bit [31:0] data;
+  string waits_for;
+  int pinned;
+  int fills_before;
+  int accepted;
+  int entries;
+  int reads;
+  int credits;
+  int required;
+
+  pinned = draining ? 4 : 3;
+  if (draining)
+    waits_for = "a draining line";
+  else
+    waits_for = "a victim";
+
+  // Pinned ways. The SAs are filled one set at a time and a few cycles apart, because a miss that waits for a
+  // victim may later take a line that its neighbour has just filled, which would leave a way unpinned.
+  for (int s = 0; s < sets; s++) begin
+    for (int t = 0; t < pinned; t++)
+      send(pool_sa(first_tag + t, 7 + s), 1, 4);
+    wait_quiet(2000);
+  end
+  fills_before = exp_counter[C_FILLS];
+  for (int s = 0; s < sets; s++)
+    for (int t = 0; t < pinned; t++) begin
+      hold_next[sa_slot(pool_sa(first_tag + t, 7 + s))] = 1;
+      send(pool_sa(first_tag + t, 7 + s), 1, 0);
+    end
+  wait_held(sets * pinned, 500);
+  if (exp_counter[C_FILLS] != fills_before)
+    fail($sformatf("%0d of the pinning lookups missed", exp_counter[C_FILLS] - fills_before));
+
+  // the fourth SA of each set takes the way left and its read is held
+  reads = 0;
+  if (!draining) begin
+    rd_hold_all = 1'b1;
+    for (int s = 0; s < sets; s++)
+      send(pool_sa(first_tag + 3, 7 + s), 1, 0);
+    wait_reads(sets, 400);
+    reads = sets;
+  end
+
+  // misses with no way they may evict
+  for (int s = 0; s < sets; s++)
+    send(pool_sa(miss_tag, 7 + s), 1, 0);
+  wait_sent(400);
+  wait_cycles(60);
+  entries = draining ? sets : 2 * sets;
+  reg_read(R_STATUS, data);
+  if (int'(data[15:8]) != entries || rd_count != reads)
+    fail($sformatf("STATUS %08h and %0d reads with %0d misses waiting in %0d sets, expected %0d entries and %0d reads",
+                   data, rd_count, entries - reads, sets, entries, reads));
+
+  // a hit in every cycle, each released 5 cycles after the engine takes it
+  rel_delay_min = 5;
+  rel_delay_max = 5;
+  for (int i = 0; i < 700; i++)
+    send(pool_sa(0, 100 + int'(rnd(8))), 2, 0);
+  while (!lookup_valid)
+    @(posedge clk_core);
+  window_start = cycle + 50;
+  window_end = cycle + 550;
+  wait_cycles(560);
+  accepted = window_accepts;
+  note($sformatf("%0d hit lookups in 500 cycles with %0d misses waiting for %s in %0d sets", accepted,
+                 entries - reads, waits_for, sets));
+  // A hit holds its credit for about 16 cycles here, from acceptance to the release's return to the count. With
+  // fewer credits left than that, PIN_DEPTH rather than the pipeline's slots limits the hits (8 sets: 24 held
+  // contexts and 16 waiting misses leave 8 of 48 credits, so 245 is required).
+  credits = PIN_DEPTH - sets * pinned - entries;
+  required = (credits >= 16) ? 490 : 490 * credits / 16;
+  if (accepted < required)
+    fail($sformatf("%0d hit lookups accepted in 500 cycles while misses wait for %s, %0d required", accepted,
+                   waits_for, required));
+  if (rd_count != reads)
+    fail($sformatf("%0d reads outstanding after the window, expected %0d", rd_count, reads));
+  for (int s = 0; s < sets; s++)
+    if (sa_waiting[sa_slot(pool_sa(miss_tag, 7 + s))] != 1)
+      fail($sformatf("SA %06h served while its set had no way to evict", pool_sa(miss_tag, 7 + s)));
+
+  // release everything
+  rel_delay_min = 1;
+  rel_delay_max = 8;
+  release_held(-1);
+  release_reads();
+  rd_hold_all = 1'b0;
+  wait_quiet(5000);
+endtask

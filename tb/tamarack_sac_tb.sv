@@ -308,8 +308,9 @@ module tamarack_sac_tb;
 
   // Test selection. Each test runs in a process of its own, which keeps every C++ function that Verilator
   // writes for the bench small enough to compile quickly.
-  string known_tests [13] = '{"smoke", "random", "order", "overflow", "victim", "errors", "invalidate", "core_reset",
-                              "reset_min", "workload", "soak", "model", "inject_double"};
+  string known_tests [15] = '{"smoke", "random", "order", "overflow", "victim", "errors", "invalidate", "core_reset",
+                              "reset_min", "workload", "soak", "model", "inject_double", "inv_overflow",
+                              "hit_slots"};
 
   initial begin
     bit known;
@@ -317,7 +318,7 @@ module tamarack_sac_tb;
     $display("Tamarack-SAC bench: test %s seed %0d version %0d core %0.3f ns fabric %0.3f ns", test_name, seed,
              block_version, core_period_ns, fabric_period_ns);
     known = 1'b0;
-    for (int i = 0; i < 13; i++)
+    for (int i = 0; i < 15; i++)
       if (known_tests[i] == test_name)
         known = 1'b1;
     if (!known) begin
@@ -366,6 +367,10 @@ module tamarack_sac_tb;
     wait (bench_ready);
     if (test_name == "victim") begin
       test_victim();
+      if ($test$plusargs("with_hit_slots")) begin
+        watchdog_ns = $realtime + 60000.0;
+        hit_slots_cases();
+      end
       finish_run();
     end
   end
@@ -386,6 +391,10 @@ module tamarack_sac_tb;
     wait (bench_ready);
     if (test_name == "invalidate") begin
       test_invalidate();
+      if ($test$plusargs("with_inv_overflow")) begin
+        watchdog_ns = $realtime + 60000.0;
+        inv_overflow_cases();
+      end
       finish_run();
     end
   end
@@ -434,6 +443,22 @@ module tamarack_sac_tb;
     wait (bench_ready);
     if (test_name == "inject_double") begin
       test_inject_double();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "inv_overflow") begin
+      test_inv_overflow();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "hit_slots") begin
+      test_hit_slots();
       finish_run();
     end
   end
