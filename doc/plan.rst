@@ -158,15 +158,19 @@ Invalidate
 The invalidate operation checks in P3 whether the SA has a miss entry or a
 pin entry, or whether the overflow list may still hold a lookup of the SA.
 If so, it is retried 16 cycles later. Software stops the SA's lookups before
-it writes ``INVALIDATE``, so only lookups already in the block can be of the
-SA. We keep a count of the list elements up to the last such lookup: at the
-write it is the list's length, an append of the SA later (a lookup that was
-still in the pipeline) sets it to the new length, and every pop lowers it.
-The invalidate waits only while the count is not zero, so lookups of other
-SAs that keep the list busy don't hold it. If the tag misses, the invalidate
-is done. If it hits, the line is marked leaving and owned, a dirty S is
-queued for write-back, and a clear operation writes the tag invalid. The invalidate is done when the clear has
-passed and no write-back of the SA is queued or unanswered.
+it writes ``INVALIDATE``, so only the elements in the list at the write, and
+lookups of the SA still in the pipeline, can be its own. The miss table reads
+those older elements from the replay memory in cycles when neither a replay
+nor the overflow head needs its read port, compares each with the SA, and
+keeps the position of the last match, which drops with every pop. A lookup
+of the SA appended later moves the mark to the new tail. The invalidate's
+request waits while an older element is unread or a lookup of the SA is left
+in the list, so the first pass normally finds the list clear, and lookups of
+other SAs never hold it. If the tag misses, the invalidate is done. If it
+hits, the line is marked leaving and owned, a dirty S is queued for
+write-back, and a clear operation writes the tag invalid. The invalidate is
+done when the clear has passed and no write-back of the SA is queued or
+unanswered.
 
 Credits
 -------
