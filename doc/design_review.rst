@@ -874,3 +874,31 @@ that shows it, and whether it is fixed.
        point each 2.16 um (``flow/spare_place.tcl``), so a cell placed
        later anywhere in a row has a whole group within the bound.
      - ``make check-spares`` on release 2.0 (ghz5)
+   * - W-24
+     - An invalidate waited while the overflow list held any lookup, so an
+       invalidate of an SA with nothing to wait for stayed busy for as long
+       as other SAs' lookups sat in the list: 600 cycles and more behind 16
+       held reads, and without end under steady overflow traffic. Releases
+       1.0 to 1.5 and release 2.0 before its fourth patch have this RTL.
+     - serious
+     - The miss table reads the list's elements from the write on for the
+       SA and holds the invalidate only while one of the SA, or one not yet
+       read, is left (``eco/wake_invalidate.patch``, design plan, section
+       Invalidate). Release 1.5 is not changed.
+     - bench run ``inv_overflow``, and ``+with_inv_overflow`` in sign-off's
+       invalidate run of release 2.0 (fails before the patch, passes after)
+   * - W-25
+     - A miss entry that waited for a victim or a draining line was woken
+       by a pin entry freed, a write response, a miss entry freed or a line
+       released anywhere in the cache, and an entry that started to wait
+       within four cycles of such an event was armed at once. With hits of
+       other sets releasing every few cycles, the waiting entries retried
+       in nearly every cycle, ahead of lookups: 165 to 236 hits in 500
+       cycles with four such misses. Releases 1.0 to 1.5 have this RTL.
+     - serious
+     - A waiting entry is woken only by an event in its own set (a pin
+       entry freed, a line released, left or installed) or by write-back
+       room when a full queue held it (``eco/wake_invalidate.patch``,
+       design plan, section Miss handling). Release 1.5 is not changed.
+     - bench run ``hit_slots``, and ``+with_hit_slots`` in sign-off's victim
+       run of release 2.0 (fails before the patch, passes after)

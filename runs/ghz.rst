@@ -191,3 +191,48 @@ causes, each fixed at its stage in ghz5:
 - Spare reach: the global route stage's long-wire buffers at the west edge
   (``wire18456`` and seven more within 10 um of it) stood 49.4 um from a
   whole group; the planner now covers the free row stretches as well.
+
+Waiting misses and the invalidate
+---------------------------------
+
+Two faults of the RTL, the same in releases 1.0 to 1.5, were seen at the
+ports of release 2.0 (design review W-24 and W-25). An invalidate waited
+while the overflow list held any lookup, so behind 16 misses whose reads
+were held an invalidate of an SA that was never looked up stayed busy for as
+long as the reads were held. Waiting miss entries were woken by events
+anywhere in the cache and went ahead of lookups, so hits of other sets lost
+more than half their slots. The fourth patch, ``eco/wake_invalidate.patch``,
+wakes a waiting entry only by events of its own set or by write-back room,
+and reads the overflow list for the invalidate's SA.
+
+The first form of the patch (6f182e1) counted the whole list at the write,
+which still held the invalidate behind the other SA's lookup (busy for 600
+cycles in the bench's new ``inv_overflow`` run). The committed form reads the
+older elements through the replay memory's idle read cycles and lets the
+invalidate's request wait until they are read. The bench's runs on the RTL
+before and after the patch, seeds 1 to 16 at 1.000 and 1.111 ns before it
+and seeds 1 to 7 at 1.000 ns after it (logs of the bench runs, not kept):
+
+=====================================================  ===================  ===================
+case                                                   before the patch     after the patch
+=====================================================  ===================  ===================
+invalidate of 0x0ABCDE behind 16 held reads            busy 600 to 612      clear 18 to 20
+                                                       cycles, a miss       cycles after the
+                                                                            write
+invalidate of SA X with two lookups in the list        clear 45 to 82       clear 50 to 57
+                                                       cycles after the     cycles after the
+                                                       last release         last release
+hits in 500 cycles, 4 sets waiting for a victim        165 to 223, a miss   500
+hits in 500 cycles, 8 sets waiting for a victim        91 to 134, a miss    252 (245 allowed by
+                                                                            8 credits)
+hits in 500 cycles, 4 sets waiting on draining lines   166 to 236, a miss   500
+=====================================================  ===================  ===================
+
+The eight-set form holds 40 of the 48 credits before the hits start (24 held
+contexts and 16 waiting misses), so ``PIN_DEPTH`` and not the slots limits
+it; the bench requires the share that the credits allow. The 12 sign-off
+runs with ``+with_inv_overflow`` and ``+with_hit_slots``, and the two new
+runs, pass on the patched RTL at 1.000 and 1.111 ns. Sign-off's function
+checks on the first form (func6: bench 16 of 16, coverage over 706 points,
+mutants 30 of 30 and 19 of 20, hit latency 5 cycles and 1000 lookups a
+kcycle) passed before the new cases existed.
