@@ -1964,7 +1964,61 @@ task automatic inv_overflow_cases();
   send(x, 1, 0);
   wait_quiet(2000);
   expect_fills(x, 2);
+
+  inv_overflow_late();
   check_counters(-1);
+endtask
+
+// A lookup of the SA sent while the INVALIDATE write is still in its wait states belongs before the write, so
+// the invalidate must wait for it even when it reaches the overflow list after the block took the write. The
+// lookup is sent at every offset from the start of the write up to 4 cycles before its end, each time behind
+// 16 held misses and one lookup in the overflow list. The misses are of pool tags 11 to 15 in sets 48 to 127,
+// the SAs invalidated of pool tag 6 in sets 60 to 79.
+task automatic inv_overflow_late();
+  int measured;
+  int write_cycles;
+  int used;
+
+  used = 0;
+  inv_overflow_behind(pool_sa(6, 60), -1, used, measured);
+  for (int offset = 0; offset <= measured - 4; offset++)
+    inv_overflow_behind(pool_sa(6, 61 + offset), offset, used, write_cycles);
+  note($sformatf("late lookups of the invalidated SA at offsets 0 to %0d of a %0d-cycle write", measured - 4,
+                 measured));
+endtask
+
+// One invalidate of x behind 16 held misses and a lookup in the overflow list, with a lookup of x sent offset
+// cycles into the write (none for a negative offset); gives the length of the write in cycles
+task automatic inv_overflow_behind(input bit [23:0] x, input int offset, inout int used, output int write_cycles);
+  bit [31:0] data;
+  longint write_start;
+
+  rd_hold_all = 1'b1;
+  for (int i = 0; i < 17; i++) begin
+    send(pool_sa(11 + used / 80, 48 + used % 80), 1, 0);
+    used++;
+  end
+  wait_reads(16, 400);
+  wait_cycles(40);
+
+  write_start = cycle;
+  fork
+    start_invalidate(x);
+    if (offset >= 0) begin
+      wait_cycles(offset);
+      send(x, 1, 0);
+    end
+  join
+  write_cycles = int'(cycle - write_start);
+
+  wait_cycles(150);
+  reg_read(R_INVALIDATE, data);
+  if (offset >= 0 && !data[31])
+    fail($sformatf("invalidate of SA %06h done while its lookup, sent %0d cycles into the write, waited", x, offset));
+  release_reads();
+  rd_hold_all = 1'b0;
+  wait_invalidate(x, 3000);
+  wait_quiet(3000);
 endtask
 
 // hit_slots: hits of other sets at full rate while misses wait for a victim or for a draining line
