@@ -232,7 +232,16 @@ The eight-set form holds 40 of the 48 credits before the hits start (24 held
 contexts and 16 waiting misses), so ``PIN_DEPTH`` and not the slots limits
 it; the bench requires the share that the credits allow. The 12 sign-off
 runs with ``+with_inv_overflow`` and ``+with_hit_slots``, and the two new
-runs, pass on the patched RTL at 1.000 and 1.111 ns. Sign-off's function
-checks on the first form (func6: bench 16 of 16, coverage over 706 points,
-mutants 30 of 30 and 19 of 20, hit latency 5 cycles and 1000 lookups a
-kcycle) passed before the new cases existed.
+runs, pass on the patched RTL at 1.000 and 1.111 ns.
+
+Sign-off's function checks (``make ghz-function``) ran three times. On the
+first form, before the new cases existed, they passed (func6). On the
+committed form with the new cases (func7) they passed, but a control mutant
+survived that drops the mark of a later append of the SA
+(``cmd.overflow_append && (p3_op.sa == inv_target)`` stuck at 0). The bench
+then got a case that sends a lookup of the SA at every offset of the
+``INVALIDATE`` write's wait states; it fails on that mutant at offset 7
+(1.000 ns) and 4 (1.111 ns). With it (func8): bench 16 of 16, 100% of lines
+and branches over 722 points, mutants 30 of 30 and 19 of 20 in control
+logic (the one survivor is the known reset of the drain mark, tb/README),
+hit latency 5 cycles and 1000 lookups a kcycle.

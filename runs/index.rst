@@ -1782,6 +1782,39 @@ area without the 9,026.7 um2 of macros.
      - 
      - 
      - ``ghz.rst``
+   * - func6
+     - release 2.0 RTL
+     - sign-off function checks on release 2.0's RTL with the first form of the fourth patch: 4 of 4 pass; hit latency 5, 1000 lookups a kcycle
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``ghz.rst``
+   * - func7
+     - release 2.0 RTL
+     - sign-off function checks on the committed fourth patch with the new bench cases: 4 of 4 pass; one new control mutant survived
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``ghz.rst``
+   * - func8
+     - release 2.0 RTL
+     - sign-off function checks with the late-lookup case: 4 of 4 pass; 100% lines and branches, mutants 30 of 30 and 19 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``ghz.rst``
 
 The bench's workload run decided ``PIN_DEPTH`` (``pin_depth.rst``):
 

@@ -18,10 +18,13 @@ release 1.5 sits. Every other target of the requirements is as for release
 1.5. The grade is the flow variant `ghz` (`make ghz-GOAL`, configuration
 `flow/config_ghz.mk`, sign-off configuration `signoff/tamarack_sac_ghz.toml`)
 and reads the same constraint files, whose core period comes from
-`CORE_PERIOD_PS` (Tamarack-SAC design plan, section Speed grades). Its one
-RTL change, `eco/gate_enables.patch` after release 1.5's two, takes the late
-terms off the enables of the context queue's and the pin table's clock
-gates; the ports and registers behave as in release 1.5.
+`CORE_PERIOD_PS` (Tamarack-SAC design plan, section Speed grades). Two
+RTL patches follow release 1.5's two. `eco/gate_enables.patch` takes the
+late terms off the enables of the context queue's and the pin table's clock
+gates. `eco/wake_invalidate.patch` wakes a waiting miss only by events of
+its own set, so misses waiting for a victim no longer take the hits' slots,
+and holds an invalidate in the overflow list only for lookups of its own SA
+(design review W-24 and W-25). The ports and registers are release 1.5's.
 
 **Release 2.0 is not signed off yet.** The grade's first whole sign-off,
 ghz4-signoff, met setup at 1.000 ns (+4.5 ps at SS) and failed on five
@@ -36,7 +39,11 @@ development; no release build of release 2.0 has run yet.
 PASS in rel15-fix and, with lock and record, in release-rel15). Its chain,
 releases 1.0 to 1.5, stays buildable and unchanged: `make
 signoff-release-1.5` and `make views-release-1.5` build it, and `make
-ghz-stamps` shows that no input of its stages changed. Earlier releases,
+ghz-stamps` shows that no input of its stages changed. Its RTL has the two
+faults that release 2.0's fourth patch mends, in the same places: an
+invalidate waits while the overflow list holds a lookup of any SA, and
+misses that wait for a victim or a draining line retry on events anywhere
+in the cache, ahead of the hits. Release 1.5 is not changed. Earlier releases,
 release 1.5's targets table and open items are in `runs/release.rst`;
 release 2.0's runs and its before and after against release 1.5 are in
 `runs/ghz.rst`, every run in `runs/index.rst`.
