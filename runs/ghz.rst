@@ -243,5 +243,6 @@ then got a case that sends a lookup of the SA at every offset of the
 ``INVALIDATE`` write's wait states; it fails on that mutant at offset 7
 (1.000 ns) and 4 (1.111 ns). With it (func8): bench 16 of 16, 100% of lines
 and branches over 722 points, mutants 30 of 30 and 19 of 20 in control
-logic (the one survivor is the known reset of the drain mark, tb/README),
+logic (the one survivor is the known reset of the drain mark, Tamarack-SAC
+testbench, section Mutation testing),
 hit latency 5 cycles and 1000 lookups a kcycle.
