@@ -414,3 +414,71 @@ proc centre_port_registers {limit target reach} {
     }
     puts "Clock tree: [llength $registers] port registers, $moved moved to another leaf, $stuck left"
 }
+
+# Port registers of an early branch
+# A gated branch can come out shallower than the rest of the tree, so that every leaf of it is early and
+# centre_port_registers finds no leaf to move its port registers to. Each leaf's port registers still
+# earlier than the limit get a buffer of their own, fed from that leaf, which delays them by one stage.
+proc delay_early_port_registers {limit master_name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} { error "port registers: no master $master_name" }
+
+    set means [dict create]
+    set groups [dict create]
+    foreach inst [port_registers] {
+        set clock_pin [$inst findITerm CLK]
+        set net [$clock_pin getNet]
+        if {$net eq "NULL"} continue
+        set clock [get_name [lindex [get_property [sta::find_pin [$clock_pin getName]] clocks] 0]]
+        if {![dict exists $means $clock]} { dict set means $clock [register_mean $clock] }
+        set offset [expr {[pin_arrival $clock_pin] - [dict get $means $clock]}]
+        if {$offset >= -$limit} continue
+        dict lappend groups [$net getName] $inst
+    }
+
+    set added 0
+    set delayed 0
+    dict for {name registers} $groups {
+        set x 0
+        set y 0
+        foreach inst $registers {
+            lassign [$inst getLocation] inst_x inst_y
+            incr x $inst_x
+            incr y $inst_y
+        }
+        set count [llength $registers]
+        set buffer [odb::dbInst_create $block $master port_delay_$added]
+        $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect [$block findNet $name]
+        set net [odb::dbNet_create $block port_delay_${added}_net]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        foreach inst $registers {
+            set clock_pin [$inst findITerm CLK]
+            $clock_pin disconnect
+            $clock_pin connect $net
+        }
+        incr added
+        incr delayed $count
+    }
+    puts "Clock tree: $delayed port registers earlier than -$limit ps behind $added delay buffers of their own"
+}
+
+# Port registers furthest from the mean, for the log
+proc report_port_registers {count} {
+    set means [dict create]
+    set offsets {}
+    foreach inst [port_registers] {
+        set clock_pin [$inst findITerm CLK]
+        if {[$clock_pin getNet] eq "NULL"} continue
+        set clock [get_name [lindex [get_property [sta::find_pin [$clock_pin getName]] clocks] 0]]
+        if {![dict exists $means $clock]} { dict set means $clock [register_mean $clock] }
+        lappend offsets [list [expr {[pin_arrival $clock_pin] - [dict get $means $clock]}] [$inst getName]]
+    }
+    set sorted [lsort -real -decreasing -index 0 [lmap item $offsets {list [expr {abs([lindex $item 0])}] {*}$item}]]
+    foreach item [lrange $sorted 0 [expr {$count - 1}]] {
+        puts [format "Clock tree: port register %s at %+.1f ps from the mean" [lindex $item 2] [lindex $item 1]]
+    }
+}
