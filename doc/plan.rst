@@ -897,7 +897,14 @@ gains between the tree and sign-off, as each grade's runs showed it. At
 900 MHz it is 10.5 ps, which held with 6.5 ps to spare: the worst register
 after routing was 49.0 ps from the mean (full-base2). At 1 GHz it is 16 ps,
 since with registers moved beyond 38 ps the worst still ended at 50.3 ps
-(ghz4), 12.3 ps above the threshold. A synchronized request or acknowledge reaches the
+(ghz4), 12.3 ps above the threshold. A register that has no leaf near the
+mean within 30 um, because its whole branch came out early, gets a BUFx2 of
+its own instead, shared by the early port registers of its leaf. In the
+release build of ddfd46e one branch of the fill engine held 335 port
+registers 34 to 47.6 ps early; with the buffers the worst port register was
+35.2 ps from the mean after the tree (rel22).
+
+A synchronized request or acknowledge reaches the
 logic that samples the held words at least two receiving cycles after it
 left, 2.0 ns on ``clk_core`` and 5.0 ns on ``clk_fabric``, so one core
 period keeps the held words ahead at either grade (section Clock domains and
