@@ -418,52 +418,99 @@ proc centre_port_registers {limit target reach} {
 # Port registers of an early branch
 # A gated branch can come out shallower than the rest of the tree, so that every leaf of it is early and
 # centre_port_registers finds no leaf to move its port registers to. Each leaf's port registers still
-# earlier than the limit get a buffer of their own, fed from that leaf, which delays them by one stage.
-proc delay_early_port_registers {limit master_name} {
+# earlier than the limit get buffers of their own, fed from that leaf, which delay them by one stage.
+# A leaf's early registers are split in halves across their longer side until each part has at most
+# max_loads registers, and each part gets one buffer at its centre: one BUFx2 for up to 26 registers
+# over 20 um gave 75.6 ps of clock slew at TT against the 60 ps limit (ghz at 822cea6). Moving registers
+# behind buffers raises the mean, and a lighter leaf is faster, so the pass repeats, up to passes times,
+# until no register left on a tree leaf is earlier than the limit.
+proc split_registers {registers max_loads} {
+    if {[llength $registers] <= $max_loads} { return [list $registers] }
+    set xs {}
+    set ys {}
+    foreach inst $registers {
+        lassign [$inst getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set sorted [lsort -integer -command [list apply {{index a b} {
+        expr {[lindex [$a getLocation] $index] - [lindex [$b getLocation] $index]}
+    }} $index] $registers]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_registers [lrange $sorted 0 [expr {$half - 1}]] $max_loads] \
+        [split_registers [lrange $sorted $half end] $max_loads]]
+}
+
+proc delay_early_port_registers {limit master_name max_loads passes} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} { error "port registers: no master $master_name" }
 
-    set means [dict create]
-    set groups [dict create]
-    foreach inst [port_registers] {
-        set clock_pin [$inst findITerm CLK]
-        set net [$clock_pin getNet]
-        if {$net eq "NULL"} continue
-        set clock [get_name [lindex [get_property [sta::find_pin [$clock_pin getName]] clocks] 0]]
-        if {![dict exists $means $clock]} { dict set means $clock [register_mean $clock] }
-        set offset [expr {[pin_arrival $clock_pin] - [dict get $means $clock]}]
-        if {$offset >= -$limit} continue
-        dict lappend groups [$net getName] $inst
-    }
-
     set added 0
     set delayed 0
-    dict for {name registers} $groups {
-        set x 0
-        set y 0
-        foreach inst $registers {
-            lassign [$inst getLocation] inst_x inst_y
-            incr x $inst_x
-            incr y $inst_y
-        }
-        set count [llength $registers]
-        set buffer [odb::dbInst_create $block $master port_delay_$added]
-        $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect [$block findNet $name]
-        set net [odb::dbNet_create $block port_delay_${added}_net]
-        $net setSigType CLOCK
-        [$buffer findITerm Y] connect $net
-        foreach inst $registers {
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        estimate_parasitics -placement
+        set means [dict create]
+        set groups [dict create]
+        foreach inst [port_registers] {
             set clock_pin [$inst findITerm CLK]
-            $clock_pin disconnect
-            $clock_pin connect $net
+            set net [$clock_pin getNet]
+            if {$net eq "NULL" || [string match port_delay_* [$net getName]]} continue
+            set clock [get_name [lindex [get_property [sta::find_pin [$clock_pin getName]] clocks] 0]]
+            if {![dict exists $means $clock]} { dict set means $clock [register_mean $clock] }
+            set offset [expr {[pin_arrival $clock_pin] - [dict get $means $clock]}]
+            if {$offset >= -$limit} continue
+            dict lappend groups [$net getName] $inst
         }
-        incr added
-        incr delayed $count
+        if {[dict size $groups] == 0} break
+        set count_before $delayed
+        dict for {name registers} $groups {
+            foreach part [split_registers $registers $max_loads] {
+                set x 0
+                set y 0
+                foreach inst $part {
+                    lassign [$inst getLocation] inst_x inst_y
+                    incr x $inst_x
+                    incr y $inst_y
+                }
+                set count [llength $part]
+                set buffer [odb::dbInst_create $block $master port_delay_$added]
+                $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+                $buffer setPlacementStatus PLACED
+                [$buffer findITerm A] connect [$block findNet $name]
+                set net [odb::dbNet_create $block port_delay_${added}_net]
+                $net setSigType CLOCK
+                [$buffer findITerm Y] connect $net
+                foreach inst $part {
+                    set clock_pin [$inst findITerm CLK]
+                    $clock_pin disconnect
+                    $clock_pin connect $net
+                }
+                incr added
+                incr delayed $count
+            }
+        }
+        puts "Clock tree: pass $pass, [expr {$delayed - $count_before}] port registers earlier than -$limit ps behind buffers of their own"
     }
-    puts "Clock tree: $delayed port registers earlier than -$limit ps behind $added delay buffers of their own"
+    estimate_parasitics -placement
+    set worst 0.0
+    set worst_pin ""
+    foreach inst [$block getInsts] {
+        if {![string match port_delay_* [$inst getName]]} continue
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set slew [get_property [sta::find_pin [$iterm getName]] slew_max_rise]
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_pin [$iterm getName]
+            }
+        }
+    }
+    puts [format "Clock tree: %d port registers behind %d delay buffers of at most %d loads, worst slew %.1f ps at %s" \
+        $delayed $added $max_loads $worst $worst_pin]
 }
 
 # Port registers furthest from the mean, for the log

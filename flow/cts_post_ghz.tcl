@@ -21,9 +21,9 @@ estimate_parasitics -placement
 centre_port_registers 34.0 25.0 30.0
 
 # A branch with no leaf near the mean delays its early port registers by a buffer stage instead (ghz
-# at ddfd46e: 335 registers of the fill engine's write-back branch stayed 34 to 47.6 ps early)
-delay_early_port_registers 34.0 BUFx2_ASAP7_75t_R
-estimate_parasitics -placement
+# at ddfd46e: 335 registers of the fill engine's write-back branch stayed 34 to 47.6 ps early), at most
+# 8 registers a buffer, in up to 3 passes
+delay_early_port_registers 34.0 BUFx2_ASAP7_75t_R 8 3
 report_port_registers 5
 
 source $::env(DESIGN_DIR)/gate_flavour.tcl
