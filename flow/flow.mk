@@ -168,7 +168,10 @@ views:
 views-release-1.5:
 	$(MAKE) --no-print-directory views-build VIEWS_DIR=build/views-release-1.5
 
-views-build: $(VIEWS_RELEASE) macro-liberty
+# The release's goal is made in the recipe: a prerequisite list is expanded where this file is read,
+# before the grade's file sets VIEWS_RELEASE, which made release 2.0's views build release 1.5's goal
+views-build:
+	$(MAKE) --no-print-directory $(VIEWS_RELEASE) macro-liberty
 	$(MAKE) --no-print-directory view-parasitics
 	$(MAKE) --no-print-directory view-files
 	$(MAKE) --no-print-directory view-checks
