@@ -420,12 +420,11 @@ proc centre_port_registers {limit target reach} {
 # centre_port_registers finds no leaf to move its port registers to. Each leaf's port registers still
 # earlier than the limit get buffers of their own, fed from that leaf, which delay them by one stage.
 # A leaf's early registers are split in halves across their longer side until each part has at most
-# max_loads registers, and each part gets one buffer at its centre: one BUFx2 for up to 26 registers
-# over 20 um gave 75.6 ps of clock slew at TT against the 60 ps limit (ghz at 822cea6). Moving registers
-# behind buffers raises the mean, and a lighter leaf is faster, so the pass repeats, up to passes times,
-# until no register left on a tree leaf is earlier than the limit.
-proc split_registers {registers max_loads} {
-    if {[llength $registers] <= $max_loads} { return [list $registers] }
+# max_loads registers within max_span_um, and each part gets one buffer at its centre: one BUFx2 for up
+# to 26 registers over 20 um gave 75.6 ps of clock slew at TT against the 60 ps limit (rel22). Moving
+# registers behind buffers raises the mean, and a lighter leaf is faster, so the pass repeats, up to
+# passes times, until no register left on a tree leaf is earlier than the limit.
+proc split_registers {registers max_loads max_span} {
     set xs {}
     set ys {}
     foreach inst $registers {
@@ -435,17 +434,22 @@ proc split_registers {registers max_loads} {
     }
     set xs [lsort -integer $xs]
     set ys [lsort -integer $ys]
-    set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set span_x [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set span_y [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {[llength $registers] <= $max_loads && max($span_x, $span_y) <= $max_span} { return [list $registers] }
+    if {[llength $registers] == 1} { return [list $registers] }
+    set index [expr {$span_x >= $span_y ? 0 : 1}]
     set sorted [lsort -integer -command [list apply {{index a b} {
         expr {[lindex [$a getLocation] $index] - [lindex [$b getLocation] $index]}
     }} $index] $registers]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [split_registers [lrange $sorted 0 [expr {$half - 1}]] $max_loads] \
-        [split_registers [lrange $sorted $half end] $max_loads]]
+    return [concat [split_registers [lrange $sorted 0 [expr {$half - 1}]] $max_loads $max_span] \
+        [split_registers [lrange $sorted $half end] $max_loads $max_span]]
 }
 
-proc delay_early_port_registers {limit master_name max_loads passes} {
+proc delay_early_port_registers {limit master_name max_loads max_span_um passes} {
     set block [ord::get_db_block]
+    set max_span [expr {round($max_span_um * [$block getDbUnitsPerMicron])}]
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} { error "port registers: no master $master_name" }
 
@@ -468,7 +472,7 @@ proc delay_early_port_registers {limit master_name max_loads passes} {
         if {[dict size $groups] == 0} break
         set count_before $delayed
         dict for {name registers} $groups {
-            foreach part [split_registers $registers $max_loads] {
+            foreach part [split_registers $registers $max_loads $max_span] {
                 set x 0
                 set y 0
                 foreach inst $part {
@@ -509,8 +513,8 @@ proc delay_early_port_registers {limit master_name max_loads passes} {
             }
         }
     }
-    puts [format "Clock tree: %d port registers behind %d delay buffers of at most %d loads, worst slew %.1f ps at %s" \
-        $delayed $added $max_loads $worst $worst_pin]
+    puts [format "Clock tree: %d port registers behind %d delay buffers of at most %d loads within %.0f um, worst slew %.1f ps at %s" \
+        $delayed $added $max_loads $max_span_um $worst $worst_pin]
 }
 
 # Port registers furthest from the mean, for the log

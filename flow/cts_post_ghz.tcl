@@ -21,9 +21,11 @@ estimate_parasitics -placement
 centre_port_registers 34.0 25.0 30.0
 
 # A branch with no leaf near the mean delays its early port registers by a buffer stage instead (ghz
-# at ddfd46e: 335 registers of the fill engine's write-back branch stayed 34 to 47.6 ps early), at most
-# 8 registers a buffer, in up to 3 passes
-delay_early_port_registers 34.0 BUFx2_ASAP7_75t_R 8 3
+# at ddfd46e: 335 registers of the fill engine's write-back branch stayed 34 to 47.6 ps early). Every
+# port register still earlier than 28 ps goes behind a buffer, at most 6 registers within 10 um a
+# buffer, in up to 3 passes: in rel22 a register left at -35.2 ps after the tree ended at -50.7 ps at
+# sign-off, so the early side keeps 6 ps more than the 16 ps allowance for routing.
+delay_early_port_registers 28.0 BUFx2_ASAP7_75t_R 6 10.0 3
 report_port_registers 5
 
 source $::env(DESIGN_DIR)/gate_flavour.tcl
