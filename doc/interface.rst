@@ -441,8 +441,7 @@ clocks, depending on the phase of the two clocks). An access whose address
 phase falls in the last cycle of the previous core-register access, as
 AHB-Lite pipelining allows, takes 6 to 7 wait states, read or write, because
 the crossing raises its request only once the previous acknowledge has
-fallen. From 2 fabric cycles after the previous access the first figures
-hold.
+fallen. Any later access takes the first figures.
 
 ========  ==================  ======  ===========  ===============================
 offset    name                access  reset        fields

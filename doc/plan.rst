@@ -893,16 +893,12 @@ the tree, beyond                        grade's allowance
 ======================================  ==================  ========  ========
 
 The figures are in ps. The allowance for routing covers what a port register
-gains between the tree and sign-off, as each grade's runs showed it. At
-900 MHz it is 10.5 ps, which held with 6.5 ps to spare: the worst register
-after routing was 49.0 ps from the mean (full-base2). At 1 GHz it is 16 ps,
-since with registers moved beyond 38 ps the worst still ended at 50.3 ps
-(ghz4), 12.3 ps above the threshold. A register that has no leaf near the
-mean within 30 um, because its whole branch came out early, gets a BUFx2 of
-its own instead, shared by the early port registers of its leaf. In the
-release build of ddfd46e one branch of the fill engine held 335 port
-registers 34 to 47.6 ps early; with the buffers the worst port register was
-35.2 ps from the mean after the tree (rel22).
+gains between the tree and sign-off: 10.5 ps at 900 MHz and 16 ps at 1 GHz.
+At 1 GHz a port register still earlier than 28 ps after the moves, such as
+one with no leaf near the mean within 30 um because its whole branch came
+out early, then gets a buffer of its own, which keeps 6 ps more on the early
+side: a BUFx2 fed from its leaf, shared by at most 6 early port registers of
+that leaf within 10 um.
 
 A synchronized request or acknowledge reaches the
 logic that samples the held words at least two receiving cycles after it

@@ -107,6 +107,49 @@ Runs
      - ``.ci/run`` from a clean clone of 363b394, empty HOME, CPUs 7-14,
        beside ghz5's tree and global route stages on CPUs 0-7
      - 7 of 7 parts passed in 978 s (16.3 minutes)
+   * - rel20
+     - release build of 6f182e1 (the first form of the fourth patch) from a
+       clean clone with an empty build folder, CPUs 0-7, 8 threads
+     - tree: 16 scan-out paths cut, 15 port registers moved and none left
+       over 34 ps, setup +1.1 ps after repair, 452 hold buffers. Global
+       route: no overflow, the spare set of 806 cells in 62 groups within
+       22.87 um, the hold pass 559 buffers to +14.0 ps, the repair 553 setup
+       endpoints to none with its 15 ps margin and 467 hold buffers.
+       Detailed routing reached 46 violations in its fourth iteration and
+       was stopped there, since the bench's new case had shown the first
+       form wrong and rel22 needed the CPUs
+   * - rel21
+     - release build of ddfd46e (the committed fourth patch), clean clone,
+       empty build folder, CPUs 7-14, 8 threads; pulled to 5e5f2f2 (bench
+       and documents only) before its sign-off
+     - tree: 16 scan-out paths cut, setup +0.02 ps after repair, 627 hold
+       buffers, and 335 port registers of one fill-engine branch left 34
+       to 47.6 ps early with no leaf near the mean within 30 um. Global
+       route: no overflow, the spare set of 793 cells in 61 groups within
+       22.52 um, the hold pass 540 buffers to +14.0 ps, the repair 347
+       setup endpoints to none with its 15 ps margin and 235 hold buffers.
+       Detailed routing: 121.8 minutes, no violation. Sign-off: FAIL, 26
+       checks passed; ``clocks``: port skew at SS 55.6 ps (bound 50), 184 of
+       888 port registers over, the worst ``u_fill_engine.fill_data[51]``;
+       ``goals``: hold 2.8 ps at FF (goal 6 ps), ``scan_in[7]`` into a
+       fill-engine slot register. Setup +9.3 ps at SS, 75,830 placed cells,
+       55.96% utilization, 46.08 mW, IR drop 2.73%. ``make views`` then
+       built release 1.5's integration ECO on the grade's database, which
+       stopped in its synthesis ECO (mended in a6fe43f)
+   * - rel22
+     - rel21 with the early port registers behind buffers of their own
+       (822cea6), CPUs 0-7, 8 threads; its synthesis, floorplan and
+       placement are rel21's, copied, since their stamps are unchanged
+     - tree: 335 port registers behind 22 BUFx2, the worst port register
+       35.2 ps from the mean after the tree. Global route 43.9 minutes,
+       detailed routing 112.2 minutes, no violation. Sign-off was cut off by
+       the end of the session after 19 of its checks; ``clocks`` failed:
+       clock slew at TT 75.6 ps (limit 60) on 174 of 14,169 pins, all behind
+       the new buffers (15 to 26 registers each, spread over up to 20 um),
+       and port skew at SS 50.7 ps on one register,
+       ``u_fill_engine.fill_entry[0]``, which had been -35.2 ps after the
+       tree, not buffered, once the buffered registers raised the mean.
+       Its timing reports read setup +5.2 ps at SS and hold +8.5 ps at FF
 
 Clock gate enables
 ------------------
@@ -191,6 +234,36 @@ causes, each fixed at its stage in ghz5:
 - Spare reach: the global route stage's long-wire buffers at the west edge
   (``wire18456`` and seven more within 10 um of it) stood 49.4 um from a
   whole group; the planner now covers the free row stretches as well.
+
+Port registers
+--------------
+
+The design plan's threshold for moving a port register after the tree is
+sign-off's bound less each grade's allowance for routing (section Speed
+grades). The runs behind the allowances:
+
+- 900 MHz, 10.5 ps: with registers moved beyond 45 ps, the worst port
+  register after routing was 49.0 ps from the mean (full-base2), 6.5 ps
+  inside the 55.55 ps bound.
+- 1 GHz, 16 ps: with registers moved beyond 38 ps, the worst still ended at
+  50.3 ps (ghz4), 12.3 ps above that threshold, so the grade moves
+  registers beyond 34 ps.
+- In the release build of ddfd46e (rel21) one branch of the fill engine
+  came out early as a whole: 335 port registers stayed 34 to 47.6 ps early
+  with no leaf near the mean within 30 um, and sign-off read 55.6 ps.
+- rel22 hung them on 22 BUFx2 fed from their leaves, 15 to 26 registers
+  each; the worst port register was 35.2 ps from the mean after the tree.
+  Sign-off read 75.6 ps of clock slew at TT on 174 pins behind those
+  buffers, and 50.7 ps on ``fill_entry[0]``, which the pass had not
+  buffered: it was -35.2 ps only once the buffered registers had raised
+  the mean, and gained 15.5 ps between the tree and sign-off.
+- rel23 split the buffers to at most 8 registers: the unbuffered
+  ``fill_data`` registers stood at -33.5 ps after the tree and the worst
+  slew read 63.7 ps at SS, so it was stopped at global route.
+- rel24 buffers every port register still earlier than 28 ps, at most 6
+  within 10 um a buffer, in passes that recompute the mean: 394 registers
+  behind 88 buffers in two passes, the worst slew behind them 42.8 ps at SS,
+  and the worst port register +29.1 ps from the mean after the tree.
 
 Waiting misses and the invalidate
 ---------------------------------

@@ -1815,6 +1815,39 @@ area without the 9,026.7 um2 of macros.
      - 
      - 
      - ``ghz.rst``
+   * - rel20
+     - release 2.0 RTL, first form of the fourth patch
+     - release build: global route with no overflow and setup and hold repaired; detailed routing stopped at 46 violations in its fourth iteration
+     - +1.1 after the tree
+     - 
+     - +14.0 after the hold pass
+     - 0
+     - 
+     - 
+     - 
+     - ``ghz.rst``
+   * - rel21
+     - release 2.0 RTL
+     - release build to sign-off: FAIL, port skew 55.6 ps at SS (184 of 888 over) and hold 2.8 ps at FF against the 6 ps goal
+     - +9.3
+     - 0
+     - +2.8 at FF
+     - 0
+     - 0
+     - 75,830
+     - 11,481.6
+     - ``ghz.rst``
+   * - rel22
+     - release 2.0 RTL
+     - rel21 from the tree with buffered early port registers: routed clean; sign-off cut off after 19 checks, ``clocks`` failed (slew 75.6 ps at TT on 174 pins, port skew 50.7 ps on one register)
+     - +5.2
+     - 
+     - +8.5 at FF
+     - 0
+     - 
+     - 
+     - 
+     - ``ghz.rst``
 
 The bench's workload run decided ``PIN_DEPTH`` (``pin_depth.rst``):
 

@@ -26,14 +26,13 @@ its own set, so misses waiting for a victim no longer take the hits' slots,
 and holds an invalidate in the overflow list only for lookups of its own SA
 (design review W-24 and W-25). The ports and registers are release 1.5's.
 
-**Release 2.0 is not signed off yet.** The grade's first whole sign-off,
-ghz4-signoff, met setup at 1.000 ns (+4.5 ps at SS) and failed on five
-causes that the flow had: a scan-reorder step that moved logic with a
-shared repeater (equiv, rtl and gatesim), unrepaired slew behind
-`test_mode`, port register skew 0.3 ps over 50 ps, hold 1.6 ps inside
-the 6 ps reserve and spare reach at the west edge (`runs/ghz.rst`, design
-review W-21 to W-23). Each is fixed at its stage in ghz5, which is in
-development; no release build of release 2.0 has run yet.
+**Release 2.0 is not signed off yet.** Its release builds so far failed
+sign-off's `clocks` check on port registers of one fill-engine branch that
+the tree leaves early: 55.6 ps against the 50 ps bound in rel21 (hold was
+also 2.8 ps, inside the 6 ps reserve), and with those registers behind
+buffers of their own, 75.6 ps of clock slew at TT behind the buffers and
+50.7 ps on one register in rel22 (`runs/ghz.rst`, section Port
+registers). rel24 builds the tree stage's answer to both.
 
 **Release 1.5** (commit 3efc2f9) stays the signed-off 900 MHz grade (SIGNOFF
 PASS in rel15-fix and, with lock and record, in release-rel15). Its chain,
