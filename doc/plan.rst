@@ -1075,11 +1075,13 @@ wire is held around them. ``scripts/check_spares.py`` checks the set on the
 final database. The repairs of the global route stage add buffers where no
 cell stood (ghz4: long-wire buffers at the west edge 49.4 um from a whole
 group), so the planner also counts the free stretches of every row, one
-point each 2.16 um, as cells to cover. On ghz5's database with its clock
-tree the planner takes 63 groups (65 on the lattice, 2 added for the bound,
-4 dropped), with every standard cell and free point within 22.68 um of a
-whole group: release 2.0's planned spare set is 819 cells (63 groups of
-13).
+point each 2.16 um, as cells to cover. On the database with its clock
+tree of release 2.0's tree stage (release builds rel24 and rel25) the
+planner takes 61 groups (66 on the lattice, 1 added for the bound, 6
+dropped), with every standard cell and free point within 22.57 um of a
+whole group: release 2.0's planned spare set is 793 cells (61 groups of
+13). The count follows the database that the planner reads, so a change
+of the tree stage sizes it again (ghz5: 819 cells in 63 groups).
 
 Test-mode nets. The functional constraints hold ``test_mode`` at 0, so the
 flow's repairs see no slew on the nets behind it, which sign-off still

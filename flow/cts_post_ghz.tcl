@@ -4,6 +4,7 @@
 
 source $::env(DESIGN_DIR)/scan_out_cut.tcl
 source $::env(DESIGN_DIR)/cts_post.tcl
+source $::env(DESIGN_DIR)/clock_tree_ghz.tcl
 foreach net [[ord::get_db_block] getNets] {
     if {[string match scan_out_cut_* [$net getName]] && [llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
         odb::dbNet_destroy $net

@@ -53,7 +53,8 @@ ECO_RESULTS = $(FLOW_WORK)/results/asap7/tamarack_sac/$(ECO_VARIANT)
 ECO_SPEF_RUN = build/signoff/eco-spef-$(FLOW_VARIANT)
 ECO_MAKE = $(subst FLOW_VARIANT=$(FLOW_VARIANT) ,FLOW_VARIANT=$(ECO_VARIANT) ,$(FLOW_MAKE))
 ECO_COPIED = 1_2_yosys.v 1_synth.sdc 2_floorplan.odb scan_chains.txt 5_3_fillcell.odb
-ECO_INPUTS = $(FLOW_RESULTS)/stages.json flow/eco_swap.tcl flow/eco.tcl flow/connect_supplies.tcl \
+ECO_SWAP_SCRIPT ?= flow/eco_swap.tcl
+ECO_INPUTS = $(FLOW_RESULTS)/stages.json $(ECO_SWAP_SCRIPT) flow/eco.tcl flow/connect_supplies.tcl \
 	constraints/func.sdc
 ECO_INSERT ?= 0
 # The swaps aim at 4 ps above zero on both checks, since the session reads hold at the fast
@@ -63,7 +64,7 @@ ECO_HOLD_MARGIN ?= 4
 ECO_MAX_SWAPS ?= 60
 # The route of the touched nets settled after its fourth iteration on base, so it stops after the fifth.
 ECO_ROUTE_ITERATIONS ?= 5
-ECO_SWAP_RUN = $(ECO_MAKE) run RUN_SCRIPT=flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap \
+ECO_SWAP_RUN = $(ECO_MAKE) run RUN_SCRIPT=$(ECO_SWAP_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco_swap \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MAX_SWAPS=$(ECO_MAX_SWAPS) \
 	ECO_SPEF_DIR=$(abspath $(ECO_SPEF_RUN))/parasitics
 ECO_RUN = $(ECO_MAKE) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT_DB=5_4_eco_swap.odb \

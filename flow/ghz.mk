@@ -11,7 +11,7 @@ GHZ_DESIGN_JSON = $(GHZ_DIR)/design.json
 GHZ_CONFIG = signoff/tamarack_sac_ghz.toml
 GHZ_PERIOD_PS = 1000
 GHZ_STAGE_OPTIONS = --config flow/config.mk --config flow/config_ghz.mk --design $(GHZ_DESIGN_JSON) \
-	--input floorplan:flow/floorplan_ghz.tcl --input cts:flow/cts_post_ghz.tcl --input cts:flow/scan_out_cut.tcl --input cts:flow/case_slew.tcl --input cts:flow/reset_legs.tcl --input cts:flow/gate_flavour.tcl --input cts:eco/leg_delays.txt \
+	--input floorplan:flow/floorplan_ghz.tcl --input cts:flow/cts_post_ghz.tcl --input cts:flow/clock_tree_ghz.tcl --input cts:flow/scan_out_cut.tcl --input cts:flow/case_slew.tcl --input cts:flow/reset_legs.tcl --input cts:flow/gate_flavour.tcl --input cts:eco/leg_delays.txt \
 	--input grt:flow/spare_place.tcl --input grt:flow/grt_post_ghz.tcl --input grt:eco/spare_plan.py --input grt:eco/spare_mix.txt
 
 ifeq ($(GRADE),ghz)
@@ -23,12 +23,16 @@ SIGNOFF_CONFIG = $(GHZ_CONFIG)
 FLOW_STAGE_OPTIONS = $(GHZ_STAGE_OPTIONS)
 RESET_OFFSET_RTL = $(GHZ_DIR)
 RESET_OFFSET_PERIOD_NS = $(GHZ_PERIOD_PS)e-3
+RESET_OFFSET_TOP = reset_offset_version_tb
+RESET_OFFSET_BENCH = tb/reset_offset_version_tb.sv tb/reset_offset_tb.sv
+RESET_OFFSET_VERSION = 2
 SPARE_RESULTS = $(FLOW_RESULTS)
 VIEWS_VARIANT = $(GHZ_VARIANT)-eco
 VIEWS_RELEASE = eco
 SPARE_PLAN_SECTION = Speed grades
-# The timing ECO's swaps aim at the 6 ps hold reserve with the 4 ps by which its session can read
-# under sign-off, and 2 ps beside (ghz4: sign-off +4.4 ps at FF after swaps to 4 ps)
+# The grade's timing ECO reads port paths as sign-off reads them (flow/eco_swap_ghz.tcl); its swaps
+# aim 6 ps over the 6 ps hold reserve (ghz4: sign-off +4.4 ps at FF after swaps to 4 ps)
+ECO_SWAP_SCRIPT = flow/eco_swap_ghz.tcl
 ECO_HOLD_MARGIN = 12
 ECO_MAX_SWAPS = 200
 ECO_INPUTS += flow/ghz.mk

@@ -97,19 +97,24 @@ RESET_OFFSET_CPUS ?= $(OWN_CHECKS_CPU)
 RESET_OFFSET_THREADS ?= 1
 RESET_OFFSET_FLAGS ?=
 RESET_OFFSET_LOG ?= $(RESET_OFFSET_WORK)/run.log
-RESET_OFFSET_SIM = $(RESET_OFFSET_WORK)/obj/Vreset_offset_tb
+# The bench's top and the block version in its ID register: release 2.0 runs the bench under
+# tb/reset_offset_version_tb.sv with version 2 (flow/ghz.mk)
+RESET_OFFSET_TOP ?= reset_offset_tb
+RESET_OFFSET_BENCH ?= tb/reset_offset_tb.sv
+RESET_OFFSET_VERSION ?= 1
+RESET_OFFSET_SIM = $(RESET_OFFSET_WORK)/obj/V$(RESET_OFFSET_TOP)
 
 reset-offset-build: integration-rtl
 	rm -rf $(RESET_OFFSET_WORK)/obj && mkdir -p $(RESET_OFFSET_WORK)
 	taskset -c $(RESET_OFFSET_CPUS) verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-		-Itb -j $(RESET_OFFSET_THREADS) --Mdir $(RESET_OFFSET_WORK)/obj --top-module reset_offset_tb tb/reset_offset_tb.sv \
+		-Itb -j $(RESET_OFFSET_THREADS) --Mdir $(RESET_OFFSET_WORK)/obj --top-module $(RESET_OFFSET_TOP) $(RESET_OFFSET_BENCH) \
 		$$($(PYTHON_EXE) flow/design_json.py $(RESET_OFFSET_RTL)/design.json files) macros/*.sv \
 		$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(RESET_OFFSET_WORK)/build.log 2>&1 \
 		|| { tail -20 $(RESET_OFFSET_WORK)/build.log; exit 1; }
 
 reset-offset-run:
 	mkdir -p $(dir $(RESET_OFFSET_LOG))
-	taskset -c $(RESET_OFFSET_CPUS) $(RESET_OFFSET_SIM) +period_ns=$(RESET_OFFSET_PERIOD_NS) $(RESET_OFFSET_FLAGS) > $(RESET_OFFSET_LOG) 2>&1 \
+	taskset -c $(RESET_OFFSET_CPUS) $(RESET_OFFSET_SIM) +period_ns=$(RESET_OFFSET_PERIOD_NS) +version=$(RESET_OFFSET_VERSION) $(RESET_OFFSET_FLAGS) > $(RESET_OFFSET_LOG) 2>&1 \
 		|| { tail -20 $(RESET_OFFSET_LOG); exit 1; }
 	grep -E "FAIL|self-test|releases, |^RESET OFFSET" $(RESET_OFFSET_LOG) | head -30
 	grep -q "^RESET OFFSET PASS" $(RESET_OFFSET_LOG) && ! grep -q "FAIL" $(RESET_OFFSET_LOG)
