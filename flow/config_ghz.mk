@@ -18,8 +18,10 @@ export GRADE_CORE_AREA = 2.160 1.080 273.780 136.890
 
 # Clock tree
 export POST_CTS_TCL = $(DESIGN_DIR)/cts_post_ghz.tcl
-export LEG_DELAYS = $(abspath eco/leg_delays.txt)
+export LEG_DELAYS = $(abspath eco/leg_delays_ghz.txt)
 export LEG_DELAY_CELL = BUFx2_ASAP7_75t_R
+export PORT_BUFFERS = $(abspath eco/port_buffers_ghz.txt)
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L
 # Clock gates whose enable has less setup slack after the tree take the SLVT twin
 export GATE_SLACK_PS = 15
 

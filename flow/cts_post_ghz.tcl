@@ -1,6 +1,6 @@
 # Release 2.0's tree edits: release 1.5's, with the scan-out paths cut off shared repeaters first,
-# then the slew of the nets behind test_mode, the reset legs, and the port registers once more for
-# the 1 GHz bound
+# then the slew of the nets behind test_mode, the reset legs, buffers beside the pins of long output
+# nets, and the port registers once more for the 1 GHz bound
 
 source $::env(DESIGN_DIR)/scan_out_cut.tcl
 source $::env(DESIGN_DIR)/cts_post.tcl
@@ -12,6 +12,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 source $::env(DESIGN_DIR)/case_slew.tcl
 source $::env(DESIGN_DIR)/reset_legs.tcl
+source $::env(DESIGN_DIR)/port_buffers.tcl
 
 # Port registers
 # Sign-off holds a port register within 50 ps of the mean arrival at 1 GHz (5% of the period), against

@@ -11,7 +11,7 @@ GHZ_DESIGN_JSON = $(GHZ_DIR)/design.json
 GHZ_CONFIG = signoff/tamarack_sac_ghz.toml
 GHZ_PERIOD_PS = 1000
 GHZ_STAGE_OPTIONS = --config flow/config.mk --config flow/config_ghz.mk --design $(GHZ_DESIGN_JSON) \
-	--input floorplan:flow/floorplan_ghz.tcl --input cts:flow/cts_post_ghz.tcl --input cts:flow/clock_tree_ghz.tcl --input cts:flow/scan_out_cut.tcl --input cts:flow/case_slew.tcl --input cts:flow/reset_legs.tcl --input cts:flow/gate_flavour.tcl --input cts:eco/leg_delays.txt \
+	--input floorplan:flow/floorplan_ghz.tcl --input cts:flow/cts_post_ghz.tcl --input cts:flow/clock_tree_ghz.tcl --input cts:flow/scan_out_cut.tcl --input cts:flow/case_slew.tcl --input cts:flow/reset_legs.tcl --input cts:flow/port_buffers.tcl --input cts:eco/port_buffers_ghz.txt --input cts:flow/gate_flavour.tcl --input cts:eco/leg_delays_ghz.txt \
 	--input grt:flow/spare_place.tcl --input grt:flow/grt_post_ghz.tcl --input grt:eco/spare_plan.py --input grt:eco/spare_mix.txt
 
 ifeq ($(GRADE),ghz)

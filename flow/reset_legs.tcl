@@ -1,9 +1,10 @@
 # Delay cells in the reset legs of the gated outputs
 #
 # Each gated output's synchronizer drives only its gate, so its leg reaches the gate ahead of the
-# output flop's. Release 1.2 sized the delay cells of each leg at SS (eco/leg_delays.txt), and the
-# 1 GHz grade puts the same cells into its own layout before global routing, beside the gate, so
-# that routing and repair see them. They are dont_touch, since setup repair would remove them.
+# output flop's. Release 1.2 sized the delay cells of each leg at SS (eco/leg_delays.txt); the
+# 1 GHz grade sizes them from its own layout (LEG_DELAYS, eco/leg_delays_ghz.txt) and puts them in
+# before global routing, beside the gate, so that routing and repair see them. They are dont_touch,
+# since setup repair would remove them.
 
 set leg_block [ord::get_db_block]
 set leg_master [[ord::get_db] findMaster $::env(LEG_DELAY_CELL)]
