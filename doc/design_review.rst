@@ -431,8 +431,10 @@ alone, for faults across budgets, corners and mode changes.
        (``flow/cts_post_ghz.tcl``). The bound is in the plan's table of
        period-derived figures. In ghz4, 5 of 888 registers still ended over
        50 ps at SS (50.3 ps), so from ghz5 a register beyond 34 ps moves, to
-       a leaf within 30 um.
-     - sign-off ``clocks`` on release 2.0 (ghz4-signoff: 50.3 ps, a miss; ghz5)
+       a leaf within 30 um, and a register still earlier than 28 ps after
+       that goes behind a buffer of at most 6 registers within 10 um.
+     - sign-off ``clocks`` on release 2.0 (ghz4-signoff: 50.3 ps, a miss;
+       rel21: 55.6 ps, a miss; rel26: 35.9 ps)
    * - G-2
      - A new implementation loses what releases 1.1 to 1.3 added in ECOs:
        the reset legs' delay cells and the buffer beside ``axi_rready``'s
@@ -442,8 +444,13 @@ alone, for faults across budgets, corners and mode changes.
      - Release 1.2's delay cells go into the same legs at the end of the
        tree stage, dont_touch (``flow/reset_legs.tcl``). The synchronizers
        are kept apart by the RTL patch. The views check holds the lead and
-       the port's model against flat timing.
-     - ``make views`` on release 2.0 (views-ghz5)
+       the port's model against flat timing. Release 1.2's cells did not
+       fit the grade's layout (rel25: lookup_ready's leg up to 73.7 ps and
+       release_ready's up to 96.6 ps ahead at SS), so from 05c3fa9 the
+       grade sizes its own (``eco/leg_delays_ghz.txt``) and buffers
+       ``axi_bready`` beside its pin, 115 um from its driver.
+     - ``make views`` on release 2.0 (rel25: the timing-model check fails,
+       6 figures a corner, a miss; 05c3fa9 not yet checked)
    * - G-3
      - The spare set placed before global route covers the cells of that
        moment to 24.65 um, and the repairs after it add cells, so a cell at
@@ -452,7 +459,8 @@ alone, for faults across budgets, corners and mode changes.
      - The grade plans the groups to 23 um on an 18 um lattice, 2 um inside
        the check's bound, and from ghz5 over the free stretches of the rows
        as well (W-23).
-     - ``make check-spares`` on release 2.0 (ghz4-signoff: 49.4 um, a miss; ghz5)
+     - ``make check-spares`` on release 2.0 (ghz4-signoff: 49.4 um, a miss;
+       rel26: 22.68 um)
    * - G-4
      - The constraint files fall back to 1,111 ps without the period
        variable, so release 2.0's SDC views could carry 900 MHz
@@ -831,7 +839,7 @@ that shows it, and whether it is fixed.
        take the SLVT twin (design plan, section Speed grades).
      - the locked testbench, coverage and mutants on the patched RTL
        (ghz4-function); sign-off ``rtl`` and ``equiv`` on release 2.0
-       (ghz5)
+       (rel26: 7 of 7, 6 of 6)
    * - W-21
      - The scan reorder walks back from each ``scan_out`` port through
        buffers and inverters and joins the pin it reaches to the chain's new
@@ -851,7 +859,8 @@ that shows it, and whether it is fixed.
        path's pin moves to a net of its own, where the walk stops. The
        900 MHz chain's stage inputs stay unchanged.
      - sign-off ``equiv`` on ghz5's tree database (equiv-ghz5-cts: 6 of 6);
-       sign-off ``equiv``, ``rtl`` and ``gatesim`` on release 2.0 (ghz5)
+       sign-off ``equiv``, ``rtl`` and ``gatesim`` on release 2.0 (rel26:
+       6 of 6, 7 of 7, 24 of 24)
    * - W-22
      - The functional constraints hold ``test_mode`` at 0, so the flow's
        repairs see no slew on the nets that it feeds, while sign-off holds
@@ -863,7 +872,7 @@ that shows it, and whether it is fixed.
      - The grade repairs the nets behind ``test_mode`` after the tree with
        the case analysis lifted and every other net dont_touch for it
        (``flow/case_slew.tcl``).
-     - sign-off ``electrical`` on release 2.0 (ghz5)
+     - sign-off ``electrical`` on release 2.0 (rel26: 13 of 13)
    * - W-23
      - The spare planner holds every standard cell of the database with its
        tree within the bound, but the global route's repair adds long-wire
@@ -873,7 +882,7 @@ that shows it, and whether it is fixed.
      - The planner counts the free stretches of every row as cells too, one
        point each 2.16 um (``flow/spare_place.tcl``), so a cell placed
        later anywhere in a row has a whole group within the bound.
-     - ``make check-spares`` on release 2.0 (ghz5)
+     - ``make check-spares`` on release 2.0 (rel26: 22.68 um)
    * - W-24
      - An invalidate waited while the overflow list held any lookup, so an
        invalidate of an SA with nothing to wait for stayed busy for as long
@@ -902,3 +911,29 @@ that shows it, and whether it is fixed.
        design plan, section Miss handling). Release 1.5 is not changed.
      - bench run ``hit_slots``, and ``+with_hit_slots`` in sign-off's victim
        run of release 2.0 (fails before the patch, passes after)
+   * - W-26
+     - The timing ECO's swap session loaded the slow and the fast corner
+       together and read the constraints before the parasitics, so the
+       register that the port delays count from was picked with no wire
+       load. At the fast corner it read hold on ``scan_in[7]``'s path at
+       +11.6 ps where sign-off read +3.7 ps, and left the path under the
+       6 ps reserve (rel24, rel25).
+     - serious
+     - The grade's swap ECO (``flow/eco_swap_ghz.tcl``) reads the
+       parasitics first, reads an input-port path less the reference
+       register's distance from each corner's mean, and may swap a hold
+       miss's own register. The 900 MHz grade's ECO stays as release 1.5
+       ran it.
+     - sign-off ``goals`` on release 2.0 (rel26: hold +6.7 ps at FF)
+   * - W-27
+     - The 1 GHz grade's tree procedures were added to
+       ``flow/clock_tree.tcl`` (822cea6 to 0ecc40c), which the 900 MHz
+       grade's tree stage also reads, so the stamps of release 1.5's tree,
+       global route, route and finishing stages changed and ``make
+       ghz-stamps`` failed; the release builds stopped at an earlier own
+       check and did not show it.
+     - serious
+     - ``flow/clock_tree.tcl`` is release 1.5's again; the grade's
+       procedures are in ``flow/clock_tree_ghz.tcl`` (c15a856).
+     - ``make ghz-stamps`` (passes at c15a856; fails at 82a1a9b on 4 of 12
+       stamps)

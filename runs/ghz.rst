@@ -150,6 +150,64 @@ Runs
        ``u_fill_engine.fill_entry[0]``, which had been -35.2 ps after the
        tree, not buffered, once the buffered registers raised the mean.
        Its timing reports read setup +5.2 ps at SS and hold +8.5 ps at FF
+   * - rel23
+     - rel22 with a leaf's early port registers split to at most 8 a
+       buffer (6efdc3c), CPUs 0-7, 8 threads
+     - tree: the unbuffered ``fill_data`` registers at -33.5 ps from the
+       mean and 63.7 ps of clock slew at SS behind a buffer
+       (``wseq_q[4]``); stopped at global route
+   * - rel24
+     - every port register still earlier than 28 ps behind a buffer of at
+       most 6 registers within 10 um, in up to 3 passes (0ecc40c), CPUs
+       0-7, 8 threads; synthesis, floorplan and placement copied from
+       rel22's build, their stamps unchanged
+     - tree: 394 port registers behind 88 buffers in two passes, the worst
+       slew behind them 42.8 ps at SS. Global route 36.5 minutes, no
+       overflow, the spare set of 793 cells in 61 groups within 22.57 um.
+       Detailed routing 113.6 minutes, no violation. The ECO's session read
+       setup -2.7 ps and hold +8.8 ps and swapped 18 cells (+6.3, +11.6
+       ps). Sign-off: FAIL, 27 checks passed, ``goals`` failed: hold
+       +3.7 ps at FF against the 6 ps reserve, ``scan_in[7]`` into
+       ``u_fill_engine.gen_slot[12].slot_sa[8]``'s scan input, which the
+       ECO's session had read at 11.6 ps (section Hold at the fast
+       corner). ``clocks`` passed: port skew 35.9 ps at SS, clock slew
+       45.7 ps at TT. Setup +6.3 ps at SS, 76,222 placed cells, 56.04%
+       utilization, 46.15 mW, IR drop 2.72%
+   * - rel25
+     - release build of 82a1a9b from a clean clone and an empty build
+       folder, CPUs 7-14, 8 threads
+     - every sign-off figure as rel24's, the same 27 checks passed and
+       ``goals`` failed on the same hold path (+3.7 ps at FF). The own
+       checks stopped at the size check: 793 spare cells against the
+       plan's 819, ghz5's count. ``make views``: derived technology,
+       abstract, GDS layers, netlist and view periods pass; the
+       timing-model check fails at SS, TT and FF on 6 of 1,862 figures
+       each (section Reset legs and views)
+   * - rel26
+     - the ECO stage and sign-off again on rel25's routed database, with
+       the grade's own swap ECO (``flow/eco_swap_ghz.tcl`` of c15a856, then
+       differing in comments only), CPUs 0-7, 8 threads
+     - the session read ``scan_in[7]``'s path at +3.9 ps, swapped its
+       register to flavour R (+6.9 ps) and 25 other cells. Sign-off:
+       **SIGNOFF PASS**, 28 checks passed (``runs/excerpts/rel26-signoff.txt``):
+       setup +6.3 ps at SS, +141.0 at TT, +197.5 at FF; hold +20.7, +12.7,
+       +6.7 ps; shift setup +539.4 ps at SS; port skew 35.9 ps at SS; clock
+       slew 45.7 ps at TT; IR drop VDD 2.72%, VSS 2.48%; 46.15 mW. The own
+       checks, with the plan's count of 793, pass: spare distance 22.68
+       um, 74,800 standard cells and 793 spares, SLVT 5.7%; the reset
+       offset run passes with the bench expecting version 2 (c15a856)
+   * - rel27
+     - the grade's own reset-leg delay cells and a buffer beside
+       ``axi_bready``'s pin (05c3fa9, built from a commit with the same
+       stage content whose tree procedures still stood in
+       ``flow/clock_tree.tcl``), CPUs 7-14, 8 threads; synthesis,
+       floorplan and placement copied from rel25's build
+     - tree: 12 reset-leg delay cells, ``axi_bready``'s buffer 115 um from
+       its driver, 394 port registers behind 88 buffers as in rel24. Global
+       route 44.7 minutes, no overflow, the spare set of 793 cells in 61
+       groups within 22.57 um. Detailed routing 134.4 minutes, no
+       violation. The ECO stage and sign-off were running when this row was
+       written
 
 Clock gate enables
 ------------------
@@ -264,6 +322,53 @@ grades). The runs behind the allowances:
   within 10 um a buffer, in passes that recompute the mean: 394 registers
   behind 88 buffers in two passes, the worst slew behind them 42.8 ps at SS,
   and the worst port register +29.1 ps from the mean after the tree.
+
+Hold at the fast corner
+-----------------------
+
+In rel24 and rel25 sign-off read hold +3.7 ps at FF on one path, against
+the 6 ps reserve, where the ECO's swap session had read +11.6 ps and left
+it as no swap helped:
+
+::
+
+    clock clk_core at the reference pin     u_miss_table.gen_entry[4].sa_q[18]  194.1
+    scan_in[7] (in)                                                    1.2   195.3 v
+    scan_in_buffer_7/Y (BUFx2_ASAP7_75t_R)                            21.8   217.1 v
+    u_fill_engine.gen_slot[12].slot_sa[8]/SI (SDFHx1_ASAP7_75t_L)      7.4   224.4 v
+    clock at the register                                                    208.0 ^
+    clock uncertainty, library hold time                               8.0 + 4.8
+    slack (MET)                                                                3.7
+
+The swap session loaded both corners and read the constraints before the
+parasitics, so the register that the port delays count from was picked with
+no wire load and stood some picoseconds late at the fast corner. Sign-off
+reads each corner in a session of its own, after the parasitics. The
+grade's swap ECO (``flow/eco_swap_ghz.tcl``) reads the parasitics first: the
+reference register then stood 0.18 ps from the fast corner's mean and the
+session read the path at +3.9 ps. The path's one cell was of the slowest
+flavour already, so the ECO may now swap a hold miss's own register: the
+scan flop of flavour R reads +6.7 ps in a session of the fast corner alone
+on rel25's database and +6.7 ps at sign-off (rel26). The 900 MHz grade's
+swap ECO stays as release 1.5 ran it.
+
+Reset legs and views
+--------------------
+
+rel25's views were the grade's first. The timing-model check held the
+reset legs to release 1.2's delay cells, sized for the 900 MHz layout. At
+SS, lookup_ready's leg (1 cell) led its flop leg by 42.4 and 73.7 ps (rise,
+fall), release_ready's (none) by 81.5 and 96.6 ps, against the 20 ps
+bound; axi_bready's (3 cells) trailed by 118.0 and 100.8 ps, axi_wvalid's
+(2) by 32.1 and 33.5 ps. ``axi_bready``'s pin stands 115 um from its driver,
+a BUFx16f repeater, and the model read its latest clock to output 8.5 to 9.3
+ps earlier than flat timing at the three corners, over the named ports' 5 ps.
+05c3fa9 sizes the grade's own cells from those figures
+(``eco/leg_delays_ghz.txt``: lookup_ready 3, release_ready 4, axi_wvalid 1,
+axi_bready none) and puts a buffer beside ``axi_bready``'s pin at the tree
+stage (``flow/port_buffers.tcl``), as release 1.2's integration ECO did for
+``axi_rready``; rel27 builds it. rel26's database has the old cells, so its
+views fail the same check.
 
 Waiting misses and the invalidate
 ---------------------------------

@@ -31,6 +31,22 @@ tamarack_sac_fix,setup_slack_ns,0.010095
 tamarack_sac_fix,synth_cells,66309
 tamarack_sac_fix,timed_endpoints,61270
 tamarack_sac_fix,wire_length_um,759161
+tamarack_sac_ghz,bench_cycles,12587
+tamarack_sac_ghz,bench_hit_latency_cycles,5
+tamarack_sac_ghz,bench_hit_lookups_per_kcycle,1000
+tamarack_sac_ghz,cell_area_um2,11511.7
+tamarack_sac_ghz,core_area_um2,36888.7
+tamarack_sac_ghz,die_area_um2,38071.4
+tamarack_sac_ghz,excepted_endpoints,358
+tamarack_sac_ghz,exceptions,24
+tamarack_sac_ghz,hold_slack_ns,0.006737
+tamarack_sac_ghz,max_delays_ns,1
+tamarack_sac_ghz,period_ns,1
+tamarack_sac_ghz,power_mw,46.1547
+tamarack_sac_ghz,setup_slack_ns,0.006289
+tamarack_sac_ghz,synth_cells,68078
+tamarack_sac_ghz,timed_endpoints,61754
+tamarack_sac_ghz,wire_length_um,755027
 tamarack_sac_integration,bench_cycles,12231
 tamarack_sac_integration,bench_hit_latency_cycles,5
 tamarack_sac_integration,bench_hit_lookups_per_kcycle,1000
