@@ -195,7 +195,10 @@ Runs
        slew 45.7 ps at TT; IR drop VDD 2.72%, VSS 2.48%; 46.15 mW. The own
        checks, with the plan's count of 793, pass: spare distance 22.68
        um, 74,800 standard cells and 793 spares, SLVT 5.7%; the reset
-       offset run passes with the bench expecting version 2 (c15a856)
+       offset run passes with the bench expecting version 2 (c15a856).
+       ``make views`` (CPUs 0-6, 25 minutes): every check passes but the
+       timing model's, which fails at SS, TT and FF on the same 6 figures
+       as rel25's
    * - rel27
      - the grade's own reset-leg delay cells and a buffer beside
        ``axi_bready``'s pin (05c3fa9, built from a commit with the same
@@ -367,8 +370,8 @@ ps earlier than flat timing at the three corners, over the named ports' 5 ps.
 (``eco/leg_delays_ghz.txt``: lookup_ready 3, release_ready 4, axi_wvalid 1,
 axi_bready none) and puts a buffer beside ``axi_bready``'s pin at the tree
 stage (``flow/port_buffers.tcl``), as release 1.2's integration ECO did for
-``axi_rready``; rel27 builds it. rel26's database has the old cells, so its
-views fail the same check.
+``axi_rready``; rel27 builds it. rel26's database has the old cells, and
+its views fail the same 6 figures a corner.
 
 Waiting misses and the invalidate
 ---------------------------------

@@ -32,7 +32,7 @@ database, then the timing ECO of c15a856 on it. rel24 and rel25 had failed
 only sign-off's 6 ps hold reserve, at +3.7 ps at FF on `scan_in[7]`, which
 the ECO's session had read 8 ps too high; the grade's swap ECO now reads
 hold as sign-off does (`runs/ghz.rst`, section Hold at the fast corner).
-rel25's views fail their timing-model check: release 1.2's reset-leg
+rel25's and rel26's views fail their timing-model check: release 1.2's reset-leg
 delay cells do not fit the grade's layout, and `axi_bready`'s long output
 net is read as a lumped load. 05c3fa9 sizes the grade's own leg cells and
 buffers `axi_bready` beside its pin (section Reset legs and views), and
@@ -162,7 +162,7 @@ at the grade's period, and the scan chains; `make views-release-1.5`
 writes release 1.5's into `build/views-release-1.5`. The integration notes
 (section Timing models) tell the chip what the models leave out. Release
 1.5's views (views-rel15) pass every check. Release 2.0's views of rel25
-pass every check but the timing model's (see Open items).
+and rel26 pass every check but the timing model's (see Open items).
 
 ## Open items
 
@@ -172,7 +172,7 @@ pass every check but the timing model's (see Open items).
   procedures in a file of their own (c15a856), so its stamps differ from
   rel26's: its release build from an empty folder, its sign-off with
   `--release`, its views and `make compare-abstract` have not run.
-- rel25's views fail the timing-model check at SS, TT and FF (6 of 1,862
+- rel25's and rel26's views fail the timing-model check at SS, TT and FF (6 of 1,862
   figures each): the reset legs of `lookup_ready` and `release_ready` lead
   their flop legs by up to 73.7 and 96.6 ps at SS (bound 20 ps), and
   `axi_bready`'s latest clock to output is 8.5 to 9.3 ps early in the model
