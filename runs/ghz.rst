@@ -209,8 +209,17 @@ Runs
        its driver, 394 port registers behind 88 buffers as in rel24. Global
        route 44.7 minutes, no overflow, the spare set of 793 cells in 61
        groups within 22.57 um. Detailed routing 134.4 minutes, no
-       violation. The ECO stage and sign-off were running when this row was
-       written
+       violation. The ECO's session read setup -32.0 ps and hold +5.4 ps
+       and swapped 31 cells (+5.8, +12.1 ps). Sign-off: **SIGNOFF PASS**,
+       28 checks passed (``runs/excerpts/rel27-signoff.txt``): setup +5.8
+       ps at SS, +147.1 at TT, +206.8 at FF; hold +29.4, +17.1, +11.1 ps,
+       the worst from ``axi_rdata[40]``; shift setup +541.2 ps at SS; port
+       skew 37.5 ps at SS; clock slew 39.5 ps at TT; IR drop VDD 2.72%, VSS
+       2.48%; 46.10 mW, leakage at SS 0.948 mW (``make corner-power``);
+       76,211 placed cells, 56.02% utilization. Its own size check read the
+       plan of its commit (819 spares) and failed; run again with the plan
+       of c15a856, the own checks pass: 74,789 standard cells and 793
+       spares, spare distance 22.57 um, SLVT 5.7%, M6 11.2%, M7 18.6%
 
 Clock gate enables
 ------------------

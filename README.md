@@ -9,7 +9,7 @@ one per cycle, protects keys with SEC-DED, and is configured over AHB-Lite.
 The block is taken flat to layout in ASAP7 on a metal stack cut to M1-M7,
 with 13 SRAM macros.
 
-![Routed signal wires of release 2.0's signed-off database in run rel26](runs/rel26_layout.png)
+![Routed signal wires of release 2.0's signed-off database in run rel27](runs/rel27_layout.png)
 
 **Release 2.0 is the 1 GHz grade**: a new implementation of release 1.5's
 function, from synthesis to GDS, with `clk_core` at 1.000 ns and the same
@@ -26,9 +26,11 @@ its own set, so misses waiting for a victim no longer take the hits' slots,
 and holds an invalidate in the overflow list only for lookups of its own SA
 (design review W-24 and W-25). The ports and registers are release 1.5's.
 
-**Release 2.0 passed sign-off in rel26** (SIGNOFF PASS, 28 checks; the
-own checks pass, the stamps check run at c15a856): the release build of 82a1a9b (rel25) to its routed
-database, then the timing ECO of c15a856 on it. rel24 and rel25 had failed
+**Release 2.0 passed sign-off in rel27** (SIGNOFF PASS, 28 checks; the
+own checks pass with the plan of c15a856), a build of the tree stage of
+05c3fa9 with the timing ECO of c15a856, on the placement of the release
+build of 82a1a9b (rel25); rel26, the same ECO on rel25's routed database,
+passed too. The stamps check passes at c15a856. rel24 and rel25 had failed
 only sign-off's 6 ps hold reserve, at +3.7 ps at FF on `scan_in[7]`, which
 the ECO's session had read 8 ps too high; the grade's swap ECO now reads
 hold as sign-off does (`runs/ghz.rst`, section Hold at the fast corner).
@@ -36,9 +38,9 @@ rel25's and rel26's views fail their timing-model check: release 1.2's reset-leg
 delay cells do not fit the grade's layout, and `axi_bready`'s long output
 net is read as a lumped load. 05c3fa9 sizes the grade's own leg cells and
 buffers `axi_bready` beside its pin (section Reset legs and views), and
-rel27 builds it. A release build of the last commit from an empty folder,
-its views, the abstract's comparison with release 1.5 and `signoff run
---release` have not run.
+rel27 builds it; rel27's views were being built when this was written. A
+release build of the last commit from an empty folder, the abstract's
+comparison with release 1.5 and `signoff run --release` have not run.
 
 **Release 1.5** (commit 3efc2f9) stays the signed-off 900 MHz grade (SIGNOFF
 PASS in rel15-fix and, with lock and record, in release-rel15). Its chain,
@@ -57,25 +59,25 @@ release 2.0's runs and its before and after against release 1.5 are in
 
 Bold marks a miss or the verdict.
 
-Release 2.0's column is its sign-off run rel26 and rel26's own checks,
+Release 2.0's column is its sign-off run rel27 and rel27's own checks,
 release 1.5's is rel15-fix and rel15's own checks. The
 before and after with every corner and mode is in `runs/ghz.rst`.
 
-| target | requirement | release 2.0 (rel26) | release 1.5 (rel15-fix) |
+| target | requirement | release 2.0 (rel27) | release 1.5 (rel15-fix) |
 |---|---|---|---|
-| core clock, setup | 1.000 ns (release 1.5: 1.111 ns) at SS with OCV and 30 ps uncertainty | +6.3 ps at SS, +141.0 at TT, +197.5 at FF | +10.1, +174.3, +253.9 ps |
-| hold | no violation at SS, TT, FF; 6 ps kept in reserve | +6.7 ps at FF, +12.7 at TT, +20.7 at SS | +6.48, +15.2, +25.7 ps |
-| shift mode | setup and hold at 100 MHz | setup +539.4 ps at SS, hold as in functional mode | +681.3 ps |
-| port register skew | 5% of the period from the mean arrival | 35.9 ps at SS against 50 (0 of 888) | 47.2 ps against 55.6 |
-| slew | 320 ps | 0 over (sign-off `electrical`); clock pins 45.7 ps at TT (60) | 0 over |
+| core clock, setup | 1.000 ns (release 1.5: 1.111 ns) at SS with OCV and 30 ps uncertainty | +5.8 ps at SS, +147.1 at TT, +206.8 at FF | +10.1, +174.3, +253.9 ps |
+| hold | no violation at SS, TT, FF; 6 ps kept in reserve | +11.1 ps at FF, +17.1 at TT, +29.4 at SS | +6.48, +15.2, +25.7 ps |
+| shift mode | setup and hold at 100 MHz | setup +541.2 ps at SS, hold as in functional mode | +681.3 ps |
+| port register skew | 5% of the period from the mean arrival | 37.5 ps at SS against 50 (0 of 888) | 47.2 ps against 55.6 |
+| slew | 320 ps | 0 over (sign-off `electrical`); clock pins 39.5 ps at TT (60) | 0 over |
 | function | equiv, rtl and gate-level runs pass | pass (equiv 6 of 6, gatesim 24 of 24) | pass |
-| static IR drop | at most 3% per rail | VDD 2.72%, VSS 2.48% at 46.2 mW | VDD 2.62%, VSS 2.39% at 44.0 mW |
-| leakage at SS | none set | 0.947 mW (`make corner-power`) | 0.927 mW |
-| placed instances | about 50,000 (the plan's corrected 72,000 within 5%) | **74,800 standard cells** and the 793 spares (sign-off: 76,222 placed) | **73,699**, with 780 spares |
+| static IR drop | at most 3% per rail | VDD 2.72%, VSS 2.48% at 46.1 mW | VDD 2.62%, VSS 2.39% at 44.0 mW |
+| leakage at SS | none set | 0.948 mW (`make corner-power`) | 0.927 mW |
+| placed instances | about 50,000 (the plan's corrected 72,000 within 5%) | **74,789 standard cells** and the 793 spares (sign-off: 76,211 placed) | **73,699**, with 780 spares |
 | hit throughput and latency | 1000 lookups a kcycle; at most 6 cycles | 1000 and 5 | 1000 and 5 |
 | coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 30 of 30, 19 of 20 | the same |
 | DRC, LVS, router | clean | pass; 0 router violations | pass |
-| spare cells | every standard cell within 25 um of a whole group | 22.68 um | 25 um met at release 1.4 |
+| spare cells | every standard cell within 25 um of a whole group | 22.57 um | 25 um met at release 1.4 |
 | sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 passed), not yet with `--release` | **SIGNOFF PASS**, and with lock and record in release-rel15 |
 
 Release 2.0's outline, die, signal pins and their order are release
@@ -166,20 +168,17 @@ and rel26 pass every check but the timing model's (see Open items).
 
 ## Open items
 
-- Release 2.0's sign-off (rel26) is of rel25's routed database with the
-  timing ECO of c15a856. The last commit changes the tree stage (reset-leg
-  cells and `axi_bready`'s pin buffer, 05c3fa9) and holds the grade's tree
-  procedures in a file of their own (c15a856), so its stamps differ from
-  rel26's: its release build from an empty folder, its sign-off with
-  `--release`, its views and `make compare-abstract` have not run.
+- Release 2.0's sign-off (rel27) is of a build of 05c3fa9's tree stage on
+  rel25's placement, from a commit whose tree procedures still stood in
+  `flow/clock_tree.tcl` (c15a856 moves them, unchanged, to a file of their
+  own), so the last commit's stamps differ from rel27's: its release build
+  from an empty folder, its sign-off with `--release` and `make
+  compare-abstract` have not run.
 - rel25's and rel26's views fail the timing-model check at SS, TT and FF (6 of 1,862
   figures each): the reset legs of `lookup_ready` and `release_ready` lead
   their flop legs by up to 73.7 and 96.6 ps at SS (bound 20 ps), and
   `axi_bready`'s latest clock to output is 8.5 to 9.3 ps early in the model
   (bound 5 ps). 05c3fa9 is the fix; it has not yet passed the check.
-- The hold path from `scan_in[7]` ends 0.7 ps over the 6 ps reserve at FF
-  (rel26): its one cell and its register are both of the slowest flavour,
-  so the threshold swaps can give it no more.
 - The placed-instance count stays open in `signoff/pending` against the
   requirements' estimate of about 50,000, which left out about 6,700 flops
   and the cells that the flow inserts (design review W-4).
