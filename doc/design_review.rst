@@ -450,7 +450,8 @@ alone, for faults across budgets, corners and mode changes.
        grade sizes its own (``eco/leg_delays_ghz.txt``) and buffers
        ``axi_bready`` beside its pin, 115 um from its driver.
      - ``make views`` on release 2.0 (rel25 and rel26: the timing-model
-       check fails, 6 figures a corner, a miss; 05c3fa9 not yet checked)
+       check fails, 6 figures a corner, a miss; rel27: 1 figure at SS and
+       TT, ``lookup_ready``'s falling leg 32.8 ps ahead, a miss)
    * - G-3
      - The spare set placed before global route covers the cells of that
        moment to 24.65 um, and the repairs after it add cells, so a cell at

@@ -219,7 +219,12 @@ Runs
        76,211 placed cells, 56.02% utilization. Its own size check read the
        plan of its commit (819 spares) and failed; run again with the plan
        of c15a856, the own checks pass: 74,789 standard cells and 793
-       spares, spare distance 22.57 um, SLVT 5.7%, M6 11.2%, M7 18.6%
+       spares, spare distance 22.57 um, SLVT 5.7%, M6 11.2%, M7 18.6%;
+       the reset offset run passes at version 2. ``make views``: every check
+       passes but one figure of the timing model at SS and TT,
+       ``lookup_ready``'s falling reset leg 32.8 and 22.4 ps ahead of its
+       flop leg (bound 20 ps; rising +6.9 ps at SS); FF passes; ``axi_bready``'s
+       clock to output within 0.2 ps of flat timing
 
 Clock gate enables
 ------------------

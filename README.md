@@ -38,7 +38,9 @@ rel25's and rel26's views fail their timing-model check: release 1.2's reset-leg
 delay cells do not fit the grade's layout, and `axi_bready`'s long output
 net is read as a lumped load. 05c3fa9 sizes the grade's own leg cells and
 buffers `axi_bready` beside its pin (section Reset legs and views), and
-rel27 builds it; rel27's views were being built when this was written. A
+rel27 builds it: its views pass every check but one figure of the timing
+model, `lookup_ready`'s falling reset leg 32.8 ps ahead at SS and 22.4 ps
+at TT (bound 20 ps; its rising leg is 6.9 ps behind). A
 release build of the last commit from an empty folder, the abstract's
 comparison with release 1.5 and `signoff run --release` have not run.
 
@@ -163,8 +165,9 @@ each corner, the netlist, the physical netlist, the SPEF, each mode's SDC
 at the grade's period, and the scan chains; `make views-release-1.5`
 writes release 1.5's into `build/views-release-1.5`. The integration notes
 (section Timing models) tell the chip what the models leave out. Release
-1.5's views (views-rel15) pass every check. Release 2.0's views of rel25
-and rel26 pass every check but the timing model's (see Open items).
+1.5's views (views-rel15) pass every check. Release 2.0's views of rel27
+pass every check but one figure of the timing model's at SS and TT (see
+Open items).
 
 ## Open items
 
@@ -174,11 +177,13 @@ and rel26 pass every check but the timing model's (see Open items).
   own), so the last commit's stamps differ from rel27's: its release build
   from an empty folder, its sign-off with `--release` and `make
   compare-abstract` have not run.
-- rel25's and rel26's views fail the timing-model check at SS, TT and FF (6 of 1,862
-  figures each): the reset legs of `lookup_ready` and `release_ready` lead
-  their flop legs by up to 73.7 and 96.6 ps at SS (bound 20 ps), and
-  `axi_bready`'s latest clock to output is 8.5 to 9.3 ps early in the model
-  (bound 5 ps). 05c3fa9 is the fix; it has not yet passed the check.
+- rel27's views fail the timing-model check at SS and TT on one figure
+  each: `lookup_ready`'s falling reset leg leads its flop leg by 32.8 ps at
+  SS and 22.4 ps at TT (bound 20 ps), while its rising leg trails by 6.9
+  ps at SS; FF passes, and `axi_bready` and `release_ready` pass at every
+  corner. rel25's and rel26's views, with release 1.2's leg cells, failed
+  6 of 1,862 figures at each corner. The leg's rise and fall differ by
+  about 40 ps, so one more delay cell alone would not centre both.
 - The placed-instance count stays open in `signoff/pending` against the
   requirements' estimate of about 50,000, which left out about 6,700 flops
   and the cells that the flow inserts (design review W-4).
